@@ -1,0 +1,430 @@
+Houlton-ASC specification
+=========================
+
+Houlton-ASC compacts one BVH treelet of up to 4,096 node slots of 64 bytes
+for a GPU cluster, and carries the cluster PLL. Four slices each own a quarter
+of the slots and stream them from L2 over their own 256-bit AXI4 manager
+port, one slot every two cycles, so the engine moves two slots per cycle in
+each pass. A vertical spine between the slice columns holds the lookup
+crossbar, the scan of slice totals, the treelet sequencer, the PLL control and
+the AHB-Lite port. The core runs at 1.1 GHz (909 ps) from the PLL.
+
+This document refines the plan. The customer's document, *Requirements:
+cluster PLL and acceleration-structure compaction engine*, sets the targets.
+What is seen at the ports and registers is in the interface specification
+(``interface.rst``), which the testbench and the reference model follow.
+
+Names
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - What
+     - Name
+   * - Levels
+     - ``asc_slice`` (hardened, placed four times), ``asc_top``
+   * - Slice instances
+     - ``u_slice0`` SW, ``u_slice1`` NW, ``u_slice2`` SE (mirrored),
+       ``u_slice3`` NE (mirrored)
+   * - PLL
+     - macro ``cluster_pll``, instance ``u_pll``
+   * - SRAMs
+     - ``fakeram_256x64`` offset banks in ``u_bank0`` to ``u_bank3`` of each
+       slice; ``fakeram7_64x256`` in ``u_rbuf_lo`` and ``u_rbuf_hi``
+   * - Modes
+     - ``func`` (test_mode 0, scan_en 0), ``scan`` (both 1, shift)
+   * - Clocks
+     - ``clk_core`` 0.909 ns, ``hclk`` 2.5 ns, ``clk_ref`` 10 ns, ``clk_scan``
+       10 ns
+   * - Corners
+     - SS (0.63 V, 100 C) setup and hold, TT power, FF hold
+   * - Sizing parameter
+     - ``LOOKUP_TAGS``, outstanding lookups a slice, 16 to 48
+
+The two passes
+--------------
+
+Pass one. Each slice reads its range in bursts of up to 64 slots and decodes
+every header as beat 0 of its slot arrives. The size scan keeps two 28-bit
+running sums, node bytes and leaf bytes. For every slot, live or empty, it
+sends one write request that stores the sums before the slot, {leaf offset,
+node offset}, in the slot's bank entry. An empty slot stores the dead marker,
+56 ones. At the end each slice reports its two totals.
+
+Scan. The sequencer forms the exclusive prefix of the four pairs of totals and
+broadcasts all four bases to every slice.
+
+Pass two. Each slice reads its range again in bursts of up to 8 slots. A burst
+reserves its slots in the 64-slot rewriter ring when its AR is issued, so up
+to eight bursts are in flight. Beat 0 and beat 1 of a slot are written to the
+ring's two SRAMs. A live slot issues exactly one lookup when its header
+arrives: an internal node the node offset of its child base, a leaf the leaf
+offset of its own index. A child base of N or above gets no lookup and is
+null at once. The response adds ``base[owner]`` to the offset, or gives the
+null pointer for a dead marker or an uncorrectable entry. The rewriter retires
+slots in old order once both beats are stored and the pointer is known,
+patches the field, and hands the node part and the leaf records to egress.
+Egress packs two streams of 32-byte beats and writes them in bursts of at most
+four beats.
+
+Every request, write or lookup, gets exactly one response. A slice ends a
+pass when all its read beats have arrived, all its requests have responded,
+all its write bursts have their B response, and its packers are empty. The
+sequencer starts pass two only after all four slices end pass one.
+
+Slice units
+-----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Module
+     - Contents
+   * - Ingest
+     - ``asc_ingest``
+     - AR burst generator for both passes, R input register, header decode
+       and both sizes, read-beat accounting, abort drain
+   * - Size scan
+     - ``asc_size_scan``
+     - running sums, pass-one write requests, totals
+   * - Requester
+     - ``asc_requester``
+     - credits (4), tag pool of ``LOOKUP_TAGS``, range check, xreq and xrsp
+       boundary registers, base add, error record, latency monitor
+   * - Bank port (4)
+     - ``asc_bank_port``
+     - bank_req boundary register, SEC-DED (64,56) encode, ``asc_ram_256x64``,
+       read register, decode and correct, bank_rsp boundary register
+   * - Rewriter
+     - ``asc_rewriter``
+     - 64-slot ring over ``u_rbuf_lo`` (bytes 0 to 31) and ``u_rbuf_hi``
+       (bytes 32 to 63), pointer table, in-order retire, field patch
+   * - Egress
+     - ``asc_egress``, ``asc_packer``
+     - node and leaf packers of two 4-beat bursts each, AW/W/B, burst
+       accounting
+   * - Control
+     - ``asc_slice``
+     - boundary registers for configuration and status, reset synchronizer,
+       pass state
+
+Slice data path
+~~~~~~~~~~~~~~~
+
+R beats are registered at the port and then used in one of two ways.
+
+* Pass one: the header of beat 0 is decoded into kind, counts and both sizes
+  in the stage after the input register, and the size scan adds them in a
+  stage of its own. Beat 1 is dropped. The write request waits in a two-entry
+  queue, and ``rready`` falls when the queue can't take another slot.
+* Pass two: each beat goes to a two-entry beat queue in front of the ring. The
+  ring SRAMs are single-ported, so their cycles are split by a free-running
+  phase bit: in one phase ``u_rbuf_lo`` is written and ``u_rbuf_hi`` read, in
+  the other the reverse. A beat waits at most one cycle for its phase, and
+  retire reads beat 0 and then beat 1 of a slot on consecutive cycles. Each
+  SRAM is busy every cycle at full rate.
+
+The rewriter keeps, for each ring slot, a done flag and the rewritten pointer
+(28 bits and a null flag) in flops, written by the requester's response. The
+SRAM outputs go straight to a register, the patch has its own stage, and the
+node and leaf parts leave as chunks of up to four 8-byte words a cycle.
+
+Each packer appends chunks to a 32-byte beat at the stream's current address
+with a rotating eight-word accumulator. A burst closes when it reaches the
+end of its 128-byte window or the end of the stream, and waits for its AW in
+one of two burst buffers. The two packers share the AW and W channels in the
+order their bursts close.
+
+Lookup path
+~~~~~~~~~~~
+
+A request leaves the requester's boundary register at edge 0. Each edge below
+is a register.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Place
+     - Action
+   * - 1
+     - spine, requester side
+     - ingress queue
+   * - 2
+     - spine, bank side
+     - arbiter grants one request per bank per cycle
+   * - 3
+     - bank's slice
+     - boundary register
+   * - 4
+     - SRAM
+     - address captured (check bits encoded before it for a write)
+   * - 5
+     - bank's slice
+     - read data captured
+   * - 6
+     - bank's slice
+     - SEC-DED corrected, boundary register
+   * - 7
+     - spine, bank side
+     - response captured
+   * - 8
+     - spine, requester side
+     - routed by source
+   * - 9
+     - requester's slice
+     - boundary register
+   * - 10
+     - requester
+     - base added, result written to the ring
+
+Without conflicts a lookup takes 10 cycles for every pair of requester and
+bank. The spine may add up to two repeater stages where placement shows a long
+wire, equal for every pair, so the latency stays at most 13. Each requester's
+queue offers one request at a time to the arbiter of its head's bank, so a
+requester is granted at most once a cycle, receives at most one response a
+cycle, and the response path needs no back-pressure. Demand is at most 0.5
+requests a cycle a slice. The requester measures each lookup from edge 0 to
+edge 10 and reports the least and most in the last job.
+
+Tags. A tag names a pending request in the requester's table: the ring slot,
+the owner of the looked-up slot, the field, and the issue cycle. Pass-one
+writes take tags too, so the table also counts outstanding writes.
+``LOOKUP_TAGS`` tags serve one slice. Four credits match the four entries of
+the spine's ingress queue.
+
+Spine units
+-----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Module
+     - Contents
+   * - Crossbar
+     - ``asc_xbar``
+     - four ingress queues of four entries, 16 round-robin arbiters, bank
+       request registers, response capture and return by source
+   * - Scan of totals
+     - ``asc_total_scan``
+     - exclusive prefix of four pairs of 28-bit totals
+   * - Sequencer
+     - ``asc_sequencer``
+     - idle, pass one, scan, pass two, done; abort; error collection; pass
+       cycle counters; job handshake with the AHB port
+   * - PLL control
+     - ``asc_pll_ctrl``
+     - clk_ref registers for EN and MULT, lock register, core reset
+   * - AHB-Lite port
+     - ``asc_ahb_regs``
+     - subordinate, register file, START and PLL handshakes, interrupt
+   * - Top
+     - ``asc_top``
+     - clock muxes, reset synchronizers, slices, PLL, wiring
+
+Job handshake
+~~~~~~~~~~~~~
+
+START is a four-phase handshake. The AHB side raises ``job_request`` with
+BUSY on an accepted START and holds the configuration stable. The sequencer
+sees the synchronized request in idle, copies the configuration, runs the job
+and raises ``job_done`` with its results held stable. The AHB side sees the
+synchronized done, captures the results, sets DONE and drops the request. The
+sequencer sees the request fall and drops done. BUSY is the request, or the
+synchronized done, or the synchronized core-active level, so a new START
+waits until the core is idle. An abort is a level from the AHB side, held
+until the job ends.
+
+Each side of the handshake is cleared by the other side's synchronized reset
+as well as its own. A reset of either domain alone therefore replays nothing:
+the core treats an hclk reset as an abort, and the AHB side treats a core
+reset as the end of the job, with no results.
+
+Clocks and resets
+-----------------
+
+* ``clk_core`` is defined on ``u_pll/CLKOUT`` with a source latency of 60 ps.
+  It passes ``u_core_clkmux`` beside the PLL (select ``test_mode``, other
+  input ``ref_clk``) and feeds the slices and the spine.
+* ``clk_ref`` is the port ``ref_clk``, 100 MHz. It clocks the PLL reference
+  and the PLL control registers. The PLL's static inputs have 300 ps setup
+  and 100 ps hold to REFCLK, and LOCK is valid 400 ps after it, so LOCK is
+  taken by a plain register on ``clk_ref``.
+* ``hclk`` is the port, 400 MHz, asynchronous to both. In scan mode
+  ``u_hclk_clkmux`` puts the hclk registers on ``ref_clk``, so one clock,
+  ``clk_scan``, shifts every chain.
+* Every register outside the reset synchronizers resets synchronously,
+  because ASAP7's scan flops have no reset pin.
+
+.. list-table:: Crossings
+   :header-rows: 1
+
+   * - From
+     - To
+     - Signals
+     - Scheme
+   * - hclk
+     - clk_core
+     - job request, abort, hclk reset
+     - two-stage synchronizer
+   * - hclk
+     - clk_core
+     - configuration
+     - held while BUSY, copied on the synchronized request
+   * - clk_core
+     - hclk
+     - job done, core active, core reset
+     - two-stage synchronizer
+   * - clk_core
+     - hclk
+     - results
+     - held while done, captured on the synchronized done
+   * - hclk
+     - clk_ref
+     - PLL_CTRL request, value
+     - synchronizer, value held until acknowledged
+   * - clk_ref
+     - hclk
+     - PLL_CTRL acknowledge, lock
+     - two-stage synchronizer
+
+Every crossing has a ``set_max_delay`` bound of one period of the faster clock.
+
+Reset. ``rst_n`` is asserted asynchronously. The hclk domain's reset is
+``rst_n`` and ``ahb_hresetn``, and its synchronized form drives
+``ahb_rst_done``. The clk_ref domain's reset is ``rst_n``. The core reset is
+``rst_n`` and the registered lock, asserted asynchronously. Each slice
+synchronizes it itself, and the spine has its own synchronizer. The
+synchronized core reset forces every AXI VALID and READY output low through a
+gate, so nothing is offered or accepted before lock, even with no clock.
+
+Lock loss is fatal to a job: LOCK_LOST is set (sticky, with irq) and the core
+is held in reset until lock returns. AXI transfers in flight are lost, so
+recovery needs ``rst_n``, and the integration notes require that ``rst_n``
+also resets the L2 side.
+
+Scan. With ``test_mode`` and ``scan_en`` high the PLL is bypassed, the reset
+synchronizers pass ``rst_n`` through, and every clock gate is open. Chains are
+stitched by location, two in each slice and four in the top, and never cross
+a level boundary. In scan mode the clk_core tree is several hundred
+picoseconds longer than the hclk and clk_ref trees, so a top chain either
+stays on one tree or has a DLLx1 lockup latch at each change of tree.
+
+Memories and cells
+------------------
+
+* SRAMs, clock gates, clock muxes and synchronizers sit behind the wrappers
+  ``asc_ram_256x64``, ``asc_ram_64x256``, ``asc_icg``, ``asc_clkmux``,
+  ``asc_sync`` and ``asc_reset_sync``.
+* Each SRAM's clock is gated with its chip enable, because the fakeram
+  Liberty charges about 1.3 pJ on every clock edge.
+* An SRAM output goes straight to a register: the fakeram clock-to-output is
+  218 ps before derate.
+* SEC-DED is a (64,56) Hsiao-style code: seven Hamming check bits over the 56
+  data bits and one overall parity bit. A single-bit error (check bits
+  included) is corrected, a double-bit error is flagged uncorrectable.
+
+Floorplan
+---------
+
+The top is about 335 by 320 um; the origin is its southwest corner.
+
+* South band, 45 um high: ``u_pll`` in the southwest corner with an 8 um
+  placement halo and a routing blockage on M1 to M5 over it, the PLL control
+  and clock mux north of its pin edge, the sequencer, AHB port and test logic
+  east of it. AHB and test pins sit on the south edge, and ``ref_clk`` and
+  the VDDA and VSSA bumps beside the PLL.
+* Spine, 30 um wide at the die centre, from the band to the north edge. The
+  arbiters for banks 4s to 4s+3 sit beside slice s.
+* Slices, about 140 by 130 um each at 53% starting utilization: slice 0 and
+  slice 1 west of the spine (R0), slice 2 and slice 3 east (MY). Channels
+  between stacked slices and between a slice and the spine are at most 12 um,
+  as is the strip between a slice and the die edge that holds the top's AXI
+  port buffers.
+* Inside a slice: AXI ingest and egress along the outer edge, ``u_rbuf_lo``
+  and ``u_rbuf_hi`` stacked behind them with pins facing the outer edge,
+  header decode, size scan and rewriter control in the middle, and the four
+  banks as a 2 by 2 block near the spine edge, pins facing a central channel
+  of at most 12 um that holds the bank ports. The boundary registers for the
+  spine ports lie along the spine edge. SRAMs block M1 to M3 and have pins
+  on M4, so signals cross them on M5 and M6.
+
+The slice outline is derived from the first synthesis in the run records:
+standard-cell area divided by 0.53, plus the six SRAMs with their halos.
+
+Clock tree
+----------
+
+The trunk runs from the clock mux north along the spine centre to the point
+midway between the north and south slice clock pins, and splits there as an
+H to the four slice clock pins, which sit at equal distance from that point,
+and to the spine leaves. The slice tree is built once and is the same in all
+four placements, so the northeast slice differs from the others only in the
+top trunk.
+
+.. list-table:: Clock budget
+   :header-rows: 1
+
+   * - Part
+     - Insertion
+     - Skew
+   * - slice, clock pin to registers
+     - at most 250 ps
+     - at most 40 ps
+   * - top, ``u_pll/CLKOUT`` to slice pins
+     - at most 300 ps
+     - at most 20 ps between pins
+   * - both levels
+     - at most 595 ps
+     - at most 100 ps
+
+The 595 ps leaves 45 ps for the mux and the 60 ps source latency is not
+counted in it. The clock is routed on M5 to M7 with double width and spacing.
+
+Power
+-----
+
+VDD and VSS: M1 and M2 rails, M5 and M6 straps in the slice with pins on M6,
+M8 and M9 straps at the top joined to the slice pins by stacks through M7,
+and bumps of 16 um on a pitch of about 50 um, each modelled as several source
+points on the M9 straps under its pad. VDDA and VSSA each come from one bump
+beside the PLL on their own bus of at least 8 um on M9 and M8 down to the
+PLL's M5 pins, and the core grid is cut out over the PLL, its halo and these
+buses.
+
+The 2% static drop is shared out: 0.4% inside a slice and 1.6% at the top,
+VDDA and VSSA included. SRAM power is counted at 1.2 mW per 256x64 and 2.0 mW
+per 64x256 on top of their Liberty power, and the PLL at 3 mW.
+
+Timing budgets
+--------------
+
+* Setup at SS with 30 ps uncertainty and 5% OCV (10% on the typical-only SRAM
+  views); hold at SS and FF with 8 ps.
+* Every slice port is registered inside the slice. The slice budgets are the
+  same for all four placements: spine-edge inputs and outputs 550 ps outside
+  the slice, AXI 500 ps, leaving 50 ps for the top's port buffer and wire
+  against the top's 450 ps.
+* Top: AXI 450 ps in and out against the mean clock arrival, AHB 1.0 ns, scan
+  ports 3.0 ns at 100 MHz.
+* Spine-edge derivation: a spine-to-slice path starts at a spine register,
+  crosses at most 12 um of channel and half the spine (about 30 um in all),
+  about 60 ps of wire and buffer at SS, and the slice keeps 909 - 550 = 359 ps
+  for its input buffer and register setup.
+* Vt: LVT cells, SLVT only on paths that need it, at most 28% of cells. Flops
+  and clock buffers are LVT.
+
+Throughput
+----------
+
+A 4,096-slot treelet takes 2,048 cycles a pass at full rate. In pass two a
+burst holds its ring slots for about the L2 latency plus 30 cycles, and eight
+bursts cover 128 cycles, so full rate holds for an L2 read latency of up to
+about 90 core cycles. Pass cycles count from the clk_core edge on which the
+sequencer enters a pass to the one on which it leaves it, and read back from
+PASS1_CYCLES and PASS2_CYCLES. The locked goals hold both passes to at least
+1.9 slots a cycle, which leaves about 100 cycles a pass for the L2 latency,
+the lookup pipeline and the last write responses.
