@@ -1,0 +1,139 @@
+Design review
+=============
+
+The plan was reviewed before design work by reviewers who had no part in it
+and were given only the requirements and the plan. Each finding below has a
+failing case worked through the plan by hand, and the fix now in the
+specification. A second set of cases (S1 to S6) came from a later reading of
+the plan and the requirements. Every serious finding names the test or run
+that covers it. Run names are the testbench's plusargs (for example
+``test=workload``) or the flow stages in ``runs/``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - R1
+     - Pass two read 64-slot bursts and reserved the whole ring per burst, so
+       a 4,096-slot pass two took about 2,900 cycles with a 40-cycle L2.
+     - serious
+     - Pass two reads bursts of up to 8 slots, each reserving its slots, so
+       eight bursts are in flight and full rate holds up to about 90 cycles
+       of L2 latency.
+     - ``test=workload`` (pass cycles against the 1.9 goal),
+       ``test=stress`` (90-cycle L2)
+   * - R2
+     - With Q rounded up to 64, N = 100 gave slices ranges past the treelet,
+       and a source base at an odd 64-byte offset made every long burst
+       cross 4 KB.
+     - serious
+     - Q = ceil(N/4) with ranges clipped at N, bursts cut at 4 KB and at the
+       range end, source base 64-byte aligned.
+     - ``test=small`` (N = 1, 3, 100, 4,000, 4,096 with garbage past N,
+       odd source base), AXI checker on every port
+   * - R3
+     - A child base pointing to an empty slot was written as base plus the
+       dead marker, and an index past N read a stale entry of an earlier
+       treelet.
+     - serious
+     - Range check against N before the lookup; dead marker and
+       uncorrectable entries give the null pointer and an error record.
+     - ``test=errors`` (after a treelet that left stale entries)
+   * - R4
+     - Before lock the slices have no clock, so their AXI VALID outputs kept
+       power-up values; a lock loss mid-burst left L2 owed beats.
+     - serious
+     - The synchronized reset, asserted asynchronously, forces every AXI
+       VALID and READY low; lock loss is fatal to the job, sticky and
+       reported, and recovery needs ``rst_n`` on both sides.
+     - four-state reset simulation (Icarus), ``test=resets`` (lock loss
+       mid-job)
+   * - R5
+     - BUSY reached STATUS late, a clk_core reset alone replayed the last
+       START, and a START before lock was answered OKAY.
+     - serious
+     - Four-phase START handshake, BUSY set on the write, ERROR for START
+       and configuration writes while BUSY or in core reset, each side
+       cleared by the other side's synchronized reset.
+     - ``test=config_abort``, ``test=resets``
+   * - R6
+     - A long node burst blocked every leaf block on the shared W channel, so
+       a small packer filled and retire stopped.
+     - serious
+     - Write bursts of at most four beats inside a 128-byte window, AW only
+       when all beats are packed, two bursts per packer.
+     - ``test=stress`` (six-primitive leaves, alternating kinds, W
+       back-pressure)
+   * - R7
+     - One source point per bump gave about 2.7% static drop at the top,
+       over its share.
+     - serious
+     - Several source points under each 16 um pad, SRAM clocks gated with
+       their enable, drop shared as 0.4% slice and 1.6% top.
+     - sign-off ``power`` and ``ir`` at both levels (not yet run)
+   * - R8
+     - The PLL with its halo cannot hold both the VDDA and VSSA bumps.
+     - minor
+     - Both bumps beside the PLL, each with its own bus on M9 and M8, cut out
+       of the core grid.
+     - sign-off ``ir`` on VDDA and VSSA (not yet run)
+   * - R9
+     - Two 140 um slices and a 30 um spine did not fit a 320 um die, and the
+       H-tree centre was off the slice pins' midpoint.
+     - minor
+     - Die about 335 by 320 um, H split midway between the north and south
+       slice clock pins.
+     - floorplan check of channels and strips; flat clock skew (not yet run)
+   * - R10
+     - In scan the clk_core tree is far longer than the hclk and clk_ref
+       trees, so a chain stitched by location across trees misses hold.
+     - minor
+     - A top chain stays on one tree or has a DLLx1 lockup latch at each
+       change.
+     - scan-mode hold at SS and FF and the scan shift simulation (not yet
+       run)
+   * - S1
+     - The AXI ports are timed against an ideal internal clock, but no core
+       clock leaves the block for L2.
+     - serious
+     - Open. A forwarded clock output per AXI port changes the port list
+       and makes the AXI budgets count from that output, which the locked
+       port limits (against the mean clock arrival) do not allow for.
+     - none yet; listed as open in the README
+   * - S2
+     - An RRESP or BRESP of SLVERR ended the job as a good one, and a failed
+       pass-one read shifted every later node of the slice.
+     - serious
+     - Any non-OKAY response sets BUS_ERROR; after pass one the job ends
+       without pass two.
+     - ``test=axi_errors``
+   * - S3
+     - After an abort, read beats still owed by L2 entered the next job.
+     - serious
+     - Abort stops new AR, drops the beats owed and waits for them before
+       the pass ends; outstanding reads are in the end-of-pass rule.
+     - ``test=config_abort`` (abort with reads in flight, then a job at
+       once)
+   * - S4
+     - Compacting in place overwrote slots not yet read.
+     - minor
+     - The source and output regions must not overlap; the output is then
+       undefined, and the reference model flags it.
+     - model test of the overlap flag
+   * - S5
+     - An AHB write just after ``rst_n`` rose was answered OKAY while the
+       register file was still in reset.
+     - serious
+     - ``ahb_rst_done`` output, ``hreadyout`` low while in reset, and the
+       manager holds the port idle until ``ahb_rst_done`` is high.
+     - ``test=resets`` (write in the first cycle after ``ahb_rst_done``)
+   * - S6
+     - With N = 4,096 a 12-bit child index can never fail the range check.
+     - serious
+     - The whole 32-bit child base is compared with N.
+     - ``test=errors`` (0x00001000 and 0xFFFFFFFF at N = 4,096)
