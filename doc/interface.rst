@@ -155,8 +155,9 @@ Writes:
 * Node and leaf data go out as two streams of 32-byte aligned beats. A burst
   holds one to four beats of one stream inside one 128-byte aligned window,
   so it never crosses 4 KB. Its AW is issued only when all its beats are held
-  in the packer, and its W beats follow in AW order without gaps caused by
-  the slice. wstrb marks exactly the bytes of the region being written.
+  in the packer. Its W beats are offered in AW order, never before its AW is
+  offered, and without waiting for AWREADY, as the AXI dependency rules
+  require. wstrb marks exactly the bytes of the region being written.
 * At most four write bursts are in flight (AW issued, B not yet received).
 
 An ``rresp`` or ``bresp`` other than OKAY sets the job's BUS_ERROR. In pass

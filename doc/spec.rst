@@ -178,10 +178,17 @@ is a register.
      - boundary register
    * - 10
      - requester
-     - base added, result written to the ring
+     - tag table read, latency recorded
+   * - 11
+     - requester
+     - base added
+   * - 12
+     - rewriter
+     - pointer written to the ring
 
-Without conflicts a lookup takes 10 cycles for every pair of requester and
-bank. The spine may add up to two repeater stages where placement shows a long
+Without conflicts a lookup takes 10 cycles, from edge 0 to edge 10, for
+every pair of requester and bank. Edges 11 and 12 are the requester's own
+stages and add the same two cycles to every lookup. The spine may add up to two repeater stages where placement shows a long
 wire, equal for every pair, so the latency stays at most 13. Each requester's
 queue offers one request at a time to the arbiter of its head's bank, so a
 requester is granted at most once a cycle, receives at most one response a
@@ -256,8 +263,11 @@ Clocks and resets
 * ``hclk`` is the port, 400 MHz, asynchronous to both. In scan mode
   ``u_hclk_clkmux`` puts the hclk registers on ``ref_clk``, so one clock,
   ``clk_scan``, shifts every chain.
-* Every register outside the reset synchronizers resets synchronously,
-  because ASAP7's scan flops have no reset pin.
+* No register resets asynchronously outside the reset synchronizers,
+  because ASAP7's scan flops have no reset pin. Control registers reset
+  synchronously. Data registers whose contents are qualified by a valid bit
+  have no reset, so that synthesis can gate their clocks with ICGx1 cells
+  in place of enable muxes.
 
 .. list-table:: Crossings
    :header-rows: 1
@@ -428,3 +438,68 @@ sequencer enters a pass to the one on which it leaves it, and read back from
 PASS1_CYCLES and PASS2_CYCLES. The locked goals hold both passes to at least
 1.9 slots a cycle, which leaves about 100 cycles a pass for the L2 latency,
 the lookup pipeline and the last write responses.
+
+SEC-DED code
+------------
+
+An offset-bank entry is one 64-bit code word, and SRAM bit n holds code bit
+n. Bits 55 to 0 hold the data, {leaf offset, node offset}, unchanged. Bits 62
+to 56 hold the check bits c0 to c6, and bit 63 holds the overall parity.
+
+Data bit k has a 7-bit column h(k) in the check matrix. Bits 0 to 34 take the
+35 values of weight three in increasing order, and bits 35 to 55 take the 21
+values of weight five, also in increasing order. Check bit ci is the XOR of
+the data bits whose column has bit i set. The overall parity is the XOR of
+code bits 0 to 62, so the 64 bits of a good word have even parity.
+
+.. list-table:: Columns h(k) in hexadecimal
+   :header-rows: 1
+
+   * - Data bits
+     - h(k), h(k+1), ...
+   * - 0 to 7
+     - 07 0B 0D 0E 13 15 16 19
+   * - 8 to 15
+     - 1A 1C 23 25 26 29 2A 2C
+   * - 16 to 23
+     - 31 32 34 38 43 45 46 49
+   * - 24 to 31
+     - 4A 4C 51 52 54 58 61 62
+   * - 32 to 39
+     - 64 68 70 1F 2F 37 3B 3D
+   * - 40 to 47
+     - 3E 4F 57 5B 5D 5E 67 6B
+   * - 48 to 55
+     - 6D 6E 73 75 76 79 7A 7C
+
+On a read we recompute the check bits from the stored data. The syndrome s is
+their XOR with the stored check bits, and p is the XOR of all 64 stored bits.
+
+.. list-table:: Decoding
+   :header-rows: 1
+
+   * - s
+     - p
+     - Outcome
+   * - 0
+     - 0
+     - no error
+   * - 0
+     - 1
+     - parity bit flipped, data correct
+   * - one bit set
+     - 1
+     - check bit flipped, data correct
+   * - h(k)
+     - 1
+     - data bit k flipped and corrected
+   * - even weight, or 7F
+     - 1
+     - uncorrectable
+   * - not 0
+     - 0
+     - uncorrectable
+
+ECC_INJECT mode 1 inverts code bit 0, which is bit 0 of the node offset, and
+the read corrects it. Mode 2 inverts code bits 0 and 1, which gives s = 0C
+with p = 0, so the entry reads as uncorrectable.

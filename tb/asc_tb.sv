@@ -1,0 +1,1871 @@
+module asc_tb;
+
+  localparam int PORTS = 4;
+  localparam int MAX_SLOTS = 4096;
+  localparam int NO_RESULT = 'hFFFF;
+
+  // CASE PARAMETER WORDS
+  localparam int CASE_IMAGE = 0;
+  localparam int CASE_IMAGE_FIRST = 1;
+  localparam int CASE_COPY_SLOTS = 2;
+  localparam int CASE_NODE_COUNT = 3;
+  localparam int CASE_SRC_BASE = 4;
+  localparam int CASE_NODE_DST = 5;
+  localparam int CASE_LEAF_DST = 6;
+  localparam int CASE_ECC_INJECT = 7;
+  localparam int CASE_RESULT = 9;
+  localparam int CASE_NODE_BYTES = 10;
+  localparam int CASE_LEAF_BYTES = 11;
+  localparam int CASE_ERROR_COUNT = 12;
+  localparam int CASE_ERROR_SLOT = 13;
+  localparam int CASE_LOOKUP_ERROR = 14;
+  localparam int CASE_NODE_BASE = 15;   // four words, slice 0 first
+  localparam int CASE_LEAF_BASE = 19;
+  localparam int CASE_LOOKUPS = 23;
+
+  // REGISTER MAP
+  localparam bit [31:0] ID = 'h00;
+  localparam bit [31:0] CTRL = 'h04;
+  localparam bit [31:0] STATUS = 'h08;
+  localparam bit [31:0] IRQ_ENABLE = 'h0C;
+  localparam bit [31:0] NODE_COUNT = 'h10;
+  localparam bit [31:0] SRC_BASE_LO = 'h14;
+  localparam bit [31:0] SRC_BASE_HI = 'h18;
+  localparam bit [31:0] NODE_DST_LO = 'h1C;
+  localparam bit [31:0] NODE_DST_HI = 'h20;
+  localparam bit [31:0] LEAF_DST_LO = 'h24;
+  localparam bit [31:0] LEAF_DST_HI = 'h28;
+  localparam bit [31:0] PLL_CTRL = 'h2C;
+  localparam bit [31:0] NODE_BYTES = 'h30;
+  localparam bit [31:0] LEAF_BYTES = 'h34;
+  localparam bit [31:0] ERROR_COUNT = 'h38;
+  localparam bit [31:0] ERROR_SLOT = 'h3C;
+  localparam bit [31:0] PASS1_CYCLES = 'h40;
+  localparam bit [31:0] PASS2_CYCLES = 'h44;
+  localparam bit [31:0] LOOKUP_LATENCY = 'h48;
+  localparam bit [31:0] ECC_INJECT = 'h4C;
+
+  localparam bit [31:0] START = 'h1;
+  localparam bit [31:0] ABORT = 'h2;
+  localparam bit [31:0] PLL_RESET_VALUE = 'h0000_0B01;
+
+  // STATUS BITS
+  localparam bit [31:0] BUSY = 1 << 0;
+  localparam bit [31:0] DONE = 1 << 1;
+  localparam bit [31:0] CFG_ERROR = 1 << 2;
+  localparam bit [31:0] LOOKUP_ERROR = 1 << 3;
+  localparam bit [31:0] BUS_ERROR = 1 << 4;
+  localparam bit [31:0] ABORTED = 1 << 5;
+  localparam bit [31:0] LOCK = 1 << 6;
+  localparam bit [31:0] LOCK_LOST = 1 << 7;
+  localparam bit [31:0] CORE_RESET = 1 << 8;
+  localparam bit [31:0] PLL_PENDING = 1 << 9;
+  localparam bit [31:0] JOB_BITS = BUSY | DONE | CFG_ERROR | LOOKUP_ERROR | BUS_ERROR | ABORTED;
+
+  // PORTS OF THE DESIGN
+  logic ref_clk = 0;
+  logic hclk = 0;
+  logic rst_n = 1;
+  logic test_mode = 0;
+  logic scan_en = 0;
+  logic [11:0] scan_in = '0;
+  logic [11:0] scan_out;
+
+  logic        ahb_hsel = 0;
+  logic [31:0] ahb_haddr = '0;
+  logic [1:0]  ahb_htrans = '0;
+  logic        ahb_hwrite = 0;
+  logic [2:0]  ahb_hsize = 3'd2;
+  logic [2:0]  ahb_hburst = '0;
+  logic [3:0]  ahb_hprot = 4'b0011;
+  logic        ahb_hmastlock = 0;
+  logic        ahb_hready;
+  logic [31:0] ahb_hwdata = '0;
+  logic        ahb_hreadyout;
+  logic        ahb_hresp;
+  logic [31:0] ahb_hrdata;
+  logic        ahb_hresetn = 1;
+  logic        ahb_rst_done;
+  logic        irq;
+
+  logic         arvalid [PORTS];
+  logic         arready [PORTS];
+  logic [3:0]   arid    [PORTS];
+  logic [39:0]  araddr  [PORTS];
+  logic [7:0]   arlen   [PORTS];
+  logic [2:0]   arsize  [PORTS];
+  logic [1:0]   arburst [PORTS];
+  logic         rvalid  [PORTS];
+  logic         rready  [PORTS];
+  logic [3:0]   rid     [PORTS];
+  logic [255:0] rdata   [PORTS];
+  logic [1:0]   rresp   [PORTS];
+  logic         rlast   [PORTS];
+  logic         awvalid [PORTS];
+  logic         awready [PORTS];
+  logic [3:0]   awid    [PORTS];
+  logic [39:0]  awaddr  [PORTS];
+  logic [7:0]   awlen   [PORTS];
+  logic [2:0]   awsize  [PORTS];
+  logic [1:0]   awburst [PORTS];
+  logic         wvalid  [PORTS];
+  logic         wready  [PORTS];
+  logic [255:0] wdata   [PORTS];
+  logic [31:0]  wstrb   [PORTS];
+  logic         wlast   [PORTS];
+  logic         bvalid  [PORTS];
+  logic         bready  [PORTS];
+  logic [3:0]   bid     [PORTS];
+  logic [1:0]   bresp   [PORTS];
+
+  assign ahb_hready = ahb_hreadyout;
+
+`define ASC_TB_AXI(n) \
+    .axi``n``_arvalid (arvalid[n]), .axi``n``_arready (arready[n]), .axi``n``_arid (arid[n]), \
+    .axi``n``_araddr (araddr[n]), .axi``n``_arlen (arlen[n]), .axi``n``_arsize (arsize[n]), \
+    .axi``n``_arburst (arburst[n]), .axi``n``_rvalid (rvalid[n]), .axi``n``_rready (rready[n]), \
+    .axi``n``_rid (rid[n]), .axi``n``_rdata (rdata[n]), .axi``n``_rresp (rresp[n]), \
+    .axi``n``_rlast (rlast[n]), .axi``n``_awvalid (awvalid[n]), .axi``n``_awready (awready[n]), \
+    .axi``n``_awid (awid[n]), .axi``n``_awaddr (awaddr[n]), .axi``n``_awlen (awlen[n]), \
+    .axi``n``_awsize (awsize[n]), .axi``n``_awburst (awburst[n]), .axi``n``_wvalid (wvalid[n]), \
+    .axi``n``_wready (wready[n]), .axi``n``_wdata (wdata[n]), .axi``n``_wstrb (wstrb[n]), \
+    .axi``n``_wlast (wlast[n]), .axi``n``_bvalid (bvalid[n]), .axi``n``_bready (bready[n]), \
+    .axi``n``_bid (bid[n]), .axi``n``_bresp (bresp[n]),
+
+  asc_top dut (
+    `ASC_TB_AXI(0)
+    `ASC_TB_AXI(1)
+    `ASC_TB_AXI(2)
+    `ASC_TB_AXI(3)
+    .ref_clk       (ref_clk),
+    .hclk          (hclk),
+    .rst_n         (rst_n),
+    .ahb_hsel      (ahb_hsel),
+    .ahb_haddr     (ahb_haddr),
+    .ahb_htrans    (ahb_htrans),
+    .ahb_hwrite    (ahb_hwrite),
+    .ahb_hsize     (ahb_hsize),
+    .ahb_hburst    (ahb_hburst),
+    .ahb_hprot     (ahb_hprot),
+    .ahb_hmastlock (ahb_hmastlock),
+    .ahb_hready    (ahb_hready),
+    .ahb_hwdata    (ahb_hwdata),
+    .ahb_hreadyout (ahb_hreadyout),
+    .ahb_hresp     (ahb_hresp),
+    .ahb_hrdata    (ahb_hrdata),
+    .ahb_hresetn   (ahb_hresetn),
+    .ahb_rst_done  (ahb_rst_done),
+    .irq           (irq),
+    .test_mode     (test_mode),
+    .scan_en       (scan_en),
+    .scan_in       (scan_in),
+    .scan_out      (scan_out)
+  );
+
+`undef ASC_TB_AXI
+
+  // REPORTING
+  string test_name = "workload";
+  int errors = 0;
+  int fail_limit = 12;
+
+  function automatic void fail(string message);
+    errors++;
+    if (errors <= fail_limit) begin
+      $display("BENCH FAIL %0.1f ns %s", $realtime / 1.0, message);
+    end
+  endfunction
+
+  task automatic finish_run();
+    if (errors == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("BENCH FAIL %0d mismatches in test %s", errors, test_name);
+    end
+    $finish;
+  endtask
+
+  // CLOCKS
+  realtime ref_period = 10.0;
+  realtime core_period = 10.0 / 11.0;
+  bit clocks_ready = 0;
+
+  initial begin
+    void'($value$plusargs("period_ns=%f", ref_period));
+    core_period = ref_period / 11.0;
+    clocks_ready = 1;
+    forever begin
+      #(ref_period / 2.0) ref_clk = ~ref_clk;
+    end
+  end
+
+  initial begin
+    forever begin
+      #1.25 hclk = ~hclk;
+    end
+  end
+
+  // L2 CLOCK
+  // clk_core is not a port, so the L2 model runs on its own clock at the PLL
+  // frequency and acts half a period after each clk_core edge. The phase is
+  // taken from AXI output changes, which happen only on clk_core edges.
+  logic l2_clk = 0;
+  longint cycle = 0;
+  realtime core_edge = 0.0;
+  realtime bench_edge = -1.0;
+  bit l2_quiet = 1;
+
+  wire [PORTS*134-1:0] axi_outputs = {
+    arvalid[0], araddr[0], arlen[0], rready[0], awvalid[0], awaddr[0], awlen[0],
+    wvalid[0], wlast[0], wstrb[0], bready[0],
+    arvalid[1], araddr[1], arlen[1], rready[1], awvalid[1], awaddr[1], awlen[1],
+    wvalid[1], wlast[1], wstrb[1], bready[1],
+    arvalid[2], araddr[2], arlen[2], rready[2], awvalid[2], awaddr[2], awlen[2],
+    wvalid[2], wlast[2], wstrb[2], bready[2],
+    arvalid[3], araddr[3], arlen[3], rready[3], awvalid[3], awaddr[3], awlen[3],
+    wvalid[3], wlast[3], wstrb[3], bready[3]
+  };
+
+  always @(axi_outputs) begin
+    if (!l2_quiet && $realtime != bench_edge) begin
+      core_edge = $realtime;
+    end
+  end
+
+  initial begin
+    realtime next_edge;
+    wait (clocks_ready);
+    next_edge = core_period / 2.0;
+    core_edge = 0.0;
+    forever begin
+      #(next_edge - $realtime);
+      bench_edge = $realtime;
+      l2_clk = 1;
+      #(core_period / 4.0);
+      l2_clk = 0;
+      next_edge = next_edge + core_period;
+      next_edge = core_edge + ($floor((next_edge - core_edge) / core_period) + 0.5) * core_period;
+    end
+  end
+
+  // L2 MEMORY
+  bit [255:0] memory [bit [34:0]];
+  bit [31:0]  written [bit [34:0]];
+
+  function automatic bit [255:0] read_beat(bit [39:0] address);
+    bit [31:0] pattern;
+    if (memory.exists(address[39:5])) begin
+      return memory[address[39:5]];
+    end
+    // Unwritten memory reads as garbage with the valid bit set in every word
+    pattern = (address[36:5] * 32'h9E37_79B1) | 32'h1;
+    return {8{pattern}};
+  endfunction
+
+  // L2 OPTIONS
+  int read_latency = 40;
+  int ar_stall = 0;
+  int r_gap = 0;
+  int aw_stall = 0;
+  int w_stall = 0;
+  int b_stall = 0;
+  bit bad_read_armed = 0;
+  bit [39:0] bad_read_address = '0;
+  int bad_read_pass = 0;
+  bit bad_write_armed = 0;
+  bit [39:0] bad_write_address = '0;
+
+  function automatic bit stall(int percent);
+    return percent > 0 && ($urandom % 100) < percent;
+  endfunction
+
+  // JOB UNDER CHECK
+  string case_name;
+  bit [63:0] params [0:31];
+  bit [511:0] image [0:MAX_SLOTS-1];
+  bit [63:0] expect_nodes [0:MAX_SLOTS*8-1];
+  bit [63:0] expect_leaves [0:MAX_SLOTS*6-1];
+
+  int node_count = 0;
+  bit [39:0] src_base = '0;
+  bit [39:0] node_dst = '0;
+  bit [39:0] leaf_dst = '0;
+  longint node_bytes = 0;
+  longint leaf_bytes = 0;
+  int range_first [PORTS];
+  int range_end [PORTS];
+  bit [39:0] node_window_low [PORTS];
+  bit [39:0] node_window_high [PORTS];
+  bit [39:0] leaf_window_low [PORTS];
+  bit [39:0] leaf_window_high [PORTS];
+  bit job_regions_known = 0;
+
+  byte read_pass1 [0:MAX_SLOTS-1];
+  byte read_pass2 [0:MAX_SLOTS-1];
+  int slots_read [PORTS] = '{default: 0};
+  int ar_count = 0;
+  int aw_count = 0;
+  longint first_ar1 = -1;
+  longint last_r1 = -1;
+  longint first_ar2 = -1;
+  longint last_b2 = -1;
+  longint abort_cycle = -1;
+  int abort_slack = 24;
+
+  // RESET STATE SEEN BY THE CHECKER
+  bit reset_acted = 0;
+  bit core_reset_expected = 0;
+  bit l2_frozen = 0;
+  bit job_lost = 0;
+  bit lock_pending = 0;
+  realtime first_active = -1.0;
+
+  // L2 MODEL AND AXI CHECKER
+  typedef struct {
+    bit [39:0] address;
+    int        beats;
+    int        sent;
+    longint    ready;
+    int        pass;
+  } read_burst_t;
+
+  typedef struct {
+    bit [39:0] address;
+    int        beats;
+    int        received;
+    bit        error;
+  } write_burst_t;
+
+  typedef struct {
+    longint ready;
+    bit     error;
+  } response_t;
+
+  typedef struct {
+    bit [255:0] data;
+    bit [31:0]  strobe;
+    bit         last;
+  } write_beat_t;
+
+  read_burst_t  read_queue [PORTS][$];
+  write_burst_t write_queue [PORTS][$];
+  response_t    response_queue [PORTS][$];
+  write_beat_t  early_beats [PORTS][$];
+  int  writes_open [PORTS];
+  int  reads_open [PORTS];
+  int  read_slots_open [PORTS];
+  bit  r_hold [PORTS];
+  bit  b_hold [PORTS];
+  bit  ar_wait [PORTS];
+  bit  aw_wait [PORTS];
+  bit  w_wait [PORTS];
+  bit  w_in_burst [PORTS];
+  bit [39:0]  ar_address_seen [PORTS];
+  bit [7:0]   ar_length_seen [PORTS];
+  bit [39:0]  aw_address_seen [PORTS];
+  bit [7:0]   aw_length_seen [PORTS];
+  bit [255:0] w_data_seen [PORTS];
+  bit [31:0]  w_strobe_seen [PORTS];
+  bit         w_last_seen [PORTS];
+
+  task automatic l2_reset();
+    for (int p = 0; p < PORTS; p++) begin
+      read_queue[p].delete();
+      write_queue[p].delete();
+      response_queue[p].delete();
+      early_beats[p].delete();
+      writes_open[p] = 0;
+      reads_open[p] = 0;
+      read_slots_open[p] = 0;
+      r_hold[p] = 0;
+      b_hold[p] = 0;
+      ar_wait[p] = 0;
+      aw_wait[p] = 0;
+      w_wait[p] = 0;
+      w_in_burst[p] = 0;
+      arready[p] = 0;
+      rvalid[p] = 0;
+      rid[p] = '0;
+      rdata[p] = '0;
+      rresp[p] = '0;
+      rlast[p] = 0;
+      awready[p] = 0;
+      wready[p] = 0;
+      bvalid[p] = 0;
+      bid[p] = '0;
+      bresp[p] = '0;
+    end
+  endtask
+
+  function automatic bit l2_idle();
+    for (int p = 0; p < PORTS; p++) begin
+      if (read_queue[p].size() != 0 || write_queue[p].size() != 0 || response_queue[p].size() != 0
+          || early_beats[p].size() != 0) begin
+        return 0;
+      end
+      if (writes_open[p] != 0 || w_in_burst[p]) begin
+        return 0;
+      end
+    end
+    return 1;
+  endfunction
+
+  function automatic bit in_window(bit [39:0] address, bit [39:0] low, bit [39:0] high);
+    return address >= low && address < high;
+  endfunction
+
+  task automatic accept_read(int p);
+    read_burst_t burst;
+    longint offset;
+    int first_slot;
+    int slots;
+    int limit;
+
+    burst.address = araddr[p];
+    burst.beats = arlen[p] + 1;
+    burst.sent = 0;
+    burst.ready = cycle + read_latency;
+    burst.pass = slots_read[p] < range_end[p] - range_first[p] ? 1 : 2;
+    ar_count++;
+
+    if (arid[p] != 0 || arsize[p] != 3'd5 || arburst[p] != 2'b01) begin
+      fail($sformatf("AR %0d: arid %0d arsize %0d arburst %0d", p, arid[p], arsize[p], arburst[p]));
+    end
+    limit = burst.pass == 1 ? 127 : 15;
+    if (arlen[p] > limit) begin
+      fail($sformatf("AR %0d: arlen %0d in pass %0d", p, arlen[p], burst.pass));
+    end
+    if ((araddr[p] & 40'hFFF) + 32 * burst.beats > 4096) begin
+      fail($sformatf("AR %0d: burst at %h of %0d beats crosses 4 KB", p, araddr[p], burst.beats));
+    end
+    if (abort_cycle >= 0 && !ar_wait[p] && cycle > abort_cycle + abort_slack) begin
+      fail($sformatf("AR %0d: new read burst at %h %0d cycles after ABORT", p, araddr[p], cycle - abort_cycle));
+    end
+
+    offset = longint'(araddr[p]) - longint'(src_base);
+    slots = burst.beats / 2;
+    first_slot = offset / 64;
+    if (offset < 0 || offset % 64 != 0 || burst.beats % 2 != 0) begin
+      fail($sformatf("AR %0d: burst at %h of %0d beats is not made of whole slots", p, araddr[p], burst.beats));
+    end else if (first_slot < range_first[p] || first_slot + slots > range_end[p]) begin
+      fail($sformatf("AR %0d: slots %0d to %0d outside the range %0d to %0d", p, first_slot,
+                     first_slot + slots - 1, range_first[p], range_end[p] - 1));
+    end else begin
+      for (int slot = first_slot; slot < first_slot + slots; slot++) begin
+        if (burst.pass == 1) begin
+          read_pass1[slot]++;
+        end else begin
+          read_pass2[slot]++;
+        end
+      end
+    end
+    slots_read[p] += slots;
+
+    if (burst.pass == 1 && first_ar1 < 0) begin
+      first_ar1 = cycle;
+    end
+    if (burst.pass == 2 && first_ar2 < 0) begin
+      first_ar2 = cycle;
+    end
+
+    reads_open[p]++;
+    read_slots_open[p] += slots;
+    if (burst.pass == 1 && reads_open[p] > 2) begin
+      fail($sformatf("AR %0d: %0d read bursts outstanding in pass one", p, reads_open[p]));
+    end
+    if (burst.pass == 2 && read_slots_open[p] > 64) begin
+      fail($sformatf("AR %0d: %0d slots outstanding in pass two", p, read_slots_open[p]));
+    end
+    read_queue[p].push_back(burst);
+  endtask
+
+  task automatic accept_write_address(int p);
+    write_burst_t burst;
+    burst.address = awaddr[p];
+    burst.beats = awlen[p] + 1;
+    burst.received = 0;
+    burst.error = bad_write_armed && bad_write_address >= awaddr[p]
+                  && bad_write_address < awaddr[p] + 32 * burst.beats;
+    aw_count++;
+    if (awid[p] != 0 || awsize[p] != 3'd5 || awburst[p] != 2'b01) begin
+      fail($sformatf("AW %0d: awid %0d awsize %0d awburst %0d", p, awid[p], awsize[p], awburst[p]));
+    end
+    if (awaddr[p][4:0] != 0) begin
+      fail($sformatf("AW %0d: address %h is not beat aligned", p, awaddr[p]));
+    end
+    if (awlen[p] > 3 || awaddr[p][6:5] + awlen[p] > 3) begin
+      fail($sformatf("AW %0d: burst at %h of %0d beats leaves its 128-byte window", p, awaddr[p], burst.beats));
+    end
+    writes_open[p]++;
+    if (writes_open[p] > 4) begin
+      fail($sformatf("AW %0d: %0d write bursts without B", p, writes_open[p]));
+    end
+    write_queue[p].push_back(burst);
+    while (early_beats[p].size() != 0 && write_queue[p].size() != 0) begin
+      write_beat_t early;
+      early = early_beats[p].pop_front();
+      apply_write_beat(p, early.data, early.strobe, early.last);
+    end
+  endtask
+
+  // AXI lets a W beat complete before its AW handshake, but the beat may not
+  // be offered before its AW is. An early beat is kept for its AW, and one
+  // with no AW offered is reported and kept, so one fault does not turn into
+  // a stream of mismatches.
+  task automatic accept_write_data(int p);
+    write_beat_t early;
+    w_in_burst[p] = !wlast[p];
+    if (write_queue[p].size() == 0) begin
+      if (!awvalid[p]) begin
+        fail($sformatf("W %0d: beat offered before its write address", p));
+      end
+      early.data = wdata[p];
+      early.strobe = wstrb[p];
+      early.last = wlast[p];
+      early_beats[p].push_back(early);
+      return;
+    end
+    apply_write_beat(p, wdata[p], wstrb[p], wlast[p]);
+  endtask
+
+  task automatic apply_write_beat(int p, bit [255:0] data, bit [31:0] strobe, bit data_last);
+    bit [39:0] address;
+    bit [39:0] byte_address;
+    bit [255:0] beat;
+    bit last;
+    int outside;
+    response_t response;
+
+    address = write_queue[p][0].address + 32 * write_queue[p][0].received;
+    last = write_queue[p][0].received + 1 == write_queue[p][0].beats;
+    if (data_last != last) begin
+      fail($sformatf("W %0d: wlast %0d on beat %0d of %0d at %h", p, data_last, write_queue[p][0].received,
+                     write_queue[p][0].beats, address));
+    end
+
+    outside = 0;
+    beat = read_beat(address);
+    for (int k = 0; k < 32; k++) begin
+      if (strobe[k]) begin
+        byte_address = address + k;
+        if (!job_regions_known
+            || !(in_window(byte_address, node_window_low[p], node_window_high[p])
+                 || in_window(byte_address, leaf_window_low[p], leaf_window_high[p]))) begin
+          outside++;
+        end
+        beat[8*k +: 8] = data[8*k +: 8];
+      end
+    end
+    if (outside != 0) begin
+      fail($sformatf("W %0d: %0d strobed bytes of the beat at %h lie outside the slice's part of the output",
+                     p, outside, address));
+    end
+    memory[address[39:5]] = beat;
+    if (written.exists(address[39:5])) begin
+      written[address[39:5]] |= strobe;
+    end else begin
+      written[address[39:5]] = strobe;
+    end
+
+    write_queue[p][0].received++;
+    if (last) begin
+      response.ready = cycle + 3 + ($urandom % 3);
+      response.error = write_queue[p][0].error;
+      response_queue[p].push_back(response);
+      void'(write_queue[p].pop_front());
+    end
+  endtask
+
+  task automatic drive_read(int p);
+    bit [39:0] address;
+    if (r_hold[p]) begin
+      return;
+    end
+    rvalid[p] = 0;
+    if (read_queue[p].size() == 0 || cycle < read_queue[p][0].ready || stall(r_gap)) begin
+      return;
+    end
+    address = read_queue[p][0].address + 32 * read_queue[p][0].sent;
+    rvalid[p] = 1;
+    rdata[p] = read_beat(address);
+    rlast[p] = read_queue[p][0].sent + 1 == read_queue[p][0].beats;
+    rid[p] = '0;
+    rresp[p] = 2'b00;
+    if (bad_read_armed && address == bad_read_address && read_queue[p][0].pass == bad_read_pass) begin
+      rresp[p] = 2'b10;
+      bad_read_armed = 0;
+    end
+  endtask
+
+  task automatic drive_response(int p);
+    if (b_hold[p]) begin
+      return;
+    end
+    bvalid[p] = 0;
+    if (response_queue[p].size() == 0 || cycle < response_queue[p][0].ready || stall(b_stall)) begin
+      return;
+    end
+    bvalid[p] = 1;
+    bid[p] = '0;
+    bresp[p] = response_queue[p][0].error ? 2'b10 : 2'b00;
+  endtask
+
+  always @(posedge l2_clk) begin
+    cycle++;
+    for (int p = 0; p < PORTS; p++) begin
+      if (reset_acted && (!rst_n || core_reset_expected)
+          && (arvalid[p] !== 1'b0 || rready[p] !== 1'b0 || awvalid[p] !== 1'b0 || wvalid[p] !== 1'b0
+              || bready[p] !== 1'b0)) begin
+        fail($sformatf("AXI %0d: VALID or READY high while the core is in reset", p));
+      end
+      if (job_lost && rst_n && (arvalid[p] || awvalid[p] || wvalid[p])) begin
+        fail($sformatf("AXI %0d: transfer offered after the job was lost", p));
+      end
+      if (lock_pending && first_active < 0.0
+          && (arvalid[p] || rready[p] || awvalid[p] || wvalid[p] || bready[p])) begin
+        first_active = $realtime;
+      end
+    end
+
+    if (!reset_acted || !rst_n || l2_frozen) begin
+      l2_reset();
+    end else begin
+      for (int p = 0; p < PORTS; p++) begin
+        // AR
+        if (ar_wait[p] && (!arvalid[p] || araddr[p] != ar_address_seen[p] || arlen[p] != ar_length_seen[p])) begin
+          fail($sformatf("AR %0d: arvalid or payload changed before arready", p));
+        end
+        arready[p] = !stall(ar_stall);
+        if (arvalid[p] && arready[p]) begin
+          accept_read(p);
+        end
+        ar_wait[p] = arvalid[p] && !arready[p];
+        ar_address_seen[p] = araddr[p];
+        ar_length_seen[p] = arlen[p];
+
+        // R
+        drive_read(p);
+        if (rvalid[p] && rready[p]) begin
+          if (read_queue[p][0].pass == 1) begin
+            last_r1 = cycle;
+          end
+          read_queue[p][0].sent++;
+          if (read_queue[p][0].sent == read_queue[p][0].beats) begin
+            reads_open[p]--;
+            read_slots_open[p] -= read_queue[p][0].beats / 2;
+            void'(read_queue[p].pop_front());
+          end
+        end
+        r_hold[p] = rvalid[p] && !rready[p];
+
+        // AW
+        if (aw_wait[p] && (!awvalid[p] || awaddr[p] != aw_address_seen[p] || awlen[p] != aw_length_seen[p])) begin
+          fail($sformatf("AW %0d: awvalid or payload changed before awready", p));
+        end
+        awready[p] = !stall(aw_stall);
+        if (awvalid[p] && awready[p]) begin
+          accept_write_address(p);
+        end
+        aw_wait[p] = awvalid[p] && !awready[p];
+        aw_address_seen[p] = awaddr[p];
+        aw_length_seen[p] = awlen[p];
+
+        // W
+        if (w_wait[p] && (!wvalid[p] || wdata[p] != w_data_seen[p] || wstrb[p] != w_strobe_seen[p]
+                          || wlast[p] != w_last_seen[p])) begin
+          fail($sformatf("W %0d: wvalid or payload changed before wready", p));
+        end
+        if (w_in_burst[p] && !wvalid[p]) begin
+          fail($sformatf("W %0d: gap in the middle of a write burst", p));
+        end
+        wready[p] = !stall(w_stall);
+        if (wvalid[p] && wready[p]) begin
+          accept_write_data(p);
+        end
+        w_wait[p] = wvalid[p] && !wready[p];
+        w_data_seen[p] = wdata[p];
+        w_strobe_seen[p] = wstrb[p];
+        w_last_seen[p] = wlast[p];
+
+        // B
+        drive_response(p);
+        if (bvalid[p] && bready[p]) begin
+          void'(response_queue[p].pop_front());
+          writes_open[p]--;
+          last_b2 = cycle;
+        end
+        b_hold[p] = bvalid[p] && !bready[p];
+      end
+    end
+  end
+
+  // AHB-LITE MANAGER
+  // Transfers are driven on the falling edge of hclk and the response is read
+  // shortly after, both ahead of the rising edge that the subordinate uses.
+  typedef struct {
+    bit        write;
+    bit [31:0] address;
+    bit [31:0] data;
+    bit [2:0]  size;
+    bit        expect_error;
+    bit        clear_done_until_irq;
+    bit [31:0] read_data;
+    bit        error;
+  } ahb_op_t;
+
+  ahb_op_t ahb_ops [$];
+
+  function automatic void ahb_queue(bit write, bit [31:0] address, bit [31:0] data, bit expect_error = 0,
+                                    bit [2:0] size = 3'd2);
+    ahb_op_t op;
+    op.write = write;
+    op.address = address;
+    op.data = data;
+    op.size = size;
+    op.expect_error = expect_error;
+    op.clear_done_until_irq = 0;
+    ahb_ops.push_back(op);
+  endfunction
+
+  // Runs the queued transfers back to back. With aligned set the first address
+  // phase goes out on the current falling edge, and with until_irq set no new
+  // transfer starts once irq is high.
+  task automatic ahb_run(bit aligned = 0, bit until_irq = 0);
+    int address_index = -1;
+    int data_index = -1;
+    int next_index = 0;
+    bit sampled = 1;
+    bit error_cycle = 0;
+    int guard = 0;
+
+    if (!aligned) begin
+      @(negedge hclk);
+    end
+    forever begin
+      // Operation whose address was taken at the last rising edge
+      if (sampled) begin
+        data_index = address_index;
+        address_index = -1;
+        if (data_index >= 0 && ahb_ops[data_index].write) begin
+          ahb_hwdata = ahb_ops[data_index].data;
+        end
+      end
+      if (data_index >= 0 && ahb_ops[data_index].clear_done_until_irq) begin
+        ahb_hwdata = irq ? 32'h0 : DONE;
+      end
+
+      // Address phase
+      if (sampled) begin
+        if (next_index < ahb_ops.size() && !(until_irq && irq)) begin
+          address_index = next_index;
+          next_index++;
+          ahb_hsel = 1;
+          ahb_htrans = 2'b10;
+          ahb_haddr = ahb_ops[address_index].address;
+          ahb_hwrite = ahb_ops[address_index].write;
+          ahb_hsize = ahb_ops[address_index].size;
+        end else begin
+          ahb_hsel = 0;
+          ahb_htrans = 2'b00;
+          ahb_hwrite = 0;
+          ahb_hsize = 3'd2;
+        end
+      end
+
+      // Response for the coming rising edge, read once the subordinate has
+      // settled on the new address phase
+      #0.5;
+      sampled = ahb_hready;
+      if (data_index >= 0) begin
+        if (ahb_hreadyout) begin
+          if (error_cycle && !ahb_hresp) begin
+            fail($sformatf("AHB %h: ERROR response not held for its second cycle", ahb_ops[data_index].address));
+          end
+          if (!error_cycle && ahb_hresp) begin
+            fail($sformatf("AHB %h: ERROR response without its first cycle", ahb_ops[data_index].address));
+          end
+          ahb_ops[data_index].error = ahb_hresp;
+          ahb_ops[data_index].read_data = ahb_hrdata;
+          if (ahb_hresp != ahb_ops[data_index].expect_error) begin
+            fail($sformatf("AHB %s %h size %0d: %s response where %s is required",
+                           ahb_ops[data_index].write ? "write" : "read", ahb_ops[data_index].address,
+                           ahb_ops[data_index].size, ahb_hresp ? "ERROR" : "OKAY",
+                           ahb_ops[data_index].expect_error ? "ERROR" : "OKAY"));
+          end
+          error_cycle = 0;
+          data_index = -1;
+        end else if (ahb_hresp) begin
+          if (error_cycle) begin
+            fail("AHB: ERROR response longer than two cycles");
+          end
+          error_cycle = 1;
+        end else begin
+          fail($sformatf("AHB %h: wait state", ahb_ops[data_index].address));
+        end
+      end
+      if (data_index < 0 && address_index < 0 && (next_index >= ahb_ops.size() || (until_irq && irq))) begin
+        break;
+      end
+      guard++;
+      if (guard > 10 * ahb_ops.size() + 100) begin
+        fail("AHB: transfers never completed");
+        break;
+      end
+      @(negedge hclk);
+    end
+    ahb_hsel = 0;
+    ahb_htrans = 2'b00;
+  endtask
+
+  task automatic ahb_write(bit [31:0] address, bit [31:0] data, bit expect_error = 0);
+    ahb_ops.delete();
+    ahb_queue(1, address, data, expect_error);
+    ahb_run();
+  endtask
+
+  task automatic ahb_read(bit [31:0] address, output bit [31:0] data, input bit expect_error = 0);
+    ahb_ops.delete();
+    ahb_queue(0, address, 0, expect_error);
+    ahb_run();
+    data = ahb_ops[0].read_data;
+  endtask
+
+  task automatic expect_register(bit [31:0] address, bit [31:0] expected, bit [31:0] mask = 32'hFFFF_FFFF);
+    bit [31:0] value;
+    ahb_read(address, value);
+    if ((value & mask) != (expected & mask)) begin
+      fail($sformatf("register %h reads %h, expected %h under mask %h", address, value, expected, mask));
+    end
+  endtask
+
+  task automatic read_status(output bit [31:0] value);
+    ahb_read(STATUS, value);
+  endtask
+
+  task automatic hclk_wait(int cycles);
+    repeat (cycles) @(negedge hclk);
+  endtask
+
+  // CASES
+  function automatic string case_path(string name);
+    return {"tests/cases/", name, ".hex"};
+  endfunction
+
+  task automatic load_case(string name, bit load_memory = 1);
+    int image_first;
+    int copy_slots;
+    int result;
+    bit [39:0] beat_address;
+
+    case_name = name;
+    foreach (params[i]) begin
+      params[i] = '1;
+    end
+    $readmemh(case_path(name), params);
+    if (params[CASE_NODE_COUNT] == '1) begin
+      fail($sformatf("case %s could not be read", name));
+      return;
+    end
+    image_first = int'(params[CASE_IMAGE_FIRST]);
+    copy_slots = int'(params[CASE_COPY_SLOTS]);
+    node_count = int'(params[CASE_NODE_COUNT]);
+    src_base = params[CASE_SRC_BASE][39:0];
+    node_dst = params[CASE_NODE_DST][39:0];
+    leaf_dst = params[CASE_LEAF_DST][39:0];
+    result = int'(params[CASE_RESULT]);
+    node_bytes = params[CASE_NODE_BYTES];
+    leaf_bytes = params[CASE_LEAF_BYTES];
+
+    if (load_memory) begin
+      foreach (image[i]) begin
+        image[i] = '0;
+      end
+      $readmemh(case_path($sformatf("image%0d", params[CASE_IMAGE])), image);
+      for (int i = 0; i < copy_slots; i++) begin
+        beat_address = src_base + 64 * i;
+        memory[beat_address[39:5]] = image[image_first + i][255:0];
+        memory[beat_address[39:5] + 1] = image[image_first + i][511:256];
+      end
+    end
+    if (result != NO_RESULT) begin
+      if (node_bytes > 0) begin
+        $readmemh(case_path($sformatf("nodes%0d", result)), expect_nodes, 0, int'(node_bytes / 8) - 1);
+      end
+      if (leaf_bytes > 0) begin
+        $readmemh(case_path($sformatf("leaves%0d", result)), expect_leaves, 0, int'(leaf_bytes / 8) - 1);
+      end
+    end
+  endtask
+
+  task automatic configure(bit [31:0] inject = '1);
+    ahb_ops.delete();
+    ahb_queue(1, NODE_COUNT, node_count);
+    ahb_queue(1, SRC_BASE_LO, src_base[31:0]);
+    ahb_queue(1, SRC_BASE_HI, {24'h0, src_base[39:32]});
+    ahb_queue(1, NODE_DST_LO, node_dst[31:0]);
+    ahb_queue(1, NODE_DST_HI, {24'h0, node_dst[39:32]});
+    ahb_queue(1, LEAF_DST_LO, leaf_dst[31:0]);
+    ahb_queue(1, LEAF_DST_HI, {24'h0, leaf_dst[39:32]});
+    ahb_queue(1, ECC_INJECT, inject == '1 ? params[CASE_ECC_INJECT][31:0] : inject);
+    ahb_run();
+  endtask
+
+  // Clears the tracking of the previous job and sets the windows that the
+  // checker allows each port to write.
+  task automatic job_begin();
+    int quarter;
+    longint node_end;
+    longint leaf_end;
+
+    quarter = (node_count + 3) / 4;
+    for (int p = 0; p < PORTS; p++) begin
+      range_first[p] = p * quarter < node_count ? p * quarter : node_count;
+      range_end[p] = (p + 1) * quarter < node_count ? (p + 1) * quarter : node_count;
+      node_end = p == PORTS - 1 ? node_bytes : longint'(params[CASE_NODE_BASE + p + 1]);
+      leaf_end = p == PORTS - 1 ? leaf_bytes : longint'(params[CASE_LEAF_BASE + p + 1]);
+      node_window_low[p] = node_dst + params[CASE_NODE_BASE + p];
+      node_window_high[p] = node_dst + node_end;
+      leaf_window_low[p] = leaf_dst + params[CASE_LEAF_BASE + p];
+      leaf_window_high[p] = leaf_dst + leaf_end;
+      slots_read[p] = 0;
+    end
+    job_regions_known = 1;
+    foreach (read_pass1[i]) begin
+      read_pass1[i] = 0;
+      read_pass2[i] = 0;
+    end
+    ar_count = 0;
+    aw_count = 0;
+    first_ar1 = -1;
+    last_r1 = -1;
+    first_ar2 = -1;
+    last_b2 = -1;
+    abort_cycle = -1;
+    written.delete();
+  endtask
+
+  // Writes START and reads STATUS in the very next transfer
+  task automatic start_job(bit expect_refused = 0);
+    bit [31:0] status;
+    job_begin();
+    ahb_ops.delete();
+    ahb_queue(1, CTRL, START);
+    ahb_queue(0, STATUS, 0);
+    ahb_run();
+    status = ahb_ops[1].read_data;
+    if (expect_refused) begin
+      if ((status & (BUSY | CFG_ERROR)) != CFG_ERROR) begin
+        fail($sformatf("refused START: STATUS %h, expected CFG_ERROR and not BUSY", status));
+      end
+    end else if ((status & JOB_BITS) != BUSY) begin
+      fail($sformatf("STATUS right after START reads %h, expected BUSY alone among bits 5:0", status));
+    end
+  endtask
+
+  task automatic wait_not_busy(output bit [31:0] status, input int limit_us = 20);
+    realtime limit;
+    limit = $realtime + limit_us * 1000.0;
+    forever begin
+      read_status(status);
+      if (!(status & BUSY)) begin
+        break;
+      end
+      if ($realtime > limit) begin
+        fail($sformatf("BUSY did not fall within %0d us", limit_us));
+        break;
+      end
+      hclk_wait(8);
+    end
+  endtask
+
+  // Polls STATUS until DONE and not BUSY
+  task automatic wait_job_end(output bit [31:0] status, input int limit_us = 60);
+    realtime limit;
+    limit = $realtime + limit_us * 1000.0;
+    forever begin
+      read_status(status);
+      if ((status & (DONE | BUSY)) == DONE) begin
+        break;
+      end
+      if ($realtime > limit) begin
+        fail($sformatf("job did not end within %0d us, STATUS %h", limit_us, status));
+        break;
+      end
+      hclk_wait(16);
+    end
+  endtask
+
+  task automatic check_regions();
+    bit [39:0] address;
+    bit [7:0] expected;
+    int wrong;
+    int unwritten;
+
+    wrong = 0;
+    unwritten = 0;
+    for (longint k = 0; k < node_bytes + leaf_bytes; k++) begin
+      if (k < node_bytes) begin
+        address = node_dst + k;
+        expected = expect_nodes[k / 8][8 * (k % 8) +: 8];
+      end else begin
+        address = leaf_dst + (k - node_bytes);
+        expected = expect_leaves[(k - node_bytes) / 8][8 * ((k - node_bytes) % 8) +: 8];
+      end
+      if (!written.exists(address[39:5]) || !written[address[39:5]][address[4:0]]) begin
+        unwritten++;
+        if (unwritten <= 3) begin
+          fail($sformatf("output byte %h (%s region offset %0d) was not written", address,
+                         k < node_bytes ? "node" : "leaf", k < node_bytes ? k : k - node_bytes));
+        end
+      end else if (read_beat(address)[8 * address[4:0] +: 8] != expected) begin
+        wrong++;
+        if (wrong <= 3) begin
+          fail($sformatf("output byte %h (%s region offset %0d) is %h, expected %h", address,
+                         k < node_bytes ? "node" : "leaf", k < node_bytes ? k : k - node_bytes,
+                         read_beat(address)[8 * address[4:0] +: 8], expected));
+        end
+      end
+    end
+    if (wrong + unwritten > 0) begin
+      fail($sformatf("%0d output bytes wrong and %0d not written", wrong, unwritten));
+    end
+  endtask
+
+  task automatic check_reads(bit pass_two);
+    int missing;
+    missing = 0;
+    for (int slot = 0; slot < node_count; slot++) begin
+      if (read_pass1[slot] != 1 || read_pass2[slot] != (pass_two ? 1 : 0)) begin
+        missing++;
+        if (missing <= 3) begin
+          fail($sformatf("slot %0d read %0d times in pass one and %0d in pass two", slot, read_pass1[slot],
+                         read_pass2[slot]));
+        end
+      end
+    end
+  endtask
+
+  task automatic check_cycles(bit pass_two, output bit [31:0] pass1, output bit [31:0] pass2);
+    longint span;
+    ahb_read(PASS1_CYCLES, pass1);
+    ahb_read(PASS2_CYCLES, pass2);
+    span = last_r1 - first_ar1;
+    if (first_ar1 < 0 || pass1 < span || pass1 > span + 200) begin
+      fail($sformatf("PASS1_CYCLES %0d against %0d cycles from the first AR to the last R beat", pass1, span));
+    end
+    if (!pass_two) begin
+      if (pass2 != 0 || first_ar2 >= 0 || aw_count != 0) begin
+        fail($sformatf("pass two ran: PASS2_CYCLES %0d, %0d write bursts", pass2, aw_count));
+      end
+    end else begin
+      span = last_b2 - first_ar2;
+      if (first_ar2 < 0 || last_b2 < 0 || pass2 < span || pass2 > span + 200) begin
+        fail($sformatf("PASS2_CYCLES %0d against %0d cycles from the first AR to the last B", pass2, span));
+      end
+    end
+  endtask
+
+  // A lookup takes at least the 10 edges of its path, and a slice that made
+  // one lookup has its least equal to its most.
+  task automatic check_latency(output bit [31:0] latency);
+    ahb_read(LOOKUP_LATENCY, latency);
+    for (int p = 0; p < PORTS; p++) begin
+      if (params[CASE_LOOKUPS + p] != 0) begin
+        if (latency[8*p +: 4] < 10 || latency[8*p +: 4] > latency[8*p + 4 +: 4]
+            || (params[CASE_LOOKUPS + p] == 1 && latency[8*p +: 4] != latency[8*p + 4 +: 4])) begin
+          fail($sformatf("LOOKUP_LATENCY %h: slice %0d made %0d lookups, least %0d most %0d", latency, p,
+                         params[CASE_LOOKUPS + p], latency[8*p +: 4], latency[8*p + 4 +: 4]));
+        end
+      end
+    end
+  endtask
+
+  // Checks a job that ran both passes against the case's expected output
+  task automatic check_job(bit [31:0] status, bit bus_error = 0);
+    bit [31:0] expected;
+    bit [31:0] pass1;
+    bit [31:0] pass2;
+    bit [31:0] latency;
+    if (!l2_idle()) begin
+      fail("L2 still has transfers open after the job ended");
+    end
+    expected = DONE | (params[CASE_LOOKUP_ERROR] != 0 ? LOOKUP_ERROR : 0) | (bus_error ? BUS_ERROR : 0);
+    if ((status & JOB_BITS) != expected) begin
+      fail($sformatf("STATUS %h at the end of the job, expected %h in bits 5:0", status, expected));
+    end
+    if ((status & (LOCK | CORE_RESET | PLL_PENDING)) != LOCK) begin
+      fail($sformatf("STATUS %h: LOCK, CORE_RESET or PLL_PENDING wrong after a job", status));
+    end
+    ahb_ops.delete();
+    ahb_queue(0, NODE_BYTES, 0);
+    ahb_queue(0, LEAF_BYTES, 0);
+    ahb_queue(0, ERROR_COUNT, 0);
+    ahb_queue(0, ERROR_SLOT, 0);
+    ahb_run();
+    if (ahb_ops[0].read_data != node_bytes || ahb_ops[1].read_data != leaf_bytes) begin
+      fail($sformatf("NODE_BYTES %0d LEAF_BYTES %0d, expected %0d and %0d", ahb_ops[0].read_data,
+                     ahb_ops[1].read_data, node_bytes, leaf_bytes));
+    end
+    if (ahb_ops[2].read_data != params[CASE_ERROR_COUNT] || ahb_ops[3].read_data != params[CASE_ERROR_SLOT]) begin
+      fail($sformatf("ERROR_COUNT %0d ERROR_SLOT %h, expected %0d and %h", ahb_ops[2].read_data,
+                     ahb_ops[3].read_data, params[CASE_ERROR_COUNT], params[CASE_ERROR_SLOT]));
+    end
+    check_regions();
+    check_reads(1);
+    check_cycles(1, pass1, pass2);
+    check_latency(latency);
+    $display("job %s: N %0d, pass one %0d cycles, pass two %0d cycles, LOOKUP_LATENCY %h, %0d errors",
+             case_name, node_count, pass1, pass2, latency, params[CASE_ERROR_COUNT]);
+  endtask
+
+  task automatic run_case(string name, bit load_memory = 1);
+    bit [31:0] status;
+    load_case(name, load_memory);
+    configure();
+    start_job();
+    wait_job_end(status);
+    check_job(status);
+  endtask
+
+  task automatic clear_done();
+    ahb_write(STATUS, DONE | CFG_ERROR | LOCK_LOST);
+  endtask
+
+  // RESET AND LOCK
+  // Polls STATUS until the core is out of reset. The AXI ports may wake a few
+  // cycles before STATUS shows it, but never much earlier.
+  task automatic wait_lock(int limit_us = 20);
+    bit [31:0] status;
+    realtime limit;
+    realtime lock_seen;
+    limit = $realtime + limit_us * 1000.0;
+    lock_seen = -1.0;
+    forever begin
+      read_status(status);
+      if ((status & LOCK) && lock_seen < 0.0) begin
+        lock_seen = $realtime;
+      end
+      if ((status & (LOCK | CORE_RESET)) == LOCK) begin
+        break;
+      end
+      if ($realtime > limit) begin
+        fail($sformatf("no lock within %0d us, STATUS %h", limit_us, status));
+        break;
+      end
+    end
+    if (lock_pending && first_active >= 0.0 && first_active < lock_seen - 30.0) begin
+      fail($sformatf("AXI VALID or READY high at %0.1f ns, before lock was reported at %0.1f ns", first_active,
+                     lock_seen));
+    end
+    lock_pending = 0;
+  endtask
+
+  task automatic release_rst_n();
+    @(posedge l2_clk);
+    lock_pending = 1;
+    first_active = -1.0;
+    #0.1 rst_n = 1;
+    wait_rst_done();
+    wait_lock();
+    l2_quiet = 0;
+  endtask
+
+  task automatic wait_rst_done();
+    int guard;
+    guard = 0;
+    while (ahb_rst_done !== 1'b1) begin
+      @(negedge hclk);
+      guard++;
+      if (guard > 200) begin
+        fail("ahb_rst_done did not rise");
+        break;
+      end
+    end
+  endtask
+
+  // The reset starts high so that its falling edge reaches the asynchronous
+  // reset synchronizers whatever their starting state.
+  task automatic power_on();
+    l2_quiet = 1;
+    #1.0 rst_n = 0;
+    repeat (2) @(posedge hclk);
+    reset_acted = 1;
+    repeat (3) @(posedge ref_clk);
+    release_rst_n();
+  endtask
+
+  // Checks the hclk side while rst_n or ahb_hresetn is low
+  always @(negedge hclk) begin
+    if (reset_acted && ahb_rst_done === 1'b0 && ahb_hreadyout !== 1'b0) begin
+      fail("ahb_hreadyout high while ahb_rst_done is low");
+    end
+  end
+
+  // WATCHDOG
+  initial begin
+    wait (clocks_ready);
+    #(400_000.0);
+    fail("watchdog: the run did not finish");
+    finish_run();
+  end
+
+  // TESTS
+  task automatic test_workload();
+    bit [31:0] pass1;
+    bit [31:0] pass2;
+    run_case("workload");
+    ahb_read(PASS1_CYCLES, pass1);
+    ahb_read(PASS2_CYCLES, pass2);
+    $display("FIGURE slots %0d", node_count);
+    $display("FIGURE pass1_cycles %0d", pass1);
+    $display("FIGURE pass2_cycles %0d", pass2);
+  endtask
+
+  task automatic test_odd();
+    string names [6] = '{"odd_n1", "odd_n3", "odd_n5", "odd_n100", "odd_n4000", "odd_n4096"};
+    foreach (names[i]) begin
+      run_case(names[i]);
+    end
+  endtask
+
+  task automatic test_errors();
+    string names [7] = '{"lookup_errors", "range_errors", "ecc_single", "ecc_double", "ecc_double_leaf",
+                         "ecc_mode3", "ecc_outside"};
+    run_case("workload");
+    foreach (names[i]) begin
+      run_case(names[i]);
+    end
+  endtask
+
+  task automatic test_axi_errors();
+    bit [31:0] status;
+    bit [31:0] pass1;
+    bit [31:0] pass2;
+
+    // SLVERR on a read in pass one: the pass completes, pass two does not run
+    load_case("lookup_errors");
+    configure();
+    bad_read_address = src_base + 64 * 600;
+    bad_read_pass = 1;
+    bad_read_armed = 1;
+    start_job();
+    wait_job_end(status);
+    if (bad_read_armed) begin
+      fail("the SLVERR read was never made");
+    end
+    if ((status & JOB_BITS) != (DONE | BUS_ERROR)) begin
+      fail($sformatf("STATUS %h after a pass-one read error, expected DONE and BUS_ERROR", status));
+    end
+    if (!l2_idle()) begin
+      fail("L2 still has transfers open after the job ended");
+    end
+    check_reads(0);
+    check_cycles(0, pass1, pass2);
+
+    // SLVERR on a write response in pass two: the job completes with BUS_ERROR
+    load_case("lookup_errors", 0);
+    configure();
+    bad_write_address = node_dst + node_bytes / 2;
+    bad_write_armed = 1;
+    start_job();
+    wait_job_end(status);
+    bad_write_armed = 0;
+    check_job(status, 1);
+
+    // SLVERR on a read in pass two: the data is used as it arrived
+    load_case("ecc_double", 1);
+    configure();
+    bad_read_address = src_base + 64 * 70 + 32;
+    bad_read_pass = 2;
+    bad_read_armed = 1;
+    start_job();
+    wait_job_end(status);
+    if (bad_read_armed) begin
+      fail("the SLVERR read was never made");
+    end
+    check_job(status, 1);
+
+    // The next START clears BUS_ERROR
+    run_case("ecc_single");
+  endtask
+
+  task automatic test_config();
+    bit [31:0] status;
+    bit [31:0] value;
+    string refused [5] = '{"refuse_n0", "refuse_n4097", "refuse_src", "refuse_node", "refuse_leaf"};
+
+    // Refused STARTs: OKAY response, CFG_ERROR, no job
+    foreach (refused[i]) begin
+      load_case(refused[i], 0);
+      configure();
+      start_job(1);
+      hclk_wait(200);
+      read_status(status);
+      if ((status & JOB_BITS) != CFG_ERROR) begin
+        fail($sformatf("%s: STATUS %h, expected CFG_ERROR alone", refused[i], status));
+      end
+      if (ar_count != 0) begin
+        fail($sformatf("%s: a refused START read %0d bursts", refused[i], ar_count));
+      end
+      ahb_write(STATUS, CFG_ERROR);
+      expect_register(STATUS, 0, JOB_BITS);
+    end
+
+    // A node count above 13 bits wraps to 0 and is refused
+    ahb_write(NODE_COUNT, 32'h0000_2000);
+    expect_register(NODE_COUNT, 0);
+    start_job(1);
+    ahb_write(STATUS, CFG_ERROR);
+
+    // ERROR responses that change nothing
+    ahb_write(IRQ_ENABLE, 32'h0000_0001);
+    ahb_ops.delete();
+    ahb_queue(0, ID, 0, 1, 3'd0);
+    ahb_queue(0, ID, 0, 1, 3'd1);
+    ahb_queue(1, IRQ_ENABLE, 32'h3, 1, 3'd1);
+    ahb_queue(1, IRQ_ENABLE, 32'h3, 1, 3'd0);
+    ahb_queue(1, IRQ_ENABLE, 32'h3, 1, 3'd3);
+    ahb_queue(0, IRQ_ENABLE + 1, 0, 1);
+    ahb_queue(1, IRQ_ENABLE + 2, 32'h3, 1);
+    ahb_queue(0, 32'h50, 0, 1);
+    ahb_queue(1, 32'h54, 32'h3, 1);
+    ahb_queue(0, 32'hFC, 0, 1);
+    ahb_queue(1, 32'h80, 32'h3, 1);
+    ahb_queue(1, ID, 32'h3, 1);
+    ahb_queue(1, NODE_BYTES, 32'h3, 1);
+    ahb_queue(1, LEAF_BYTES, 32'h3, 1);
+    ahb_queue(1, ERROR_COUNT, 32'h3, 1);
+    ahb_queue(1, ERROR_SLOT, 32'h3, 1);
+    ahb_queue(1, PASS1_CYCLES, 32'h3, 1);
+    ahb_queue(1, PASS2_CYCLES, 32'h3, 1);
+    ahb_queue(1, LOOKUP_LATENCY, 32'h3, 1);
+    ahb_queue(0, IRQ_ENABLE, 0);
+    ahb_queue(0, NODE_BYTES, 0);
+    ahb_queue(0, CTRL, 0);
+    ahb_queue(0, 32'hABCD_EF00, 0);
+    ahb_run();
+    if (ahb_ops[19].read_data != 1) begin
+      fail($sformatf("IRQ_ENABLE reads %h after refused writes, expected 1", ahb_ops[19].read_data));
+    end
+    if (ahb_ops[20].read_data != 0 || ahb_ops[21].read_data != 0) begin
+      fail("a write to a read-only register or CTRL read changed a value");
+    end
+    if (ahb_ops[22].read_data != 32'h4153_4301) begin
+      fail($sformatf("address bits 31:8 are not ignored: %h", ahb_ops[22].read_data));
+    end
+    ahb_write(IRQ_ENABLE, 0);
+    ahb_write(32'h60, 0, 1);
+    ahb_ops.delete();
+    ahb_queue(0, IRQ_ENABLE, 0, 1, 3'd1);
+    ahb_run();
+
+    // ABORT while idle does nothing
+    ahb_write(CTRL, ABORT);
+    read_status(status);
+    if ((status & JOB_BITS) != 0) begin
+      fail($sformatf("ABORT while idle: STATUS %h", status));
+    end
+
+    // START and configuration writes while BUSY, the first one followed by an
+    // idle bus so that the second ERROR cycle cannot lean on the next transfer
+    load_case("odd_n4000");
+    configure();
+    start_job();
+    ahb_write(CTRL, START, 1);
+    ahb_ops.delete();
+    ahb_queue(1, CTRL, START, 1);
+    ahb_queue(1, NODE_COUNT, 32'h5, 1);
+    ahb_queue(1, SRC_BASE_LO, 32'h0, 1);
+    ahb_queue(1, SRC_BASE_HI, 32'h0, 1);
+    ahb_queue(1, NODE_DST_LO, 32'h0, 1);
+    ahb_queue(1, NODE_DST_HI, 32'h0, 1);
+    ahb_queue(1, LEAF_DST_LO, 32'h0, 1);
+    ahb_queue(1, LEAF_DST_HI, 32'h0, 1);
+    ahb_queue(1, ECC_INJECT, 32'h0001_0002, 1);
+    ahb_queue(0, NODE_COUNT, 0);
+    ahb_queue(0, NODE_DST_LO, 0);
+    ahb_queue(0, ECC_INJECT, 0);
+    ahb_queue(1, STATUS, DONE);
+    ahb_run();
+    if (ahb_ops[9].read_data != node_count || ahb_ops[10].read_data != node_dst[31:0]
+        || ahb_ops[11].read_data != 0) begin
+      fail("a configuration write while BUSY changed its register");
+    end
+    wait_job_end(status);
+    check_job(status);
+    clear_done();
+  endtask
+
+  task automatic test_abort();
+    bit [31:0] status;
+
+    // Abort in pass one with read bursts owed
+    read_latency = 90;
+    load_case("workload");
+    configure();
+    start_job();
+    wait (slots_read[0] >= 300);
+    ahb_write(CTRL, ABORT);
+    abort_cycle = cycle;
+    wait_job_end(status);
+    if ((status & JOB_BITS) != (DONE | ABORTED)) begin
+      fail($sformatf("STATUS %h after an abort in pass one, expected DONE and ABORTED", status));
+    end
+    if (!l2_idle()) begin
+      fail("read beats or write responses still owed after the aborted job ended");
+    end
+    expect_register(PASS2_CYCLES, 0);
+    if (aw_count != 0) begin
+      fail("pass two wrote after an abort in pass one");
+    end
+
+    // A new job at once takes no stale read data
+    read_latency = 40;
+    run_case("odd_n100");
+
+    // Abort in pass two with reads and writes in flight
+    read_latency = 90;
+    load_case("workload");
+    configure();
+    start_job();
+    wait (slots_read[2] >= 1024 + 200);
+    ahb_write(CTRL, ABORT);
+    abort_cycle = cycle;
+    wait_job_end(status);
+    if ((status & JOB_BITS) != (DONE | ABORTED)) begin
+      fail($sformatf("STATUS %h after an abort in pass two, expected DONE and ABORTED", status));
+    end
+    if (!l2_idle()) begin
+      fail("read beats or write responses still owed after the aborted job ended");
+    end
+    read_latency = 40;
+    run_case("lookup_errors");
+  endtask
+
+  task automatic test_stress();
+    bit [31:0] pass2;
+
+    ar_stall = 30;
+    r_gap = 30;
+    aw_stall = 30;
+    w_stall = 30;
+    b_stall = 30;
+    run_case("workload");
+
+    ar_stall = 0;
+    r_gap = 0;
+    aw_stall = 0;
+    b_stall = 0;
+    w_stall = 50;
+    run_case("leaves");
+    run_case("alternating");
+
+    w_stall = 0;
+    read_latency = 90;
+    run_case("workload", 0);
+    ahb_read(PASS2_CYCLES, pass2);
+    $display("FIGURE pass2_cycles_latency90 %0d", pass2);
+  endtask
+
+  task automatic test_reset_hclk();
+    bit [31:0] status;
+
+    // hclk reset in mid-traffic: the core aborts and drains, BUSY holds
+    read_latency = 90;
+    ahb_write(IRQ_ENABLE, 32'h3);
+    load_case("workload");
+    configure();
+    start_job();
+    wait (slots_read[1] >= 1024 + 100);
+    @(negedge hclk);
+    ahb_hresetn = 0;
+    hclk_wait(3);
+    if (ahb_rst_done !== 1'b0) begin
+      fail("ahb_rst_done high during ahb_hresetn");
+    end
+    ahb_hresetn = 1;
+    abort_cycle = cycle;
+    wait_rst_done();
+
+    // First cycle after the reset: a write that must take effect
+    ahb_ops.delete();
+    ahb_queue(1, IRQ_ENABLE, 32'h1);
+    ahb_queue(0, STATUS, 0);
+    ahb_queue(0, IRQ_ENABLE, 0);
+    ahb_queue(0, PLL_CTRL, 0);
+    ahb_queue(0, NODE_COUNT, 0);
+    ahb_queue(1, NODE_COUNT, 32'h10, 1);
+    ahb_run(1);
+    status = ahb_ops[1].read_data;
+    if ((status & JOB_BITS) != BUSY || (status & (LOCK | LOCK_LOST | CORE_RESET)) != LOCK) begin
+      fail($sformatf("STATUS %h after the hclk reset, expected BUSY while the core drains", status));
+    end
+    if (ahb_ops[2].read_data != 1) begin
+      fail($sformatf("IRQ_ENABLE written in the first cycle after reset reads %h", ahb_ops[2].read_data));
+    end
+    if (ahb_ops[3].read_data != PLL_RESET_VALUE || ahb_ops[4].read_data != 0) begin
+      fail("PLL_CTRL or NODE_COUNT not at reset value after the hclk reset");
+    end
+
+    // BUSY until the core is idle, then no results
+    wait_not_busy(status);
+    if ((status & JOB_BITS) != 0 || irq !== 1'b0) begin
+      fail($sformatf("STATUS %h irq %b once the drained job is idle, expected no results", status, irq));
+    end
+    if (!l2_idle()) begin
+      fail("transfers still open after the drained job");
+    end
+    expect_register(NODE_BYTES, 0);
+
+    // A START as soon as allowed gives a correct job
+    read_latency = 40;
+    load_case("odd_n100");
+    configure();
+    start_job();
+    wait_job_end(status);
+    check_job(status);
+    if (irq !== 1'b1) begin
+      fail("irq low with DONE and IRQ_ENABLE[0] set");
+    end
+    clear_done();
+  endtask
+
+  task automatic test_reset_core();
+    bit [31:0] status;
+
+    // Lock loss in mid-traffic
+    ahb_write(IRQ_ENABLE, 32'h2);
+    load_case("workload");
+    configure();
+    start_job();
+    wait (slots_read[3] >= 1024 + 300);
+    @(posedge l2_clk);
+    l2_quiet = 1;
+    l2_frozen = 1;
+    cluster_pll_pkg::force_unlock = 1;
+    lost_lock_checks();
+    cluster_pll_pkg::force_unlock = 0;
+    core_back_checks();
+    recover_with_rst_n();
+
+    // PLL_CTRL.EN cleared during a job
+    ahb_write(IRQ_ENABLE, 32'h2);
+    load_case("odd_n4000");
+    configure();
+    start_job();
+    wait (slots_read[0] >= 1000 + 100);
+    l2_quiet = 1;
+    l2_frozen = 1;
+    ahb_write(PLL_CTRL, PLL_RESET_VALUE & ~32'h1);
+    lost_lock_checks();
+    ahb_write(PLL_CTRL, PLL_RESET_VALUE);
+    core_back_checks();
+    recover_with_rst_n();
+  endtask
+
+  // Core in reset: LOCK_LOST with irq, BUSY falls, START and configuration refused
+  task automatic lost_lock_checks();
+    bit [31:0] status;
+    realtime limit;
+    limit = $realtime + 2000.0;
+    forever begin
+      read_status(status);
+      if (status & CORE_RESET) begin
+        break;
+      end
+      if ($realtime > limit) begin
+        fail($sformatf("CORE_RESET not set after lock loss, STATUS %h", status));
+        break;
+      end
+    end
+    core_reset_expected = 1;
+    hclk_wait(40);
+    read_status(status);
+    if ((status & (BUSY | LOCK | LOCK_LOST | CORE_RESET)) != (LOCK_LOST | CORE_RESET)) begin
+      fail($sformatf("STATUS %h with the core in reset, expected LOCK_LOST and CORE_RESET, not BUSY or LOCK",
+                     status));
+    end
+    if (irq !== 1'b1) begin
+      fail("irq low with LOCK_LOST and IRQ_ENABLE[1] set");
+    end
+    ahb_ops.delete();
+    ahb_queue(1, NODE_COUNT, 32'h10, 1);
+    ahb_queue(1, ECC_INJECT, 32'h1, 1);
+    ahb_queue(1, CTRL, START, 1);
+    ahb_queue(0, NODE_COUNT, 0);
+    ahb_run();
+    if (ahb_ops[3].read_data != node_count) begin
+      fail("a configuration write while CORE_RESET changed its register");
+    end
+    repeat (8) @(posedge ref_clk);
+    core_reset_expected = 0;
+  endtask
+
+  // Lock back: the core leaves reset, LOCK_LOST stays until cleared
+  task automatic core_back_checks();
+    bit [31:0] status;
+    realtime limit;
+    limit = $realtime + 5000.0;
+    forever begin
+      read_status(status);
+      if ((status & (LOCK | CORE_RESET)) == LOCK) begin
+        break;
+      end
+      if ($realtime > limit) begin
+        fail($sformatf("the core did not leave reset after lock returned, STATUS %h", status));
+        break;
+      end
+    end
+
+    // First transfer after the core reset ends
+    job_lost = 1;
+    ahb_ops.delete();
+    ahb_queue(1, NODE_COUNT, 32'h10);
+    ahb_queue(0, NODE_COUNT, 0);
+    ahb_queue(0, STATUS, 0);
+    ahb_run(1);
+    if (ahb_ops[1].read_data != 32'h10) begin
+      fail("a configuration write right after the core reset ended did not take effect");
+    end
+    if ((ahb_ops[2].read_data & (BUSY | LOCK_LOST)) != LOCK_LOST || irq !== 1'b1) begin
+      fail($sformatf("STATUS %h irq %b after lock returned, expected LOCK_LOST held and not BUSY",
+                     ahb_ops[2].read_data, irq));
+    end
+    ahb_write(STATUS, LOCK_LOST);
+    hclk_wait(2);
+    if (irq !== 1'b0) begin
+      fail("irq still high after LOCK_LOST was cleared");
+    end
+  endtask
+
+  // L2 transfers were lost, so rst_n resets both sides before the next job
+  task automatic recover_with_rst_n();
+    @(posedge l2_clk);
+    #0.1 rst_n = 0;
+    job_lost = 0;
+    repeat (3) @(posedge ref_clk);
+    l2_frozen = 0;
+    release_rst_n();
+    expect_register(STATUS, LOCK, 32'h3FF);
+    run_case("odd_n100");
+    clear_done();
+  endtask
+
+  task automatic test_reset_port();
+    bit [31:0] status;
+
+    // rst_n in mid-traffic, in pass two with writes open
+    load_case("workload");
+    configure();
+    start_job();
+    wait (aw_count >= 50);
+    @(posedge l2_clk);
+    l2_quiet = 1;
+    #0.1 rst_n = 0;
+    @(posedge l2_clk);
+    hclk_wait(2);
+    if (ahb_rst_done !== 1'b0) begin
+      fail("ahb_rst_done high while rst_n is low");
+    end
+    repeat (4) @(posedge ref_clk);
+    @(posedge l2_clk);
+    lock_pending = 1;
+    first_active = -1.0;
+    #0.1 rst_n = 1;
+
+    // An AHB write in the first cycle with ahb_rst_done high must take effect
+    wait_rst_done();
+    ahb_ops.delete();
+    ahb_queue(1, IRQ_ENABLE, 32'h1);
+    ahb_queue(0, IRQ_ENABLE, 0);
+    ahb_run(1);
+    if (ahb_ops[1].read_data != 1) begin
+      fail($sformatf("IRQ_ENABLE written in the first cycle after rst_n reads %h", ahb_ops[1].read_data));
+    end
+    wait_lock();
+    l2_quiet = 0;
+    expect_register(STATUS, LOCK, 32'h3FF);
+    run_case("odd_n3");
+    if (irq !== 1'b1) begin
+      fail("irq low with DONE and IRQ_ENABLE[0] set");
+    end
+    clear_done();
+    run_case("alternating");
+  endtask
+
+  task automatic test_latency();
+    bit [31:0] latency;
+    bit [3:0] first_value;
+    for (int s = 0; s < PORTS; s++) begin
+      run_case($sformatf("latency%0d", s));
+      ahb_read(LOOKUP_LATENCY, latency);
+      if (latency[8*s +: 4] != latency[8*s + 4 +: 4]) begin
+        fail($sformatf("slice %0d alone: least %0d and most %0d differ", s, latency[8*s +: 4],
+                       latency[8*s + 4 +: 4]));
+      end
+      if (latency[8*s + 4 +: 4] > 13) begin
+        fail($sformatf("slice %0d: lookup latency %0d above 13", s, latency[8*s + 4 +: 4]));
+      end
+      if (s == 0) begin
+        first_value = latency[3:0];
+      end else if (latency[8*s +: 4] != first_value) begin
+        fail($sformatf("slice %0d: lookup latency %0d, slice 0 gave %0d", s, latency[8*s +: 4], first_value));
+      end
+    end
+  endtask
+
+  task automatic test_registers();
+    bit [31:0] status;
+    bit [31:0] value;
+    int tries;
+
+    // Reset values
+    ahb_ops.delete();
+    ahb_queue(0, ID, 0);
+    ahb_queue(0, CTRL, 0);
+    ahb_queue(0, STATUS, 0);
+    for (bit [31:0] address = IRQ_ENABLE; address <= ECC_INJECT; address += 4) begin
+      ahb_queue(0, address, 0);
+    end
+    ahb_run();
+    foreach (ahb_ops[i]) begin
+      value = 0;
+      case (ahb_ops[i].address)
+        ID: value = 32'h4153_4301;
+        STATUS: value = LOCK;
+        PLL_CTRL: value = PLL_RESET_VALUE;
+        default: value = 0;
+      endcase
+      if (ahb_ops[i].read_data != value) begin
+        fail($sformatf("register %h resets to %h, expected %h", ahb_ops[i].address, ahb_ops[i].read_data, value));
+      end
+    end
+
+    // Writable fields
+    ahb_ops.delete();
+    for (bit [31:0] address = IRQ_ENABLE; address <= LEAF_DST_HI; address += 4) begin
+      ahb_queue(1, address, 32'hFFFF_FFFF);
+      ahb_queue(0, address, 0);
+    end
+    ahb_queue(1, ECC_INJECT, 32'hFFFF_FFFF);
+    ahb_queue(0, ECC_INJECT, 0);
+    ahb_run();
+    for (int i = 0; i < ahb_ops.size(); i += 2) begin
+      case (ahb_ops[i].address)
+        IRQ_ENABLE: value = 32'h3;
+        NODE_COUNT: value = 32'h1FFF;
+        SRC_BASE_HI, NODE_DST_HI, LEAF_DST_HI: value = 32'hFF;
+        ECC_INJECT: value = 32'h0FFF_0003;
+        default: value = 32'hFFFF_FFFF;
+      endcase
+      if (ahb_ops[i + 1].read_data != value) begin
+        fail($sformatf("register %h reads %h after writing ones, expected %h", ahb_ops[i].address,
+                       ahb_ops[i + 1].read_data, value));
+      end
+    end
+    if (irq !== 1'b0) begin
+      fail("irq high with no DONE or LOCK_LOST");
+    end
+    ahb_write(IRQ_ENABLE, 0);
+
+    // DONE masked, then enabled, then cleared
+    run_case("odd_n100");
+    if (irq !== 1'b0) begin
+      fail("irq high with IRQ_ENABLE clear");
+    end
+    ahb_write(IRQ_ENABLE, 32'h2);
+    hclk_wait(2);
+    if (irq !== 1'b0) begin
+      fail("irq high for DONE with only IRQ_ENABLE[1] set");
+    end
+    ahb_write(IRQ_ENABLE, 32'h1);
+    hclk_wait(2);
+    if (irq !== 1'b1) begin
+      fail("irq low with DONE and IRQ_ENABLE[0] set");
+    end
+    ahb_write(STATUS, 32'hFFFF_FFFF & ~DONE);
+    expect_register(STATUS, DONE | LOCK | (params[CASE_LOOKUP_ERROR] != 0 ? LOOKUP_ERROR : 0), 32'h3FF);
+    ahb_write(STATUS, DONE);
+    hclk_wait(2);
+    if (irq !== 1'b0) begin
+      fail("irq high after DONE was cleared");
+    end
+
+    // W1C of DONE in the cycle the job ends: the job's end wins
+    load_case("odd_n5");
+    configure();
+    start_job();
+    ahb_ops.delete();
+    for (int i = 0; i < 4000; i++) begin
+      ahb_queue(1, STATUS, DONE);
+      ahb_ops[i].clear_done_until_irq = 1;
+    end
+    ahb_run(0, 1);
+    if (irq !== 1'b1) begin
+      fail("irq did not rise at the end of the job");
+    end
+    read_status(status);
+    if ((status & (DONE | BUSY)) == 0) begin
+      fail($sformatf("STATUS %h: a W1C in the cycle the job ended cleared DONE", status));
+    end
+    wait_job_end(status);
+    check_job(status);
+
+    // PLL_CTRL write: PLL_PENDING, and a second write while pending is refused
+    ahb_ops.delete();
+    ahb_queue(1, PLL_CTRL, 32'hFFFF_EBFF);
+    ahb_queue(0, STATUS, 0);
+    ahb_queue(1, PLL_CTRL, PLL_RESET_VALUE, 1);
+    ahb_queue(0, PLL_CTRL, 0);
+    ahb_run();
+    if (!(ahb_ops[1].read_data & PLL_PENDING)) begin
+      fail($sformatf("STATUS %h right after a PLL_CTRL write, expected PLL_PENDING", ahb_ops[1].read_data));
+    end
+    if (ahb_ops[3].read_data != PLL_RESET_VALUE) begin
+      fail($sformatf("PLL_CTRL reads %h, expected %h", ahb_ops[3].read_data, PLL_RESET_VALUE));
+    end
+    tries = 0;
+    do begin
+      read_status(status);
+      tries++;
+    end while ((status & PLL_PENDING) && tries < 200);
+    if (status & PLL_PENDING) begin
+      fail("PLL_PENDING never fell");
+    end
+    if ((status & (LOCK | LOCK_LOST | CORE_RESET)) != LOCK) begin
+      fail($sformatf("STATUS %h after rewriting PLL_CTRL with its own value", status));
+    end
+    ahb_write(PLL_CTRL, PLL_RESET_VALUE);
+    run_case("odd_n1");
+  endtask
+
+  // MAIN
+  initial begin
+    bit known;
+    void'($value$plusargs("test=%s", test_name));
+    l2_reset();
+    wait (clocks_ready);
+    power_on();
+    known = 1;
+    case (test_name)
+      "workload": test_workload();
+      "odd": test_odd();
+      "errors": test_errors();
+      "axi_errors": test_axi_errors();
+      "config": test_config();
+      "abort": test_abort();
+      "stress": test_stress();
+      "reset_hclk": test_reset_hclk();
+      "reset_core": test_reset_core();
+      "reset_port": test_reset_port();
+      "latency": test_latency();
+      "registers": test_registers();
+      default: known = 0;
+    endcase
+    if (!known) begin
+      fail($sformatf("unknown test %s", test_name));
+    end
+    finish_run();
+  end
+
+endmodule
