@@ -1,0 +1,58 @@
+set build build/asc_top
+set platform $::env(FLOW_HOME)/platforms/asap7
+set sdc_file constraints/asc_top.sdc
+file mkdir $build/reports
+
+# PHYSICAL LIBRARIES
+set lef_files [list \
+  $platform/lef/asap7_tech_1x_201209.lef \
+  $platform/lef/asap7sc7p5t_28_L_1x_220121a.lef \
+  $platform/lef/asap7sc7p5t_28_SL_1x_220121a.lef \
+  $build/asc_slice.lef \
+  views/cluster_pll/cluster_pll.lef]
+
+# TIMING LIBRARIES (SS, LVT first)
+set liberty_files {}
+foreach vt {LVT SLVT} {
+  lappend liberty_files \
+    $platform/lib/NLDM/asap7sc7p5t_AO_${vt}_SS_nldm_211120.lib.gz \
+    $platform/lib/NLDM/asap7sc7p5t_INVBUF_${vt}_SS_nldm_220122.lib.gz \
+    $platform/lib/NLDM/asap7sc7p5t_OA_${vt}_SS_nldm_211120.lib.gz \
+    $platform/lib/NLDM/asap7sc7p5t_SEQ_${vt}_SS_nldm_220123.lib \
+    $platform/lib/NLDM/asap7sc7p5t_SIMPLE_${vt}_SS_nldm_211120.lib.gz
+}
+lappend liberty_files \
+  $build/asc_slice_SS.lib \
+  views/cluster_pll/cluster_pll_SS.lib
+
+# The ASAP7 timing groups from output pins warn on every read
+suppress_message STA 1212
+
+foreach file $liberty_files {
+  read_liberty $file
+}
+
+set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*}
+
+proc read_stage {name} {
+  global build sdc_file platform dont_use_cells
+  read_db $build/$name.odb
+  read_sdc $sdc_file
+  source $platform/setRC.tcl
+  # Clock nets are routed on M5 and above: the platform default is M2-like
+  set_wire_rc -clock -layer M5
+  set_dont_use $dont_use_cells
+  set_routing_layers -signal M2-M7 -clock M4-M7
+}
+
+proc write_report {name lines} {
+  global build
+  set channel [open $build/reports/$name.rpt w]
+  foreach line $lines {
+    puts $channel $line
+  }
+  close $channel
+  foreach line $lines {
+    puts $line
+  }
+}
