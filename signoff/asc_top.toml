@@ -49,3 +49,7 @@ name = ["scan_in*", "scan_out*"]
 modes = ["func"]
 input_ns = [0.0, 0.45]
 output_ns = [0.0, 0.45]
+
+[[mutants.keep]]
+module = "cluster_pll"
+reason = "the PLL model makes the core clock from timed delays, which Yosys drops"
