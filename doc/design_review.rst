@@ -34,7 +34,7 @@ that covers it. Run names are the testbench's plusargs (for example
      - serious
      - Q = ceil(N/4) with ranges clipped at N, bursts cut at 4 KB and at the
        range end, source base 64-byte aligned.
-     - ``test=small`` (N = 1, 3, 100, 4,000, 4,096 with garbage past N,
+     - ``test=odd`` (N = 1, 3, 100, 4,000, 4,096 with garbage past N,
        odd source base), AXI checker on every port
    * - R3
      - A child base pointing to an empty slot was written as base plus the
@@ -51,7 +51,7 @@ that covers it. Run names are the testbench's plusargs (for example
      - The synchronized reset, asserted asynchronously, forces every AXI
        VALID and READY low; lock loss is fatal to the job, sticky and
        reported, and recovery needs ``rst_n`` on both sides.
-     - four-state reset simulation (Icarus), ``test=resets`` (lock loss
+     - four-state reset simulation (Icarus), ``test=reset_core`` (lock loss
        mid-job)
    * - R5
      - BUSY reached STATUS late, a clk_core reset alone replayed the last
@@ -60,7 +60,7 @@ that covers it. Run names are the testbench's plusargs (for example
      - Four-phase START handshake, BUSY set on the write, ERROR for START
        and configuration writes while BUSY or in core reset, each side
        cleared by the other side's synchronized reset.
-     - ``test=config_abort``, ``test=resets``
+     - ``test=config``, ``test=reset_hclk``, ``test=reset_core``
    * - R6
      - A long node burst blocked every leaf block on the shared W channel, so
        a small packer filled and retire stopped.
@@ -117,7 +117,7 @@ that covers it. Run names are the testbench's plusargs (for example
      - serious
      - Abort stops new AR, drops the beats owed and waits for them before
        the pass ends; outstanding reads are in the end-of-pass rule.
-     - ``test=config_abort`` (abort with reads in flight, then a job at
+     - ``test=abort`` (abort with reads in flight, then a job at
        once)
    * - S4
      - Compacting in place overwrote slots not yet read.
@@ -131,7 +131,7 @@ that covers it. Run names are the testbench's plusargs (for example
      - serious
      - ``ahb_rst_done`` output, ``hreadyout`` low while in reset, and the
        manager holds the port idle until ``ahb_rst_done`` is high.
-     - ``test=resets`` (write in the first cycle after ``ahb_rst_done``)
+     - ``test=reset_port`` (write in the first cycle after ``ahb_rst_done``)
    * - S6
      - With N = 4,096 a 12-bit child index can never fail the range check.
      - serious
