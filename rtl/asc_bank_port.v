@@ -31,21 +31,18 @@ module asc_bank_port (
   always @(posedge clk) begin
     if (!rst_n) begin
       request_valid <= 1'b0;
-      request_write <= 1'b0;
-      request_leaf <= 1'b0;
-      request_row <= 8'd0;
-      request_data <= 56'd0;
-      request_source <= 2'd0;
-      request_tag <= 6'd0;
     end else begin
       request_valid <= req_valid;
-      request_write <= req_write;
-      request_leaf <= req_leaf;
-      request_row <= req_row;
-      request_data <= req_data;
-      request_source <= req_source;
-      request_tag <= req_tag;
     end
+  end
+
+  always @(posedge clk) begin
+    request_write <= req_write;
+    request_leaf <= req_leaf;
+    request_row <= req_row;
+    request_data <= req_data;
+    request_source <= req_source;
+    request_tag <= req_tag;
   end
 
   // ENCODE AND ERROR INJECTION
@@ -82,17 +79,16 @@ module asc_bank_port (
   always @(posedge clk) begin
     if (!rst_n) begin
       memory_valid <= 1'b0;
-      memory_write <= 1'b0;
-      memory_leaf <= 1'b0;
-      memory_source <= 2'd0;
-      memory_tag <= 6'd0;
     end else begin
       memory_valid <= request_valid;
-      memory_write <= request_write;
-      memory_leaf <= request_leaf;
-      memory_source <= request_source;
-      memory_tag <= request_tag;
     end
+  end
+
+  always @(posedge clk) begin
+    memory_write <= request_write;
+    memory_leaf <= request_leaf;
+    memory_source <= request_source;
+    memory_tag <= request_tag;
   end
 
   // READ REGISTER (EDGE 5)
@@ -106,20 +102,18 @@ module asc_bank_port (
   always @(posedge clk) begin
     if (!rst_n) begin
       read_valid <= 1'b0;
-      read_write <= 1'b0;
-      read_leaf <= 1'b0;
-      read_source <= 2'd0;
-      read_tag <= 6'd0;
-      read_code <= 64'd0;
     end else begin
       read_valid <= memory_valid;
-      read_write <= memory_write;
-      read_leaf <= memory_leaf;
-      read_source <= memory_source;
-      read_tag <= memory_tag;
-      if (memory_valid & ~memory_write) begin
-        read_code <= read_data;
-      end
+    end
+  end
+
+  always @(posedge clk) begin
+    read_write <= memory_write;
+    read_leaf <= memory_leaf;
+    read_source <= memory_source;
+    read_tag <= memory_tag;
+    if (memory_valid & ~memory_write) begin
+      read_code <= read_data;
     end
   end
 
@@ -136,25 +130,19 @@ module asc_bank_port (
   always @(posedge clk) begin
     if (!rst_n) begin
       rsp_valid <= 1'b0;
-      rsp_write <= 1'b0;
-      rsp_uncorrectable <= 1'b0;
-      rsp_data <= 28'd0;
-      rsp_source <= 2'd0;
-      rsp_tag <= 6'd0;
     end else begin
       rsp_valid <= read_valid;
-      rsp_write <= read_write;
-      rsp_uncorrectable <= read_valid & ~read_write & uncorrectable;
-      rsp_source <= read_source;
-      rsp_tag <= read_tag;
-      if (read_write) begin
-        rsp_data <= 28'd0;
-      end else if (read_leaf) begin
-        rsp_data <= corrected[55:28];
-      end else begin
-        rsp_data <= corrected[27:0];
-      end
     end
+  end
+
+  // The response fields are read only with rsp_valid, and the data and
+  // uncorrectable flag of a write response are never used.
+  always @(posedge clk) begin
+    rsp_write <= read_write;
+    rsp_uncorrectable <= uncorrectable;
+    rsp_source <= read_source;
+    rsp_tag <= read_tag;
+    rsp_data <= read_leaf ? corrected[55:28] : corrected[27:0];
   end
 
 endmodule

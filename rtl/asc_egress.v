@@ -10,18 +10,16 @@ module asc_egress (
   input  wire [39:0]  leaf_dst,
   input  wire [111:0] node_base,
   input  wire [111:0] leaf_base,
-  input  wire         node_valid,
-  input  wire [255:0] node_data,
-  input  wire [2:0]   node_count,
-  input  wire         leaf_valid,
-  input  wire [255:0] leaf_data,
-  input  wire [2:0]   leaf_count,
+  input  wire         emit_first,
+  input  wire         emit_second,
+  input  wire [255:0] chunk_data,
+  input  wire [3:0]   node_lanes,
+  input  wire [3:0]   node_words,
+  input  wire [3:0]   leaf_lanes,
+  input  wire [3:0]   leaf_words,
   input  wire         stream_flush,
-  input  wire         reserve_take,
-  input  wire [3:0]   node_reserve_words,
-  input  wire [3:0]   leaf_reserve_words,
-  output wire         node_room,
-  output wire         leaf_room,
+  output wire [5:0]   node_used,
+  output wire [5:0]   leaf_used,
   output reg          awvalid,
   input  wire         awready,
   output reg  [39:0]  awaddr,
@@ -54,251 +52,208 @@ module asc_egress (
                            (range_first < bound[38:26]) ? 2'd2 : 2'd3;
 
   always @(posedge clk) begin
+    own_slice <= first_owner;
+    node_own_base <= node_base[own_slice*28 +: 28];
+    leaf_own_base <= leaf_base[own_slice*28 +: 28];
+    node_start <= node_dst + {12'd0, node_own_base};
+    leaf_start <= leaf_dst + {12'd0, leaf_own_base};
+  end
+
+  always @(posedge clk) begin
     if (!rst_n) begin
-      own_slice <= 2'd0;
-      node_own_base <= 28'd0;
-      leaf_own_base <= 28'd0;
-      node_start <= 40'd0;
-      leaf_start <= 40'd0;
       load_delay <= 3'd0;
     end else begin
-      own_slice <= first_owner;
-      node_own_base <= node_base[own_slice*28 +: 28];
-      leaf_own_base <= leaf_base[own_slice*28 +: 28];
-      node_start <= node_dst + {12'd0, node_own_base};
-      leaf_start <= leaf_dst + {12'd0, leaf_own_base};
       load_delay <= {load_delay[1:0], start_two};
     end
   end
 
   // PACKERS
-  wire          node_close_valid;
-  wire          node_close_buffer;
-  wire          leaf_close_valid;
-  wire          leaf_close_buffer;
-  wire [32:0]   node_close_window;
-  wire [1:0]    node_close_first;
-  wire [1:0]    node_close_last;
-  wire [32:0]   leaf_close_window;
-  wire [1:0]    leaf_close_first;
-  wire [1:0]    leaf_close_last;
-  wire [2047:0] node_buffer_data;
-  wire [255:0]  node_buffer_strobe;
-  wire [65:0]   node_buffer_window;
-  wire [3:0]    node_buffer_first;
-  wire [3:0]    node_buffer_last;
-  wire [2047:0] leaf_buffer_data;
-  wire [255:0]  leaf_buffer_strobe;
-  wire [65:0]   leaf_buffer_window;
-  wire [3:0]    leaf_buffer_first;
-  wire [3:0]    leaf_buffer_last;
-  wire          node_idle;
-  wire          leaf_idle;
+  reg  [2:0]   order_count;
+  wire         early = (order_count == 3'd0) & ~awvalid;
 
-  reg           issue_valid;
-  reg           issue_packer;
-  reg           issue_buffer;
-  wire          release_valid;
-  wire          release_packer;
-  wire          release_buffer;
+  wire         node_ready;
+  wire [39:0]  node_address;
+  wire [1:0]   node_last;
+  wire [255:0] node_beat;
+  wire [31:0]  node_strobe;
+  wire [1:0]   node_position;
+  wire         node_idle;
+  wire         leaf_ready;
+  wire [39:0]  leaf_address;
+  wire [1:0]   leaf_last;
+  wire [255:0] leaf_beat;
+  wire [31:0]  leaf_strobe;
+  wire [1:0]   leaf_position;
+  wire         leaf_idle;
 
-  asc_packer u_node_packer (
-    .clk            (clk),
-    .rst_n          (rst_n),
-    .load           (load_delay[2]),
-    .start_address  (node_start),
-    .abort          (abort),
-    .chunk_valid    (node_valid),
-    .chunk_data     (node_data),
-    .chunk_count    (node_count),
-    .flush          (stream_flush),
-    .reserve_take   (reserve_take),
-    .reserve_words  (node_reserve_words),
-    .room           (node_room),
-    .close_valid    (node_close_valid),
-    .close_buffer   (node_close_buffer),
-    .close_window   (node_close_window),
-    .close_first    (node_close_first),
-    .close_last     (node_close_last),
-    .issue_valid    (issue_valid & ~issue_packer),
-    .issue_buffer   (issue_buffer),
-    .release_valid  (release_valid & ~release_packer),
-    .release_buffer (release_buffer),
-    .buffer_data    (node_buffer_data),
-    .buffer_strobe  (node_buffer_strobe),
-    .buffer_window  (node_buffer_window),
-    .buffer_first   (node_buffer_first),
-    .buffer_last    (node_buffer_last),
-    .idle           (node_idle)
+  wire aw_load;
+  wire aw_leaf;
+  wire w_take;
+  wire w_leaf;
+
+  asc_packer #(
+    .SKIP (0)
+  ) u_node_packer (
+    .clk           (clk),
+    .rst_n         (rst_n),
+    .load          (load_delay[2]),
+    .start_address (node_start),
+    .abort         (abort),
+    .first         (emit_first),
+    .second        (emit_second),
+    .slot_words    (node_words),
+    .lanes         (node_lanes),
+    .chunk_data    (chunk_data),
+    .flush         (stream_flush),
+    .used_words    (node_used),
+    .early         (early),
+    .burst_ready   (node_ready),
+    .burst_address (node_address),
+    .burst_last    (node_last),
+    .burst_take    (aw_load & ~aw_leaf),
+    .beat_data     (node_beat),
+    .beat_strobe   (node_strobe),
+    .beat_position (node_position),
+    .beat_take     (w_take & ~w_leaf),
+    .idle          (node_idle)
   );
 
-  asc_packer u_leaf_packer (
-    .clk            (clk),
-    .rst_n          (rst_n),
-    .load           (load_delay[2]),
-    .start_address  (leaf_start),
-    .abort          (abort),
-    .chunk_valid    (leaf_valid),
-    .chunk_data     (leaf_data),
-    .chunk_count    (leaf_count),
-    .flush          (stream_flush),
-    .reserve_take   (reserve_take),
-    .reserve_words  (leaf_reserve_words),
-    .room           (leaf_room),
-    .close_valid    (leaf_close_valid),
-    .close_buffer   (leaf_close_buffer),
-    .close_window   (leaf_close_window),
-    .close_first    (leaf_close_first),
-    .close_last     (leaf_close_last),
-    .issue_valid    (issue_valid & issue_packer),
-    .issue_buffer   (issue_buffer),
-    .release_valid  (release_valid & release_packer),
-    .release_buffer (release_buffer),
-    .buffer_data    (leaf_buffer_data),
-    .buffer_strobe  (leaf_buffer_strobe),
-    .buffer_window  (leaf_buffer_window),
-    .buffer_first   (leaf_buffer_first),
-    .buffer_last    (leaf_buffer_last),
-    .idle           (leaf_idle)
+  asc_packer #(
+    .SKIP (2)
+  ) u_leaf_packer (
+    .clk           (clk),
+    .rst_n         (rst_n),
+    .load          (load_delay[2]),
+    .start_address (leaf_start),
+    .abort         (abort),
+    .first         (emit_first),
+    .second        (emit_second),
+    .slot_words    (leaf_words),
+    .lanes         (leaf_lanes),
+    .chunk_data    (chunk_data),
+    .flush         (stream_flush),
+    .used_words    (leaf_used),
+    .early         (early),
+    .burst_ready   (leaf_ready),
+    .burst_address (leaf_address),
+    .burst_last    (leaf_last),
+    .burst_take    (aw_load & aw_leaf),
+    .beat_data     (leaf_beat),
+    .beat_strobe   (leaf_strobe),
+    .beat_position (leaf_position),
+    .beat_take     (w_take & w_leaf),
+    .idle          (leaf_idle)
   );
-
-  // CLOSE ORDER
-  // Closed bursts queue as {packer, buffer} in the order they closed; the AW
-  // pointer and the W pointer walk the same queue.
-  reg [7:0] close_order;
-  reg [2:0] order_tail;
-  reg [2:0] aw_pointer;
-  reg [2:0] w_pointer;
-  reg [2:0] outstanding;
-
-  wire [1:0] leaf_position = order_tail[1:0] + {1'b0, node_close_valid};
-  wire       order_empty = (aw_pointer == order_tail);
-  wire       w_pending = (w_pointer != aw_pointer);
-  wire       aw_free = ~awvalid & (outstanding != 3'd4) & ~abort;
-  wire       aw_queued = aw_free & ~order_empty;
-  wire       aw_bypass = aw_free & order_empty & (node_close_valid | leaf_close_valid);
-  wire       aw_load = aw_queued | aw_bypass;
-
-  always @(posedge clk) begin
-    if (!rst_n) begin
-      close_order <= 8'd0;
-      order_tail <= 3'd0;
-    end else if (abort) begin
-      order_tail <= aw_pointer;
-    end else begin
-      if (node_close_valid) begin
-        close_order[order_tail[1:0]*2 +: 2] <= {1'b0, node_close_buffer};
-      end
-      if (leaf_close_valid) begin
-        close_order[leaf_position*2 +: 2] <= {1'b1, leaf_close_buffer};
-      end
-      order_tail <= order_tail + {2'd0, node_close_valid} + {2'd0, leaf_close_valid};
-    end
-  end
 
   // WRITE ADDRESS
-  // With no burst waiting, a burst that closes now loads AW in the same
-  // cycle, which shortens the time its buffer is held.
-  wire [1:0]  queued_entry = close_order[aw_pointer[1:0]*2 +: 2];
-  wire [1:0]  aw_entry = aw_queued ? queued_entry : {~node_close_valid, node_close_valid ? node_close_buffer : leaf_close_buffer};
-  wire [32:0] queued_window = queued_entry[1] ? leaf_buffer_window[queued_entry[0]*33 +: 33] : node_buffer_window[queued_entry[0]*33 +: 33];
-  wire [1:0]  queued_first = queued_entry[1] ? leaf_buffer_first[queued_entry[0]*2 +: 2] : node_buffer_first[queued_entry[0]*2 +: 2];
-  wire [1:0]  queued_last = queued_entry[1] ? leaf_buffer_last[queued_entry[0]*2 +: 2] : node_buffer_last[queued_entry[0]*2 +: 2];
-  wire [32:0] closing_window = node_close_valid ? node_close_window : leaf_close_window;
-  wire [1:0]  closing_first = node_close_valid ? node_close_first : leaf_close_first;
-  wire [1:0]  closing_last = node_close_valid ? node_close_last : leaf_close_last;
-  wire [32:0] aw_window = aw_queued ? queued_window : closing_window;
-  wire [1:0]  aw_first = aw_queued ? queued_first : closing_first;
-  wire [1:0]  aw_last = aw_queued ? queued_last : closing_last;
-  wire [1:0]  aw_beats = aw_last - aw_first;
+  // The packers take turns when both have a burst ready.
+  reg       last_leaf;
+  reg [2:0] outstanding;
+
+  wire [39:0] aw_address = aw_leaf ? leaf_address : node_address;
+  wire [1:0]  aw_last = aw_leaf ? leaf_last : node_last;
+  wire [1:0]  aw_beats = aw_last - aw_address[6:5];
+
+  assign aw_leaf = leaf_ready & (~node_ready | ~last_leaf);
+  assign aw_load = ~awvalid & (outstanding != 3'd4) & (node_ready | leaf_ready);
 
   always @(posedge clk) begin
     if (!rst_n) begin
       awvalid <= 1'b0;
-      awaddr <= 40'd0;
-      awlen <= 8'd0;
-      aw_pointer <= 3'd0;
-      issue_valid <= 1'b0;
-      issue_packer <= 1'b0;
-      issue_buffer <= 1'b0;
+      last_leaf <= 1'b0;
+    end else if (aw_load) begin
+      awvalid <= 1'b1;
+      last_leaf <= aw_leaf;
+    end else if (awready) begin
+      awvalid <= 1'b0;
+    end
+  end
+
+  always @(posedge clk) begin
+    if (aw_load) begin
+      awaddr <= aw_address;
+      awlen <= {6'd0, aw_beats};
+    end
+  end
+
+  // BURST ORDER
+  // W follows the AW order: each entry names the packer and its last beat.
+  reg [11:0] order;
+  reg [1:0]  order_head;
+  reg [1:0]  order_tail;
+
+  wire [2:0] head_entry = order[order_head*3 +: 3];
+  wire       w_pending = (order_count != 3'd0);
+  wire       w_final = (w_leaf ? leaf_position : node_position) == head_entry[1:0];
+
+  assign w_leaf = head_entry[2];
+
+  always @(posedge clk) begin
+    if (aw_load) begin
+      order[order_tail*3 +: 3] <= {aw_leaf, aw_last};
+    end
+  end
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      order_head <= 2'd0;
+      order_tail <= 2'd0;
+      order_count <= 3'd0;
     end else begin
-      issue_valid <= aw_load;
-      issue_packer <= aw_entry[1];
-      issue_buffer <= aw_entry[0];
       if (aw_load) begin
-        awvalid <= 1'b1;
-        awaddr <= {aw_window, aw_first, 5'd0};
-        awlen <= {6'd0, aw_beats};
-        aw_pointer <= aw_pointer + 3'd1;
-      end else if (awready) begin
-        awvalid <= 1'b0;
+        order_tail <= order_tail + 2'd1;
       end
+      if (w_take & w_final) begin
+        order_head <= order_head + 2'd1;
+      end
+      order_count <= order_count + {2'd0, aw_load} - {2'd0, w_take & w_final};
     end
   end
 
   // WRITE DATA
-  reg       w_started;
-  reg [1:0] w_cursor;
+  wire w_load = ~wvalid | wready;
 
-  wire [1:0]   w_entry = close_order[w_pointer[1:0]*2 +: 2];
-  wire [1:0]   w_first = w_entry[1] ? leaf_buffer_first[w_entry[0]*2 +: 2] : node_buffer_first[w_entry[0]*2 +: 2];
-  wire [1:0]   w_last = w_entry[1] ? leaf_buffer_last[w_entry[0]*2 +: 2] : node_buffer_last[w_entry[0]*2 +: 2];
-  wire [1:0]   w_slot = w_started ? w_cursor : w_first;
-  wire [2:0]   w_position = {w_entry[0], w_slot};
-  wire [255:0] w_beat = w_entry[1] ? leaf_buffer_data[w_position*256 +: 256] : node_buffer_data[w_position*256 +: 256];
-  wire [31:0]  w_strobe = w_entry[1] ? leaf_buffer_strobe[w_position*32 +: 32] : node_buffer_strobe[w_position*32 +: 32];
-  wire         w_final = (w_slot == w_last);
-  wire         w_load = ~wvalid | wready;
-  wire         w_take = w_load & w_pending;
+  assign w_take = w_load & w_pending;
 
   always @(posedge clk) begin
     if (!rst_n) begin
       wvalid <= 1'b0;
-      wdata <= 256'd0;
-      wstrb <= 32'd0;
-      wlast <= 1'b0;
-      w_pointer <= 3'd0;
-      w_started <= 1'b0;
-      w_cursor <= 2'd0;
     end else if (w_load) begin
       wvalid <= w_pending;
-      if (w_pending) begin
-        wdata <= w_beat;
-        wstrb <= w_strobe;
-        wlast <= w_final;
-        w_cursor <= w_slot + 2'd1;
-        w_started <= ~w_final;
-        if (w_final) begin
-          w_pointer <= w_pointer + 3'd1;
-        end
-      end
     end
   end
 
-  // The buffer is free once its last beat is in the W register
-  assign release_valid = w_take & w_final;
-  assign release_packer = w_entry[1];
-  assign release_buffer = w_entry[0];
+  always @(posedge clk) begin
+    if (w_take) begin
+      wdata <= w_leaf ? leaf_beat : node_beat;
+      wstrb <= w_leaf ? leaf_strobe : node_strobe;
+      wlast <= w_final;
+    end
+  end
 
   // WRITE RESPONSE
   reg       response_valid;
   reg [1:0] response_code;
 
+  wire response = bvalid & bready;
+
   always @(posedge clk) begin
     if (!rst_n) begin
       bready <= 1'b0;
       response_valid <= 1'b0;
-      response_code <= 2'd0;
       outstanding <= 3'd0;
     end else begin
       bready <= 1'b1;
-      response_valid <= bvalid & bready;
-      response_code <= bresp;
-      outstanding <= outstanding + {2'd0, aw_load} - {2'd0, response_valid};
+      response_valid <= response;
+      outstanding <= outstanding + {2'd0, aw_load} - {2'd0, response};
     end
   end
 
+  always @(posedge clk) begin
+    response_code <= bresp;
+  end
+
   assign write_error = response_valid & (response_code != 2'd0);
-  assign idle = node_idle & leaf_idle & ~awvalid & ~wvalid & (outstanding == 3'd0) & (w_pointer == order_tail);
+  assign idle = node_idle & leaf_idle & ~awvalid & ~wvalid & (outstanding == 3'd0) & ~w_pending & ~response_valid;
 
 endmodule

@@ -1,4 +1,4 @@
-// Read side of the slice: read bursts, read-beat register and header decode.
+// Read side of the slice: read bursts, read-beat registers and header decode.
 module asc_ingest (
   input  wire         clk,
   input  wire         rst_n,
@@ -23,10 +23,12 @@ module asc_ingest (
   input  wire [1:0]   rresp,
   input  wire         rlast,
   output wire         beat_valid,
-  output wire [255:0] beat_data,
   output wire         beat_high,
-  output wire [5:0]   beat_slot,
   output wire         beat_drop,
+  output reg  [255:0] lo_data,
+  output wire [5:0]   lo_slot,
+  output reg  [255:0] hi_data,
+  output reg  [5:0]   hi_slot,
   output reg          decode_valid,
   output reg  [11:0]  decode_index,
   output reg          decode_live,
@@ -64,24 +66,22 @@ module asc_ingest (
   always @(posedge clk) begin
     if (!rst_n) begin
       plan_valid <= 1'b0;
-      plan_slots <= 7'd0;
     end else begin
       plan_valid <= ~pass_start & ~issue;
-      plan_slots <= slots_next;
     end
+  end
+
+  always @(posedge clk) begin
+    plan_slots <= slots_next;
   end
 
   // READ ADDRESS
   always @(posedge clk) begin
     if (!rst_n) begin
       remaining <= 13'd0;
-      read_address <= 40'd0;
       arvalid <= 1'b0;
-      araddr <= 40'd0;
-      arlen <= 8'd0;
     end else if (pass_start) begin
       remaining <= range_end - range_first;
-      read_address <= src_base + {21'd0, range_first, 6'd0};
       arvalid <= 1'b0;
     end else if (abort) begin
       remaining <= 13'd0;
@@ -90,68 +90,100 @@ module asc_ingest (
       end
     end else if (issue) begin
       remaining <= remaining - {6'd0, plan_slots};
-      read_address <= read_address + {27'd0, plan_slots, 6'd0};
       arvalid <= 1'b1;
-      araddr <= read_address;
-      arlen <= {plan_slots, 1'b0} - 8'd1;
     end else if (arready) begin
       arvalid <= 1'b0;
     end
   end
 
-  // READ BEAT REGISTER
-  reg         read_valid;
-  reg [255:0] read_data;
-  reg [1:0]   read_resp;
-  reg         read_last;
-
   always @(posedge clk) begin
-    if (!rst_n) begin
-      read_valid <= 1'b0;
-      read_data <= 256'd0;
-      read_resp <= 2'd0;
-      read_last <= 1'b0;
-    end else begin
-      read_valid <= rvalid & rready;
-      read_data <= rdata;
-      read_resp <= rresp;
-      read_last <= rlast;
+    if (pass_start) begin
+      read_address <= src_base + {21'd0, range_first, 6'd0};
+    end else if (issue) begin
+      read_address <= read_address + {27'd0, plan_slots, 6'd0};
     end
   end
 
-  assign read_error = read_valid & (read_resp != 2'd0);
+  always @(posedge clk) begin
+    if (issue) begin
+      araddr <= read_address;
+      arlen <= {plan_slots, 1'b0} - 8'd1;
+    end
+  end
 
   // BEAT LABELS
-  reg [12:0] receive_slot;
-  reg        receive_high;
-  reg        slot_drop;
+  // Beats alternate between beat 0 and beat 1 of a slot. A slot is dropped
+  // when the abort is seen at its beat 0.
+  wire       handshake = rvalid & rready;
+  reg [12:0] arrive_slot;
+  reg        arrive_high;
+  reg        arrive_drop;
 
-  wire drop_now = receive_high ? slot_drop : abort;
+  wire drop_now = arrive_high ? arrive_drop : abort;
 
   always @(posedge clk) begin
     if (!rst_n) begin
-      receive_slot <= 13'd0;
-      receive_high <= 1'b0;
-      slot_drop <= 1'b0;
+      arrive_slot <= 13'd0;
+      arrive_high <= 1'b0;
+      arrive_drop <= 1'b0;
     end else if (pass_start) begin
-      receive_slot <= range_first;
-      receive_high <= 1'b0;
-      slot_drop <= 1'b0;
-    end else if (read_valid) begin
-      receive_high <= ~receive_high;
-      if (receive_high) begin
-        receive_slot <= receive_slot + 13'd1;
+      arrive_slot <= range_first;
+      arrive_high <= 1'b0;
+      arrive_drop <= 1'b0;
+    end else if (handshake) begin
+      arrive_high <= ~arrive_high;
+      if (arrive_high) begin
+        arrive_slot <= arrive_slot + 13'd1;
       end else begin
-        slot_drop <= abort;
+        arrive_drop <= abort;
       end
     end
   end
 
+  // READ BEAT REGISTERS
+  // Beat 0 and beat 1 have registers of their own, so that the ring SRAMs
+  // each write from one of them without a select.
+  reg        read_valid;
+  reg        read_high;
+  reg        read_drop;
+  reg [1:0]  read_resp;
+  reg        read_last;
+  reg [11:0] lo_index;
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      read_valid <= 1'b0;
+    end else begin
+      read_valid <= handshake;
+    end
+  end
+
+  always @(posedge clk) begin
+    read_high <= arrive_high;
+    read_drop <= drop_now;
+    read_resp <= rresp;
+    read_last <= rlast;
+  end
+
+  always @(posedge clk) begin
+    if (handshake & ~arrive_high) begin
+      lo_data <= rdata;
+      lo_index <= arrive_slot[11:0];
+    end
+  end
+
+  always @(posedge clk) begin
+    if (handshake & arrive_high & pass_two) begin
+      hi_data <= rdata;
+      hi_slot <= arrive_slot[5:0];
+    end
+  end
+
+  assign read_error = read_valid & (read_resp != 2'd0);
   assign beat_valid = read_valid & pass_two;
-  assign beat_data = read_data;
-  assign beat_high = receive_high;
-  assign beat_slot = receive_slot[5:0];
-  assign beat_drop = drop_now;
+  assign beat_high = read_high;
+  assign beat_drop = read_drop;
+  assign lo_slot = lo_index[5:0];
 
   // OUTSTANDING BEATS AND RING SPACE
   wire [8:0] issued_beats = issue ? {1'b0, plan_slots, 1'b0} : 9'd0;
@@ -179,7 +211,7 @@ module asc_ingest (
   // arrive before a change of rready shows, at most one needs a queue entry.
   reg [2:0] queue_credits;
 
-  wire       header_beat = read_valid & ~receive_high & ~abort;
+  wire       header_beat = read_valid & ~read_high & ~read_drop;
   wire [2:0] credits_next = queue_credits - {2'd0, header_beat} + {2'd0, queue_release};
 
   always @(posedge clk) begin
@@ -193,13 +225,13 @@ module asc_ingest (
   end
 
   // HEADER DECODE
-  wire [2:0]  child_field = read_data[6:4];
-  wire [2:0]  primitive_field = read_data[10:8];
-  wire [31:0] child_base = read_data[63:32];
+  wire [2:0]  child_field = lo_data[6:4];
+  wire [2:0]  primitive_field = lo_data[10:8];
+  wire [31:0] child_base = lo_data[63:32];
   wire [2:0]  children = (child_field == 3'd7) ? 3'd6 : child_field;
   wire [2:0]  primitives = (primitive_field == 3'd7) ? 3'd6 : primitive_field;
-  wire        leaf = read_data[1];
-  wire [11:0] lookup_index = leaf ? receive_slot[11:0] : child_base[11:0];
+  wire        leaf = lo_data[1];
+  wire [11:0] lookup_index = leaf ? lo_index : child_base[11:0];
 
   wire [12:0] bound_one = bound[12:0];
   wire [12:0] bound_two = bound[25:13];
@@ -212,18 +244,15 @@ module asc_ingest (
   always @(posedge clk) begin
     if (!rst_n) begin
       decode_valid <= 1'b0;
-      decode_index <= 12'd0;
-      decode_live <= 1'b0;
-      decode_leaf <= 1'b0;
-      decode_node_bytes <= 7'd0;
-      decode_leaf_bytes <= 6'd0;
-      decode_lookup_index <= 12'd0;
-      decode_owner <= 2'd0;
-      decode_in_range <= 1'b0;
     end else begin
       decode_valid <= header_beat;
-      decode_index <= receive_slot[11:0];
-      decode_live <= read_data[0];
+    end
+  end
+
+  always @(posedge clk) begin
+    if (header_beat) begin
+      decode_index <= lo_index;
+      decode_live <= lo_data[0];
       decode_leaf <= leaf;
       decode_node_bytes <= leaf ? 7'd16 : {1'b0, children, 3'd0} + 7'd16;
       decode_leaf_bytes <= leaf ? {primitives, 3'd0} : 6'd0;

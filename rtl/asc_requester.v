@@ -1,4 +1,4 @@
-// Table requests of the slice: request queue, credits, tags, base add, latency monitor.
+// Table requests of the slice: request queue, credits, tags, base add and latency monitor.
 module asc_requester #(
   parameter LOOKUP_TAGS = 32
 ) (
@@ -42,22 +42,6 @@ module asc_requester #(
   output wire         idle
 );
 
-  localparam [6:0] TAG_COUNT = LOOKUP_TAGS;
-  localparam [5:0] TAG_LAST = LOOKUP_TAGS - 1;
-
-  function [LOOKUP_TAGS*6-1:0] tag_sequence;
-    input integer count;
-    integer tag;
-    begin
-      tag_sequence = {LOOKUP_TAGS*6{1'b0}};
-      for (tag = 0; tag < count; tag = tag + 1) begin
-        tag_sequence[tag*6 +: 6] = tag[5:0];
-      end
-    end
-  endfunction
-
-  localparam [LOOKUP_TAGS*6-1:0] TAG_SEQUENCE = tag_sequence(LOOKUP_TAGS);
-
   // RESPONSE REGISTER (EDGE 9)
   reg        response_valid;
   reg        response_write;
@@ -69,25 +53,26 @@ module asc_requester #(
   always @(posedge clk) begin
     if (!rst_n) begin
       response_valid <= 1'b0;
-      response_write <= 1'b0;
-      response_tag <= 6'd0;
-      response_data <= 28'd0;
-      response_uncorrectable <= 1'b0;
       credit_return <= 1'b0;
     end else begin
       response_valid <= xrsp_valid;
-      response_write <= xrsp_write;
-      response_tag <= xrsp_tag;
-      response_data <= xrsp_data;
-      response_uncorrectable <= xrsp_uncorrectable;
       credit_return <= xreq_credit;
     end
+  end
+
+  always @(posedge clk) begin
+    response_write <= xrsp_write;
+    response_tag <= xrsp_tag;
+    response_data <= xrsp_data;
+    response_uncorrectable <= xrsp_uncorrectable;
   end
 
   // REQUEST QUEUE
   // Entry kinds: table write, lookup, or a local result that needs no lookup.
   // A lookup or local entry carries the ring slot in data 5:0, the owner in
-  // 7:6 and the null flag in 8.
+  // 7:6 and the null flag in 8. A request that finds the queue empty may
+  // leave in the cycle it arrives. The four entries match the read credits
+  // of ingest, which cover the decode and size-scan stages as well.
   reg [3:0]   queue_write;
   reg [3:0]   queue_lookup;
   reg [3:0]   queue_leaf;
@@ -98,74 +83,134 @@ module asc_requester #(
   reg [2:0]   queue_count;
 
   wire        inject_enabled = (inject_mode == 2'd1) | (inject_mode == 2'd2);
-  wire        lookup_push = decode_valid & pass_two;
-  wire        push = write_valid | lookup_push;
-  wire        push_lookup = decode_live & (decode_leaf | decode_in_range);
+  wire        push = write_valid | (decode_valid & pass_two);
+  wire        push_write = write_valid;
+  wire        push_lookup = ~write_valid & decode_live & (decode_leaf | decode_in_range);
   wire        push_null = decode_live & ~decode_leaf & ~decode_in_range;
   wire        push_leaf = write_valid ? (inject_enabled & (write_index == inject_slot)) : decode_leaf;
   wire [11:0] push_index = write_valid ? write_index : decode_lookup_index;
   wire [55:0] push_data = write_valid ? write_data : {47'd0, push_null, decode_owner, decode_slot};
 
-  wire        head_write = queue_write[queue_head];
-  wire        head_lookup = queue_lookup[queue_head];
-  wire        head_leaf = queue_leaf[queue_head];
-  wire [11:0] head_index = queue_index[queue_head*12 +: 12];
-  wire [55:0] head_data = queue_data[queue_head*56 +: 56];
+  wire        queue_empty = (queue_count == 3'd0);
+  wire        head_valid = ~queue_empty | push;
+  wire        head_write = queue_empty ? push_write : queue_write[queue_head];
+  wire        head_lookup = queue_empty ? push_lookup : queue_lookup[queue_head];
+  wire        head_leaf = queue_empty ? push_leaf : queue_leaf[queue_head];
+  wire [11:0] head_index = queue_empty ? push_index : queue_index[queue_head*12 +: 12];
+  wire [55:0] head_data = queue_empty ? push_data : queue_data[queue_head*56 +: 56];
 
   // CREDITS AND TAGS
-  reg [2:0]                 credits;
-  reg [LOOKUP_TAGS*6-1:0]   free_list;
-  reg [5:0]                 free_head;
-  reg [5:0]                 free_tail;
-  reg [6:0]                 free_count;
-  reg [LOOKUP_TAGS*13-1:0]  tag_table;
-  reg [3:0]                 now;
+  reg [2:0] credits;
+  reg       stage_valid;
+  reg       stage_write;
 
-  reg        stage_valid;
-  reg        stage_write;
-  reg [5:0]  stage_slot;
-  reg [1:0]  stage_owner;
-  reg        stage_leaf;
-  reg [3:0]  stage_latency;
-  reg [27:0] stage_offset;
-  reg        stage_uncorrectable;
-
-  wire        stage_lookup = stage_valid & ~stage_write;
-  wire        queue_ready = (queue_count != 3'd0);
-  wire        needs_tag = head_write | head_lookup;
-  wire        send = queue_ready & needs_tag & (credits != 3'd0) & (free_count != 7'd0);
-  wire        local_result = queue_ready & ~needs_tag & ~stage_lookup;
-  wire        pop = send | local_result;
-  wire [5:0]  issue_tag = free_list[free_head*6 +: 6];
-  wire [12:0] tag_entry = {now, head_leaf, head_data[7:6], head_data[5:0]};
-
-  integer entry;
+  wire stage_lookup = stage_valid & ~stage_write;
+  wire needs_tag = head_write | head_lookup;
+  wire issue_ready;
+  wire send = head_valid & needs_tag & (credits != 3'd0) & issue_ready;
+  wire local_result = head_valid & ~needs_tag & ~stage_lookup;
+  wire pop = send | local_result;
+  wire enqueue = push & ~(queue_empty & pop);
+  wire dequeue = pop & ~queue_empty;
 
   always @(posedge clk) begin
     if (!rst_n) begin
-      queue_write <= 4'd0;
-      queue_lookup <= 4'd0;
-      queue_leaf <= 4'd0;
-      queue_index <= 48'd0;
-      queue_data <= 224'd0;
       queue_head <= 2'd0;
       queue_tail <= 2'd0;
       queue_count <= 3'd0;
       queue_release <= 1'b0;
     end else begin
-      if (push) begin
-        queue_write[queue_tail] <= write_valid;
-        queue_lookup[queue_tail] <= ~write_valid & push_lookup;
-        queue_leaf[queue_tail] <= push_leaf;
-        queue_index[queue_tail*12 +: 12] <= push_index;
-        queue_data[queue_tail*56 +: 56] <= push_data;
+      if (enqueue) begin
         queue_tail <= queue_tail + 2'd1;
       end
-      if (pop) begin
+      if (dequeue) begin
         queue_head <= queue_head + 2'd1;
       end
-      queue_count <= queue_count + {2'd0, push} - {2'd0, pop};
+      queue_count <= queue_count + {2'd0, enqueue} - {2'd0, dequeue};
       queue_release <= pop;
+    end
+  end
+
+  genvar position;
+  generate
+    for (position = 0; position < 4; position = position + 1) begin : g_queue
+      localparam [1:0] POSITION = position;
+
+      always @(posedge clk) begin
+        if (enqueue && (queue_tail == POSITION)) begin
+          queue_write[position] <= push_write;
+          queue_lookup[position] <= push_lookup;
+          queue_leaf[position] <= push_leaf;
+          queue_index[position*12 +: 12] <= push_index;
+          queue_data[position*56 +: 56] <= push_data;
+        end
+      end
+    end
+  endgenerate
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      credits <= 3'd4;
+    end else begin
+      credits <= credits - {2'd0, send} + {2'd0, credit_return};
+    end
+  end
+
+  // TAG POOL
+  // The tag to be issued next is held apart from the pool in one-hot form,
+  // so the tag-table write needs no decode and the pick has a whole cycle.
+  reg [LOOKUP_TAGS-1:0] pool;
+  reg [LOOKUP_TAGS-1:0] issue_onehot;
+  reg                   issue_held;
+  reg [6:0]             tags_out;
+
+  wire [LOOKUP_TAGS-1:0] returned = {{LOOKUP_TAGS-1{1'b0}}, response_valid} << response_tag;
+  reg  [LOOKUP_TAGS-1:0] spread;
+
+  integer step;
+
+  // Prefix OR in doubling steps: bit n is set when any tag up to n is free
+  always @(*) begin
+    spread = pool;
+    for (step = 1; step < LOOKUP_TAGS; step = step * 2) begin
+      spread = spread | (spread << step);
+    end
+  end
+
+  wire [LOOKUP_TAGS-1:0] lowest = pool & ~(spread << 1);
+
+  assign issue_ready = issue_held;
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      pool <= {LOOKUP_TAGS{1'b1}};
+      issue_onehot <= {LOOKUP_TAGS{1'b0}};
+      issue_held <= 1'b0;
+    end else if (send | ~issue_held) begin
+      pool <= (pool & ~lowest) | returned;
+      issue_onehot <= lowest;
+      issue_held <= |pool;
+    end else begin
+      pool <= pool | returned;
+    end
+  end
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      tags_out <= 7'd0;
+    end else begin
+      tags_out <= tags_out + {6'd0, send} - {6'd0, response_valid};
+    end
+  end
+
+  reg [5:0] issue_tag;
+
+  integer bit_index;
+
+  always @(*) begin
+    issue_tag = 6'd0;
+    for (bit_index = 0; bit_index < LOOKUP_TAGS; bit_index = bit_index + 1) begin
+      issue_tag = issue_tag | ({6{issue_onehot[bit_index]}} & bit_index[5:0]);
     end
   end
 
@@ -173,90 +218,81 @@ module asc_requester #(
   always @(posedge clk) begin
     if (!rst_n) begin
       xreq_valid <= 1'b0;
-      xreq_write <= 1'b0;
-      xreq_leaf <= 1'b0;
-      xreq_index <= 12'd0;
-      xreq_data <= 56'd0;
-      xreq_tag <= 6'd0;
     end else begin
       xreq_valid <= send;
-      if (send) begin
-        xreq_write <= head_write;
-        xreq_leaf <= head_leaf;
-        xreq_index <= head_index;
-        xreq_data <= head_write ? head_data : 56'd0;
-        xreq_tag <= issue_tag;
-      end
     end
   end
 
   always @(posedge clk) begin
-    if (!rst_n) begin
-      credits <= 3'd4;
-      now <= 4'd0;
-    end else begin
-      credits <= credits - {2'd0, send} + {2'd0, credit_return};
-      now <= now + 4'd1;
+    if (send) begin
+      xreq_write <= head_write;
+      xreq_leaf <= head_leaf;
+      xreq_index <= head_index;
+      xreq_data <= head_data;
+      xreq_tag <= issue_tag;
     end
   end
 
-  // TAG POOL
-  always @(posedge clk) begin
-    if (!rst_n) begin
-      free_list <= TAG_SEQUENCE;
-      free_head <= 6'd0;
-      free_tail <= 6'd0;
-      free_count <= TAG_COUNT;
-    end else begin
-      if (response_valid) begin
-        free_list[free_tail*6 +: 6] <= response_tag;
-        free_tail <= (free_tail == TAG_LAST) ? 6'd0 : free_tail + 6'd1;
-      end
-      if (send) begin
-        free_head <= (free_head == TAG_LAST) ? 6'd0 : free_head + 6'd1;
-      end
-      free_count <= free_count + {6'd0, response_valid} - {6'd0, send};
-    end
-  end
+  // TAG TABLE
+  // An entry holds the ring slot, owner, field and issue cycle of a lookup.
+  reg  [5:0]               now;
+  wire [14:0]              tag_entry = {now, head_leaf, head_data[7:0]};
+  wire [LOOKUP_TAGS*15-1:0] tag_table;
 
   always @(posedge clk) begin
     if (!rst_n) begin
-      tag_table <= {LOOKUP_TAGS*13{1'b0}};
+      now <= 6'd0;
     end else begin
-      for (entry = 0; entry < LOOKUP_TAGS; entry = entry + 1) begin
-        if (send && (issue_tag == entry[5:0])) begin
-          tag_table[entry*13 +: 13] <= tag_entry;
+      now <= now + 6'd1;
+    end
+  end
+
+  genvar tag;
+  generate
+    for (tag = 0; tag < LOOKUP_TAGS; tag = tag + 1) begin : g_tag
+      reg [14:0] entry;
+
+      always @(posedge clk) begin
+        if (send & issue_onehot[tag]) begin
+          entry <= tag_entry;
         end
       end
+
+      assign tag_table[tag*15 +: 15] = entry;
     end
-  end
+  endgenerate
 
   // TAG LOOKUP (EDGE 10)
-  wire [12:0] response_entry = tag_table[response_tag*13 +: 13];
+  // Latency is kept in six bits: a lookup waits at most four grants for each
+  // of four queue entries ahead of it, far below 64 cycles.
+  reg [5:0]  stage_slot;
+  reg [1:0]  stage_owner;
+  reg        stage_leaf;
+  reg [5:0]  stage_latency;
+  reg [27:0] stage_offset;
+  reg        stage_uncorrectable;
+
+  wire [14:0] response_entry = tag_table[response_tag*15 +: 15];
 
   always @(posedge clk) begin
     if (!rst_n) begin
       stage_valid <= 1'b0;
-      stage_write <= 1'b0;
-      stage_slot <= 6'd0;
-      stage_owner <= 2'd0;
-      stage_leaf <= 1'b0;
-      stage_latency <= 4'd0;
-      stage_offset <= 28'd0;
-      stage_uncorrectable <= 1'b0;
     end else begin
       stage_valid <= response_valid;
-      stage_write <= response_write;
-      stage_slot <= response_entry[5:0];
-      stage_owner <= response_entry[7:6];
-      stage_leaf <= response_entry[8];
-      stage_latency <= now - response_entry[12:9];
-      stage_offset <= response_data;
-      stage_uncorrectable <= response_uncorrectable;
     end
   end
 
-  // BASE ADD
+  always @(posedge clk) begin
+    stage_write <= response_write;
+    stage_slot <= response_entry[5:0];
+    stage_owner <= response_entry[7:6];
+    stage_leaf <= response_entry[8];
+    stage_latency <= now - response_entry[14:9];
+    stage_offset <= response_data;
+    stage_uncorrectable <= response_uncorrectable;
+  end
+
+  // BASE ADD (EDGE 11)
   wire [27:0] node_offset_base = node_base[stage_owner*28 +: 28];
   wire [27:0] leaf_offset_base = leaf_base[stage_owner*28 +: 28];
   wire [27:0] stage_base = stage_leaf ? leaf_offset_base : node_offset_base;
@@ -264,25 +300,27 @@ module asc_requester #(
   always @(posedge clk) begin
     if (!rst_n) begin
       result_valid <= 1'b0;
-      result_slot <= 6'd0;
-      result_null <= 1'b0;
-      result_pointer <= 28'd0;
-    end else if (stage_lookup) begin
-      result_valid <= 1'b1;
+    end else begin
+      result_valid <= stage_lookup | local_result;
+    end
+  end
+
+  always @(posedge clk) begin
+    if (stage_lookup) begin
       result_slot <= stage_slot;
       result_null <= stage_uncorrectable | (&stage_offset);
       result_pointer <= stage_base + stage_offset;
     end else if (local_result) begin
-      result_valid <= 1'b1;
       result_slot <= head_data[5:0];
       result_null <= head_data[8];
       result_pointer <= 28'd0;
-    end else begin
-      result_valid <= 1'b0;
     end
   end
 
   // LATENCY MONITOR
+  // Reported in four bits, so lookups of 15 cycles or more count as 15
+  wire [3:0] latency = (stage_latency > 6'd15) ? 4'd15 : stage_latency[3:0];
+
   always @(posedge clk) begin
     if (!rst_n) begin
       latency_min <= 4'd15;
@@ -291,16 +329,16 @@ module asc_requester #(
       latency_min <= 4'd15;
       latency_max <= 4'd0;
     end else if (stage_lookup & pass_two) begin
-      if (stage_latency < latency_min) begin
-        latency_min <= stage_latency;
+      if (latency < latency_min) begin
+        latency_min <= latency;
       end
-      if (stage_latency > latency_max) begin
-        latency_max <= stage_latency;
+      if (latency > latency_max) begin
+        latency_max <= latency;
       end
     end
   end
 
-  assign idle = ~queue_ready & (free_count == TAG_COUNT) & (credits == 3'd4) & ~xreq_valid &
+  assign idle = queue_empty & (tags_out == 7'd0) & (credits == 3'd4) & ~xreq_valid &
                 ~response_valid & ~stage_valid & ~result_valid;
 
 endmodule

@@ -22,8 +22,6 @@ module asc_size_scan (
   always @(posedge clk) begin
     if (!rst_n) begin
       write_valid <= 1'b0;
-      write_index <= 12'd0;
-      write_data <= 56'd0;
       node_total <= 28'd0;
       leaf_total <= 28'd0;
     end else if (start_one) begin
@@ -32,16 +30,18 @@ module asc_size_scan (
       leaf_total <= 28'd0;
     end else begin
       write_valid <= take;
-      if (take) begin
-        write_index <= decode_index;
-        if (decode_live) begin
-          write_data <= {leaf_total, node_total};
-          node_total <= node_total + {21'd0, decode_node_bytes};
-          leaf_total <= leaf_total + {22'd0, decode_leaf_bytes};
-        end else begin
-          write_data <= {56{1'b1}};
-        end
+      if (take & decode_live) begin
+        node_total <= node_total + {21'd0, decode_node_bytes};
+        leaf_total <= leaf_total + {22'd0, decode_leaf_bytes};
       end
+    end
+  end
+
+  // An empty slot stores the dead marker
+  always @(posedge clk) begin
+    if (take) begin
+      write_index <= decode_index;
+      write_data <= decode_live ? {leaf_total, node_total} : {56{1'b1}};
     end
   end
 

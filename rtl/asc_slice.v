@@ -114,32 +114,20 @@ module asc_slice #(
   reg [111:0] node_base;
   reg [111:0] leaf_base;
 
+  // The configuration is held stable while a job runs, so these boundary
+  // registers need no reset.
   always @(posedge clk) begin
-    if (!reset_n) begin
-      node_count <= 13'd0;
-      range_first <= 13'd0;
-      range_end <= 13'd0;
-      bound <= 39'd0;
-      inject_mode <= 2'd0;
-      inject_slot <= 12'd0;
-      src_base <= 40'd0;
-      node_dst <= 40'd0;
-      leaf_dst <= 40'd0;
-      node_base <= 112'd0;
-      leaf_base <= 112'd0;
-    end else begin
-      node_count <= cfg_node_count;
-      range_first <= cfg_first;
-      range_end <= cfg_end;
-      bound <= cfg_bound;
-      inject_mode <= cfg_inject_mode;
-      inject_slot <= cfg_inject_slot;
-      src_base <= cfg_src_base;
-      node_dst <= cfg_node_dst;
-      leaf_dst <= cfg_leaf_dst;
-      node_base <= cfg_node_base;
-      leaf_base <= cfg_leaf_base;
-    end
+    node_count <= cfg_node_count;
+    range_first <= cfg_first;
+    range_end <= cfg_end;
+    bound <= cfg_bound;
+    inject_mode <= cfg_inject_mode;
+    inject_slot <= cfg_inject_slot;
+    src_base <= cfg_src_base;
+    node_dst <= cfg_node_dst;
+    leaf_dst <= cfg_leaf_dst;
+    node_base <= cfg_node_base;
+    leaf_base <= cfg_leaf_base;
   end
 
   // PASS CONTROL
@@ -149,7 +137,6 @@ module asc_slice #(
   reg       pass_two;
   reg       active;
   reg [1:0] holdoff;
-  reg       all_idle;
 
   wire ingest_idle;
   wire scan_idle;
@@ -171,17 +158,17 @@ module asc_slice #(
     end
   end
 
-  // Unit idle flags are registered together, so they describe one cycle;
-  // the hold-off covers the cycles in which they still show the last pass.
+  // The hold-off covers the cycles in which the unit idle flags still show
+  // the state before the start.
+  wire all_idle = ingest_idle & scan_idle & requester_idle & rewriter_idle & egress_idle;
+
   always @(posedge clk) begin
     if (!reset_n) begin
       pass_two <= 1'b0;
       active <= 1'b0;
       holdoff <= 2'd0;
-      all_idle <= 1'b0;
       sts_pass_done <= 1'b0;
     end else begin
-      all_idle <= ingest_idle & scan_idle & requester_idle & rewriter_idle & egress_idle;
       if (start_one | start_two) begin
         pass_two <= start_two;
         active <= 1'b1;
@@ -212,10 +199,12 @@ module asc_slice #(
   wire         arvalid;
   wire         rready;
   wire         beat_valid;
-  wire [255:0] beat_data;
   wire         beat_high;
-  wire [5:0]   beat_slot;
   wire         beat_drop;
+  wire [255:0] lo_data;
+  wire [5:0]   lo_slot;
+  wire [255:0] hi_data;
+  wire [5:0]   hi_slot;
   wire         decode_valid;
   wire [11:0]  decode_index;
   wire         decode_live;
@@ -251,10 +240,12 @@ module asc_slice #(
     .rresp               (axi_rresp),
     .rlast               (axi_rlast),
     .beat_valid          (beat_valid),
-    .beat_data           (beat_data),
     .beat_high           (beat_high),
-    .beat_slot           (beat_slot),
     .beat_drop           (beat_drop),
+    .lo_data             (lo_data),
+    .lo_slot             (lo_slot),
+    .hi_data             (hi_data),
+    .hi_slot             (hi_slot),
     .decode_valid        (decode_valid),
     .decode_index        (decode_index),
     .decode_live         (decode_live),
@@ -423,54 +414,52 @@ module asc_slice #(
   );
 
   // REWRITER
-  wire         node_valid;
-  wire [255:0] node_data;
-  wire [2:0]   node_count_words;
-  wire         leaf_valid;
-  wire [255:0] leaf_data;
-  wire [2:0]   leaf_count_words;
+  wire         emit_first;
+  wire         emit_second;
+  wire [255:0] chunk_data;
+  wire [3:0]   node_lanes;
+  wire [3:0]   node_words;
+  wire [3:0]   leaf_lanes;
+  wire [3:0]   leaf_words;
   wire         stream_flush;
-  wire         node_room;
-  wire         leaf_room;
-  wire         reserve_take;
-  wire [3:0]   node_reserve_words;
-  wire [3:0]   leaf_reserve_words;
+  wire [5:0]   node_used;
+  wire [5:0]   leaf_used;
 
   asc_rewriter u_rewriter (
-    .clk                (clk),
-    .rst_n              (reset_n),
-    .test_enable        (scan_en),
-    .start_one          (start_one),
-    .start_two          (start_two),
-    .pass_two           (pass_two),
-    .abort              (abort),
-    .range_first        (range_first[11:0]),
-    .input_done         (input_done),
-    .beat_valid         (beat_valid),
-    .beat_data          (beat_data),
-    .beat_high          (beat_high),
-    .beat_slot          (beat_slot),
-    .beat_drop          (beat_drop),
-    .result_valid       (result_valid),
-    .result_slot        (result_slot),
-    .result_null        (result_null),
-    .result_pointer     (result_pointer),
-    .node_room          (node_room),
-    .leaf_room          (leaf_room),
-    .reserve_take       (reserve_take),
-    .node_reserve_words (node_reserve_words),
-    .leaf_reserve_words (leaf_reserve_words),
-    .node_valid         (node_valid),
-    .node_data          (node_data),
-    .node_count         (node_count_words),
-    .leaf_valid         (leaf_valid),
-    .leaf_data          (leaf_data),
-    .leaf_count         (leaf_count_words),
-    .stream_flush       (stream_flush),
-    .ring_release       (ring_release),
-    .error_count        (sts_error_count),
-    .error_slot         (sts_error_slot),
-    .idle               (rewriter_idle)
+    .clk            (clk),
+    .rst_n          (reset_n),
+    .test_enable    (scan_en),
+    .start_one      (start_one),
+    .start_two      (start_two),
+    .pass_two       (pass_two),
+    .abort          (abort),
+    .range_first    (range_first[11:0]),
+    .input_done     (input_done),
+    .beat_valid     (beat_valid),
+    .beat_high      (beat_high),
+    .beat_drop      (beat_drop),
+    .lo_data        (lo_data),
+    .lo_slot        (lo_slot),
+    .hi_data        (hi_data),
+    .hi_slot        (hi_slot),
+    .result_valid   (result_valid),
+    .result_slot    (result_slot),
+    .result_null    (result_null),
+    .result_pointer (result_pointer),
+    .node_used      (node_used),
+    .leaf_used      (leaf_used),
+    .emit_first     (emit_first),
+    .emit_second    (emit_second),
+    .chunk_data     (chunk_data),
+    .node_lanes     (node_lanes),
+    .node_words     (node_words),
+    .leaf_lanes     (leaf_lanes),
+    .leaf_words     (leaf_words),
+    .stream_flush   (stream_flush),
+    .ring_release   (ring_release),
+    .error_count    (sts_error_count),
+    .error_slot     (sts_error_slot),
+    .idle           (rewriter_idle)
   );
 
   // EGRESS
@@ -479,42 +468,40 @@ module asc_slice #(
   wire bready;
 
   asc_egress u_egress (
-    .clk                (clk),
-    .rst_n              (reset_n),
-    .start_two          (start_two),
-    .abort              (abort),
-    .range_first        (range_first),
-    .bound              (bound),
-    .node_dst           (node_dst),
-    .leaf_dst           (leaf_dst),
-    .node_base          (node_base),
-    .leaf_base          (leaf_base),
-    .node_valid         (node_valid),
-    .node_data          (node_data),
-    .node_count         (node_count_words),
-    .leaf_valid         (leaf_valid),
-    .leaf_data          (leaf_data),
-    .leaf_count         (leaf_count_words),
-    .stream_flush       (stream_flush),
-    .reserve_take       (reserve_take),
-    .node_reserve_words (node_reserve_words),
-    .leaf_reserve_words (leaf_reserve_words),
-    .node_room          (node_room),
-    .leaf_room          (leaf_room),
-    .awvalid            (awvalid),
-    .awready            (axi_awready),
-    .awaddr             (axi_awaddr),
-    .awlen              (axi_awlen),
-    .wvalid             (wvalid),
-    .wready             (axi_wready),
-    .wdata              (axi_wdata),
-    .wstrb              (axi_wstrb),
-    .wlast              (axi_wlast),
-    .bvalid             (axi_bvalid),
-    .bready             (bready),
-    .bresp              (axi_bresp),
-    .write_error        (write_error),
-    .idle               (egress_idle)
+    .clk          (clk),
+    .rst_n        (reset_n),
+    .start_two    (start_two),
+    .abort        (abort),
+    .range_first  (range_first),
+    .bound        (bound),
+    .node_dst     (node_dst),
+    .leaf_dst     (leaf_dst),
+    .node_base    (node_base),
+    .leaf_base    (leaf_base),
+    .emit_first   (emit_first),
+    .emit_second  (emit_second),
+    .chunk_data   (chunk_data),
+    .node_lanes   (node_lanes),
+    .node_words   (node_words),
+    .leaf_lanes   (leaf_lanes),
+    .leaf_words   (leaf_words),
+    .stream_flush (stream_flush),
+    .node_used    (node_used),
+    .leaf_used    (leaf_used),
+    .awvalid      (awvalid),
+    .awready      (axi_awready),
+    .awaddr       (axi_awaddr),
+    .awlen        (axi_awlen),
+    .wvalid       (wvalid),
+    .wready       (axi_wready),
+    .wdata        (axi_wdata),
+    .wstrb        (axi_wstrb),
+    .wlast        (axi_wlast),
+    .bvalid       (axi_bvalid),
+    .bready       (bready),
+    .bresp        (axi_bresp),
+    .write_error  (write_error),
+    .idle         (egress_idle)
   );
 
   // AXI OUTPUTS
