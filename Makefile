@@ -48,7 +48,7 @@ SLICE_COMMON   := $(SLICE_FLOW)/setup.tcl $(SLICE_SDC)
 synth-slice:
 	@mkdir -p $(SLICE_BUILD)/logs
 	@echo "$(SLICE_DONT_USE)" > $(SLICE_BUILD)/logs/dont_use.txt
-	$(call stage,$(SLICE_BUILD),synth,$(SLICE_RTL) $(SLICE_FLOW)/config.mk $(SLICE_FLOW)/sources.mk \
+	$(call stage,$(SLICE_BUILD),synth,$(SLICE_RTL) $(SLICE_FLOW)/config.mk $(SLICE_FLOW)/sources.mk $(SLICE_FLOW)/synth.tcl \
 	  $(SLICE_BUILD)/logs/dont_use.txt,$(SLICE_NETLIST), \
 	  $(SLICE_ORFS) clean_synth > /dev/null && \
 	  $(SLICE_ORFS) $(SLICE_NETLIST) 2>&1 | tee $(SLICE_BUILD)/logs/synth.log)
@@ -68,6 +68,54 @@ scan-slice: pdn-slice
 place-slice: scan-slice
 	$(call stage,$(SLICE_BUILD),place,$(SLICE_BUILD)/stamps/scan $(SLICE_FLOW)/place.tcl $(SLICE_COMMON), \
 	  $(SLICE_BUILD)/5_place.odb,$(call openroad_stage,$(SLICE_BUILD),place,$(SLICE_FLOW)/place.tcl))
+
+# From the clock tree on, each stage times SS and FF
+SLICE_LATE := $(SLICE_COMMON)
+SLICE_GDS_LEFS := $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef \
+  $(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_L_1x_220121a.lef \
+  $(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_SL_1x_220121a.lef \
+  $(FLOW_HOME)/platforms/asap7/lef/fakeram_256x64.lef \
+  $(FLOW_HOME)/platforms/asap7/lef/fakeram7_64x256.lef
+SLICE_GDS_CELLS := $(FLOW_HOME)/platforms/asap7/gds/asap7sc7p5t_28_L_220121a.gds \
+  $(FLOW_HOME)/platforms/asap7/gds/asap7sc7p5t_28_SL_220121a.gds
+
+.PHONY: cts-slice grt-slice route-slice final-slice gds-slice views-slice
+
+cts-slice: place-slice
+	$(call stage,$(SLICE_BUILD),cts,$(SLICE_BUILD)/stamps/place $(SLICE_FLOW)/cts.tcl $(SLICE_LATE), \
+	  $(SLICE_BUILD)/6_cts.odb,$(call openroad_stage,$(SLICE_BUILD),cts,$(SLICE_FLOW)/cts.tcl))
+
+grt-slice: cts-slice
+	$(call stage,$(SLICE_BUILD),grt,$(SLICE_BUILD)/stamps/cts $(SLICE_FLOW)/grt.tcl $(SLICE_LATE), \
+	  $(SLICE_BUILD)/7_grt.odb,$(call openroad_stage,$(SLICE_BUILD),grt,$(SLICE_FLOW)/grt.tcl))
+
+route-slice: grt-slice
+	$(call stage,$(SLICE_BUILD),drt,$(SLICE_BUILD)/stamps/grt $(SLICE_FLOW)/drt.tcl $(SLICE_LATE), \
+	  $(SLICE_BUILD)/8_route.odb,$(call openroad_stage,$(SLICE_BUILD),drt,$(SLICE_FLOW)/drt.tcl))
+
+final-slice: route-slice
+	$(call stage,$(SLICE_BUILD),final,$(SLICE_BUILD)/stamps/drt $(SLICE_FLOW)/final.tcl $(SLICE_LATE), \
+	  $(SLICE_BUILD)/final.odb,$(call openroad_stage,$(SLICE_BUILD),final,$(SLICE_FLOW)/final.tcl))
+
+# The GDS: KLayout streams the final DEF with the kit's cell layouts. The
+# fakeram macros of this kit have no layout and stay as empty cells.
+gds-slice: final-slice
+	$(call stage,$(SLICE_BUILD),gds,$(SLICE_BUILD)/stamps/final,$(SLICE_BUILD)/final.gds, \
+	  $(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py \
+	    --template $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyt --output $(SLICE_BUILD)/klayout.lyt \
+	    --lef-files $(SLICE_GDS_LEFS) --reference-dir $(SLICE_BUILD) && \
+	  QT_QPA_PLATFORM=offscreen klayout -zz -rd design_name=asc_slice -rd in_def=$(SLICE_BUILD)/final.def \
+	    -rd in_files="$(SLICE_GDS_CELLS)" -rd seal_file="" -rd out_file=$(SLICE_BUILD)/final.gds \
+	    -rd tech_file=$(SLICE_BUILD)/klayout.lyt -rd layer_map="" \
+	    -r $(FLOW_HOME)/util/def2stream.py 2>&1 | tee $(SLICE_BUILD)/logs/gds.log)
+
+# Views for the top, each in a session of its own
+views-slice: gds-slice
+	$(call stage,$(SLICE_BUILD),views,$(SLICE_BUILD)/stamps/final $(SLICE_FLOW)/views.tcl $(SLICE_LATE), \
+	  $(SLICE_BUILD)/views/asc_slice_FF.lib, \
+	  for view in lef slow typical fast; do \
+	    VIEW=$$view $(call openroad_stage,$(SLICE_BUILD),views_$$view,$(SLICE_FLOW)/views.tcl) || exit 1; \
+	  done)
 
 # ASC_TOP
 include flow/asc_top/sources.mk

@@ -114,8 +114,12 @@ module asc_ingest (
   // BEAT LABELS
   // Beats alternate between beat 0 and beat 1 of a slot. A slot is dropped
   // when the abort is seen at its beat 0.
+  // The next slot number is held ready in arrive_next, so that rvalid, which
+  // comes late in the cycle from the AXI port, only selects between two
+  // registered values and drives no incrementer.
   wire       handshake = rvalid & rready;
   reg [12:0] arrive_slot;
+  reg [12:0] arrive_next;
   reg        arrive_high;
   reg        arrive_drop;
 
@@ -124,16 +128,19 @@ module asc_ingest (
   always @(posedge clk) begin
     if (!rst_n) begin
       arrive_slot <= 13'd0;
+      arrive_next <= 13'd1;
       arrive_high <= 1'b0;
       arrive_drop <= 1'b0;
     end else if (pass_start) begin
       arrive_slot <= range_first;
+      arrive_next <= range_first + 13'd1;
       arrive_high <= 1'b0;
       arrive_drop <= 1'b0;
     end else if (handshake) begin
       arrive_high <= ~arrive_high;
       if (arrive_high) begin
-        arrive_slot <= arrive_slot + 13'd1;
+        arrive_slot <= arrive_next;
+        arrive_next <= arrive_next + 13'd1;
       end else begin
         arrive_drop <= abort;
       end

@@ -30,3 +30,7 @@ export SYNTH_ARGS              = -noabc
 export SYNTH_HIERARCHICAL      = 1
 export SYNTH_MINIMUM_KEEP_SIZE = 0
 export SYNTH_REPEATABLE_BUILD  = 1
+
+# Clock gates inferred by Yosys ahead of flop mapping (flow/asc_slice/synth.tcl)
+export SYNTH_SCRIPT      = $(dir $(DESIGN_CONFIG))synth.tcl
+export ASC_ICG_MIN_FLOPS = 4

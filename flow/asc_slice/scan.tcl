@@ -38,13 +38,61 @@ foreach inst [$block getInsts] {
   [$scan_inst findITerm SI] connect $output_net
   incr swapped
 }
+
+# CLOCK GATES
+# Synthesis ties the SE pin of each gate it infers low (flow/asc_slice/synth.tcl).
+# Joined to scan_en here, every gated flop is clocked while the chains shift.
+# Gates from the RTL (the SRAM wrappers) already have their test enable.
+set gates_joined 0
+set gates_rtl 0
+foreach inst [$block getInsts] {
+  if {![string match ICGx*_ASAP7_75t_* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set se [$inst findITerm SE]
+  set se_net [$se getNet]
+  set driven_by_tie 0
+  if {$se_net ne "NULL"} {
+    foreach iterm [$se_net getITerms] {
+      if {[$iterm isOutputSignal] && [string match TIELO* [[[$iterm getInst] getMaster] getName]]} {
+        set driven_by_tie 1
+      }
+    }
+  }
+  if {$driven_by_tie} {
+    $se disconnect
+    $se connect $scan_enable
+    incr gates_joined
+  } else {
+    incr gates_rtl
+  }
+}
+if {$gates_joined == 0} {
+  error "scan: no inferred clock gate found with its SE tied low"
+}
+
+# A tie cell left without loads is removed
+foreach inst [$block getInsts] {
+  if {![string match TIELO* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set net [[$inst findITerm L] getNet]
+  if {$net eq "NULL" || [llength [$net getITerms]] == 1 && [llength [$net getBTerms]] == 0} {
+    odb::dbInst_destroy $inst
+    if {$net ne "NULL"} {
+      odb::dbNet_destroy $net
+    }
+  }
+}
 global_connect
 
 write_db $build/4_scan.odb
 
 set lines [list \
   [format "flops swapped to SDFH     %d" $swapped] \
-  [format "sequential cells kept     %d" [llength $kept]]]
+  [format "sequential cells kept     %d" [llength $kept]] \
+  [format "inferred gates on scan_en %d" $gates_joined] \
+  [format "gates from the RTL        %d" $gates_rtl]]
 foreach entry [lsort $kept] {
   lappend lines "  kept $entry"
 }

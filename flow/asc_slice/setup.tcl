@@ -14,25 +14,43 @@ set lef_files [list \
   $platform/lef/fakeram_256x64.lef \
   $platform/lef/fakeram7_64x256.lef]
 
-# TIMING LIBRARIES (SS, LVT first)
-set liberty_files {}
-foreach vt {LVT SLVT} {
-  lappend liberty_files \
-    $platform/lib/NLDM/asap7sc7p5t_AO_${vt}_SS_nldm_211120.lib.gz \
-    $platform/lib/NLDM/asap7sc7p5t_INVBUF_${vt}_SS_nldm_220122.lib.gz \
-    $platform/lib/NLDM/asap7sc7p5t_OA_${vt}_SS_nldm_211120.lib.gz \
-    $platform/lib/NLDM/asap7sc7p5t_SEQ_${vt}_SS_nldm_220123.lib \
-    $platform/lib/NLDM/asap7sc7p5t_SIMPLE_${vt}_SS_nldm_211120.lib.gz
+# TIMING LIBRARIES (LVT first)
+# Stages up to placement time the slow corner alone. Stages from the clock
+# tree on set 'corners' to {slow fast} before sourcing this file, so that
+# hold is repaired at FF. The SRAM views exist only at the typical corner
+# and stand in both.
+if {![info exists corners]} {
+  set corners slow
 }
-lappend liberty_files \
-  $platform/lib/NLDM/fakeram_256x64.lib \
-  $platform/lib/NLDM/fakeram7_64x256.lib
+set corner_tag [dict create slow SS typical TT fast FF]
+if {[llength $corners] > 1} {
+  define_corners {*}$corners
+}
 
 # The ASAP7 timing groups from output pins warn on every read
 suppress_message STA 1212
 
-foreach file $liberty_files {
-  read_liberty $file
+foreach corner $corners {
+  set tag [dict get $corner_tag $corner]
+  set liberty_files {}
+  foreach vt {LVT SLVT} {
+    lappend liberty_files \
+      $platform/lib/NLDM/asap7sc7p5t_AO_${vt}_${tag}_nldm_211120.lib.gz \
+      $platform/lib/NLDM/asap7sc7p5t_INVBUF_${vt}_${tag}_nldm_220122.lib.gz \
+      $platform/lib/NLDM/asap7sc7p5t_OA_${vt}_${tag}_nldm_211120.lib.gz \
+      $platform/lib/NLDM/asap7sc7p5t_SEQ_${vt}_${tag}_nldm_220123.lib \
+      $platform/lib/NLDM/asap7sc7p5t_SIMPLE_${vt}_${tag}_nldm_211120.lib.gz
+  }
+  lappend liberty_files \
+    $platform/lib/NLDM/fakeram_256x64.lib \
+    $platform/lib/NLDM/fakeram7_64x256.lib
+  foreach file $liberty_files {
+    if {[llength $corners] > 1} {
+      read_liberty -corner $corner $file
+    } else {
+      read_liberty $file
+    }
+  }
 }
 
 # Repair never picks a flop without a scan twin or the platform's barred cells
