@@ -188,11 +188,21 @@ module asc_egress (
 
   assign w_leaf = head_entry[2];
 
-  always @(posedge clk) begin
-    if (aw_load) begin
-      order[order_tail*3 +: 3] <= {aw_leaf, aw_last};
+  // One register stage per entry, written when the tail points at it: a
+  // written part-select at a computed offset reads back wrongly in the
+  // Verilog that Yosys writes for it, so the offset is kept constant.
+  genvar entry;
+  generate
+    for (entry = 0; entry < 4; entry = entry + 1) begin : g_order
+      localparam [1:0] ENTRY = entry;
+
+      always @(posedge clk) begin
+        if (aw_load && (order_tail == ENTRY)) begin
+          order[entry*3 +: 3] <= {aw_leaf, aw_last};
+        end
+      end
     end
-  end
+  endgenerate
 
   always @(posedge clk) begin
     if (!rst_n) begin
