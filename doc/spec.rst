@@ -202,6 +202,16 @@ writes take tags too, so the table also counts outstanding writes.
 ``LOOKUP_TAGS`` tags serve one slice. Four credits match the four entries of
 the spine's ingress queue.
 
+We set ``LOOKUP_TAGS`` to 16, the low end of its range. At 0.5 requests a
+cycle and a 10-cycle round trip a slice holds about five tags, so 16 leave
+room for bank conflicts and pass-one writes. The first syntheses of the
+slice (ORFS, WC corner, clock gates inferred) gave 39,627 cells at 32 tags
+and 38,625 at 16, against the plan's estimate of 21,000. The workload run
+takes the same 2,110 and 2,126 cycles for its two passes at either size,
+and the run with 90-cycle lookups takes 2,177 for pass two at either size.
+Most of the gap to the estimate is storage: 10,412 flops, each a scan flop
+of about 0.3 um2, and the logic around the packers' 2 x 32 word stores.
+
 Spine units
 -----------
 

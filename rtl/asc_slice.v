@@ -1,6 +1,6 @@
 // One compaction slice: AXI manager port, offset banks, rewriter ring and output packers.
 module asc_slice #(
-  parameter LOOKUP_TAGS = 32
+  parameter LOOKUP_TAGS = 16
 ) (
   input  wire         clk,
   input  wire         rst_n,

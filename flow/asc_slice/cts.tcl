@@ -1,23 +1,29 @@
 # Clock tree and timing repair at both corners
 set corners {slow fast}
 source [file join [file dirname [info script]] setup.tcl]
+source [file join [file dirname [info script]] clock_tree.tcl]
 
 read_stage 5_place
 
 set block [ord::get_db_block]
 set failures {}
 
+# CLOCK GATES
+# Gates with more than 64 loads are cloned (clock_tree.tcl)
+lassign [clone_clock_gates $block 64] gates_split gate_clones
+detailed_placement
+
 # CLOCK TREE
 # One tree from the clk port. Buffers are LVT, the flops' Vt. Clock wires are
-# estimated on M5 (setup.tcl). The inferred clock gates and the SRAM
-# wrappers' gates are branch points of the tree.
+# estimated on M5 (setup.tcl). The builder's balancing of gated branches
+# against free ones is left out, since the trim below does it closer.
 repair_clock_inverters
 clock_tree_synthesis \
   -root_buf BUFx12_ASAP7_75t_L \
   -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L} \
   -sink_clustering_enable \
+  -no_insertion_delay \
   -repair_clock_nets
-estimate_parasitics -placement
 detailed_placement
 
 # PORT BUDGETS AFTER THE TREE
@@ -26,6 +32,34 @@ detailed_placement
 set ::clock_tree_built 1
 read_sdc $sdc_file
 estimate_parasitics -placement
+
+# LATENCY TRIM
+# Target: the 95th percentile of the registers' latency at SS. BUFx4 stages
+# of about 25 ps; each pass measures again and adds what is still lacking.
+set latencies [register_latencies]
+set latency_built [list [latency_quantile $latencies 0.0] [latency_quantile $latencies 0.5] [latency_quantile $latencies 1.0]]
+set latency_target [latency_quantile $latencies 0.95]
+set trim_buffers 0
+foreach pass {1 2 3} {
+  incr trim_buffers [trim_latency $latency_target 25.0 BUFx4_ASAP7_75t_L]
+  detailed_placement
+  estimate_parasitics -placement
+}
+set latencies [register_latencies]
+set latency_trimmed [list [latency_quantile $latencies 0.0] [latency_quantile $latencies 0.01] \
+  [latency_quantile $latencies 0.5] [latency_quantile $latencies 0.99] [latency_quantile $latencies 1.0]]
+set sorted [lsort -real -stride 2 -index 1 $latencies]
+set latest [lrange $sorted end-19 end]
+
+# SCAN CHAINS BY CLOCK LEAF (clock_tree.tcl)
+lassign [restitch_chains $block] scan_links scan_links_shared
+eliminate_dead_logic
+detailed_placement
+
+# The port budgets follow the trimmed tree
+read_sdc $sdc_file
+estimate_parasitics -placement
+write_db $build/6_cts_tree.odb
 
 # CLOCK REPORTS BEFORE REPAIR
 report_clock_skew -setup > $build/reports/cts_skew.rpt
@@ -37,7 +71,7 @@ report_clock_latency >> $build/reports/cts_skew.rpt
 # top, where the flat hold is a few ps worse than the block's own
 repair_design
 repair_timing -setup -setup_margin 10 -repair_tns 100
-repair_timing -hold -hold_margin 10 -allow_setup_violations
+repair_timing -hold -hold_margin 10 -allow_setup_violations -max_buffer_percent 30
 detailed_placement
 optimize_mirroring
 global_connect
@@ -72,12 +106,21 @@ set buffers 0
 set holds 0
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {[string match clkbuf* $name] || [string match clkload* $name]} {
+  if {[string match clkbuf* $name] || [string match clkload* $name] || [string match clktrim* $name]} {
     incr buffers
   } elseif {[string match hold* $name]} {
     incr holds
   }
 }
+lappend lines [format "clock gates cloned        %d into %d more" $gates_split $gate_clones]
+lappend lines [format "latency as built          min %.1f, median %.1f, max %.1f ps (SS)" {*}$latency_built]
+lappend lines [format "latency target            %.1f ps" $latency_target]
+lappend lines [format "trim buffers              %d" $trim_buffers]
+lappend lines [format "latency trimmed           min %.1f, 1%% %.1f, median %.1f, 99%% %.1f, max %.1f ps (SS)" {*}$latency_trimmed]
+foreach {name latency} $latest {
+  lappend lines [format "  late  %-50s %.1f" $name $latency]
+}
+lappend lines [format "scan links                %d, %d within one clock leaf" $scan_links $scan_links_shared]
 lappend lines [format "clock buffers             %d" $buffers]
 lappend lines [format "hold buffers              %d" $holds]
 foreach failure $failures {

@@ -5,7 +5,7 @@ export PLATFORM        = asap7
 # OUTPUT FOLDERS
 export WORK_HOME    = build/asc_top/orfs
 export FLOW_VARIANT = base
-export NUM_CORES    = 8
+export NUM_CORES    = 4
 
 # SOURCES
 # The slices and the PLL are hard macros here. Their ports come from stubs:
