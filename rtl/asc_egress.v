@@ -233,11 +233,19 @@ module asc_egress (
     end
   end
 
+  // wlast is a control output of the AXI port and is defined from reset
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      wlast <= 1'b0;
+    end else if (w_take) begin
+      wlast <= w_final;
+    end
+  end
+
   always @(posedge clk) begin
     if (w_take) begin
       wdata <= w_leaf ? leaf_beat : node_beat;
       wstrb <= w_leaf ? leaf_strobe : node_strobe;
-      wlast <= w_final;
     end
   end
 

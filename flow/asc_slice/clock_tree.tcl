@@ -1,5 +1,13 @@
 # Clock tree helpers.
 
+proc tcl::mathfunc::sum {args} {
+  set total 0.0
+  foreach value $args {
+    set total [expr {$total + $value}]
+  }
+  return $total
+}
+
 # CLOCK-GATE CLONING
 # Ahead of the tree. Synthesis gives one gate to each
 # enable, so a few gates drive 250 to 290 flops while most drive 16 to 64.

@@ -17,12 +17,15 @@ detailed_placement
 # One tree from the clk port. Buffers are LVT, the flops' Vt. Clock wires are
 # estimated on M5 (setup.tcl). The builder's balancing of gated branches
 # against free ones is left out, since the trim below does it closer.
+# Only the root nets keep double spacing: with it on all 3,000 clock nets the
+# global router gave it up one net at a time, for half an hour.
 repair_clock_inverters
 clock_tree_synthesis \
   -root_buf BUFx12_ASAP7_75t_L \
   -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L} \
   -sink_clustering_enable \
   -no_insertion_delay \
+  -apply_ndr root_only \
   -repair_clock_nets
 detailed_placement
 
@@ -67,11 +70,15 @@ report_clock_skew -hold >> $build/reports/cts_skew.rpt
 report_clock_latency >> $build/reports/cts_skew.rpt
 
 # REPAIR
-# Setup at SS, hold at FF; a little hold margin for the slice's use at the
+# Setup at SS, hold at FF; 5 ps of hold margin for the slice's use at the
 # top, where the flat hold is a few ps worse than the block's own
 repair_design
 repair_timing -setup -setup_margin 10 -repair_tns 100
-repair_timing -hold -hold_margin 10 -allow_setup_violations -max_buffer_percent 30
+# Hold delay cells, which the platform bars with its *xp* pattern: one
+# HB4xp67 does the work of three or four BUFx2, and most hold repair is on
+# the 1,100 input ports, whose budget starts at the mean clock arrival
+unset_dont_use [get_lib_cells {*/HB1xp67_ASAP7_75t_L */HB2xp67_ASAP7_75t_L */HB3xp67_ASAP7_75t_L */HB4xp67_ASAP7_75t_L}]
+repair_timing -hold -hold_margin 5 -allow_setup_violations -max_buffer_percent 30
 detailed_placement
 optimize_mirroring
 global_connect

@@ -22,7 +22,11 @@ global_route \
 estimate_parasitics -global_routing
 repair_design
 repair_timing -setup -setup_margin 5 -repair_tns 100
-repair_timing -hold -hold_margin 10 -allow_setup_violations
+# Hold delay cells, which the platform bars with its *xp* pattern: one
+# HB4xp67 does the work of three or four BUFx2, and most hold repair is on
+# the 1,100 input ports, whose budget starts at the mean clock arrival
+unset_dont_use [get_lib_cells {*/HB1xp67_ASAP7_75t_L */HB2xp67_ASAP7_75t_L */HB3xp67_ASAP7_75t_L */HB4xp67_ASAP7_75t_L}]
+repair_timing -hold -hold_margin 5 -allow_setup_violations -max_buffer_percent 30
 detailed_placement
 global_connect
 global_route -start_incremental
