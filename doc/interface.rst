@@ -303,7 +303,7 @@ ignored.
      - LOOKUP_LATENCY
      - RO
      - 0
-     - byte s: slice s, bits 3:0 least and 7:4 most cycles of a lookup in the last job
+     - byte s: slice s, bits 3:0 least and 7:4 most cycles of a lookup in the last job, each saturating at 15; 0x0F for a slice that made no lookup
    * - 0x4C
      - ECC_INJECT
      - RW

@@ -202,9 +202,10 @@ writes take tags too, so the table also counts outstanding writes.
 ``LOOKUP_TAGS`` tags serve one slice. Four credits match the four entries of
 the spine's ingress queue.
 
-We set ``LOOKUP_TAGS`` to 16, the low end of its range. At 0.5 requests a
-cycle and a 10-cycle round trip a slice holds about five tags, so 16 leave
-room for bank conflicts and pass-one writes. The first syntheses of the
+We set ``LOOKUP_TAGS`` to 16, the low end of its range. The four credits
+and the requester's queue hold at most eight requests of a slice in flight,
+and the lowest free tag is always taken, so tags 8 to 15 are never issued
+and their table entries are unused logic that synthesis keeps. The first syntheses of the
 slice (ORFS, WC corner, clock gates inferred) gave 39,627 cells at 32 tags
 and 38,625 at 16, against the plan's estimate of 21,000. The workload run
 takes the same 2,110 and 2,126 cycles for its two passes at either size,

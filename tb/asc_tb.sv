@@ -715,6 +715,17 @@ module asc_tb;
 
   ahb_op_t ahb_ops [$];
 
+  // In scan mode the hclk registers run on ref_clk, and so does the manager
+  bit ahb_on_ref_clk = 0;
+
+  task automatic ahb_clock_fall();
+    if (ahb_on_ref_clk) begin
+      @(negedge ref_clk);
+    end else begin
+      @(negedge hclk);
+    end
+  endtask
+
   function automatic void ahb_queue(bit write, bit [31:0] address, bit [31:0] data, bit expect_error = 0,
                                     bit [2:0] size = 3'd2);
     ahb_op_t op;
@@ -739,7 +750,7 @@ module asc_tb;
     int guard = 0;
 
     if (!aligned) begin
-      @(negedge hclk);
+      ahb_clock_fall();
     end
     forever begin
       // Operation whose address was taken at the last rising edge
@@ -811,7 +822,7 @@ module asc_tb;
         fail("AHB: transfers never completed");
         break;
       end
-      @(negedge hclk);
+      ahb_clock_fall();
     end
     ahb_hsel = 0;
     ahb_htrans = 2'b00;
@@ -1065,8 +1076,8 @@ module asc_tb;
     end
   endtask
 
-  // A lookup takes at least the 10 edges of its path, and a slice that made
-  // one lookup has its least equal to its most.
+  // A lookup takes at least the 10 edges of its path, a slice that made one
+  // lookup has its least equal to its most, and one that made none reads 0x0F.
   task automatic check_latency(output bit [31:0] latency);
     ahb_read(LOOKUP_LATENCY, latency);
     for (int p = 0; p < PORTS; p++) begin
@@ -1076,6 +1087,8 @@ module asc_tb;
           fail($sformatf("LOOKUP_LATENCY %h: slice %0d made %0d lookups, least %0d most %0d", latency, p,
                          params[CASE_LOOKUPS + p], latency[8*p +: 4], latency[8*p + 4 +: 4]));
         end
+      end else if (latency[8*p +: 8] != 8'h0F) begin
+        fail($sformatf("LOOKUP_LATENCY %h: slice %0d made no lookup, expected byte 0f", latency, p));
       end
     end
   endtask
@@ -1837,6 +1850,47 @@ module asc_tb;
     end
     ahb_write(PLL_CTRL, PLL_RESET_VALUE);
     run_case("odd_n1");
+
+    scan_capture_checks();
+    run_case("odd_n1");
+  endtask
+
+  // With test_mode high and scan_en low every register works as in functional
+  // mode, clocked by ref_clk. test_mode changes only while rst_n is low,
+  // because the clock muxes are plain AND-OR cells and glitch on a change.
+  task automatic scan_capture_checks();
+    l2_quiet = 1;
+    @(posedge l2_clk);
+    #0.1 rst_n = 0;
+    hclk_wait(4);
+    test_mode = 1;
+    ahb_on_ref_clk = 1;
+    repeat (2) @(negedge ref_clk);
+    rst_n = 1;
+
+    wait_rst_done();
+    ahb_ops.delete();
+    ahb_queue(0, ID, 0);
+    ahb_queue(1, IRQ_ENABLE, 32'h3);
+    ahb_queue(0, IRQ_ENABLE, 0);
+    ahb_queue(1, IRQ_ENABLE, 32'h2);
+    ahb_queue(0, IRQ_ENABLE, 0);
+    ahb_run();
+    if (ahb_ops[0].read_data != 32'h4153_4301 || ahb_ops[2].read_data != 32'h3 || ahb_ops[4].read_data != 32'h2) begin
+      fail($sformatf("scan mode: ID %h and IRQ_ENABLE %h, %h, expected 41534301, 3 and 2", ahb_ops[0].read_data,
+                     ahb_ops[2].read_data, ahb_ops[4].read_data));
+    end
+
+    // Back to function through rst_n
+    @(negedge ref_clk);
+    rst_n = 0;
+    repeat (2) @(negedge ref_clk);
+    test_mode = 0;
+    ahb_on_ref_clk = 0;
+    repeat (3) @(posedge ref_clk);
+    release_rst_n();
+    expect_register(STATUS, LOCK, 32'h3FF);
+    expect_register(IRQ_ENABLE, 0);
   endtask
 
   // MAIN

@@ -1,0 +1,31 @@
+#!/usr/bin/env bash
+set -u -o pipefail
+cd "$(dirname "$0")/.."
+
+logs=${FLAT_LOGS:-build/checks/flat_timing}
+mkdir -p "$logs"
+status=0
+
+for mode in func scan; do
+  for corner in SS FF; do
+    log=$logs/${mode}_${corner}.log
+    FLAT_MODE=$mode FLAT_CORNER=$corner timeout "${FLAT_TIMEOUT:-3600}" \
+      sta -no_init -no_splash -exit -threads 4 scripts/check_flat_timing.tcl > "$log" 2>&1
+    code=$?
+    grep -E '^(PASS|FAIL) ' "$log"
+    grep -qE '^FAIL ' "$log" && status=1
+
+    # A constraint whose object is not found is dropped, and sta goes on
+    if grep -E '^Warning.*\.sdc.* not found' "$log" | head -5 | grep .; then
+      echo "FAIL  $mode $corner sdc        objects not found, see $log"
+      status=1
+    fi
+    if ! grep -q '^flat timing session done$' "$log" && ! grep -qE '^FAIL ' "$log"; then
+      reason=$(grep -m1 -E '^Error' "$log")
+      [ "$code" -eq 124 ] && reason="timed out"
+      echo "FAIL  $mode $corner session    stopped early (exit $code) ${reason}, see $log"
+      status=1
+    fi
+  done
+done
+exit $status
