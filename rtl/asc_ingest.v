@@ -114,10 +114,31 @@ module asc_ingest (
   // BEAT LABELS
   // Beats alternate between beat 0 and beat 1 of a slot. A slot is dropped
   // when the abort is seen at its beat 0.
-  // The next slot number is held ready in arrive_next, so that rvalid, which
-  // comes late in the cycle from the AXI port, only selects between two
-  // registered values and drives no incrementer.
-  wire       handshake = rvalid & rready;
+  // R CHANNEL REGISTERS
+  // Every beat is registered at the port before any use: rvalid arrives late
+  // in the cycle and reaches this stage alone, through one gate.
+  reg         port_valid;
+  reg [255:0] port_data;
+  reg [1:0]   port_resp;
+  reg         port_last;
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      port_valid <= 1'b0;
+    end else begin
+      port_valid <= rvalid & rready;
+    end
+  end
+
+  always @(posedge clk) begin
+    if (rvalid & rready) begin
+      port_data <= rdata;
+      port_resp <= rresp;
+      port_last <= rlast;
+    end
+  end
+
+  wire       handshake = port_valid;
   reg [12:0] arrive_slot;
   reg [12:0] arrive_next;
   reg        arrive_high;
@@ -168,20 +189,20 @@ module asc_ingest (
   always @(posedge clk) begin
     read_high <= arrive_high;
     read_drop <= drop_now;
-    read_resp <= rresp;
-    read_last <= rlast;
+    read_resp <= port_resp;
+    read_last <= port_last;
   end
 
   always @(posedge clk) begin
     if (handshake & ~arrive_high) begin
-      lo_data <= rdata;
+      lo_data <= port_data;
       lo_index <= arrive_slot[11:0];
     end
   end
 
   always @(posedge clk) begin
     if (handshake & arrive_high & pass_two) begin
-      hi_data <= rdata;
+      hi_data <= port_data;
       hi_slot <= arrive_slot[5:0];
     end
   end
@@ -214,8 +235,10 @@ module asc_ingest (
   end
 
   // REQUEST QUEUE CREDITS
-  // Beats alternate between beat 0 and beat 1, so of the two beats that can
-  // arrive before a change of rready shows, at most one needs a queue entry.
+  // Beats alternate between beat 0 and beat 1. Three beats can be accepted
+  // before a header is counted here (the port register, the read register and
+  // the beat that rready lets in next), and at most two of them are headers,
+  // so rready stays high only while two entries are free.
   reg [2:0] queue_credits;
 
   wire       header_beat = read_valid & ~read_high & ~read_drop;
@@ -227,7 +250,7 @@ module asc_ingest (
       rready <= 1'b0;
     end else begin
       queue_credits <= credits_next;
-      rready <= abort | (credits_next != 3'd0);
+      rready <= abort | (credits_next > 3'd1);
     end
   end
 

@@ -14,8 +14,6 @@ set failures {}
 detailed_route \
   -output_drc $build/reports/drt_drc.rpt \
   -output_maze $build/logs/drt_maze.log \
-  -bottom_routing_layer M2 \
-  -top_routing_layer M6 \
   -or_seed 1 \
   -droute_end_iter 64 \
   -drc_report_iter_step 5 \
@@ -26,8 +24,6 @@ if {[check_antennas]} {
   repair_antennas
   detailed_route \
     -output_drc $build/reports/drt_drc.rpt \
-    -bottom_routing_layer M2 \
-    -top_routing_layer M6 \
     -or_seed 1 \
     -droute_end_iter 64 \
     -verbose 1

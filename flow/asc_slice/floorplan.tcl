@@ -304,7 +304,11 @@ proc constrain_edge {edge groups} {
 }
 constrain_edge left $west_groups
 constrain_edge right $east_groups
-place_pins -hor_layers {M4 M6} -ver_layers {M5} -corner_avoidance $margin -min_distance 1 -min_distance_in_tracks
+# Pins at least 0.15 um apart on each layer: at one track the placer packed
+# the AXI read data into 7 um of the west edge, and global routing could not
+# clear the overflow in front of it. The east edge holds 8.6 pins an um, so
+# its groups fill about two thirds of their spans at this spacing.
+place_pins -hor_layers {M4 M6} -ver_layers {M5} -corner_avoidance $margin -min_distance 0.15
 
 # ROUTING LAYERS
 set_routing_layers -signal M2-M6 -clock M4-M6
