@@ -221,15 +221,37 @@ module asc_egress (
   end
 
   // WRITE DATA
-  wire w_load = ~wvalid | wready;
+  // A skid register behind the W outputs, so that wready, which arrives late
+  // from the AXI port, only enables the output registers. The packers see a
+  // registered ready: a beat is taken whenever the skid register is empty.
+  reg         skid_valid;
+  reg [255:0] skid_data;
+  reg [31:0]  skid_strobe;
+  reg         skid_last;
 
-  assign w_take = w_load & w_pending;
+  wire [255:0] take_data = w_leaf ? leaf_beat : node_beat;
+  wire [31:0]  take_strobe = w_leaf ? leaf_strobe : node_strobe;
+  wire         w_load = ~wvalid | wready;
+
+  assign w_take = w_pending & ~skid_valid;
 
   always @(posedge clk) begin
     if (!rst_n) begin
       wvalid <= 1'b0;
+      skid_valid <= 1'b0;
     end else if (w_load) begin
-      wvalid <= w_pending;
+      wvalid <= skid_valid | w_take;
+      skid_valid <= 1'b0;
+    end else if (w_take) begin
+      skid_valid <= 1'b1;
+    end
+  end
+
+  always @(posedge clk) begin
+    if (w_take & ~w_load) begin
+      skid_data <= take_data;
+      skid_strobe <= take_strobe;
+      skid_last <= w_final;
     end
   end
 
@@ -237,15 +259,15 @@ module asc_egress (
   always @(posedge clk) begin
     if (!rst_n) begin
       wlast <= 1'b0;
-    end else if (w_take) begin
-      wlast <= w_final;
+    end else if (w_load) begin
+      wlast <= skid_valid ? skid_last : w_take & w_final;
     end
   end
 
   always @(posedge clk) begin
-    if (w_take) begin
-      wdata <= w_leaf ? leaf_beat : node_beat;
-      wstrb <= w_leaf ? leaf_strobe : node_strobe;
+    if (w_load & (skid_valid | w_take)) begin
+      wdata <= skid_valid ? skid_data : take_data;
+      wstrb <= skid_valid ? skid_strobe : take_strobe;
     end
   end
 
@@ -272,6 +294,6 @@ module asc_egress (
   end
 
   assign write_error = response_valid & (response_code != 2'd0);
-  assign idle = node_idle & leaf_idle & ~awvalid & ~wvalid & (outstanding == 3'd0) & ~w_pending & ~response_valid;
+  assign idle = node_idle & leaf_idle & ~awvalid & ~wvalid & ~skid_valid & (outstanding == 3'd0) & ~w_pending & ~response_valid;
 
 endmodule
