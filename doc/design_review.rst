@@ -1,13 +1,11 @@
 Design review
 =============
 
-The plan was reviewed before design work by reviewers who had no part in it
-and were given only the requirements and the plan. Each finding below has a
-failing case worked through the plan by hand, and the fix now in the
-specification. A second set of cases (S1 to S6) came from a later reading of
-the plan and the requirements. Every serious finding names the test or run
-that covers it. Run names are the testbench's plusargs (for example
-``test=workload``) or the flow stages in ``runs/``.
+Findings R1 to R10 come from the design review of the plan, S1 to S6 from a
+second reading of the plan and the requirements. Each has a failing case
+worked through the plan, and the fix now in the specification. Every serious
+finding names the test or run that covers it. Run names are the testbench's
+plusargs (for example ``test=workload``) or the flow stages in ``runs/``.
 
 .. list-table::
    :header-rows: 1

@@ -27,29 +27,29 @@ their halos. The floorplan stage computes it from the netlist it reads.
   the same grid.
 * The core is inset 2.16 um from the die on every side.
 
-.. list-table:: Outline of run floorplan-slice FLOORPLAN_STAMP
+.. list-table:: Outline of run floorplan-slice 9568633f
    :header-rows: 1
 
    * - Item
      - Value
    * - Standard cells from synthesis
-     - CELLS cells, CELL_AREA um2
+     - 39,757 cells, 5,737.7 um2
    * - Cells at 53%
-     - CELL_AREA_53 um2
+     - 10,825.8 um2
    * - SRAMs with 2 um halos (sum)
      - 7,597.1 um2
    * - SRAMs with halos, union in the core
-     - BLOCKED um2
+     - 7,284.4 um2
    * - Die
-     - DIE um
+     - 141.696 x 136.080 um
    * - Core
-     - CORE um
+     - 137.376 x 131.760 um
    * - Utilization at floorplan
-     - UTIL %
+     - 53.05 %
 
 The plan assumed 21,000 cells a slice. The netlist of run synth-slice
-SYNTH_STAMP has four times as many, so the derived outline is larger than
-140 by 130 um in both directions, and the top grows with it.
+26561cab has 39,757 (with clock gates inferred and ``LOOKUP_TAGS`` at 16),
+so the derived outline is a little larger than 140 by 130 um in height.
 
 Macros
 ------
@@ -58,7 +58,7 @@ The macros are found by query (every instance whose master is a block) and
 sorted by name into the rewriter buffers and the banks. Each is placed by
 script with ``place_macro -exact`` and fixed.
 
-.. list-table:: Macro placement of run floorplan-slice FLOORPLAN_STAMP
+.. list-table:: Macro placement of run floorplan-slice 9568633f
    :header-rows: 1
 
    * - Instance
@@ -66,7 +66,36 @@ script with ``place_macro -exact`` and fixed.
      - Orientation
      - Lower left (um)
      - Pins face
-MACRO_ROWS
+   * - ``u_rewriter/u_rbuf_lo/u_ram``
+     - fakeram7_64x256
+     - R0
+     - 28.836, 2.160
+     - west
+   * - ``u_rewriter/u_rbuf_hi/u_ram``
+     - fakeram7_64x256
+     - R0
+     - 28.836, 49.680
+     - west
+   * - ``u_bank0/u_ram/u_ram``
+     - fakeram_256x64
+     - MY
+     - 84.132, 25.920
+     - east, into the bank channel
+   * - ``u_bank1/u_ram/u_ram``
+     - fakeram_256x64
+     - MY
+     - 84.132, 69.120
+     - east, into the bank channel
+   * - ``u_bank2/u_ram/u_ram``
+     - fakeram_256x64
+     - R0
+     - 112.806, 25.920
+     - west, into the bank channel
+   * - ``u_bank3/u_ram/u_ram``
+     - fakeram_256x64
+     - R0
+     - 112.806, 69.120
+     - west, into the bank channel
 
 * Macro x is on the site grid (0.054 um) and macro y on 2.16 um, which puts
   the rows and the SRAM pins (all on M4, on a 0.048 um pitch from the macro
@@ -97,9 +126,9 @@ Wider gaps are open placement area.
 
 The platform's tap rule is used (TAPCELL_ASAP7_75t_L every 25 um, and as end
 caps). The short rows beside the macros, down to the 8 um left in the bank
-channel, received their taps and end caps. In the placed slice of run
-place-slice PLACE_STAMP no cell lies further than TAP_WORST um from a tap in
-its own row.
+channel, received their taps and end caps. The distance from each cell to a
+tap is judged by sign-off's placement check, which CI runs with ``--early``
+on the placed slice.
 
 Pins
 ----
@@ -156,7 +185,8 @@ grid connects them to the M5 straps that pass over the macro. The top feeds
 the slice on its M6 pins, one pair every 5.4 um, so no point of a rail is
 more than 2.7 um from a strap and the drop within the slice stays small
 against the 0.4% (2.8 mV at the typical 0.70 V) that the specification
-allots. IR_SENTENCE ``check_power_grid`` passes on VDD and VSS after the
+allots. The drop has not been computed yet, since sign-off's ``ir`` needs
+the routed slice. ``check_power_grid`` passes on VDD and VSS after the
 grid is built and again after placement.
 
 Scan
@@ -166,17 +196,18 @@ OpenROAD's ``scan_replace`` crashes on this kit, so the scan stage rebuilds
 each DFFHQNx<n> as the SDFHx<n> of the same drive and Vt: the CLK, D and QN
 nets are kept, SE goes to ``scan_en``, and SI loops back to the flop's own QN
 until the chains are stitched. The two DFFASRHQNx1 of the reset synchronizer
-have no scan twin and are left out. Run scan-slice SCAN_STAMP swapped
-SWAPPED flops.
+have no scan twin and are left out. Run scan-slice ba17f9e8 swapped
+10,689 flops.
 
 After global placement the flops are split at their median row into two
 chains, ``scan_in[0]`` to ``scan_out[0]`` in the south half and
-``scan_in[1]`` to ``scan_out[1]`` in the north half. Each chain is a
-serpentine over eight bands: it starts at the middle of the slice beside the
-scan ports, runs west and back east in turn, and ends at the east edge. The
+``scan_in[1]`` to ``scan_out[1]`` in the north half, each a serpentine over
+eight bands from the east edge. After the clock tree each chain is stitched
+again, clock leaf by clock leaf in the same serpentine, so that most links
+join registers on one leaf buffer (8,800 of 10,687 in run cts-slice
+d00d7c6f). Links across leaves had missed hold at FF almost everywhere. The
 SDFH flops have QN only, so every chain inverts from flop to flop. One clock
-reaches every flop of the slice, so no chain changes clock tree and no
-lockup latch is needed.
+reaches every flop of the slice, so no lockup latch is needed.
 
 In the flow ``scan_en`` is left free (no case analysis), so the shift paths
 are timed and get hold repair. It carries a fanout limit of 16 on its port,
@@ -186,23 +217,71 @@ chain of about 800 buffers through the slice.
 Clocking
 --------
 
-``clk`` enters at mid-height of the east edge. The slice tree is not built in
-this flow yet (it ends at placement), so the timing below is with an ideal
-clock. The clock budget of the specification (Clock tree) gives the slice at
-most 250 ps of insertion and 40 ps of skew from its clock pin. Clock wires are
-estimated on M5 (``set_wire_rc -clock -layer M5``), because the platform's
-default clock resistance is that of the lower layers. The slice routes on M2
-to M6 (clock on M4 to M6) and its supply pins are on M6.
+``clk`` enters at mid-height of the east edge. Gates with more than 64
+loads are cloned, and the tree is built from the clock port without the
+builder's balancing of gated against free branches. Each subtree then gets
+delay buffers down to a target latency, the 95th percentile of the
+registers' latency as built (``flow/asc_slice/clock_tree.tcl``). The run
+record ``slice_clock_tree.rst`` gives the trials. Clock wires are estimated
+on M5 (``set_wire_rc -clock -layer M5``), because the platform's default
+clock resistance is that of the lower layers. Only the root nets keep double
+spacing. The slice routes on M2 to M6 (clock on M4 to M6) and its supply pins
+are on M6.
+
+.. list-table:: Clock tree of run cts-slice d00d7c6f, at SS with placement parasitics
+   :header-rows: 1
+
+   * - Figure
+     - Budget
+     - Measured
+   * - Register latency from ``clk``, 1st to 99th percentile
+     - at most 250 ps
+     - 354.6 to 382.9 ps (missed)
+   * - Spread of register latency, 1st to 99th percentile
+     - at most 40 ps
+     - 28.3 ps
+   * - Latest clock pin (an SRAM)
+     -
+     - 413.4 ps
+   * - Clock buffers, of them in the trim
+     -
+     - 3,183, 1,524
+
+The insertion misses the plan's 250 ps by about 120 ps. A gated register
+sits behind the root buffer, three levels of the tree, a leaf buffer, its
+clock gate and two levels below the gate. Larger leaf clusters made the
+spread worse in trial runs.
 
 Timing after placement
 ----------------------
 
 Timing is reported at SS with the SDC's 5% derates (10% on the SRAMs), 30 ps
-of setup and 8 ps of hold uncertainty, and placement parasitics.
+of setup and 8 ps of hold uncertainty. Hold after the tree is at FF.
 
-TIMING_TABLE
+.. list-table:: Slice timing, commit f59c4c5
+   :header-rows: 1
 
-WORST_PATH
+   * - Stage (run)
+     - Parasitics
+     - Setup WNS / TNS at SS
+     - Hold WNS at SS / FF
+   * - place-slice 1d281731
+     - placement, ideal clock
+     - +53.3 / 0 ps
+     - +9.6 ps / not run
+   * - cts-slice d00d7c6f
+     - placement, propagated clock
+     - +13.3 / 0 ps
+     - +15.9 / +0.1 ps
+   * - grt-slice b0973797
+     - global route
+     - +7.2 / 0 ps
+     - +14.7 / +1.4 ps
+
+After global routing the worst setup paths run from
+``u_rewriter/word_done`` to the clock-gate enables of the leaf packer
+(+7.2 ps). Detailed routing has not converged yet: its first pass left
+32,210 violations, and the second pass took about 30 minutes per half.
 
 Utilization check
 -----------------
@@ -218,11 +297,13 @@ Flow and checks
 ---------------
 
 The stages run as ``make synth-slice``, ``floorplan-slice``, ``pdn-slice``,
-``scan-slice`` and ``place-slice``, each after the one before. A stage runs
-only when the SHA-256 digest of its inputs (its scripts, the SDC, the RTL or
-netlist, and the previous stage's stamp) differs from its stamp, or its
-database is missing. ``make ci-flow`` runs them all and then
-``check_floorplan.tcl``, and fails on any of these:
+``scan-slice``, ``place-slice``, ``cts-slice``, ``grt-slice``,
+``route-slice``, ``final-slice``, ``gds-slice`` and ``views-slice``, each
+after the one before. A stage runs only when the SHA-256 digest of its
+inputs (its scripts, the SDC, the RTL or netlist, and the previous stage's
+stamp) differs from its stamp, or its database is missing. ``make ci-flow``
+runs them through placement and then ``check_floorplan.tcl``, and fails on
+any of these:
 
 * a ``check_setup`` finding in the place stage, unconstrained endpoints
   included;
@@ -233,9 +314,10 @@ database is missing. ``make ci-flow`` runs them all and then
 * ``check_power_grid`` on VDD or VSS, after the grid and after placement;
 * any line of ``check_floorplan.tcl``.
 
-STAGE_TABLE
-
 Open points
 -----------
 
-OPEN_POINTS
+* Clock insertion of 355 to 383 ps against the planned 250 ps.
+* Detailed routing, fill, GDS, extraction and the hand-off views: the
+  stages exist and the router has not converged (see above).
+* The drop within the slice (sign-off ``ir``) needs the routed slice.

@@ -1,9 +1,11 @@
 Runs
 ====
 
-Figures come from commit 5b637ee (first-pass RTL) unless a row says
-otherwise. Timing is at SS with 5% OCV, 30 ps setup uncertainty and
-estimated placement parasitics; hold at SS with 8 ps.
+The first three rows come from commit 5b637ee (first-pass RTL), the rest from
+the commits they name. Timing is at SS with 5% OCV and 30 ps of setup
+uncertainty; hold with 8 ps, at SS before the clock tree and at FF after it.
+Parasitics are estimated from placement, or from global routing where the
+stage is global routing.
 
 .. list-table::
    :header-rows: 1
@@ -41,11 +43,63 @@ estimated placement parasitics; hold at SS with 8 ps.
      - not routed
      - die 413.0 x 388.8 um
 
+   * - place-slice 1d281731, commit f59c4c5
+     - detailed placement
+     - +53.3
+     - 0
+     - +9.6 (SS)
+     - not read
+     - not routed
+     - 40,396 cells, 6,587 um2, die 141.7 x 136.1 um
+   * - cts-slice d00d7c6f, commit f59c4c5
+     - clock tree, trim, scan restitch, repair
+     - +13.3
+     - 0
+     - +0.1 (FF)
+     - not routed
+     - not routed
+     - 3,183 clock and 1,777 hold buffers
+   * - grt-slice, commit 873c96c (pins at one track)
+     - global routing, stopped
+     - not reached
+     - not reached
+     - not reached
+     - 1,831 after two iterations, at the west AXI pins
+     - not routed
+     -
+   * - grt-slice, commit 2562dc7
+     - global routing
+     - -54.1
+     - -233.6
+     - +5.0 (FF)
+     - 0
+     - not routed
+     -
+   * - grt-slice b0973797, commit f59c4c5
+     - global routing
+     - +7.2
+     - 0
+     - +1.4 (FF)
+     - 0
+     - not routed
+     - 477,014 um of wire
+   * - route-slice, commit f59c4c5
+     - detailed routing, stopped in its second pass
+     -
+     -
+     -
+     -
+     - 32,210 after the first pass
+     -
+
 Records
 -------
 
 * ``slice_first_place.rst``: the scan-enable buffer chain and the cell count.
 * ``top_first_place.rst``: the first top floorplan and what its check found.
+* ``slice_clock_tree.rst``: clock gates, the tree, the trim, hold repair,
+  the pins and the setup misses from the AXI ports.
 
-Pictures: ``asc_slice_place.png`` (placed slice), ``asc_top_place.png`` (top
+Pictures: ``asc_slice_place.png`` (placed slice), ``asc_slice_grt.png``
+(the slice after global routing), ``asc_top_place.png`` (top
 floorplan with the slices as blocks).

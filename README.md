@@ -7,50 +7,63 @@ a 256-bit AXI4 manager port, six SRAMs and a share of the offset table, sit
 around a spine that holds the lookup crossbar, the scan of slice totals,
 the sequencer, the PLL control and a 32-bit AHB-Lite port.
 
-![placed slice](runs/asc_slice_place.png)
+![slice after global routing](runs/asc_slice_grt.png)
 
-**Status: not signed off.** Both levels are placed on a designed floorplan;
-nothing is routed yet. Figures are from commit 5b637ee and the runs in
-`runs/`.
+**Status: not signed off.** The slice is placed, has its clock tree and is
+globally routed with timing met at SS and FF; its detailed routing has not
+converged. The top has not been carried past placement. Figures are from
+commit f59c4c5 and the runs in `runs/` (stage stamps in parentheses).
 
 | Target | Limit | Measured | Run |
 | --- | --- | --- | --- |
-| Slice setup at SS, placed | 0 ps | +2.2 ps (estimated parasitics) | place-slice |
-| Slice hold at SS, placed | 0 ps | +10.4 ps | place-slice |
-| Top setup at SS, placed | 0 ps | -95.0 ps | place-top |
-| Pass one | at least 1.9 slots a cycle | 4,096 / 2,112 = 1.94 | bench, test=workload |
-| Pass two | at least 1.9 slots a cycle | 4,096 / 2,224 = 1.84 (missed) | bench, test=workload |
+| Pass one | at least 1.9 slots a cycle | 4,096 / 2,111 = 1.94 | bench, test=workload |
+| Pass two | at least 1.9 slots a cycle | 4,096 / 2,129 = 1.92 | bench, test=workload |
 | Remote lookup | at most 13 cycles, equal for all pairs | 10 for all 64 pairs | bench, test=latency |
-| Slice cells | 42,000 planned, 63,000 at most | 82,153 (over) | synth-slice |
-| Spine cells | 32,000 planned | about 20,900 | synth-top |
-| Starting utilization | 53% | 53.19% | floorplan-slice |
+| Mutants | 85% of all, 70% of control | 26 of 30, 17 of 20 | signoff --only mutants |
+| Coverage | 90% of lines and branches | 99.9%, 99.4% | signoff --only coverage |
+| Slice cells at synthesis | 42,000 planned, 63,000 at most | 39,757 | synth-slice (26561cab) |
+| Starting utilization | 53% | 53.05% | floorplan-slice (9568633f) |
 | Bank channel | at most 12 um | 11.95 um | check_floorplan |
-| Insertion, skew, IR drop, SLVT share, DRC, LVS | see the specification | not run | |
+| Slice setup at SS, placed | 0 ps | +53.3 ps | place-slice (1d281731) |
+| Slice setup at SS, global route | 0 ps | +7.2 ps | grt-slice (b0973797) |
+| Slice hold at FF, global route | 0 ps | +1.4 ps | grt-slice (b0973797) |
+| Slice clock insertion | at most 250 ps | 355 to 383 ps (missed) | cts-slice (d00d7c6f) |
+| Slice clock skew | at most 40 ps | 28 ps (1st to 99th percentile) | cts-slice (d00d7c6f) |
+| Global-route overflow | 0 | 0 | grt-slice (b0973797) |
+| Detailed-route violations | 0 | 32,210 after the first pass, not converged | route-slice |
+| Top setup at SS, placed | 0 ps | -95.0 ps (first top, old slice) | place-top |
+| Control outputs after reset | none unknown | none of 29 | make check-reset-x |
+| IR drop, DRC, LVS, SLVT share, flat timing | see the specification | not run | |
 
 ## Closed and open
 
 Closed in this state: the specification (`doc/spec.rst`), the interface
 (`doc/interface.rst`), the review table (`doc/design_review.rst`), the full
 RTL at size, the reference model and its cases, the top-level testbench with
-twelve runs, the PLL views, the SDC of both levels, and the slice flow
-through placement with its floorplan and scan check.
+twelve runs (all pass), mutants and coverage in CI, the PLL views, the SDC of
+both levels, the slice flow through global routing with timing met, and our
+own checks (SLVT share, top channels, scan shift, control outputs after
+reset, flat timing), each seen to fail on a bad input.
 
 Open:
 
-- Bench runs `stress` and `reset_port` fail: the lookup latency monitor
-  wraps above 15 cycles. Listed in `signoff/pending`.
-- Pass two misses the 1.9 slots a cycle goal (1.84).
-- The slice maps to about 82,000 cells, over the size bar. The outline and
-  the top die (413 by 389 um) grow with it.
-- Mutants are not judged while two runs fail.
-- Clock tree, routing, GDS, hand-off views and the full sign-off have not
-  been run at either level. RTL freeze has not been declared.
+- Slice detailed routing does not converge in the time of a run: 32,210
+  violations after the first pass. The cause is not yet found.
+- Slice clock insertion is 355 to 383 ps against the planned 250 ps, so the
+  two levels together can exceed the 595 ps budget.
+- Slice final database, GDS, extraction and hand-off views; the full
+  sign-off of the slice and of the top.
+- The top's floorplan, power grid, scan, placement, clock tree and routing
+  stages around the new slice are in progress and not committed.
 - Review case S1 (no core clock output for L2) is open; see the review table.
+- RTL freeze has not been declared.
 
 ## Use
 
     make place-slice       # synthesis, floorplan, power grid, scan swap, placement of the slice
-    make place-top         # the top around the slice's abstract
+    make grt-slice         # clock tree, trim and global routing of the slice
+    make route-slice       # detailed routing (not converging yet)
+    make checks            # our own checks (flow/checks.mk)
     python3 -m pytest tests
     signoff run signoff/asc_top.toml --only lock,design,bench
     bash .ci/run           # what CI runs
@@ -61,6 +74,6 @@ installed `signoff` command, which is the project's sign-off. Only SIGNOFF
 PASS is signed off. `build/` holds every result and is rebuilt by make from
 committed files; a stage reruns when the content of its inputs changes.
 
-CI runs the model tests, `signoff run --only lock,design,bench,mutants` on
-the top, the slice flow through placement with the floorplan and scan
+CI runs the model tests and the tests of our own checks, `signoff run
+--only lock,design,bench,coverage,mutants` on the top, the slice flow through placement with the floorplan and scan
 check, the top's synthesis, and `signoff run --early` on both levels.
