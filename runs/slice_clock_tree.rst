@@ -74,3 +74,26 @@ are clocked 130 ps before the registers they feed, and a 95 ps HB4 hold cell
 sat on the port. The R channel is now registered at the port before any use
 (RTL change, commit message gives the bench figures). The other two started
 at ``axi_wready`` and are left to the routed database.
+
+Detailed routing
+----------------
+
+Detailed routing of the globally routed slice (grt-slice b0973797) at eight
+threads took 23 minutes for its first pass and left 32,210 violations, spread
+over M2 to M5:
+
+====================  =====  =====  =====  =====
+Violation             M2     M3     M4     M5
+====================  =====  =====  =====  =====
+End-of-line keep-out  5,352  2,090  1,866    428
+Recheck               4,254  3,065    908    164
+Short                 3,108  1,878    776    299
+Metal spacing         1,061  2,236    691    328
+End of line             964    572    348     84
+====================  =====  =====  =====  =====
+
+Cut-spacing faults were 888 on V3, 431 on V4 and 34 on V5. The second pass
+had reached 50% after 17 minutes in the run before, so the router needs
+several hours at this rate. It was restarted on the same database and had
+not finished when these records were written. Whether the end-of-line faults
+on M2 come from pin access between abutting cells has not been checked.
