@@ -212,6 +212,8 @@ takes the same 2,110 and 2,126 cycles for its two passes at either size,
 and the run with 90-cycle lookups takes 2,177 for pass two at either size.
 Most of the gap to the estimate is storage: 10,412 flops, each a scan flop
 of about 0.3 um2, and the logic around the packers' 2 x 32 word stores.
+The spine synthesizes to 24,825 cells against its estimate of 16,000
+(top synthesis in the CI run of commit c56cb09).
 
 Spine units
 -----------

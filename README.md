@@ -31,6 +31,7 @@ commit f59c4c5 and the runs in `runs/` (stage stamps in parentheses).
 | Slice clock skew | at most 40 ps | 28 ps (1st to 99th percentile) | cts-slice (d00d7c6f) |
 | Global-route overflow | 0 | 0 | grt-slice (b0973797) |
 | Detailed-route violations | 0 | 32,210 after the first pass, not converged | route-slice |
+| Spine cells at synthesis | 32,000 planned | 24,825 | synth-top, CI run of c56cb09 |
 | Top setup at SS, placed | 0 ps | -95.0 ps (first top, old slice) | place-top |
 | Control outputs after reset | none unknown | none of 29 | make check-reset-x |
 | IR drop, DRC, LVS, SLVT share, flat timing | see the specification | not run | |
@@ -76,4 +77,6 @@ committed files; a stage reruns when the content of its inputs changes.
 
 CI runs the model tests and the tests of our own checks, `signoff run
 --only lock,design,bench,coverage,mutants` on the top, the slice flow through placement with the floorplan and scan
-check, the top's synthesis, and `signoff run --early` on both levels.
+check, the top's synthesis, and `signoff run --early` on both levels. A dry
+run of `.ci/run` in a fresh clone of commit c56cb09 with an empty HOME passed
+all 7 steps in about 19 minutes.
