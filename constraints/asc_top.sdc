@@ -21,8 +21,12 @@ set axi_inputs  [get_ports -filter "direction == input" axi*]
 set axi_outputs [get_ports -filter "direction == output" axi*]
 set ahb_inputs  [get_ports -filter "direction == input" ahb_*]
 set ahb_outputs [concat [get_ports -filter "direction == output" ahb_*] [get_ports irq]]
-set scan_inputs [get_ports scan_in*]
-set scan_outputs [get_ports scan_out*]
+# Chain 11 of the spine shifts the hclk flops and ends on the clk_ref ones;
+# every other chain is on clk_core
+set hclk_scan_input [get_ports {scan_in[11]}]
+set ref_scan_output [get_ports {scan_out[11]}]
+set scan_inputs [lsearch -all -inline -exact -not [get_ports scan_in*] $hclk_scan_input]
+set scan_outputs [lsearch -all -inline -exact -not [get_ports scan_out*] $ref_scan_output]
 
 # CLOCKS
 if {$mode eq "func"} {
@@ -46,6 +50,11 @@ if {$mode eq "func"} {
   if {$signed_off} {
     # Functional mode holds the scan enable low
     set_case_analysis 0 [get_ports scan_en]
+  } else {
+    # The flow's setup check counts the clocks that reach a register without
+    # case analysis, so it sees ref_clk through both clock muxes as well. The
+    # flow cuts the muxes' ref_clk arcs, which test_mode low leaves unused.
+    set_disable_timing -from A1 -to Y [get_cells {u_core_clkmux/u_mux u_hclk_clkmux/u_mux}]
   }
 } else {
   # Shift mode: ref_clk through both clock muxes, resets passed through,
@@ -71,10 +80,29 @@ if {$mode eq "func"} {
   set_output_delay {*}$core_outside -max 450 [concat $axi_outputs $scan_outputs]
   set_output_delay {*}$core_outside -min 0 [concat $axi_outputs $scan_outputs]
   if {!$signed_off} {
+    # The slice's timing model has no arc to the AXI outputs that its RTL
+    # ties off (IDs, sizes, bursts, arlen[0] and awlen[7:2]), so the flow
+    # holds them at those values. Sign-off reads the tie cells themselves.
+    foreach port {0 1 2 3} {
+      set_case_analysis 0 [get_ports [list axi${port}_arid\[*\] axi${port}_awid\[*\] \
+        axi${port}_arsize\[1\] axi${port}_awsize\[1\] axi${port}_arburst\[1\] axi${port}_awburst\[1\] \
+        axi${port}_awlen\[7\] axi${port}_awlen\[6\] axi${port}_awlen\[5\] axi${port}_awlen\[4\] \
+        axi${port}_awlen\[3\] axi${port}_awlen\[2\]]]
+      set_case_analysis 1 [get_ports [list axi${port}_arsize\[0\] axi${port}_arsize\[2\] \
+        axi${port}_awsize\[0\] axi${port}_awsize\[2\] axi${port}_arburst\[0\] axi${port}_awburst\[0\] \
+        axi${port}_arlen\[0\]]]
+    }
+  }
+  if {!$signed_off} {
     # scan_en is static in every sign-off mode. In the flow it counts from
     # the clock edge, which times its tree loosely and keeps the enable pins
     # from being unconstrained endpoints
     set_input_delay {*}$core_outside 0 [get_ports scan_en]
+    # scan_en is static, so the flow bounds it to two core periods. That
+    # leaves room for each slice's own enable tree (about 700 ps) and holds
+    # the clk_ref flops to a bound where clk_core and clk_ref have no common
+    # period.
+    set_max_delay 1818 -from [get_ports scan_en]
   }
 
   # ahb_hresetn comes from the fabric on hclk and is released through the
@@ -84,6 +112,11 @@ if {$mode eq "func"} {
   set_input_delay {*}$ahb_outside -min 0 $ahb_inputs
   set_output_delay {*}$ahb_outside -max 1000 $ahb_outputs
   set_output_delay {*}$ahb_outside -min 0 $ahb_outputs
+  set_input_delay {*}$ahb_outside -max 450 $hclk_scan_input
+  set_input_delay {*}$ahb_outside -min 0 $hclk_scan_input
+  set ref_outside [at_mean_arrival clk_ref]
+  set_output_delay {*}$ref_outside -max 450 $ref_scan_output
+  set_output_delay {*}$ref_outside -min 0 $ref_scan_output
 
   # rst_n has no clock. It is asserted asynchronously and released through a
   # reset synchronizer in each domain, so its arrival counts from zero and a

@@ -1,4 +1,4 @@
-.PHONY: slice-views synth-top floorplan-top place-top
+.PHONY: synth-top floorplan-top pdn-top scan-top place-top cts-top grt-top route-top eco-top final-top gds-top
 
 include flow/asc_top/sources.mk
 TOP_BUILD   := build/asc_top
@@ -8,30 +8,74 @@ TOP_NETLIST := $(TOP_BUILD)/orfs/results/asap7/asc_top/base/1_2_yosys.v
 TOP_ORFS    := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
                DESIGN_CONFIG=$(TOP_FLOW)/config.mk DONT_USE_CELLS="$(SLICE_DONT_USE)"
 TOP_COMMON  := $(TOP_FLOW)/setup.tcl $(TOP_SDC)
+TOP_VIEWS   := $(SLICE_BUILD)/stamps/views
 
-# The slice as the top sees it: an abstract of the placed slice and a
-# timing model, each written in a session of its own
-slice-views: place-slice
-	$(call stage,$(TOP_BUILD),slice_lef,$(SLICE_BUILD)/stamps/place $(TOP_FLOW)/slice_lef.tcl, \
-	  $(TOP_BUILD)/asc_slice.lef,$(call openroad_stage,$(TOP_BUILD),slice_lef,$(TOP_FLOW)/slice_lef.tcl))
-	$(call stage,$(TOP_BUILD),slice_liberty,$(SLICE_BUILD)/stamps/place $(TOP_FLOW)/slice_liberty.tcl $(SLICE_COMMON), \
-	  $(TOP_BUILD)/asc_slice_SS.lib,$(call openroad_stage,$(TOP_BUILD),slice_liberty,$(TOP_FLOW)/slice_liberty.tcl))
+# Top stages run on four threads, beside other work on the machine
+# $(call top_stage,NAME,SCRIPT)
+define top_stage
+openroad -exit -no_init -threads 4 $(2) 2>&1 | tee $(TOP_BUILD)/logs/$(1).log; \
+	  if grep -E '^\[WARNING STA-[0-9]+\] .* not found' $(TOP_BUILD)/logs/$(1).log; then exit 1; fi
+endef
 
 synth-top:
 	@mkdir -p $(TOP_BUILD)/logs
 	@echo "$(SLICE_DONT_USE)" > $(TOP_BUILD)/logs/dont_use.txt
 	$(call stage,$(TOP_BUILD),synth,$(TOP_RTL) rtl/asc_slice.v views/cluster_pll/cluster_pll_stub.v \
-	  $(TOP_FLOW)/config.mk $(TOP_FLOW)/sources.mk $(TOP_BUILD)/logs/dont_use.txt,$(TOP_NETLIST), \
+	  $(TOP_FLOW)/config.mk $(TOP_FLOW)/sources.mk $(TOP_BUILD)/logs/dont_use.txt,$(TOP_BUILD)/1_synth.v, \
 	  yosys -q -p "read_verilog -lib rtl/asc_slice.v; write_verilog -blackboxes $(TOP_BUILD)/asc_slice_stub.v" && \
 	  $(TOP_ORFS) clean_synth > /dev/null && \
-	  $(TOP_ORFS) $(TOP_NETLIST) 2>&1 | tee $(TOP_BUILD)/logs/synth.log)
+	  $(TOP_ORFS) $(TOP_NETLIST) 2>&1 | tee $(TOP_BUILD)/logs/synth.log && \
+	  cp $(TOP_NETLIST) $(TOP_BUILD)/1_synth.v)
 
-floorplan-top: synth-top slice-views
-	$(call stage,$(TOP_BUILD),floorplan,$(TOP_NETLIST) $(TOP_BUILD)/stamps/slice_lef $(TOP_BUILD)/stamps/slice_liberty \
-	  $(TOP_FLOW)/floorplan.tcl $(TOP_COMMON),$(TOP_BUILD)/2_floorplan.odb, \
-	  $(call openroad_stage,$(TOP_BUILD),floorplan,$(TOP_FLOW)/floorplan.tcl))
+# The top reads the routed slice's abstract, its Liberty at SS, TT and FF
+# and its GDS, all from the slice's views target
+floorplan-top: synth-top views-slice
+	$(call stage,$(TOP_BUILD),floorplan,$(TOP_BUILD)/stamps/synth $(TOP_VIEWS) $(TOP_FLOW)/floorplan.tcl $(TOP_COMMON), \
+	  $(TOP_BUILD)/2_floorplan.odb,$(call top_stage,floorplan,$(TOP_FLOW)/floorplan.tcl))
 
-place-top: floorplan-top
-	$(call stage,$(TOP_BUILD),place,$(TOP_BUILD)/stamps/floorplan $(TOP_FLOW)/place.tcl $(TOP_COMMON), \
-	  $(TOP_BUILD)/3_place.odb,$(call openroad_stage,$(TOP_BUILD),place,$(TOP_FLOW)/place.tcl))
+pdn-top: floorplan-top
+	$(call stage,$(TOP_BUILD),pdn,$(TOP_BUILD)/stamps/floorplan $(TOP_FLOW)/pdn.tcl $(TOP_COMMON), \
+	  $(TOP_BUILD)/3_pdn.odb,$(call top_stage,pdn,$(TOP_FLOW)/pdn.tcl))
 
+scan-top: pdn-top
+	$(call stage,$(TOP_BUILD),scan,$(TOP_BUILD)/stamps/pdn $(TOP_FLOW)/scan.tcl $(TOP_COMMON), \
+	  $(TOP_BUILD)/4_scan.odb,$(call top_stage,scan,$(TOP_FLOW)/scan.tcl))
+
+place-top: scan-top
+	$(call stage,$(TOP_BUILD),place,$(TOP_BUILD)/stamps/scan $(TOP_FLOW)/place.tcl $(TOP_COMMON), \
+	  $(TOP_BUILD)/5_place.odb,$(call top_stage,place,$(TOP_FLOW)/place.tcl))
+
+cts-top: place-top
+	$(call stage,$(TOP_BUILD),cts,$(TOP_BUILD)/stamps/place $(TOP_FLOW)/cts.tcl $(TOP_COMMON), \
+	  $(TOP_BUILD)/6_cts.odb,$(call top_stage,cts,$(TOP_FLOW)/cts.tcl))
+
+grt-top: cts-top
+	$(call stage,$(TOP_BUILD),grt,$(TOP_BUILD)/stamps/cts $(TOP_FLOW)/grt.tcl $(TOP_COMMON), \
+	  $(TOP_BUILD)/7_grt.odb,$(call top_stage,grt,$(TOP_FLOW)/grt.tcl))
+
+route-top: grt-top
+	$(call stage,$(TOP_BUILD),drt,$(TOP_BUILD)/stamps/grt $(TOP_FLOW)/drt.tcl $(TOP_COMMON), \
+	  $(TOP_BUILD)/8_route.odb,$(call top_stage,drt,$(TOP_FLOW)/drt.tcl))
+
+eco-top: route-top
+	$(call stage,$(TOP_BUILD),eco,$(TOP_BUILD)/stamps/drt $(TOP_FLOW)/eco.tcl $(TOP_COMMON), \
+	  $(TOP_BUILD)/9_eco.odb,$(call top_stage,eco,$(TOP_FLOW)/eco.tcl))
+
+final-top: eco-top
+	$(call stage,$(TOP_BUILD),final,$(TOP_BUILD)/stamps/eco $(TOP_FLOW)/final.tcl $(TOP_COMMON), \
+	  $(TOP_BUILD)/final.odb,$(call top_stage,final,$(TOP_FLOW)/final.tcl))
+
+# The GDS: KLayout streams the final DEF with the kit's cell layouts, the
+# slice's GDS and the PLL's own layout
+TOP_GDS_LEFS  := $(SLICE_GDS_LEFS) $(SLICE_BUILD)/views/asc_slice.lef views/cluster_pll/cluster_pll.lef
+TOP_GDS_CELLS := $(SLICE_GDS_CELLS) $(SLICE_BUILD)/final.gds views/cluster_pll/cluster_pll.gds
+
+gds-top: final-top
+	$(call stage,$(TOP_BUILD),gds,$(TOP_BUILD)/stamps/final $(SLICE_BUILD)/stamps/gds views/cluster_pll/cluster_pll.gds,$(TOP_BUILD)/final.gds, \
+	  $(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py \
+	    --template $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyt --output $(TOP_BUILD)/klayout.lyt \
+	    --lef-files $(TOP_GDS_LEFS) --reference-dir $(TOP_BUILD) && \
+	  QT_QPA_PLATFORM=offscreen klayout -zz -rd design_name=asc_top -rd in_def=$(TOP_BUILD)/final.def \
+	    -rd in_files="$(TOP_GDS_CELLS)" -rd seal_file="" -rd out_file=$(TOP_BUILD)/final.gds \
+	    -rd tech_file=$(TOP_BUILD)/klayout.lyt -rd layer_map="" \
+	    -r $(FLOW_HOME)/util/def2stream.py 2>&1 | tee $(TOP_BUILD)/logs/gds.log)

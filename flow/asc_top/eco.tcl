@@ -1,0 +1,148 @@
+set corners {slow fast}
+source [file join [file dirname [info script]] setup.tcl]
+
+# The tree is built: the SDC counts port budgets from its mean arrival
+set ::clock_tree_built 1
+read_stage 8_route
+
+set block [ord::get_db_block]
+set failures {}
+
+# EXTRACTION
+# One RC set on this kit; each corner reads it, since a single read leaves
+# the fast corner's hold a few ps off
+define_process_corner -ext_model_index 0 X
+
+proc extract {name} {
+  global build platform corners
+  extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+  write_spef $build/$name.spef
+  foreach corner $corners {
+    read_spef -corner $corner $build/$name.spef
+  }
+}
+
+proc slacks {} {
+  return [list \
+    [worst_slack -corner slow -max] [total_negative_slack -corner slow -max] \
+    [worst_slack -corner fast -max] \
+    [worst_slack -corner slow -min] [worst_slack -corner fast -min] [total_negative_slack -corner fast -min]]
+}
+
+proc violations {file} {
+  if {![file exists $file]} {
+    return -1
+  }
+  set channel [open $file]
+  set count [regexp -all -line {^violation type:} [read $channel]]
+  close $channel
+  return $count
+}
+
+# BEFORE
+extract 9_eco_before
+set before [slacks]
+set drc_before [violations $build/reports/drt_drc.rpt]
+if {$drc_before < 0} {
+  error "eco: no DRC report from the detailed route"
+}
+lassign $before setup_slow setup_tns setup_fast hold_slow hold_fast hold_tns
+set timing_work [expr {min($setup_slow, $setup_fast) < 0 || min($hold_slow, $hold_fast) < 0}]
+
+# TIMING REPAIR
+# Only new and resized cells move: every other cell is locked around the
+# legalization. Each net that gained, lost or moved a pin loses its wire and
+# is routed again.
+set touched_nets 0
+if {$timing_work} {
+  set placed [dict create]
+  foreach inst [$block getInsts] {
+    dict set placed [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+  }
+  global_route -start_incremental
+  repair_timing -setup -setup_margin 5 -repair_tns 100
+  repair_timing -hold -hold_margin 5 -allow_setup_violations
+
+  set changed {}
+  set locked {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $placed $name] || [lindex [dict get $placed $name] 0] ne [[$inst getMaster] getName]} {
+      lappend changed $inst
+    } elseif {[$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+
+  set nets {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $placed $name] && [lindex [dict get $placed $name] 1] ne [$inst getLocation]} {
+      lappend changed $inst
+    }
+  }
+  foreach inst $changed {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial]} {
+        dict set nets [$net getName] $net
+      }
+    }
+  }
+  dict for {name net} $nets {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+    incr touched_nets
+  }
+  global_connect
+  global_route -end_incremental
+}
+
+# ROUTE AGAIN
+# Also the only step when timing is met but the router left violations
+set drc_after $drc_before
+set after $before
+if {$timing_work || $drc_before > 0} {
+  detailed_route \
+    -output_drc $build/reports/eco_drc.rpt \
+    -or_seed 2 \
+    -droute_end_iter 64 \
+    -verbose 1
+  set drc_after [violations $build/reports/eco_drc.rpt]
+  extract 9_eco
+  set after [slacks]
+}
+if {$drc_after > 0} {
+  lappend failures "$drc_after routing violations left"
+}
+
+write_db $build/9_eco.odb
+
+foreach corner $corners {
+  report_checks -corner $corner -path_delay max -group_path_count 5 -format full_clock_expanded \
+    -fields {slew cap fanout} -digits 1 > $build/reports/eco_setup_$corner.rpt
+  report_checks -corner $corner -path_delay min -group_path_count 5 -format full_clock_expanded \
+    -digits 1 > $build/reports/eco_hold_$corner.rpt
+}
+set lines [list "                          before       after"]
+foreach label {"SS setup WNS" "SS setup TNS" "FF setup WNS" "SS hold WNS" "FF hold WNS" "FF hold TNS"} old $before new $after {
+  lappend lines [format "%-22s %10.1f %10.1f ps" $label $old $new]
+}
+lappend lines \
+  [format "%-22s %10d %10d" "routing violations" $drc_before $drc_after] \
+  [format "nets rerouted for timing %d" $touched_nets]
+foreach failure $failures {
+  lappend lines "FAIL $failure"
+}
+write_report eco $lines
+
+if {[llength $failures]} {
+  exit 1
+}
