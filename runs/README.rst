@@ -92,14 +92,41 @@ stage is global routing.
      - 32,210 after the first pass
      -
 
+   * - place-top, commit 0a737fe (placed slice views)
+     - detailed placement
+     - -3.8
+     - -3.8
+     - +8.7 (SS)
+     - not read
+     - not routed
+     - 26,713 cells, die 354.2 x 326.2 um
+   * - cts-top, commit 0a737fe
+     - clock tree and repair
+     - -14.4
+     - -82.3
+     - +8.3 (FF)
+     - not routed
+     - not routed
+     - 939 clock and 256 hold buffers
+   * - grt-top, commit 0a737fe
+     - global routing
+     - -18.3
+     - -87.7
+     - +10.0 (FF)
+     - 0 tiles over capacity
+     - not routed
+     -
+
 Records
 -------
 
 * ``slice_first_place.rst``: the scan-enable buffer chain and the cell count.
 * ``top_first_place.rst``: the first top floorplan and what its check found.
+* ``top_second_pass.rst``: the top from floorplan to global routing.
 * ``slice_clock_tree.rst``: clock gates, the tree, the trim, hold repair,
   the pins and the setup misses from the AXI ports.
 
 Pictures: ``asc_slice_place.png`` (placed slice), ``asc_slice_grt.png``
-(the slice after global routing), ``asc_top_place.png`` (top
-floorplan with the slices as blocks).
+(the slice after global routing), ``asc_top_place.png`` (first top
+floorplan with the slices as blocks), ``asc_top_grt.png`` (the top after
+global routing).

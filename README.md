@@ -11,8 +11,9 @@ the sequencer, the PLL control and a 32-bit AHB-Lite port.
 
 **Status: not signed off.** The slice is placed, has its clock tree and is
 globally routed with timing met at SS and FF; its detailed routing has not
-converged. The top has not been carried past placement. Figures are from
-commit f59c4c5 and the runs in `runs/` (stage stamps in parentheses).
+converged. The top is globally routed around the views of the placed slice,
+18 ps short at SS. Slice figures are from commit f59c4c5, top figures from
+commit 0a737fe, with the runs in `runs/` (stage stamps in parentheses).
 
 | Target | Limit | Measured | Run |
 | --- | --- | --- | --- |
@@ -32,7 +33,11 @@ commit f59c4c5 and the runs in `runs/` (stage stamps in parentheses).
 | Global-route overflow | 0 | 0 | grt-slice (b0973797) |
 | Detailed-route violations | 0 | 32,210 after the first pass, not converged | route-slice |
 | Spine cells at synthesis | 32,000 planned | 24,825 | synth-top, CI run of c56cb09 |
-| Top setup at SS, placed | 0 ps | -95.0 ps (first top, old slice) | place-top |
+| Top die | about 335 x 320 um | 354.2 x 326.2 um | floorplan-top |
+| Top setup at SS, placed | 0 ps | -3.8 ps | place-top |
+| Top setup at SS / hold at FF, global route | 0 ps | -18.3 / +10.0 ps | grt-top |
+| Top clock, u_pll/CLKOUT to slice pins | at most 300 ps, 20 ps apart | 320 ps, 0.8 ps apart (missed) | cts-top |
+| Clock insertion across both levels | at most 595 ps | about 663 ps at the spine registers (missed) | cts-top |
 | Control outputs after reset | none unknown | none of 29 | make check-reset-x |
 | IR drop, DRC, LVS, SLVT share, flat timing | see the specification | not run | |
 
@@ -54,8 +59,10 @@ Open:
   two levels together can exceed the 595 ps budget.
 - Slice final database, GDS, extraction and hand-off views; the full
   sign-off of the slice and of the top.
-- The top's floorplan, power grid, scan, placement, clock tree and routing
-  stages around the new slice are in progress and not committed.
+- The top's detailed routing, final database, GDS and ECO stages are written
+  and not yet through, and the top still uses views of the placed slice.
+- Top clock insertion: 320 ps to the slice pins (plan 300), about 663 ps in
+  all (plan 595).
 - Review case S1 (no core clock output for L2) is open; see the review table.
 - RTL freeze has not been declared.
 
