@@ -92,8 +92,8 @@ Metal spacing         1,061  2,236    691    328
 End of line             964    572    348     84
 ====================  =====  =====  =====  =====
 
-Cut-spacing faults were 888 on V3, 431 on V4 and 34 on V5. The second pass
-had reached 50% after 17 minutes in the run before, so the router needs
-several hours at this rate. It was restarted on the same database and had
-not finished when these records were written. Whether the end-of-line faults
+Cut-spacing faults were 888 on V3, 431 on V4 and 34 on V5. Restarted on the
+same database, the router's second pass brought the count down to 6,340
+after about an hour in all; later passes were still running when this
+record was written. Whether the end-of-line faults
 on M2 come from pin access between abutting cells has not been checked.

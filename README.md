@@ -31,7 +31,7 @@ commit 0a737fe, with the runs in `runs/` (stage stamps in parentheses).
 | Slice clock insertion | at most 250 ps | 355 to 383 ps (missed) | cts-slice (d00d7c6f) |
 | Slice clock skew | at most 40 ps | 28 ps (1st to 99th percentile) | cts-slice (d00d7c6f) |
 | Global-route overflow | 0 | 0 | grt-slice (b0973797) |
-| Detailed-route violations | 0 | 32,210 after the first pass, not converged | route-slice |
+| Detailed-route violations | 0 | 32,210 after the first pass, 6,340 after the second, still running | route-slice |
 | Spine cells at synthesis | 32,000 planned | 24,825 | synth-top, CI run of c56cb09 |
 | Top die | about 335 x 320 um | 354.2 x 326.2 um | floorplan-top |
 | Top setup at SS, placed | 0 ps | -3.8 ps | place-top |
@@ -53,8 +53,9 @@ reset, flat timing), each seen to fail on a bad input.
 
 Open:
 
-- Slice detailed routing does not converge in the time of a run: 32,210
-  violations after the first pass. The cause is not yet found.
+- Slice detailed routing is slow: 32,210 violations after the first pass
+  and 6,340 after the second, about an hour in all; later passes had not
+  ended when this state landed.
 - Slice clock insertion is 355 to 383 ps against the planned 250 ps, so the
   two levels together can exceed the 595 ps budget.
 - Slice final database, GDS, extraction and hand-off views; the full
