@@ -20,8 +20,8 @@ module asc_top (ref_clk,
  output axi0_arvalid;
  output ahb_hreadyout;
  output irq;
- input [0:0] scan_in;
- output [0:0] scan_out;
+ input [11:0] scan_in;
+ output [11:0] scan_out;
 
  wire pll_clk;
  wire pll_lock;
