@@ -67,11 +67,17 @@ if {![info exists ::timing_model]} {
 set_load 10 [all_outputs]
 
 # PORT BUDGETS
+# The flow builds the slice's port paths 25 ps faster than its budgets. At
+# the top, the port buffer, a hold cell and the wire to the slice's pin took
+# 35 to 45 ps of the 50 ps between the top's AXI budget and the slice's, and
+# the first routed top missed setup into the slices by up to 14.7 ps.
+# Sign-off judges the budgets themselves.
+set flow_margin [expr {$signed_off ? 0 : 25}]
 set outside [at_mean_arrival $clock]
 if {$mode eq "func"} {
-  set_input_delay {*}$outside -max 500 $axi_inputs
+  set_input_delay {*}$outside -max [expr {500 + $flow_margin}] $axi_inputs
   set_input_delay {*}$outside -min 0 $axi_inputs
-  set_output_delay {*}$outside -max 500 $axi_outputs
+  set_output_delay {*}$outside -max [expr {500 + $flow_margin}] $axi_outputs
   set_output_delay {*}$outside -min 0 $axi_outputs
 
   if {!$signed_off} {
@@ -80,9 +86,9 @@ if {$mode eq "func"} {
     # from being unconstrained endpoints
     set_input_delay {*}$outside 0 [get_ports scan_en]
   }
-  set_input_delay {*}$outside -max 550 [concat $spine_inputs $scan_inputs]
+  set_input_delay {*}$outside -max [expr {550 + $flow_margin}] [concat $spine_inputs $scan_inputs]
   set_input_delay {*}$outside -min 0 [concat $spine_inputs $scan_inputs]
-  set_output_delay {*}$outside -max 550 [concat $spine_outputs $scan_outputs]
+  set_output_delay {*}$outside -max [expr {550 + $flow_margin}] [concat $spine_outputs $scan_outputs]
   set_output_delay {*}$outside -min 0 [concat $spine_outputs $scan_outputs]
 
   # rst_n has no clock. It is asserted asynchronously and released through

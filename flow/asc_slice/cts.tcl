@@ -14,19 +14,31 @@ lassign [clone_clock_gates $block 64] gates_split gate_clones
 detailed_placement
 
 # CLOCK TREE
-# One tree from the clk port. Buffers are LVT, the flops' Vt. Clock wires are
-# estimated on M5 (setup.tcl). The builder's balancing of gated branches
+# One tree from the clk port. Buffers are SLVT: with LVT ones the insertion
+# was 355 to 383 ps, and the plan gives the slice 250 of the 595 ps from the
+# PLL. Clock wires are estimated on M5 (setup.tcl). The builder's balancing of gated branches
 # against free ones is left out, since the trim below does it closer.
 # Only the root nets keep double spacing: with it on all 3,000 clock nets the
 # global router gave it up one net at a time, for half an hour.
 repair_clock_inverters
 clock_tree_synthesis \
-  -root_buf BUFx12_ASAP7_75t_L \
-  -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L} \
+  -root_buf BUFx12_ASAP7_75t_SL \
+  -buf_list {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL} \
   -sink_clustering_enable \
   -no_insertion_delay \
   -apply_ndr root_only \
   -repair_clock_nets
+# The builder counts each clock gate's output as a root too, which put
+# double spacing on 414 short local nets. The detailed router's last
+# violations sat on those nets, in the clusters of gates beside the
+# packers and the ingest port: only the port's root keeps the rule.
+set ndr_dropped 0
+foreach net [$block getNets] {
+  if {[$net getNonDefaultRule] ne "NULL" && [$net getName] ni {clk clknet_0_clk}} {
+    $net setNonDefaultRule NULL
+    incr ndr_dropped
+  }
+}
 detailed_placement
 
 # PORT BUDGETS AFTER THE TREE
@@ -120,6 +132,7 @@ foreach inst [$block getInsts] {
   }
 }
 lappend lines [format "clock gates cloned        %d into %d more" $gates_split $gate_clones]
+lappend lines [format "gate roots without NDR    %d" $ndr_dropped]
 lappend lines [format "latency as built          min %.1f, median %.1f, max %.1f ps (SS)" {*}$latency_built]
 lappend lines [format "latency target            %.1f ps" $latency_target]
 lappend lines [format "trim buffers              %d" $trim_buffers]

@@ -56,6 +56,23 @@ foreach corner $corners {
   lappend lines [format "%-5s hold WNS / TNS       %.1f / %.1f ps" $corner \
     [worst_slack -corner $corner -min] [total_negative_slack -corner $corner -min]]
 }
+# LOCAL DENSITY
+# Cell area (taps left out) in 10 um squares of the core, outside the SRAMs.
+# The detailed router's run time follows the densest squares.
+set bins {}
+foreach inst [[ord::get_db_block] getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock] || [string match TAP* [$master getName]]} {
+    continue
+  }
+  lassign [$inst getLocation] x y
+  dict incr bins "[expr {$x / 10000}],[expr {$y / 10000}]" [expr {[$master getWidth] * [$master getHeight]}]
+}
+set densities [lsort -real -decreasing [lmap {key area} $bins {expr {$area / 1e8}}]]
+lappend lines [format "densest 10 um squares     %.0f%%, %.0f%%, %.0f%% of their area" \
+  [expr {100 * [lindex $densities 0]}] [expr {100 * [lindex $densities 1]}] [expr {100 * [lindex $densities 2]}]]
+set crowded [llength [lmap density $densities {if {$density > 0.75} {set density} else continue}]]
+lappend lines [format "squares over 75%%          %d of %d" $crowded [llength $densities]]
 foreach failure $failures {
   lappend lines "FAIL $failure"
 }

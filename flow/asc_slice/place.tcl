@@ -11,7 +11,11 @@ set failures {}
 # a tree; without it the slew repair strings a chain of 800 buffers.
 set_max_fanout 16 [get_ports scan_en]
 estimate_parasitics -placement
-global_placement -timing_driven -routability_driven -density 0.70
+# A target density of 0.60, the platform's own: at 0.70 the bands along the
+# port edges, where the port buffers, the port registers and later the hold
+# cells crowd, reached 80 to 89% of each 10 um square after global routing,
+# and the detailed router spent hours on them.
+global_placement -timing_driven -routability_driven -density 0.60
 
 # SCAN CHAINS
 # Two chains split at the median row of the flops, each a serpentine of eight

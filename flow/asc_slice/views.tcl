@@ -1,16 +1,28 @@
 # Hand-off views of the routed slice. Run once for the abstract (VIEW=lef)
 # and once for each corner (VIEW=slow, typical or fast): with several corners
 # in one session, every timing view would get the slow clock-to-output.
+#
+# A trial of the top before the slice is routed may take views of the
+# globally routed slice instead: VIEW_STAGE=7_grt and VIEW_DIR elsewhere,
+# outside make. Those views use global-route parasitics.
 set view $::env(VIEW)
 if {$view ne "lef"} {
   set corners $view
 }
 source [file join [file dirname [info script]] setup.tcl]
-file mkdir $build/views
+set stage final
+if {[info exists ::env(VIEW_STAGE)]} {
+  set stage $::env(VIEW_STAGE)
+}
+set view_dir $build/views
+if {[info exists ::env(VIEW_DIR)]} {
+  set view_dir $::env(VIEW_DIR)
+}
+file mkdir $view_dir
 
 if {$view eq "lef"} {
-  read_db $build/final.odb
-  write_abstract_lef -bloat_occupied_layers $build/views/asc_slice.lef
+  read_db $build/$stage.odb
+  write_abstract_lef -bloat_occupied_layers $view_dir/asc_slice.lef
   exit
 }
 
@@ -18,7 +30,14 @@ if {$view eq "lef"} {
 # into every arc, the clock's included; the tree is built and propagated
 set ::timing_model 1
 set ::clock_tree_built 1
-read_stage final
-read_spef $build/final.spef
+read_stage $stage
+if {$stage eq "final"} {
+  read_spef $build/final.spef
+} else {
+  if {![grt::have_routes]} {
+    read_guides $build/7_grt.guide
+  }
+  estimate_parasitics -global_routing
+}
 set tag [dict get $corner_tag $view]
-write_timing_model -library_name asc_slice_$tag -cell_name asc_slice $build/views/asc_slice_$tag.lib
+write_timing_model -library_name asc_slice_$tag -cell_name asc_slice $view_dir/asc_slice_$tag.lib
