@@ -76,8 +76,11 @@ foreach layer {M5 M6 M7} {
 }
 create_ndr -name clock_double -spacing $spacing_rule
 
-set trunk_buffer [$db findMaster BUFx24_ASAP7_75t_L]
-set clock_buffer [$db findMaster BUFx12_ASAP7_75t_L]
+# Trunk, H and pin buffers are SLVT: with LVT ones CLKOUT to the slice pins
+# took 320 to 330 ps, against the plan's 300, and the two levels together
+# went over their 595 ps. The delay chains stay LVT.
+set trunk_buffer [$db findMaster BUFx24_ASAP7_75t_SL]
+set clock_buffer [$db findMaster BUFx12_ASAP7_75t_SL]
 set delay_buffer [$db findMaster BUFx2_ASAP7_75t_L]
 set tree_cells {}
 set tree_nets [list [$core_net getName] [[[[$block findInst u_pll] findITerm CLKOUT] getNet] getName]]
@@ -99,8 +102,8 @@ proc add_buffer {name master x y input} {
 # TRUNK
 # East through the band just north of the PLL keep-out, then north along the
 # spine centre to the H centre, one BUFx24 every 100 um or less. A stage
-# costs about 38 ps at SS whatever its length up to there, so long stages
-# keep the insertion down.
+# costs about 38 ps at SS in LVT whatever its length up to there, so long
+# stages keep the insertion down.
 set trunk_step [expr {100.0 * $dbu}]
 lassign [list {*}[$mux getLocation]] mux_x mux_y
 set east_run [expr {$center_x - $mux_x}]

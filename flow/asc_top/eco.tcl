@@ -51,24 +51,30 @@ set timing_work [expr {min($setup_slow, $setup_fast) < 0 || min($hold_slow, $hol
 
 # TIMING REPAIR
 # Only new and resized cells move: every other cell is locked around the
-# legalization. Each net that gained, lost or moved a pin loses its wire and
-# is routed again.
-set touched_nets 0
+# legalization. The repair runs inside an incremental global route, which
+# the resizer needs. A detailed route over the old wires does not hold here:
+# after an incremental global route it leaves nets it cannot connect, and
+# after a fresh one it reroutes every net over the old shapes and fails. So
+# every signal wire is taken off and the design is routed again from fresh
+# guides, which costs one full detailed route.
+set changes 0
 if {$timing_work} {
   set placed [dict create]
   foreach inst [$block getInsts] {
-    dict set placed [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+    dict set placed [$inst getName] [[$inst getMaster] getName]
   }
   global_route -start_incremental
-  repair_timing -setup -setup_margin 5 -repair_tns 100
+  # Buffer removal crashes the resizer on this database (a segmentation
+  # fault in stitchTrees), so the setup pass keeps every buffer
+  repair_timing -setup -setup_margin 5 -repair_tns 100 -skip_buffer_removal
   repair_timing -hold -hold_margin 5 -allow_setup_violations
+  global_route -end_incremental
 
-  set changed {}
   set locked {}
   foreach inst [$block getInsts] {
     set name [$inst getName]
-    if {![dict exists $placed $name] || [lindex [dict get $placed $name] 0] ne [[$inst getMaster] getName]} {
-      lappend changed $inst
+    if {![dict exists $placed $name] || [dict get $placed $name] ne [[$inst getMaster] getName]} {
+      incr changes
     } elseif {[$inst getPlacementStatus] eq "PLACED"} {
       $inst setPlacementStatus LOCKED
       lappend locked $inst
@@ -78,31 +84,7 @@ if {$timing_work} {
   foreach inst $locked {
     $inst setPlacementStatus PLACED
   }
-
-  set nets {}
-  foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {[dict exists $placed $name] && [lindex [dict get $placed $name] 1] ne [$inst getLocation]} {
-      lappend changed $inst
-    }
-  }
-  foreach inst $changed {
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {$net ne "NULL" && ![$net isSpecial]} {
-        dict set nets [$net getName] $net
-      }
-    }
-  }
-  dict for {name net} $nets {
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-      odb::dbWire_destroy $wire
-    }
-    incr touched_nets
-  }
   global_connect
-  global_route -end_incremental
 }
 
 # ROUTE AGAIN
@@ -110,6 +92,13 @@ if {$timing_work} {
 set drc_after $drc_before
 set after $before
 if {$timing_work || $drc_before > 0} {
+  foreach net [$block getNets] {
+    if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  set_global_routing_layer_adjustment M2-M7 0.25
+  global_route -congestion_iterations 50
   detailed_route \
     -output_drc $build/reports/eco_drc.rpt \
     -or_seed 2 \
@@ -137,7 +126,7 @@ foreach label {"SS setup WNS" "SS setup TNS" "FF setup WNS" "SS hold WNS" "FF ho
 }
 lappend lines \
   [format "%-22s %10d %10d" "routing violations" $drc_before $drc_after] \
-  [format "nets rerouted for timing %d" $touched_nets]
+  [format "cells added or resized    %d" $changes]
 foreach failure $failures {
   lappend lines "FAIL $failure"
 }

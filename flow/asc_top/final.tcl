@@ -10,9 +10,15 @@ set failures {}
 
 # FILL
 # Filler and decap cells close every row; the kit's decaps take the gaps that
-# are wide enough first
-filler_placement {DECAPx10_ASAP7_75t_L DECAPx6_ASAP7_75t_L DECAPx4_ASAP7_75t_L \
-  DECAPx2_ASAP7_75t_L DECAPx1_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
+# are wide enough first. Each Vt has its own set, since the placer fills a
+# gap beside an SLVT cell with one of its implant.
+set fillers {}
+foreach vt {L SL} {
+  foreach cell {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLERxp5} {
+    lappend fillers ${cell}_ASAP7_75t_$vt
+  }
+}
+filler_placement $fillers
 global_connect
 if {[catch {check_placement -verbose} message]} {
   lappend failures "check_placement: $message"

@@ -115,8 +115,9 @@ set pll_x1 [um [$pll_box xMax]]
 set pll_y1 [um [$pll_box yMax]]
 
 # PLL ROUTING BLOCKAGE
-# M1 to M5 are blocked over the PLL for every signal. Two openings are kept:
-# on M4 the window over the signal pins on the north edge, and on M5 the
+# M1 to M5 are blocked over the PLL for every signal. Two openings are kept,
+# as in the PLL's own obstructions: on M4 and M5 the window over the signal
+# pins on the north edge, which are reached by vias to M5, and on M5 the
 # supply pin columns, which the VDDA and VSSA grid reaches from above.
 set signal_box {}
 array set supply_columns {}
@@ -170,10 +171,11 @@ set outline [list 0 0 [$pll_master getWidth] [$pll_master getHeight]]
 set blockages 0
 foreach layer {M1 M2 M3 M4 M5} {
   set holes {}
-  if {$layer eq "M4"} {
-    set holes [list $window]
-  } elseif {[info exists supply_columns($layer)]} {
-    set holes $supply_columns($layer)
+  if {$layer in {M4 M5}} {
+    lappend holes $window
+  }
+  if {[info exists supply_columns($layer)]} {
+    lappend holes {*}$supply_columns($layer)
   }
   foreach part [box_minus $outline $holes] {
     lassign $part x0 y0 x1 y1
@@ -250,14 +252,16 @@ write_db $build/2_floorplan.odb
 
 # REPORT
 set core [$block getCoreArea]
-set rows 0
+set rows [llength [$block getRows]]
 set taps 0
-foreach row [$block getRows] {
-  incr rows
-}
+set end_caps 0
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getType] eq "CORE_WELLTAP"} {
-    incr taps
+    if {[string match TAP_* [$inst getName]]} {
+      incr taps
+    } else {
+      incr end_caps
+    }
   }
 }
 set cell_area 0.0
@@ -296,9 +300,9 @@ set lines [list \
   [format "between slice columns     %.3f um: channels %.1f, spine %.3f" [expr {$spine_east - $spine_west}] $channel $spine_width] \
   [format "south band                %.3f um" $south_y] \
   [format "PLL                       %.3f %.3f %.3f %.3f um, halo %.1f um" $pll_x0 $pll_y0 $pll_x1 $pll_y1 $pll_halo] \
-  [format "PLL routing blockage      M1-M5, %d boxes, M4 pin window %.3f-%.3f um" $blockages \
+  [format "PLL routing blockage      M1-M5, %d boxes, M4 and M5 pin window %.3f-%.3f um" $blockages \
     [expr {$pll_x0 + [um [lindex $window 0]]}] [expr {$pll_x0 + [um [lindex $window 2]]}]] \
-  [format "rows, taps                %d, %d" $rows $taps] \
+  [format "rows, taps, end caps      %d, %d, %d" $rows $taps $end_caps] \
   [format "synthesized cell area     %.1f um2" $cell_area] \
   [format "pins                      %d west, %d east, %d south, %d north" \
     [dict get $edge_count west] [dict get $edge_count east] [dict get $edge_count south] \

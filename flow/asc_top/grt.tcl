@@ -28,8 +28,7 @@ global_route -start_incremental
 global_route -end_incremental -congestion_report_file $build/reports/grt_congestion_incremental.rpt
 
 # ANTENNAS
-# The kit's LEF has no antenna rules today, so this finds nothing; it stays
-# so that a rule deck with them is honoured
+# The ASAP7 technology LEF has no antenna rules, so this finds nothing here
 repair_antennas -iterations 5 -ratio_margin 30
 
 # CHECKS

@@ -1,7 +1,15 @@
 set build build/asc_top
+if {[info exists ::env(TOP_BUILD)]} {
+  set build $::env(TOP_BUILD)
+}
 set platform $::env(FLOW_HOME)/platforms/asap7
 set sdc_file constraints/asc_top.sdc
-set slice_views /tmp/top_helper/slice_cts
+# The routed slice's views (views-slice). A trial run may point elsewhere,
+# outside make, to try the top on views of an earlier slice stage.
+set slice_views build/asc_slice/views
+if {[info exists ::env(TOP_SLICE_VIEWS)]} {
+  set slice_views $::env(TOP_SLICE_VIEWS)
+}
 file mkdir $build/reports
 
 # PHYSICAL LIBRARIES

@@ -10,10 +10,11 @@ TOP_ORFS    := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 TOP_COMMON  := $(TOP_FLOW)/setup.tcl $(TOP_SDC)
 TOP_VIEWS   := $(SLICE_BUILD)/stamps/views
 
-# Top stages run on four threads, beside other work on the machine
+# Top stages run on the same pinned thread count as the slice's: the top
+# starts once the slice's views exist, so the two never run side by side
 # $(call top_stage,NAME,SCRIPT)
 define top_stage
-openroad -exit -no_init -threads 4 $(2) 2>&1 | tee $(TOP_BUILD)/logs/$(1).log; \
+openroad -exit -no_init -threads $(THREADS) $(2) 2>&1 | tee $(TOP_BUILD)/logs/$(1).log; \
 	  if grep -E '^\[WARNING STA-[0-9]+\] .* not found' $(TOP_BUILD)/logs/$(1).log; then exit 1; fi
 endef
 
@@ -75,7 +76,7 @@ gds-top: final-top
 	  $(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py \
 	    --template $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyt --output $(TOP_BUILD)/klayout.lyt \
 	    --lef-files $(TOP_GDS_LEFS) --reference-dir $(TOP_BUILD) && \
-	  QT_QPA_PLATFORM=offscreen klayout -zz -rd design_name=asc_top -rd in_def=$(TOP_BUILD)/final.def \
+	  QT_QPA_PLATFORM=offscreen GDS_ALLOW_EMPTY="fakeram.*" klayout -zz -rd design_name=asc_top -rd in_def=$(TOP_BUILD)/final.def \
 	    -rd in_files="$(TOP_GDS_CELLS)" -rd seal_file="" -rd out_file=$(TOP_BUILD)/final.gds \
 	    -rd tech_file=$(TOP_BUILD)/klayout.lyt -rd layer_map="" \
 	    -r $(FLOW_HOME)/util/def2stream.py 2>&1 | tee $(TOP_BUILD)/logs/gds.log)
