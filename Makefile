@@ -78,7 +78,7 @@ SLICE_GDS_LEFS := $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef \
 SLICE_GDS_CELLS := $(FLOW_HOME)/platforms/asap7/gds/asap7sc7p5t_28_L_220121a.gds \
   $(FLOW_HOME)/platforms/asap7/gds/asap7sc7p5t_28_SL_220121a.gds
 
-.PHONY: cts-slice grt-slice route-slice final-slice gds-slice views-slice
+.PHONY: cts-slice grt-slice route-slice eco-slice final-slice gds-slice views-slice
 
 cts-slice: place-slice
 	$(call stage,$(SLICE_BUILD),cts,$(SLICE_BUILD)/stamps/place $(SLICE_FLOW)/cts.tcl $(SLICE_FLOW)/clock_tree.tcl $(SLICE_LATE), \
@@ -92,8 +92,13 @@ route-slice: grt-slice
 	$(call stage,$(SLICE_BUILD),drt,$(SLICE_BUILD)/stamps/grt $(SLICE_FLOW)/drt.tcl $(SLICE_LATE), \
 	  $(SLICE_BUILD)/8_route.odb,$(call openroad_stage,$(SLICE_BUILD),drt,$(SLICE_FLOW)/drt.tcl))
 
-final-slice: route-slice
-	$(call stage,$(SLICE_BUILD),final,$(SLICE_BUILD)/stamps/drt $(SLICE_FLOW)/final.tcl $(SLICE_LATE), \
+# The last timing misses on extracted parasitics, repaired on the routed slice
+eco-slice: route-slice
+	$(call stage,$(SLICE_BUILD),eco,$(SLICE_BUILD)/stamps/drt $(SLICE_FLOW)/eco.tcl $(SLICE_LATE), \
+	  $(SLICE_BUILD)/9_eco.odb,$(call openroad_stage,$(SLICE_BUILD),eco,$(SLICE_FLOW)/eco.tcl))
+
+final-slice: eco-slice
+	$(call stage,$(SLICE_BUILD),final,$(SLICE_BUILD)/stamps/eco $(SLICE_FLOW)/final.tcl $(SLICE_LATE), \
 	  $(SLICE_BUILD)/final.odb,$(call openroad_stage,$(SLICE_BUILD),final,$(SLICE_FLOW)/final.tcl))
 
 # The GDS: KLayout streams the final DEF with the kit's cell layouts. The
@@ -103,7 +108,7 @@ gds-slice: final-slice
 	  $(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py \
 	    --template $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyt --output $(SLICE_BUILD)/klayout.lyt \
 	    --lef-files $(SLICE_GDS_LEFS) --reference-dir $(SLICE_BUILD) && \
-	  QT_QPA_PLATFORM=offscreen klayout -zz -rd design_name=asc_slice -rd in_def=$(SLICE_BUILD)/final.def \
+	  QT_QPA_PLATFORM=offscreen GDS_ALLOW_EMPTY="fakeram.*" klayout -zz -rd design_name=asc_slice -rd in_def=$(SLICE_BUILD)/final.def \
 	    -rd in_files="$(SLICE_GDS_CELLS)" -rd seal_file="" -rd out_file=$(SLICE_BUILD)/final.gds \
 	    -rd tech_file=$(SLICE_BUILD)/klayout.lyt -rd layer_map="" \
 	    -r $(FLOW_HOME)/util/def2stream.py 2>&1 | tee $(SLICE_BUILD)/logs/gds.log)

@@ -16,8 +16,10 @@
     "seconds": 40,
     "timescale": "1ns/1ps",
     "instance": "dut.u_slice0",
-    "plusargs": ["+test=workload", "+test=odd", "+test=errors", "+test=axi_errors", "+test=config", "+test=abort",
-                 "+test=stress", "+test=reset_hclk", "+test=reset_core", "+test=reset_port", "+test=latency", "+test=registers"]
+    "plusargs": ["+test=workload +level=slice", "+test=odd +level=slice", "+test=errors +level=slice",
+                 "+test=axi_errors +level=slice", "+test=config +level=slice", "+test=abort +level=slice",
+                 "+test=stress +level=slice", "+test=reset_hclk +level=slice", "+test=reset_core +level=slice",
+                 "+test=reset_port +level=slice", "+test=latency +level=slice", "+test=registers +level=slice"]
   },
   "spec": "doc/spec.rst",
   "model": "model/asc_model.py",

@@ -54,3 +54,39 @@ name = ["*"]
 modes = ["scan"]
 input_ns = [0.0, 3.0]
 output_ns = [0.0, 3.0]
+
+# Outputs that the interface fixes (Interface, AXI4 manager ports): one ID,
+# 32-byte beats, INCR bursts
+[[allow]]
+what = "constant_output"
+names = ["axi_arid", "axi_arsize", "axi_arburst", "axi_awid", "axi_awsize", "axi_awburst"]
+reason = "the interface drives ID 0, size 5 and INCR on both address channels"
+
+[[allow]]
+what = "constant_output"
+names = ["axi_arlen[0]"]
+reason = "a read burst is whole slots of two beats, so ARLEN (beats less one) is always odd"
+
+[[allow]]
+what = "constant_output"
+names = ["axi_awlen[2]", "axi_awlen[3]", "axi_awlen[4]", "axi_awlen[5]", "axi_awlen[6]", "axi_awlen[7]"]
+reason = "a write burst holds one to four beats, so AWLEN is at most 3"
+
+[[allow]]
+what = "constant_output"
+names = ["xreq_tag[4]", "xreq_tag[5]"]
+reason = "LOOKUP_TAGS is 16, so bits 4 and 5 of the six-bit tag field are zero"
+
+[[allow]]
+what = "unread_input"
+names = ["axi_rid", "axi_bid"]
+reason = "the slice issues ID 0 only and takes responses in order; the interface says rid and bid are ignored"
+
+# rst_n is asserted asynchronously and released through the slice's own
+# two-stage synchronizer on clk_core (specification, Clocks, resets and
+# modes). Scan mode only shifts and was not searched.
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+modes = ["func"]
+reason = "asynchronous reset, released through u_reset_sync (two stages on clk_core)"

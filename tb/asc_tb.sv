@@ -190,8 +190,14 @@ module asc_tb;
   realtime core_period = 10.0 / 11.0;
   bit clocks_ready = 0;
 
+  // +period_ns gives the period of the first clock of the level under test:
+  // ref_clk for asc_top, and the core clock for a slice (+level=slice), which
+  // the PLL makes at eleven times the reference
+  realtime given_period;
   initial begin
-    void'($value$plusargs("period_ns=%f", ref_period));
+    if ($value$plusargs("period_ns=%f", given_period)) begin
+      ref_period = $test$plusargs("level=slice") ? given_period * 11.0 : given_period;
+    end
     core_period = ref_period / 11.0;
     clocks_ready = 1;
     forever begin

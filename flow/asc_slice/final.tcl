@@ -4,15 +4,21 @@ source [file join [file dirname [info script]] setup.tcl]
 
 # The tree is built: the SDC counts port budgets from its mean arrival
 set ::clock_tree_built 1
-read_stage 8_route
+read_stage 9_eco
 
 set block [ord::get_db_block]
 
 # FILL
 # Filler and decap cells close every row; the kit's decaps take the gaps that
-# are wide enough first
-filler_placement {DECAPx10_ASAP7_75t_L DECAPx6_ASAP7_75t_L DECAPx4_ASAP7_75t_L \
-  DECAPx2_ASAP7_75t_L DECAPx1_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
+# are wide enough first. Each Vt has its own set, since the placer fills a
+# gap beside an SLVT cell (the clock tree's) with one of its implant.
+set fillers {}
+foreach vt {L SL} {
+  foreach cell {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLERxp5} {
+    lappend fillers ${cell}_ASAP7_75t_$vt
+  }
+}
+filler_placement $fillers
 global_connect
 if {[catch {check_placement -verbose} message]} {
   error "final: check_placement: $message"

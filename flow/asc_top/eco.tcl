@@ -91,6 +91,7 @@ if {$timing_work} {
 # Also the only step when timing is met but the router left violations
 set drc_after $drc_before
 set after $before
+set rerouted 0
 if {$timing_work || $drc_before > 0} {
   foreach net [$block getNets] {
     if {![$net isSpecial] && [$net getWire] ne "NULL"} {
@@ -105,6 +106,10 @@ if {$timing_work || $drc_before > 0} {
     -droute_end_iter 64 \
     -verbose 1
   set drc_after [violations $build/reports/eco_drc.rpt]
+  # The database is written before extraction, which drops the router's
+  # patches (the slice's first ECO lost them: 13,575 M2 minimum-area faults)
+  write_db $build/9_eco.odb
+  set rerouted 1
   extract 9_eco
   set after [slacks]
 }
@@ -112,7 +117,9 @@ if {$drc_after > 0} {
   lappend failures "$drc_after routing violations left"
 }
 
-write_db $build/9_eco.odb
+if {!$rerouted} {
+  write_db $build/9_eco.odb
+}
 
 foreach corner $corners {
   report_checks -corner $corner -path_delay max -group_path_count 5 -format full_clock_expanded \

@@ -1,0 +1,157 @@
+# ECO on the routed slice: timing repair on extracted parasitics, then the
+# slice is routed again
+set corners {slow fast}
+source [file join [file dirname [info script]] setup.tcl]
+
+# The tree is built: the SDC counts port budgets from its mean arrival
+set ::clock_tree_built 1
+read_stage 8_route
+
+set block [ord::get_db_block]
+set failures {}
+
+# EXTRACTION
+# One RC set on this kit; each corner reads it, since a single read leaves
+# the fast corner's hold a few ps off
+define_process_corner -ext_model_index 0 X
+
+proc extract {name} {
+  global build platform corners
+  extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+  write_spef $build/$name.spef
+  foreach corner $corners {
+    read_spef -corner $corner $build/$name.spef
+  }
+}
+
+proc slacks {} {
+  return [list \
+    [worst_slack -corner slow -max] [total_negative_slack -corner slow -max] \
+    [worst_slack -corner fast -max] \
+    [worst_slack -corner slow -min] [worst_slack -corner fast -min] [total_negative_slack -corner fast -min]]
+}
+
+proc violations {file} {
+  if {![file exists $file]} {
+    return -1
+  }
+  set channel [open $file]
+  set count [regexp -all -line {^violation type:} [read $channel]]
+  close $channel
+  return $count
+}
+
+# BEFORE
+extract 9_eco_before
+set before [slacks]
+set drc_before [violations $build/reports/drt_drc.rpt]
+if {$drc_before < 0} {
+  error "eco: no DRC report from the detailed route"
+}
+lassign $before setup_slow setup_tns setup_fast hold_slow hold_fast hold_tns
+set timing_work [expr {min($setup_slow, $setup_fast) < 0 || min($hold_slow, $hold_fast) < 0}]
+
+# TIMING REPAIR
+# Setup at SS, then hold at FF, on the extracted parasitics. Only new and
+# resized cells move: every other cell is locked around the legalization.
+set changed {}
+set moved {}
+if {$timing_work} {
+  set placed [dict create]
+  foreach inst [$block getInsts] {
+    dict set placed [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+  }
+  remove_fillers
+  global_route -start_incremental
+  # 15 ps of margin for the change between this estimate and the new route
+  repair_timing -setup -setup_margin 15 -repair_tns 100 -skip_buffer_removal
+  unset_dont_use [get_lib_cells {*/HB1xp67_ASAP7_75t_L */HB2xp67_ASAP7_75t_L */HB3xp67_ASAP7_75t_L */HB4xp67_ASAP7_75t_L}]
+  repair_timing -hold -hold_margin 3 -allow_setup_violations
+
+  set locked {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $placed $name] || [lindex [dict get $placed $name] 0] ne [[$inst getMaster] getName]} {
+      lappend changed $inst
+    } elseif {[$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $placed $name] && [lindex [dict get $placed $name] 1] ne [$inst getLocation]} {
+      lappend moved $inst
+    }
+  }
+  global_connect
+  global_route -end_incremental
+}
+
+# ROUTE AGAIN
+# Every signal wire is taken off and the slice is routed again from a fresh
+# global route: one full detailed route. A detailed route over the old wires
+# after the incremental global route met 1.27 million markers by its first
+# pass's 60%, since it routed every net again over its own old shapes.
+set drc_after $drc_before
+set after $before
+set rerouted 0
+if {$timing_work || $drc_before > 0} {
+  foreach net [$block getNets] {
+    if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  set_global_routing_layer_adjustment M2-M6 0.25
+  global_route -congestion_iterations 50
+  detailed_route \
+    -output_drc $build/reports/eco_drc.rpt \
+    -or_seed 2 \
+    -droute_end_iter 64 \
+    -verbose 1
+  set drc_after [violations $build/reports/eco_drc.rpt]
+  set antenna_nets [check_antennas]
+  if {$antenna_nets > 0} {
+    lappend failures "$antenna_nets nets with antenna faults"
+  }
+  # The database is written before extraction, which drops the router's
+  # patches (the slice's first ECO lost them: 13,575 M2 minimum-area faults)
+  write_db $build/9_eco.odb
+  set rerouted 1
+  extract 9_eco
+  set after [slacks]
+}
+if {$drc_after != 0} {
+  lappend failures "$drc_after routing violations left"
+}
+
+if {!$rerouted} {
+  write_db $build/9_eco.odb
+}
+
+foreach corner $corners {
+  report_checks -corner $corner -path_delay max -group_path_count 5 -format full_clock_expanded \
+    -fields {slew cap fanout} -digits 1 > $build/reports/eco_setup_$corner.rpt
+  report_checks -corner $corner -path_delay min -group_path_count 5 -format full_clock_expanded \
+    -digits 1 > $build/reports/eco_hold_$corner.rpt
+}
+set lines [list "                          before       after"]
+foreach label {"SS setup WNS" "SS setup TNS" "FF setup WNS" "SS hold WNS" "FF hold WNS" "FF hold TNS"} old $before new $after {
+  lappend lines [format "%-22s %10.1f %10.1f ps" $label $old $new]
+}
+lappend lines \
+  [format "%-22s %10d %10d" "routing violations" $drc_before $drc_after] \
+  [format "cells added or resized    %d" [llength $changed]] \
+  [format "cells moved               %d" [llength $moved]]
+foreach failure $failures {
+  lappend lines "FAIL $failure"
+}
+write_report eco $lines
+
+if {[llength $failures]} {
+  exit 1
+}
