@@ -92,6 +92,39 @@ stage is global routing.
      - 32,210 after the first pass
      -
 
+   * - grt-slice a796ebc0, commit 81c0e1f
+     - global routing
+     - +5.1
+     - 0
+     - +5.0 (FF)
+     - 0; densest 10 um squares 84, 82, 81%
+     - not routed
+     - 480,061 um of wire
+   * - route-slice 6099fc12, commit 81c0e1f
+     - detailed routing, 8 passes, 2,084 s
+     - not extracted
+     -
+     -
+     -
+     - 0 (router's count); no antenna faults
+     -
+   * - final-slice on 8_route (before the ECO stage), commit 81c0e1f
+     - fill and extraction
+     - -12.7
+     - -180.0
+     - -2.4 (FF)
+     -
+     - 0 (router's count)
+     -
+   * - eco-slice de3fe183, commit a9e7979 plus the ECO script
+     - repair on extracted parasitics, full reroute (2,684 s)
+     - +7.7
+     - 0
+     - -19.9 (FF), TNS -53.1
+     -
+     - 0 (router's count); the database was written after extraction
+     - 32 cells added or resized
+
    * - place-top, commit 0a737fe (placed slice views)
      - detailed placement
      - -3.8
