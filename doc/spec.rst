@@ -378,6 +378,26 @@ The top is about 335 by 320 um; the origin is its southwest corner.
 The slice outline is derived from the first synthesis in the run records:
 standard-cell area divided by 0.53, plus the six SRAMs with their halos.
 
+The top's outline follows from the slice's. The floorplan stage computes it
+from the slice abstract it reads, and snaps every edge to a grid on which the
+slice's rows and its M4 and M6 pins stay on the top's tracks: 1.728 um in x
+(sites and the vertical tracks of M1 to M7) and 8.64 um in y (rows and the
+M4 and M6 tracks).
+
+* Width: two edge strips of 10.368 um (10 um snapped), two slices of
+  141.696 um, two slice-to-spine channels of 10 um and the 30 um spine give
+  354.240 um.
+* Height: the south band of 43.2 um, the south slice (136.080 um), whose top
+  snaps to 181.440 um, so that the stacked slices stand 2.16 um apart, the
+  north slice, and a north edge strip of 10.8 um give 328.320 um.
+* The core is inset 2.16 um (8 rows) on every side: 2.160 to 352.080 um by
+  2.160 to 326.160 um.
+
+With the slice at 53.05% starting utilization (run floorplan-slice
+9568633f), run floorplan-top 82a2ba43 gave that die,
+against the plan's about 335 by 320 um: the slice is 141.7 um wide, not 140,
+and the channels and strips keep their planned widths.
+
 Clock tree
 ----------
 

@@ -53,3 +53,60 @@ output_ns = [0.0, 0.45]
 [[mutants.keep]]
 module = "cluster_pll"
 reason = "the PLL model makes the core clock from timed delays, which Yosys drops"
+
+# CLOCK-DOMAIN CROSSINGS (specification, Clocks, resets and modes)
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ahb_regs.job_abort", "u_ahb_regs.job_request", "u_ahb_regs.pll_request", "u_pll_ctrl.acknowledge", "u_sequencer.core_active", "u_sequencer.job_done"]
+reason = "single-bit levels of the request and acknowledge handshakes, each into a two-stage asc_sync of the receiving clock"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_pll_ctrl.lock"]
+to = ["u_ahb_regs.u_sync_lock.stage1"]
+reason = "LOCK into the hclk domain through a two-stage asc_sync"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_core_reset_sync.stage1", "u_core_reset_sync.stage2", "u_hclk_reset_sync.stage1", "u_hclk_reset_sync.stage2", "u_ref_reset_sync.stage1", "u_ref_reset_sync.stage2"]
+modes = ["func"]
+reason = "asynchronous reset, asserted at once and released through a two-stage synchronizer in each domain"
+
+[[crossing]]
+scheme = "reset"
+from = ["u_core_reset_sync.stage2", "u_hclk_reset_sync.stage2", "u_pll_ctrl.lock"]
+reason = "one domain's synchronized reset, and LOCK, into another domain's reset synchronizer"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "u_pll_ctrl.lock"]
+to = ["u_slice*.rst_n"]
+reason = "the slice's reset input is released inside the slice through its own two-stage synchronizer, which the slice's own crossings check passes"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ahb_regs.src_base", "u_ahb_regs.node_dst", "u_ahb_regs.node_count", "u_ahb_regs.leaf_dst", "u_ahb_regs.inject_slot", "u_ahb_regs.inject_mode"]
+reason = "job configuration, held while BUSY; the sequencer takes it after the synchronized job_request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ahb_regs.pll_multiplier", "u_ahb_regs.pll_enable"]
+reason = "PLL settings, held; the PLL control takes them after the synchronized pll_request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_sequencer.result_*"]
+reason = "job results, held from job_done; the AHB registers take them after the synchronized job_done"
+
+[[crossing]]
+scheme = "static"
+from = ["u_slice*.xreq_tag", "u_slice*.axi_arid", "u_slice*.axi_arsize", "u_slice*.axi_arburst", "u_slice*.axi_arlen", "u_slice*.axi_awid", "u_slice*.axi_awsize", "u_slice*.axi_awburst", "u_slice*.axi_awlen"]
+reason = "bits tied inside the slice (Interface, AXI4 manager ports; LOOKUP_TAGS 16 for the tag's upper bits), so their outputs have no timing arc and never change"
+
+# Chain 11 passes from the hclk flops to the clk_ref flops through a lockup
+# latch (scan stage)
+[[allow]]
+what = "latch"
+names = ["scan_lockup_11"]
+reason = "the lockup latch of scan chain 11, where it changes clock tree"
