@@ -73,28 +73,39 @@ plusargs (for example ``test=workload``) or the flow stages in ``runs/``.
      - serious
      - Several source points under each 16 um pad, SRAM clocks gated with
        their enable, drop shared as 0.4% slice and 1.6% top.
-     - sign-off ``power`` and ``ir`` at both levels (not yet run)
+     - sign-off ``power`` and ``ir`` at both levels. Slice (first whole
+       run): power 30.3 mW passes; static drop 0.49% on VDD and 0.42% on
+       VSS against 0.4%, open. Top (first whole run): power 139.1 mW and
+       static drop within 1.6% on VDD, VSS, VDDA and VSSA, both pass
    * - R8
      - The PLL with its halo cannot hold both the VDDA and VSSA bumps.
      - minor
      - Both bumps beside the PLL, each with its own bus on M9 and M8, cut out
        of the core grid.
-     - sign-off ``ir`` on VDDA and VSSA (not yet run)
+     - sign-off ``ir`` on VDDA and VSSA at the top passes in its first whole
+       run; the flow's own estimate gave 0.35% on VDDA and 0.18% on VSSA
    * - R9
      - Two 140 um slices and a 30 um spine did not fit a 320 um die, and the
        H-tree centre was off the slice pins' midpoint.
      - minor
      - Die about 335 by 320 um, H split midway between the north and south
        slice clock pins.
-     - floorplan check of channels and strips; flat clock skew (not yet run)
+     - ``make check-top-floorplan`` passes (stacked 2.16 um, spine 10.06
+       um, strips 10.37 and 10.80 um); ``make check-flat-timing`` on the
+       first routed top: skew 119.8 ps at SS against 100 (spine registers
+       balanced to the slice view's latest register, not to its mean),
+       open
    * - R10
      - In scan the clk_core tree is far longer than the hclk and clk_ref
        trees, so a chain stitched by location across trees misses hold.
      - minor
      - A top chain stays on one tree or has a DLLx1 lockup latch at each
        change.
-     - scan-mode hold at SS and FF and the scan shift simulation (not yet
-       run)
+     - ``make check-scan-slice`` and ``make check-scan-top`` shift every
+       chain (the top's chain 11 through its lockup latch); scan-mode hold
+       at SS and FF misses at both levels in the first routed pass: in the
+       slice -19.9 ps at FF, at the top down to -399 ps on the crossing
+       paths that scan times on one clock, open
    * - S1
      - The AXI ports are timed against an ideal internal clock, but no core
        clock leaves the block for L2.

@@ -150,6 +150,39 @@ stage is global routing.
      - not routed
      -
 
+   * - grt-top f9199418, commit 8839ffc (routed slice views)
+     - global routing
+     - +5.9
+     - 0
+     - +10.0 (FF)
+     - 0 tiles over capacity
+     - not routed
+     - 926 clock, 36 trim and 331 hold buffers
+   * - route-top bd914f52, commit 8839ffc
+     - detailed routing, 2,040 s
+     - not extracted
+     -
+     -
+     -
+     - 0 (router's count)
+     -
+   * - eco-top 24ff54c5, commit 8839ffc
+     - repair on extracted parasitics, full reroute (2,175 s)
+     - -24.0
+     - -24.2
+     - -0.6 (FF)
+     -
+     - 0 (router's count)
+     - 6 cells added or resized
+   * - gds-top 3f232a57, commit 8839ffc
+     - fill, extraction, GDS
+     - -24.0
+     - -24.2
+     - -0.6 (FF)
+     -
+     -
+     - die 354.2 x 328.3 um, 28,403 top cells
+
 Records
 -------
 
@@ -158,8 +191,13 @@ Records
 * ``top_second_pass.rst``: the top from floorplan to global routing.
 * ``slice_clock_tree.rst``: clock gates, the tree, the trim, hold repair,
   the pins and the setup misses from the AXI ports.
+* ``slice_route.rst``: why the first slice route did not end, and the fix.
+* ``top_first_route.rst``: the top's first pass to GDS.
+* ``asc_slice_signoff.txt``, ``asc_top_signoff.txt``: the first whole
+  sign-off run of each level (check lines and failing items).
 
 Pictures: ``asc_slice_place.png`` (placed slice), ``asc_slice_grt.png``
-(the slice after global routing), ``asc_top_place.png`` (first top
+(the slice after global routing), ``asc_slice_final.png`` (the routed
+slice), ``asc_top_final.png`` (the routed top), ``asc_top_place.png`` (first top
 floorplan with the slices as blocks), ``asc_top_grt.png`` (the top after
 global routing).

@@ -110,3 +110,12 @@ reason = "bits tied inside the slice (Interface, AXI4 manager ports; LOOKUP_TAGS
 what = "latch"
 names = ["scan_lockup_11"]
 reason = "the lockup latch of scan chain 11, where it changes clock tree"
+
+# AHB inputs that the interface ignores (Interface, AHB-Lite port): a
+# transfer is taken on hsel, hready and htrans[1]; bursts are single
+# transfers; hprot, hburst and hmastlock are ignored; bits 31:8 of haddr
+# are not decoded
+[[allow]]
+what = "unread_input"
+names = ["ahb_hmastlock", "ahb_hburst", "ahb_hprot", "ahb_htrans[0]", "ahb_haddr[8]", "ahb_haddr[9]", "ahb_haddr[10]", "ahb_haddr[11]", "ahb_haddr[12]", "ahb_haddr[13]", "ahb_haddr[14]", "ahb_haddr[15]", "ahb_haddr[16]", "ahb_haddr[17]", "ahb_haddr[18]", "ahb_haddr[19]", "ahb_haddr[20]", "ahb_haddr[21]", "ahb_haddr[22]", "ahb_haddr[23]", "ahb_haddr[24]", "ahb_haddr[25]", "ahb_haddr[26]", "ahb_haddr[27]", "ahb_haddr[28]", "ahb_haddr[29]", "ahb_haddr[30]", "ahb_haddr[31]"]
+reason = "the interface ignores hprot, hburst and hmastlock, takes a transfer on htrans[1] alone and decodes haddr[7:0]"
