@@ -76,7 +76,9 @@ plusargs (for example ``test=workload``) or the flow stages in ``runs/``.
      - sign-off ``power`` and ``ir`` at both levels. Slice (first whole
        run): power 30.3 mW passes; static drop 0.49% on VDD and 0.42% on
        VSS against 0.4%, open. Top (first whole run): power 139.1 mW and
-       static drop within 1.6% on VDD, VSS, VDDA and VSSA, both pass
+       static drop within 1.6% on VDD, VSS, VDDA and VSSA, both pass, but
+       fed over every M9 pin shape: the bumps as source points, which the
+       power grid stage writes, are not yet read by sign-off, open
    * - R8
      - The PLL with its halo cannot hold both the VDDA and VSSA bumps.
      - minor

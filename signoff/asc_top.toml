@@ -74,15 +74,21 @@ modes = ["func"]
 reason = "asynchronous reset, asserted at once and released through a two-stage synchronizer in each domain"
 
 [[crossing]]
-scheme = "reset"
-from = ["u_core_reset_sync.stage2", "u_hclk_reset_sync.stage2", "u_pll_ctrl.lock"]
-reason = "one domain's synchronized reset, and LOCK, into another domain's reset synchronizer"
-
-[[crossing]]
 scheme = "other"
 from = ["rst_n", "u_pll_ctrl.lock"]
 to = ["u_slice*.rst_n"]
 reason = "the slice's reset input is released inside the slice through its own two-stage synchronizer, which the slice's own crossings check passes"
+
+[[crossing]]
+scheme = "reset"
+from = ["u_core_reset_sync.stage2", "u_hclk_reset_sync.stage2"]
+reason = "one domain's synchronized reset into another domain's synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["u_pll_ctrl.lock"]
+to = ["u_core_reset_sync.stage1", "u_core_reset_sync.stage2"]
+reason = "LOCK holds the core in reset through the core reset synchronizer until the PLL is locked"
 
 [[crossing]]
 scheme = "qualified"

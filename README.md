@@ -57,9 +57,9 @@ the records):
 | Scan shift | every chain | 2 slice chains; 12 top chains, 47,305 flops, one lockup latch: all shift | check-scan-slice, check-scan-top |
 | Control outputs after reset | none unknown | none of 29 | check-reset-x |
 | Top power | | 139.1 mW, the slices at 30.3 mW each | signoff top, power |
-| Top static drop | at most 1.6% | passes on VDD, VSS, VDDA and VSSA | signoff top, ir |
+| Top static drop | at most 1.6% | passes on VDD, VSS, VDDA and VSSA, fed over every M9 pin shape (not yet at the bumps) | signoff top, ir |
 | Slice sign-off | SIGNOFF PASS | FAIL: 18 checks pass, 9 open | signoff slice |
-| Top sign-off | SIGNOFF PASS | FAIL: 20 checks pass, 10 open | signoff top |
+| Top sign-off | SIGNOFF PASS | FAIL: 20 checks pass in the first run, then structure and crossings; 8 open | signoff top |
 
 ## Closed and open
 
@@ -104,8 +104,6 @@ Open (each in `signoff/pending` with its figure):
   an arc (unconstrained).
 - Top, scan mode: the crossing paths between the three trees are timed on
   clk_scan and miss hold by up to 399 ps; port skew 0.66 ns.
-- Top crossings and structure: entries for every scheme and the lockup
-  latch were written from the first run's drafts and are not yet rerun.
 - Flat timing: the spine registers were balanced to the slice view's
   latest register (315.6 ps), not to its registers' mean, so flat hold
   from slice to spine misses by 21.7 ps at FF and the flat skew is 119.8
@@ -115,13 +113,20 @@ Open (each in `signoff/pending` with its figure):
   its AXI outputs by its synchronized reset; when the lock register starts
   at 0 the slice's reset input never falls, so in simulation its
   synchronizer keeps its random start until the core clock runs.
+- Top static drop was judged with the supplies fed over every M9 pin
+  shape. The review's R7 asks for the bumps as source points: the power
+  grid stage writes them (`pdn_sources.toml` in its reports), and the
+  sign-off configuration does not read them yet.
 - DRC at both levels: V1.M2.EN.2, M2.S.6 and M3.S.6 markers (16,638 V1
   enclosures at the top) while the router's own check and sign-off's
   routing check pass at the top; cause not yet found.
 
 Sign-off of the top: 20 checks pass (lock, placement, size, design, grid,
 parasitics, bench, corners, macros, coverage, rtl, equiv, power, lvs,
-exceptions, sdc, ir, routing, mutants, goals).
+exceptions, sdc, ir, routing, mutants, goals). With the entries written
+from the first run, structure passes in the second whole run (`--record`)
+and crossings in a run of its own (`--only crossings`), both on the same
+build.
 - Review case S1 (no core clock output for L2) is open; see the review
   table.
 
