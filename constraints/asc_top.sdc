@@ -80,20 +80,6 @@ if {$mode eq "func"} {
   set_output_delay {*}$core_outside -max 450 [concat $axi_outputs $scan_outputs]
   set_output_delay {*}$core_outside -min 0 [concat $axi_outputs $scan_outputs]
   if {!$signed_off} {
-    # The slice's timing model has no arc to the AXI outputs that its RTL
-    # ties off (IDs, sizes, bursts, arlen[0] and awlen[7:2]), so the flow
-    # holds them at those values. Sign-off reads the tie cells themselves.
-    foreach port {0 1 2 3} {
-      set_case_analysis 0 [get_ports [list axi${port}_arid\[*\] axi${port}_awid\[*\] \
-        axi${port}_arsize\[1\] axi${port}_awsize\[1\] axi${port}_arburst\[1\] axi${port}_awburst\[1\] \
-        axi${port}_awlen\[7\] axi${port}_awlen\[6\] axi${port}_awlen\[5\] axi${port}_awlen\[4\] \
-        axi${port}_awlen\[3\] axi${port}_awlen\[2\]]]
-      set_case_analysis 1 [get_ports [list axi${port}_arsize\[0\] axi${port}_arsize\[2\] \
-        axi${port}_awsize\[0\] axi${port}_awsize\[2\] axi${port}_arburst\[0\] axi${port}_awburst\[0\] \
-        axi${port}_arlen\[0\]]]
-    }
-  }
-  if {!$signed_off} {
     # scan_en is static in every sign-off mode. In the flow it counts from
     # the clock edge, which times its tree loosely and keeps the enable pins
     # from being unconstrained endpoints

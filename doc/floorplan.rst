@@ -174,7 +174,7 @@ Power grid
    * - M5
      - straps, VDD and VSS 0.072 um apart
      - 0.12
-     - 5.4
+     - 2.7
    * - M6
      - straps and supply pins, VDD and VSS 0.096 um apart
      - 0.288
@@ -182,12 +182,14 @@ Power grid
 
 The SRAMs have their supply pins as M4 bars across the whole macro. A macro
 grid connects them to the M5 straps that pass over the macro. The top feeds
-the slice on its M6 pins, one pair every 5.4 um, so no point of a rail is
-more than 2.7 um from a strap and the drop within the slice stays small
-against the 0.4% (2.8 mV at the typical 0.70 V) that the specification
-allots. The drop has not been computed yet, since sign-off's ``ir`` needs
-the routed slice. ``check_power_grid`` passes on VDD and VSS after the
-grid is built and again after placement.
+the slice on its M6 pins, one pair every 5.4 um. The specification allots
+the slice 0.4% of static drop (2.8 mV at the typical 0.70 V). With M5 at the
+M6 pitch, the first routed slice dropped 0.49% on VDD and 0.42% on VSS in
+sign-off, worst beside clock buffers in the middle of the slice, where the
+rails carried their current up to 2.7 um to a strap. The M5 pitch is now
+2.7 um, which halves that run and doubles the via stacks from the rails, for
+about 14% of the M5 tracks. ``check_power_grid`` passes on VDD and VSS after
+the grid is built and again after placement.
 
 Scan
 ----

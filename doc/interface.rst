@@ -165,9 +165,10 @@ one the job then ends after the pass, and pass two does not start. In pass two
 the pass completes and the job ends with BUS_ERROR. The data of a failed read
 beat is used as it arrived.
 
-While a slice's synchronized core reset is asserted, its ``arvalid``,
-``awvalid``, ``wvalid``, ``rready`` and ``bready`` are low, whether or not
-``clk_core`` runs.
+While a slice's core reset is asserted, at its input or at its synchronizer's
+output, its ``arvalid``, ``awvalid``, ``wvalid``, ``rready`` and ``bready`` are
+low, whether or not ``clk_core`` runs and whatever state the synchronizer
+powers up in: each is gated by both.
 
 AHB-Lite subordinate
 --------------------

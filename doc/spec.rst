@@ -320,9 +320,11 @@ Reset. ``rst_n`` is asserted asynchronously. The hclk domain's reset is
 ``rst_n`` and ``ahb_hresetn``, and its synchronized form drives
 ``ahb_rst_done``. The clk_ref domain's reset is ``rst_n``. The core reset is
 ``rst_n`` and the registered lock, asserted asynchronously. Each slice
-synchronizes it itself, and the spine has its own synchronizer. The
-synchronized core reset forces every AXI VALID and READY output low through a
-gate, so nothing is offered or accepted before lock, even with no clock.
+synchronizes it itself, and the spine has its own synchronizer. The core
+reset, both as it enters the slice and as its synchronizer releases it,
+forces every AXI VALID and READY output low through a gate, so nothing is
+offered or accepted before lock, even with no clock and whatever state the
+synchronizer powers up in.
 
 Lock loss is fatal to a job: LOCK_LOST is set (sticky, with irq) and the core
 is held in reset until lock returns. AXI transfers in flight are lost, so
@@ -426,6 +428,23 @@ top trunk.
 
 The 595 ps leaves 45 ps for the mux and the 60 ps source latency is not
 counted in it. The clock is routed on M5 to M7 with double width and spacing.
+
+The spine registers are balanced to the slice pin arrival plus the slice's
+mean register latency at SS, which the slice's views stage writes beside its
+Liberty views. The slice's port budgets count from that mean, so a spine
+register and a slice port register see the same clock edge. The slice
+view's max_clock_tree_path (its latest register) is about 100 ps later.
+
+In scan mode ``ref_clk`` clocks all three trees. Through the PLL bypass the
+core tree is several hundred picoseconds longer than the other two, which
+would give the crossing paths, timed on the one scan clock, hold misses of
+that size. A chain of delay cells on the ref_clk input of ``u_hclk_clkmux``
+delays the hclk tree in scan mode alone. The twelve clk_ref registers have a
+chain of their own in both modes, since their only same-clock paths in
+function are the PLL's static controls and LOCK at a 10 ns period, and LOCK
+gets hold delay to match. The clock tree stage measures the three trees and
+sizes both chains so that each tree's mean arrival in scan mode meets the
+core spine registers'.
 
 Power
 -----

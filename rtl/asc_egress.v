@@ -43,8 +43,12 @@ module asc_egress (
   reg [1:0]  own_slice;
   reg [27:0] node_own_base;
   reg [27:0] leaf_own_base;
-  reg [39:0] node_start;
-  reg [39:0] leaf_start;
+  // The packers read the start addresses from bit 3 up (output words are
+  // eight bytes): the low three bits of each sum are not registered
+  reg [39:3] node_start;
+  reg [39:3] leaf_start;
+  wire [39:0] node_sum = node_dst + {12'd0, node_own_base};
+  wire [39:0] leaf_sum = leaf_dst + {12'd0, leaf_own_base};
   reg [2:0]  load_delay;
 
   wire [1:0] first_owner = (range_first < bound[12:0]) ? 2'd0 :
@@ -55,8 +59,8 @@ module asc_egress (
     own_slice <= first_owner;
     node_own_base <= node_base[own_slice*28 +: 28];
     leaf_own_base <= leaf_base[own_slice*28 +: 28];
-    node_start <= node_dst + {12'd0, node_own_base};
-    leaf_start <= leaf_dst + {12'd0, leaf_own_base};
+    node_start <= node_sum[39:3];
+    leaf_start <= leaf_sum[39:3];
   end
 
   always @(posedge clk) begin
@@ -97,7 +101,7 @@ module asc_egress (
     .clk           (clk),
     .rst_n         (rst_n),
     .load          (load_delay[2]),
-    .start_address (node_start),
+    .start_address ({node_start, 3'd0}),
     .abort         (abort),
     .first         (emit_first),
     .second        (emit_second),
@@ -124,7 +128,7 @@ module asc_egress (
     .clk           (clk),
     .rst_n         (rst_n),
     .load          (load_delay[2]),
-    .start_address (leaf_start),
+    .start_address ({leaf_start, 3'd0}),
     .abort         (abort),
     .first         (emit_first),
     .second        (emit_second),

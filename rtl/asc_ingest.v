@@ -16,7 +16,7 @@ module asc_ingest (
   output reg          arvalid,
   input  wire         arready,
   output reg  [39:0]  araddr,
-  output reg  [7:0]   arlen,
+  output wire [7:0]   arlen,
   input  wire         rvalid,
   output reg          rready,
   input  wire [255:0] rdata,
@@ -104,12 +104,18 @@ module asc_ingest (
     end
   end
 
+  // A burst is two beats a slot, so its length less one is always odd: bit 0
+  // is a constant, and only the slot count less one is registered
+  reg [6:0] arlen_slots;
+
   always @(posedge clk) begin
     if (issue) begin
       araddr <= read_address;
-      arlen <= {plan_slots, 1'b0} - 8'd1;
+      arlen_slots <= plan_slots - 7'd1;
     end
   end
+
+  assign arlen = {arlen_slots, 1'b1};
 
   // BEAT LABELS
   // Beats alternate between beat 0 and beat 1 of a slot. A slot is dropped

@@ -505,13 +505,16 @@ module asc_slice #(
   );
 
   // AXI OUTPUTS
-  // Valid and ready outputs are gated by the synchronized reset so that they
-  // are low while it is asserted, with or without a clock.
-  assign axi_arvalid = arvalid & reset_n;
-  assign axi_rready = rready & reset_n;
-  assign axi_awvalid = awvalid & reset_n;
-  assign axi_wvalid = wvalid & reset_n;
-  assign axi_bready = bready & reset_n;
+  // Valid and ready outputs are gated by the reset input and by the
+  // synchronized reset, so that they are low from the moment the reset is
+  // asserted, before any clock edge and whatever state the synchronizer
+  // powers up in, until two edges after its release.
+  wire axi_enable = rst_n & reset_n;
+  assign axi_arvalid = arvalid & axi_enable;
+  assign axi_rready = rready & axi_enable;
+  assign axi_awvalid = awvalid & axi_enable;
+  assign axi_wvalid = wvalid & axi_enable;
+  assign axi_bready = bready & axi_enable;
   assign axi_arid = 4'd0;
   assign axi_arsize = 3'd5;
   assign axi_arburst = 2'b01;

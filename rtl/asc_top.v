@@ -443,17 +443,67 @@ module asc_top (
     .bank_rsp_tag           (bank_rsp_tag)
   );
 
+  // FIXED AXI FIELDS
+  // One ID, 32-byte beats and INCR bursts on every port; a read burst is
+  // whole slots of two beats and a write burst one to four beats. These
+  // outputs are tied here rather than taken from the slices, whose tie-offs
+  // have no timing arc in the slice's timing model.
+  wire       slice0_arlen_odd;
+  wire [5:0] slice0_awlen_high;
+  wire       slice1_arlen_odd;
+  wire [5:0] slice1_awlen_high;
+  wire       slice2_arlen_odd;
+  wire [5:0] slice2_awlen_high;
+  wire       slice3_arlen_odd;
+  wire [5:0] slice3_awlen_high;
+
+  assign axi0_arid = 4'd0;
+  assign axi0_arsize = 3'd5;
+  assign axi0_arburst = 2'b01;
+  assign axi0_arlen[0] = 1'b1;
+  assign axi0_awid = 4'd0;
+  assign axi0_awsize = 3'd5;
+  assign axi0_awburst = 2'b01;
+  assign axi0_awlen[7:2] = 6'd0;
+
+  assign axi1_arid = 4'd0;
+  assign axi1_arsize = 3'd5;
+  assign axi1_arburst = 2'b01;
+  assign axi1_arlen[0] = 1'b1;
+  assign axi1_awid = 4'd0;
+  assign axi1_awsize = 3'd5;
+  assign axi1_awburst = 2'b01;
+  assign axi1_awlen[7:2] = 6'd0;
+
+  assign axi2_arid = 4'd0;
+  assign axi2_arsize = 3'd5;
+  assign axi2_arburst = 2'b01;
+  assign axi2_arlen[0] = 1'b1;
+  assign axi2_awid = 4'd0;
+  assign axi2_awsize = 3'd5;
+  assign axi2_awburst = 2'b01;
+  assign axi2_awlen[7:2] = 6'd0;
+
+  assign axi3_arid = 4'd0;
+  assign axi3_arsize = 3'd5;
+  assign axi3_arburst = 2'b01;
+  assign axi3_arlen[0] = 1'b1;
+  assign axi3_awid = 4'd0;
+  assign axi3_awsize = 3'd5;
+  assign axi3_awburst = 2'b01;
+  assign axi3_awlen[7:2] = 6'd0;
+
   // SLICES
   asc_slice u_slice0 (
     .clk                    (core_clk),
     .rst_n                  (core_arst_n),
     .axi_arvalid            (axi0_arvalid),
     .axi_arready            (axi0_arready),
-    .axi_arid               (axi0_arid),
+    .axi_arid               (),
     .axi_araddr             (axi0_araddr),
-    .axi_arlen              (axi0_arlen),
-    .axi_arsize             (axi0_arsize),
-    .axi_arburst            (axi0_arburst),
+    .axi_arlen              ({axi0_arlen[7:1], slice0_arlen_odd}),
+    .axi_arsize             (),
+    .axi_arburst            (),
     .axi_rvalid             (axi0_rvalid),
     .axi_rready             (axi0_rready),
     .axi_rid                (axi0_rid),
@@ -462,11 +512,11 @@ module asc_top (
     .axi_rlast              (axi0_rlast),
     .axi_awvalid            (axi0_awvalid),
     .axi_awready            (axi0_awready),
-    .axi_awid               (axi0_awid),
+    .axi_awid               (),
     .axi_awaddr             (axi0_awaddr),
-    .axi_awlen              (axi0_awlen),
-    .axi_awsize             (axi0_awsize),
-    .axi_awburst            (axi0_awburst),
+    .axi_awlen              ({slice0_awlen_high, axi0_awlen[1:0]}),
+    .axi_awsize             (),
+    .axi_awburst            (),
     .axi_wvalid             (axi0_wvalid),
     .axi_wready             (axi0_wready),
     .axi_wdata              (axi0_wdata),
@@ -534,11 +584,11 @@ module asc_top (
     .rst_n                  (core_arst_n),
     .axi_arvalid            (axi1_arvalid),
     .axi_arready            (axi1_arready),
-    .axi_arid               (axi1_arid),
+    .axi_arid               (),
     .axi_araddr             (axi1_araddr),
-    .axi_arlen              (axi1_arlen),
-    .axi_arsize             (axi1_arsize),
-    .axi_arburst            (axi1_arburst),
+    .axi_arlen              ({axi1_arlen[7:1], slice1_arlen_odd}),
+    .axi_arsize             (),
+    .axi_arburst            (),
     .axi_rvalid             (axi1_rvalid),
     .axi_rready             (axi1_rready),
     .axi_rid                (axi1_rid),
@@ -547,11 +597,11 @@ module asc_top (
     .axi_rlast              (axi1_rlast),
     .axi_awvalid            (axi1_awvalid),
     .axi_awready            (axi1_awready),
-    .axi_awid               (axi1_awid),
+    .axi_awid               (),
     .axi_awaddr             (axi1_awaddr),
-    .axi_awlen              (axi1_awlen),
-    .axi_awsize             (axi1_awsize),
-    .axi_awburst            (axi1_awburst),
+    .axi_awlen              ({slice1_awlen_high, axi1_awlen[1:0]}),
+    .axi_awsize             (),
+    .axi_awburst            (),
     .axi_wvalid             (axi1_wvalid),
     .axi_wready             (axi1_wready),
     .axi_wdata              (axi1_wdata),
@@ -619,11 +669,11 @@ module asc_top (
     .rst_n                  (core_arst_n),
     .axi_arvalid            (axi2_arvalid),
     .axi_arready            (axi2_arready),
-    .axi_arid               (axi2_arid),
+    .axi_arid               (),
     .axi_araddr             (axi2_araddr),
-    .axi_arlen              (axi2_arlen),
-    .axi_arsize             (axi2_arsize),
-    .axi_arburst            (axi2_arburst),
+    .axi_arlen              ({axi2_arlen[7:1], slice2_arlen_odd}),
+    .axi_arsize             (),
+    .axi_arburst            (),
     .axi_rvalid             (axi2_rvalid),
     .axi_rready             (axi2_rready),
     .axi_rid                (axi2_rid),
@@ -632,11 +682,11 @@ module asc_top (
     .axi_rlast              (axi2_rlast),
     .axi_awvalid            (axi2_awvalid),
     .axi_awready            (axi2_awready),
-    .axi_awid               (axi2_awid),
+    .axi_awid               (),
     .axi_awaddr             (axi2_awaddr),
-    .axi_awlen              (axi2_awlen),
-    .axi_awsize             (axi2_awsize),
-    .axi_awburst            (axi2_awburst),
+    .axi_awlen              ({slice2_awlen_high, axi2_awlen[1:0]}),
+    .axi_awsize             (),
+    .axi_awburst            (),
     .axi_wvalid             (axi2_wvalid),
     .axi_wready             (axi2_wready),
     .axi_wdata              (axi2_wdata),
@@ -704,11 +754,11 @@ module asc_top (
     .rst_n                  (core_arst_n),
     .axi_arvalid            (axi3_arvalid),
     .axi_arready            (axi3_arready),
-    .axi_arid               (axi3_arid),
+    .axi_arid               (),
     .axi_araddr             (axi3_araddr),
-    .axi_arlen              (axi3_arlen),
-    .axi_arsize             (axi3_arsize),
-    .axi_arburst            (axi3_arburst),
+    .axi_arlen              ({axi3_arlen[7:1], slice3_arlen_odd}),
+    .axi_arsize             (),
+    .axi_arburst            (),
     .axi_rvalid             (axi3_rvalid),
     .axi_rready             (axi3_rready),
     .axi_rid                (axi3_rid),
@@ -717,11 +767,11 @@ module asc_top (
     .axi_rlast              (axi3_rlast),
     .axi_awvalid            (axi3_awvalid),
     .axi_awready            (axi3_awready),
-    .axi_awid               (axi3_awid),
+    .axi_awid               (),
     .axi_awaddr             (axi3_awaddr),
-    .axi_awlen              (axi3_awlen),
-    .axi_awsize             (axi3_awsize),
-    .axi_awburst            (axi3_awburst),
+    .axi_awlen              ({slice3_awlen_high, axi3_awlen[1:0]}),
+    .axi_awsize             (),
+    .axi_awburst            (),
     .axi_wvalid             (axi3_wvalid),
     .axi_wready             (axi3_wready),
     .axi_wdata              (axi3_wdata),

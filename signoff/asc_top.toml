@@ -107,8 +107,25 @@ reason = "job results, held from job_done; the AHB registers take them after the
 
 [[crossing]]
 scheme = "static"
-from = ["u_slice*.xreq_tag", "u_slice*.axi_arid", "u_slice*.axi_arsize", "u_slice*.axi_arburst", "u_slice*.axi_arlen", "u_slice*.axi_awid", "u_slice*.axi_awsize", "u_slice*.axi_awburst", "u_slice*.axi_awlen"]
-reason = "bits tied inside the slice (Interface, AXI4 manager ports; LOOKUP_TAGS 16 for the tag's upper bits), so their outputs have no timing arc and never change"
+from = ["u_slice*.xreq_tag"]
+reason = "bits tied inside the slice (LOOKUP_TAGS 16 for the tag's upper bits), so their outputs have no timing arc and never change"
+
+# Outputs that the interface fixes (Interface, AXI4 manager ports), tied at
+# the top rather than taken from the slices
+[[allow]]
+what = "constant_output"
+names = ["axi0_arid", "axi0_arsize", "axi0_arburst", "axi0_awid", "axi0_awsize", "axi0_awburst", "axi1_arid", "axi1_arsize", "axi1_arburst", "axi1_awid", "axi1_awsize", "axi1_awburst", "axi2_arid", "axi2_arsize", "axi2_arburst", "axi2_awid", "axi2_awsize", "axi2_awburst", "axi3_arid", "axi3_arsize", "axi3_arburst", "axi3_awid", "axi3_awsize", "axi3_awburst"]
+reason = "the interface drives ID 0, size 5 and INCR on both address channels of every port"
+
+[[allow]]
+what = "constant_output"
+names = ["axi0_arlen[0]", "axi1_arlen[0]", "axi2_arlen[0]", "axi3_arlen[0]"]
+reason = "a read burst is whole slots of two beats, so ARLEN (beats less one) is always odd"
+
+[[allow]]
+what = "constant_output"
+names = ["axi0_awlen[2]", "axi0_awlen[3]", "axi0_awlen[4]", "axi0_awlen[5]", "axi0_awlen[6]", "axi0_awlen[7]", "axi1_awlen[2]", "axi1_awlen[3]", "axi1_awlen[4]", "axi1_awlen[5]", "axi1_awlen[6]", "axi1_awlen[7]", "axi2_awlen[2]", "axi2_awlen[3]", "axi2_awlen[4]", "axi2_awlen[5]", "axi2_awlen[6]", "axi2_awlen[7]", "axi3_awlen[2]", "axi3_awlen[3]", "axi3_awlen[4]", "axi3_awlen[5]", "axi3_awlen[6]", "axi3_awlen[7]"]
+reason = "a write burst holds one to four beats, so AWLEN is at most 3"
 
 # Chain 11 passes from the hclk flops to the clk_ref flops through a lockup
 # latch (scan stage)

@@ -312,3 +312,58 @@ proc restitch_chains {block} {
   }
   return [list $links $shared]
 }
+
+# LEAF BUFFERS BESIDE THEIR REGISTERS
+# The builder places a leaf buffer at its branch point of the tree, and the
+# legalizer then moves it out of crowded rows. In the first routed slice a
+# leaf buffer of a clock gate's subtree stood 40 um east of its 13 registers
+# in the AXI port band, and their clock pins saw 131 ps of slew at TT (at
+# most 60). A leaf buffer (one that drives no other tree buffer) whose
+# registers' centre lies more than limit um away is moved onto that centre;
+# the net from its parent, a stronger buffer with few loads, takes the
+# length instead. Returns the number of buffers moved.
+proc relocate_leaf_buffers {block limit} {
+  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+  set moved 0
+  foreach inst [$block getInsts] {
+    if {![string match clkbuf* [$inst getName]]} {
+      continue
+    }
+    set net [clock_output $inst]
+    if {$net eq "NULL"} {
+      continue
+    }
+    set xs {}
+    set ys {}
+    set leaf 1
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set sink [$iterm getInst]
+      if {[string match clkbuf* [$sink getName]]} {
+        set leaf 0
+        break
+      }
+      set box [$sink getBBox]
+      lappend xs [expr {([$box xMin] + [$box xMax]) / 2}]
+      lappend ys [expr {([$box yMin] + [$box yMax]) / 2}]
+    }
+    if {!$leaf || [llength $xs] == 0} {
+      continue
+    }
+    set cx [expr {round([tcl::mathop::+ {*}$xs] / double([llength $xs]))}]
+    set cy [expr {round([tcl::mathop::+ {*}$ys] / double([llength $ys]))}]
+    set box [$inst getBBox]
+    set bx [expr {([$box xMin] + [$box xMax]) / 2}]
+    set by [expr {([$box yMin] + [$box yMax]) / 2}]
+    if {abs($cx - $bx) + abs($cy - $by) <= $limit * $dbu} {
+      continue
+    }
+    set master [$inst getMaster]
+    $inst setLocation [expr {$cx - [$master getWidth] / 2}] [expr {$cy - [$master getHeight] / 2}]
+    $inst setPlacementStatus PLACED
+    incr moved
+  }
+  return $moved
+}

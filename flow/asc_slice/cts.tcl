@@ -39,6 +39,7 @@ foreach net [$block getNets] {
     incr ndr_dropped
   }
 }
+set leaves_moved [relocate_leaf_buffers $block 10.0]
 detailed_placement
 
 # PORT BUDGETS AFTER THE TREE
@@ -133,6 +134,7 @@ foreach inst [$block getInsts] {
 }
 lappend lines [format "clock gates cloned        %d into %d more" $gates_split $gate_clones]
 lappend lines [format "gate roots without NDR    %d" $ndr_dropped]
+lappend lines [format "leaf buffers moved        %d, to their registers' centre" $leaves_moved]
 lappend lines [format "latency as built          min %.1f, median %.1f, max %.1f ps (SS)" {*}$latency_built]
 lappend lines [format "latency target            %.1f ps" $latency_target]
 lappend lines [format "trim buffers              %d" $trim_buffers]

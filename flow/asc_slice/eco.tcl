@@ -63,10 +63,33 @@ if {$timing_work} {
   }
   remove_fillers
   global_route -start_incremental
-  # 15 ps of margin for the change between this estimate and the new route
+
+  # Slew and capacitance. test_mode is held low by case analysis in the
+  # flow, and repair_design passes over constant nets, which left the scan
+  # enable and select nets of the node packer at 0.39 ns of slew in the first
+  # sign-off: the case is lifted for this step.
+  unset_case_analysis [get_ports test_mode]
+  repair_design
+  set_case_analysis 0 [get_ports test_mode]
+
+  # Removal on the reset synchronizer. In scan mode rst_n resets its two
+  # flops directly, and in the first sign-off it arrived 33.6 ps too early at
+  # SS against their late clock. The flow's func mode has no such check, so
+  # two delay cells go ahead of their reset pins, leaving 0.88 ns of recovery.
+  set reset_pins [get_pins -of_objects [get_cells u_reset_sync/*] -filter "direction == input && name == RESETN"]
+  if {[llength $reset_pins] != 2} {
+    error "eco: expected the two reset pins of u_reset_sync, found [llength $reset_pins]"
+  }
+  foreach stage {1 2} {
+    insert_buffer -net [get_nets -of_objects [lindex $reset_pins 0]] -load_pins $reset_pins \
+      -buffer_cell HB4xp67_ASAP7_75t_L -buffer_name eco_reset_delay$stage -net_name eco_reset_delay$stage
+  }
+
+  # 15 ps of setup and 8 ps of hold margin for the change between this
+  # estimate and the new route
   repair_timing -setup -setup_margin 15 -repair_tns 100 -skip_buffer_removal
   unset_dont_use [get_lib_cells {*/HB1xp67_ASAP7_75t_L */HB2xp67_ASAP7_75t_L */HB3xp67_ASAP7_75t_L */HB4xp67_ASAP7_75t_L}]
-  repair_timing -hold -hold_margin 3 -allow_setup_violations
+  repair_timing -hold -hold_margin 8 -allow_setup_violations
 
   set locked {}
   foreach inst [$block getInsts] {
@@ -93,10 +116,11 @@ if {$timing_work} {
 }
 
 # ROUTE AGAIN
-# Every signal wire is taken off and the slice is routed again from a fresh
-# global route: one full detailed route. A detailed route over the old wires
-# after the incremental global route met 1.27 million markers by its first
-# pass's 60%, since it routed every net again over its own old shapes.
+# Every signal wire is taken off and the slice is routed again on the
+# incremental global route's guides: one full detailed route whose nets keep
+# their old paths. A detailed route over the old wires met 1.27 million
+# markers by its first pass's 60%, since it routed every net again over its
+# own old shapes, and a fresh global route moved hold by up to 20 ps.
 set drc_after $drc_before
 set after $before
 set rerouted 0
@@ -106,8 +130,10 @@ if {$timing_work || $drc_before > 0} {
       odb::dbWire_destroy [$net getWire]
     }
   }
-  set_global_routing_layer_adjustment M2-M6 0.25
-  global_route -congestion_iterations 50
+  if {!$timing_work} {
+    set_global_routing_layer_adjustment M2-M6 0.25
+    global_route -congestion_iterations 50
+  }
   detailed_route \
     -output_drc $build/reports/eco_drc.rpt \
     -or_seed 2 \

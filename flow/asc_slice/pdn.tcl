@@ -9,13 +9,16 @@ global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
 # STANDARD-CELL GRID
-# Rails on M1 and M2 under every row. The straps carry a slice of about
-# 30 mW fed at every M6 strap from the top, so 5.4 um of pitch keeps the
-# rail run to 2.7 um and the modelled drop far under the 0.4% budget.
+# Rails on M1 and M2 under every row, fed at every M6 strap from the top.
+# With M5 straps at 5.4 um, as M6, the first routed slice (30 mW) dropped
+# 0.49% on VDD and 0.42% on VSS in sign-off (budget 0.4%), worst beside the
+# clock buffers in the middle of the slice. M5 now runs at 2.7 um, which
+# halves each rail's run to its nearest strap and doubles the via stacks
+# from the rails; it takes about 14% of the M5 tracks.
 define_pdn_grid -name core -voltage_domains CORE -pins M6
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
-add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 2.7 -offset 0.3
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
@@ -55,7 +58,7 @@ foreach net {VDD VSS} {
   }
 }
 write_report pdn [list \
-  "grid                      M1/M2 rails, M5 0.12 um and M6 0.288 um straps at 5.4 um" \
+  "grid                      M1/M2 rails, M5 0.12 um straps at 2.7 um, M6 0.288 um at 5.4 um" \
   "supply pins               M6" \
   [format "shapes                    %d wires, %d vias" $straps $vias] \
   [format "check_power_grid          %s" [expr {$failed ? "FAIL" : "pass"}]]]

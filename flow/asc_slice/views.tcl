@@ -41,3 +41,14 @@ if {$stage eq "final"} {
 }
 set tag [dict get $corner_tag $view]
 write_timing_model -library_name asc_slice_$tag -cell_name asc_slice $view_dir/asc_slice_$tag.lib
+
+# MEAN REGISTER LATENCY
+# The slice's port budgets count from the mean clock arrival at its
+# registers, and the top balances its spine registers to that mean. The
+# view's max_clock_tree_path is the latest register, about 40 ps later.
+source [file join [file dirname [info script]] clock_tree.tcl]
+set latencies [dict values [register_latencies]]
+set channel [open $view_dir/asc_slice_${tag}_latency.txt w]
+puts $channel [format "mean_register_latency_ps %.1f" [expr {[tcl::mathop::+ {*}$latencies] / double([llength $latencies])}]]
+puts $channel [format "registers %d" [llength $latencies]]
+close $channel

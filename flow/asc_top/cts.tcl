@@ -190,15 +190,18 @@ read_sdc $sdc_file
 estimate_parasitics -placement
 
 # SLICE INSERTION
-# The spine registers are balanced to the slice pins plus the slice's own
-# insertion, which its SS view gives as the clock pin's max_clock_tree_path
+# The spine registers are balanced to the slice pins plus the slice's mean
+# register latency at SS, which the slice's views stage writes beside its
+# SS view. The first top was balanced to the view's max_clock_tree_path, the
+# slice's latest register, and flat timing then missed hold by 21.7 ps at FF
+# from slice to spine.
 proc slice_insertion {} {
   global slice_views
-  set channel [open $slice_views/asc_slice_SS.lib]
+  set channel [open $slice_views/asc_slice_SS_latency.txt]
   set text [read $channel]
   close $channel
-  if {![regexp {max_clock_tree_path;\s*cell_rise\(scalar\)\s*\{\s*values\("([0-9.]+)"\)} $text -> value]} {
-    error "cts: no max_clock_tree_path in $slice_views/asc_slice_SS.lib"
+  if {![regexp {mean_register_latency_ps\s+([0-9.]+)} $text -> value]} {
+    error "cts: no mean register latency in $slice_views/asc_slice_SS_latency.txt"
   }
   return $value
 }
@@ -284,6 +287,155 @@ foreach pass {1 2 3} {
 read_sdc $sdc_file
 estimate_parasitics -placement
 
+# SCAN CLOCK BALANCE
+# In scan mode ref_clk clocks all three trees through the clock muxes. The
+# hclk and clk_ref trees are short (about 140 ps at SS) against the core
+# tree's spine registers (about 650 ps), and the first sign-off missed hold
+# by up to 399 ps in scan mode on the paths that cross between the trees, and
+# port skew by 0.66 ns. A chain of delay cells on the hclk mux's ref_clk
+# input delays the hclk tree in scan mode alone. The twelve clk_ref flops get
+# a chain of their own, in both modes: in function their only same-clock
+# paths are the PLL's static controls and LOCK, with a 10 ns period, and the
+# repair below restores LOCK's hold.
+proc clock_arrival {pin clock} {
+  sta::worst_slack_cmd max
+  set latest ""
+  set paths [[lindex [$pin vertices] 0] path_iterator rise max]
+  while {[$paths has_next]} {
+    set path [$paths next]
+    if {![regexp {^\S+ (\S+) \S+ (\S+) \^ \(clock prop} [$path tag] -> path_corner path_clock]} {
+      continue
+    }
+    if {$path_clock ne $clock || $path_corner ne "slow"} {
+      continue
+    }
+    set time [sta::time_sta_ui [$path arrival]]
+    if {$latest eq "" || $time > $latest} {
+      set latest $time
+    }
+  }
+  $paths finish
+  if {$latest eq ""} {
+    error "cts: no $clock arrival at [get_full_name $pin]"
+  }
+  return $latest
+}
+
+proc mean_arrival {pins clock} {
+  return [mean [lmap pin $pins {clock_arrival $pin $clock}]]
+}
+
+set hclk_mux u_hclk_clkmux/u_mux
+set core_mux u_core_clkmux/u_mux
+set ref_pins [get_pins -of_objects [get_cells {u_pll_ctrl/* u_pll_ctrl/*/* u_ref_reset_sync/*}] -filter "name == CLK"]
+set hclk_pins [sta::all_registers -clock hclk -clock_pins]
+if {[llength $ref_pins] != 12} {
+  error "cts: expected the 12 clk_ref flops, found [llength $ref_pins]"
+}
+set spine_pins [lmap iterm $spine_sinks {dict get $sta_pins $iterm}]
+
+# Scan-mode arrivals, estimated from the functional trees: each tree's
+# registers less its mux input's own arrival, plus the ref_clk arrival there
+proc scan_estimates {} {
+  global hclk_mux core_mux ref_pins hclk_pins spine_pins
+  set core [expr {[mean_arrival $spine_pins clk_core] - [clock_arrival [get_pins $core_mux/B1] clk_core] \
+    + [clock_arrival [get_pins $core_mux/A1] clk_ref]}]
+  set ahb [expr {[mean_arrival $hclk_pins hclk] - [clock_arrival [get_pins $hclk_mux/B1] hclk] \
+    + [clock_arrival [get_pins $hclk_mux/A1] clk_ref]}]
+  set reference [mean_arrival $ref_pins clk_ref]
+  return [list $core $ahb $reference]
+}
+
+# A delay cell ahead of the given database pins, on their present net
+set balance_cell [$db findMaster HB4xp67_ASAP7_75t_L]
+set balance_serial 0
+proc add_balance_stage {iterms} {
+  global block balance_cell balance_serial tree_cells
+  set upstream [[lindex $iterms 0] getNet]
+  set xs [lmap iterm $iterms {lindex [center $iterm] 0}]
+  set ys [lmap iterm $iterms {lindex [center $iterm] 1}]
+  incr balance_serial
+  set name clk_scan_balance_$balance_serial
+  set buffer [odb::dbInst_create $block $balance_cell $name]
+  set output [odb::dbNet_create $block ${name}_clk]
+  $output setSigType CLOCK
+  [$buffer findITerm A] connect $upstream
+  foreach iterm $iterms {
+    $iterm disconnect
+    $iterm connect $output
+  }
+  [$buffer findITerm Y] connect $output
+  $buffer setLocation [expr {round([mean $xs])}] [expr {round([mean $ys])}]
+  $buffer setPlacementStatus PLACED
+  lappend tree_cells $buffer
+}
+
+# The tree builder gives the clk_ref flops a subtree of their own. Its
+# chain goes ahead of that subtree's root: the input pin, on the deepest net
+# above every flop, of the buffer that leads to them all.
+proc tree_path {iterm} {
+  set path {}
+  while {1} {
+    set net [$iterm getNet]
+    set path [linsert $path 0 [list $net $iterm]]
+    set driver ""
+    foreach candidate [$net getITerms] {
+      if {[$candidate isOutputSignal]} {
+        set driver [$candidate getInst]
+      }
+    }
+    if {$driver eq "" || [$driver findITerm A] eq "NULL"} {
+      return $path
+    }
+    set iterm [$driver findITerm A]
+  }
+}
+set ref_iterms [lmap pin $ref_pins {sta::sta_to_db_pin $pin}]
+set ref_paths [lmap iterm $ref_iterms {tree_path $iterm}]
+set ref_root ""
+for {set depth 0} {1} {incr depth} {
+  set entries [lsort -unique [lmap path $ref_paths {lindex $path $depth}]]
+  if {[llength $entries] != 1 || [lindex $entries 0] eq ""} {
+    break
+  }
+  set ref_root [lindex $entries 0 1]
+}
+if {$ref_root eq ""} {
+  error "cts: the clk_ref flops share no subtree"
+}
+set ref_root [list $ref_root]
+set hclk_a1 [[$block findInst $hclk_mux] findITerm A1]
+lassign [scan_estimates] scan_core scan_ahb scan_reference
+set balance_before [list $scan_core $scan_ahb $scan_reference]
+set balance_stages [dict create hclk 0 ref 0]
+foreach pass {1 2 3} {
+  lassign [scan_estimates] scan_core scan_ahb scan_reference
+  foreach tree {hclk ref} lack [list [expr {$scan_core - $scan_ahb}] [expr {$scan_core - $scan_reference}]] {
+    # An HB4xp67 stage takes about 60 ps at SS; later passes use the measured one
+    set step 60.0
+    if {[dict get $balance_stages $tree] > 0} {
+      set step [expr {max(20.0, $balance_gain($tree) / [dict get $balance_stages $tree])}]
+    }
+    set stages [expr {max(0, int(floor(($pass == 1 ? 0.8 : 1.0) * $lack / $step + 0.5)))}]
+    for {set stage 0} {$stage < $stages} {incr stage} {
+      if {$tree eq "hclk"} {
+        add_balance_stage [list $hclk_a1]
+      } else {
+        add_balance_stage $ref_root
+      }
+    }
+    dict incr balance_stages $tree $stages
+  }
+  detailed_placement
+  estimate_parasitics -placement
+  lassign [scan_estimates] core_now ahb_now reference_now
+  set balance_gain(hclk) [expr {$ahb_now - [lindex $balance_before 1]}]
+  set balance_gain(ref) [expr {$reference_now - [lindex $balance_before 2]}]
+}
+set balance_after [scan_estimates]
+read_sdc $sdc_file
+estimate_parasitics -placement
+
 # CLOCK FIGURES BEFORE REPAIR
 proc clock_figures {} {
   global quadrant_sinks target insertion corners
@@ -313,8 +465,10 @@ report_clock_skew -hold >> $build/reports/cts_skew.rpt
 report_clock_latency >> $build/reports/cts_skew.rpt
 
 # REPAIR
-# Setup at SS, hold at FF
+# Setup at SS, hold at FF; test_mode's net as at placement
+unset_case_analysis [get_ports test_mode]
 repair_design
+set_case_analysis 0 [get_ports test_mode]
 repair_timing -setup -setup_margin 10 -repair_tns 100
 repair_timing -hold -hold_margin 10 -allow_setup_violations
 detailed_placement
@@ -350,6 +504,10 @@ foreach corner $corners {
     [worst_slack -corner $corner -min] [total_negative_slack -corner $corner -min]]
 }
 lappend lines "before repair:" {*}$clock_lines "after repair:" {*}[clock_figures]
+lappend lines [format "scan balance              %d HB4 stages on the hclk mux's ref_clk input, %d ahead of the clk_ref flops" \
+  [dict get $balance_stages hclk] [dict get $balance_stages ref]]
+lappend lines [format "scan-mode estimate (SS)   core spine %.1f, hclk %.1f, clk_ref %.1f ps before; %.1f, %.1f, %.1f after" \
+  {*}$balance_before {*}$balance_after]
 
 write_db $build/6_cts.odb
 

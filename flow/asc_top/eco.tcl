@@ -50,13 +50,11 @@ lassign $before setup_slow setup_tns setup_fast hold_slow hold_fast hold_tns
 set timing_work [expr {min($setup_slow, $setup_fast) < 0 || min($hold_slow, $hold_fast) < 0}]
 
 # TIMING REPAIR
-# Only new and resized cells move: every other cell is locked around the
-# legalization. The repair runs inside an incremental global route, which
-# the resizer needs. A detailed route over the old wires does not hold here:
-# after an incremental global route it leaves nets it cannot connect, and
-# after a fresh one it reroutes every net over the old shapes and fails. So
-# every signal wire is taken off and the design is routed again from fresh
-# guides, which costs one full detailed route.
+# Slew and capacitance, then setup at SS and hold at FF, on the extracted
+# parasitics. Only new and resized cells move: every other cell is locked
+# around the legalization. The repair runs inside an incremental global
+# route, which the resizer needs, and that route ends after the legalization
+# so that its guides hold the cells where they stand.
 set changes 0
 if {$timing_work} {
   set placed [dict create]
@@ -64,11 +62,30 @@ if {$timing_work} {
     dict set placed [$inst getName] [[$inst getMaster] getName]
   }
   global_route -start_incremental
+
+  # test_mode's net as at placement. Nets over 150 um get buffers (the
+  # resizer's own bound for this kit is 151 um): the first top's scan input
+  # to the north-west slice ran 250 um behind one buffer, 21.7 ps short of
+  # setup at SS.
+  unset_case_analysis [get_ports test_mode]
+  repair_design -max_wire_length 150
+  set_case_analysis 0 [get_ports test_mode]
+
+  # Removal on the core reset synchronizer. In scan mode rst_n resets its
+  # flops directly, and the first sign-off missed removal at FF by 3.2 ps;
+  # the flow's func mode has no such check. One delay cell goes ahead of
+  # their reset pins.
+  set reset_pins [get_pins -of_objects [get_cells u_core_reset_sync/*] -filter "direction == input && name == RESETN"]
+  if {[llength $reset_pins] != 2} {
+    error "eco: expected the two reset pins of u_core_reset_sync, found [llength $reset_pins]"
+  }
+  insert_buffer -net [get_nets -of_objects [lindex $reset_pins 0]] -load_pins $reset_pins \
+    -buffer_cell HB4xp67_ASAP7_75t_L -buffer_name eco_reset_delay -net_name eco_reset_delay
+
   # Buffer removal crashes the resizer on this database (a segmentation
   # fault in stitchTrees), so the setup pass keeps every buffer
-  repair_timing -setup -setup_margin 5 -repair_tns 100 -skip_buffer_removal
-  repair_timing -hold -hold_margin 5 -allow_setup_violations
-  global_route -end_incremental
+  repair_timing -setup -setup_margin 10 -repair_tns 100 -skip_buffer_removal
+  repair_timing -hold -hold_margin 8 -allow_setup_violations
 
   set locked {}
   foreach inst [$block getInsts] {
@@ -85,54 +102,26 @@ if {$timing_work} {
     $inst setPlacementStatus PLACED
   }
   global_connect
+  global_route -end_incremental
 }
 
-# ROUTE AGAIN
-# Also the only step when timing is met but the router left violations
-set drc_after $drc_before
-set after $before
-set rerouted 0
-if {$timing_work || $drc_before > 0} {
-  foreach net [$block getNets] {
-    if {![$net isSpecial] && [$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-    }
-  }
-  set_global_routing_layer_adjustment M2-M7 0.25
-  global_route -congestion_iterations 50
-  detailed_route \
-    -output_drc $build/reports/eco_drc.rpt \
-    -or_seed 2 \
-    -droute_end_iter 64 \
-    -verbose 1
-  set drc_after [violations $build/reports/eco_drc.rpt]
-  # The database is written before extraction, which drops the router's
-  # patches (the slice's first ECO lost them: 13,575 M2 minimum-area faults)
-  write_db $build/9_eco.odb
-  set rerouted 1
-  extract 9_eco
-  set after [slacks]
-}
-if {$drc_after > 0} {
-  lappend failures "$drc_after routing violations left"
-}
-
-if {!$rerouted} {
-  write_db $build/9_eco.odb
-}
-
-foreach corner $corners {
-  report_checks -corner $corner -path_delay max -group_path_count 5 -format full_clock_expanded \
-    -fields {slew cap fanout} -digits 1 > $build/reports/eco_setup_$corner.rpt
-  report_checks -corner $corner -path_delay min -group_path_count 5 -format full_clock_expanded \
-    -digits 1 > $build/reports/eco_hold_$corner.rpt
-}
-set lines [list "                          before       after"]
+# HAND-OVER TO THE SCAN-MODE PASS
+# The second session (eco_route.tcl) reads this database in scan mode, where
+# all three trees run from ref_clk and the crossing paths have hold checks,
+# repairs hold there and routes the top again
+write_db $build/9_eco_func.odb
+set channel [open $build/reports/eco_state.tcl w]
+puts $channel [list set timing_work $timing_work]
+puts $channel [list set drc_before $drc_before]
+puts $channel [list set func_changes $changes]
+close $channel
+set after [slacks]
+set lines [list "                          before   repaired (estimate)"]
 foreach label {"SS setup WNS" "SS setup TNS" "FF setup WNS" "SS hold WNS" "FF hold WNS" "FF hold TNS"} old $before new $after {
   lappend lines [format "%-22s %10.1f %10.1f ps" $label $old $new]
 }
 lappend lines \
-  [format "%-22s %10d %10d" "routing violations" $drc_before $drc_after] \
+  [format "%-22s %10d" "routing violations" $drc_before] \
   [format "cells added or resized    %d" $changes]
 foreach failure $failures {
   lappend lines "FAIL $failure"

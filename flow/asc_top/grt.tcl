@@ -19,7 +19,9 @@ global_route \
 
 # REPAIR ON GLOBAL-ROUTE PARASITICS
 estimate_parasitics -global_routing
+unset_case_analysis [get_ports test_mode]
 repair_design
+set_case_analysis 0 [get_ports test_mode]
 repair_timing -setup -setup_margin 5 -repair_tns 100
 repair_timing -hold -hold_margin 10 -allow_setup_violations
 detailed_placement

@@ -12,6 +12,15 @@ proc um {value} {
   return [expr {double($value) / $dbu}]
 }
 
+# TIE CELLS
+# Synthesis gives one tie cell of each kind for the whole top, and it drives
+# the fixed AXI fields of all four ports on both edges. Each output port
+# gets a tie cell of its own beside its pin.
+foreach {cell port} {TIELOx1_ASAP7_75t_L L TIEHIx1_ASAP7_75t_L H} {
+  set library [get_name [get_property [lindex [get_lib_cells */$cell] 0] library]]
+  repair_tie_fanout -separation 1.0 $library/$cell/$port
+}
+
 # GLOBAL PLACEMENT
 # scan_en reaches every flop of the spine and the four slices. A fanout
 # limit on its port makes repair build a tree.
@@ -139,9 +148,15 @@ dict for {chain members} $chains {
 eliminate_dead_logic
 
 # REPAIR
+# test_mode is held low by case analysis in the flow, and both buffer_ports
+# and repair_design pass over a constant net: in the first top its port
+# drove the clock muxes, reset synchronizers and slices straight, with 1.1 ns
+# of slew. The case is lifted for these two steps.
+unset_case_analysis [get_ports test_mode]
 buffer_ports -inputs -outputs -buffer_cell BUFx2_ASAP7_75t_L
 estimate_parasitics -placement
 repair_design
+set_case_analysis 0 [get_ports test_mode]
 repair_timing -setup -setup_margin 10 -repair_tns 100
 detailed_placement
 optimize_mirroring

@@ -58,9 +58,11 @@ route-top: grt-top
 	$(call stage,$(TOP_BUILD),drt,$(TOP_BUILD)/stamps/grt $(TOP_FLOW)/drt.tcl $(TOP_COMMON), \
 	  $(TOP_BUILD)/8_route.odb,$(call top_stage,drt,$(TOP_FLOW)/drt.tcl))
 
+# Two sessions: repair in func mode, then hold in scan mode and the route
 eco-top: route-top
-	$(call stage,$(TOP_BUILD),eco,$(TOP_BUILD)/stamps/drt $(TOP_FLOW)/eco.tcl $(TOP_COMMON), \
-	  $(TOP_BUILD)/9_eco.odb,$(call top_stage,eco,$(TOP_FLOW)/eco.tcl))
+	$(call stage,$(TOP_BUILD),eco,$(TOP_BUILD)/stamps/drt $(TOP_FLOW)/eco.tcl $(TOP_FLOW)/eco_route.tcl $(TOP_COMMON), \
+	  $(TOP_BUILD)/9_eco.odb,$(call top_stage,eco,$(TOP_FLOW)/eco.tcl) && \
+	  SIGNOFF_MODE=scan $(call top_stage,eco_route,$(TOP_FLOW)/eco_route.tcl))
 
 final-top: eco-top
 	$(call stage,$(TOP_BUILD),final,$(TOP_BUILD)/stamps/eco $(TOP_FLOW)/final.tcl $(TOP_COMMON), \
