@@ -460,7 +460,9 @@ Scan
 In scan mode (``test_mode`` and ``scan_en`` high) the PLL is bypassed,
 ``ref_clk`` clocks every register through the clock muxes, the reset
 synchronizers pass ``rst_n`` straight through, and the chains shift on
-``ref_clk``. Chain k runs from ``scan_in[k]`` to ``scan_out[k]``. Chains 0 to 7
+``ref_clk``. With ``test_mode`` high and ``scan_en`` low every register works
+as in function on ``ref_clk``, and ``rst_n`` reaches the registers directly,
+so one ``ref_clk`` edge with ``rst_n`` low resets the design. Chain k runs from ``scan_in[k]`` to ``scan_out[k]``. Chains 0 to 7
 lie in the slices (2s and 2s+1 in slice s) and chains 8 to 11 in the top. A
 chain captures in the register order of its stitching, which is written with
 the layout. With ``test_mode`` low, ``scan_out`` is undefined.

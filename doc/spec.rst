@@ -133,9 +133,12 @@ node and leaf parts leave as chunks of up to four 8-byte words a cycle.
 
 Each packer appends chunks to a 32-byte beat at the stream's current address
 with a rotating eight-word accumulator. A burst closes when it reaches the
-end of its 128-byte window or the end of the stream, and waits for its AW in
-one of two burst buffers. The two packers share the AW and W channels in the
-order their bursts close.
+end of its 128-byte window or the end of the stream. While no burst waits
+and the AW channel is idle, a packer also closes a burst early with the
+complete beats it holds. A closed burst waits for its AW in one of two burst
+buffers. The two packers share the AW and W channels in the order their
+bursts close, and when both have a burst ready in one cycle they take
+turns.
 
 Lookup path
 ~~~~~~~~~~~

@@ -252,8 +252,9 @@ def case_list(images):
         ("workload", "workload", 0, Config(4096, **base)),
         ("odd_n1", "workload", 0, Config(1, node_dst=0x00_3000_0008, leaf_dst=0x00_3800_0010, **odd)),
         ("odd_n3", "workload", 0, Config(3, node_dst=0x00_3000_0018, leaf_dst=0x00_3800_0008, **odd)),
-        ("odd_n5", "workload", 0, Config(5, node_dst=0x00_3000_0010, leaf_dst=0x00_3800_0018, **odd)),
-        ("odd_n100", "workload", 0, Config(100, node_dst=0x00_3000_0008, leaf_dst=0x00_3800_0000, **odd)),
+        # Between them, odd_n5 and odd_n100 set each of bits 8 to 23 of both output addresses
+        ("odd_n5", "workload", 0, Config(5, node_dst=0x00_30AA_AA10, leaf_dst=0x00_3855_5518, **odd)),
+        ("odd_n100", "workload", 0, Config(100, node_dst=0x00_3055_5508, leaf_dst=0x00_38AA_AA00, **odd)),
         ("odd_n4000", "workload", 0, Config(4000, node_dst=0x01_3000_0010, leaf_dst=0x01_3800_0008, **odd)),
         ("odd_n4096", "workload", 0, Config(4096, node_dst=0x01_5000_0018, leaf_dst=0x01_5800_0010, **odd)),
         ("lookup_errors", "lookup_errors", 0, Config(1000, 0x20_0000_0000, 0x20_4000_0008, 0x20_8000_0000)),

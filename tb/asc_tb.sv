@@ -213,8 +213,9 @@ module asc_tb;
 
   // L2 CLOCK
   // clk_core is not a port, so the L2 model runs on its own clock at the PLL
-  // frequency and acts half a period after each clk_core edge. The phase is
-  // taken from AXI output changes, which happen only on clk_core edges.
+  // frequency (ref_clk's in test mode) and acts half a period after each
+  // clk_core edge. The phase is taken from AXI output changes, which happen
+  // only on clk_core edges.
   logic l2_clk = 0;
   longint cycle = 0;
   realtime core_edge = 0.0;
@@ -251,6 +252,11 @@ module asc_tb;
       l2_clk = 0;
       next_edge = next_edge + core_period;
       next_edge = core_edge + ($floor((next_edge - core_edge) / core_period) + 0.5) * core_period;
+
+      // A change of core_period in test mode can leave the new edge behind
+      while (next_edge <= $realtime) begin
+        next_edge = next_edge + core_period;
+      end
     end
   end
 
@@ -1886,6 +1892,7 @@ module asc_tb;
       fail($sformatf("scan mode: ID %h and IRQ_ENABLE %h, %h, expected 41534301, 3 and 2", ahb_ops[0].read_data,
                      ahb_ops[2].read_data, ahb_ops[4].read_data));
     end
+    capture_reset_checks();
 
     // Back to function through rst_n
     @(negedge ref_clk);
@@ -1897,6 +1904,62 @@ module asc_tb;
     release_rst_n();
     expect_register(STATUS, LOCK, 32'h3FF);
     expect_register(IRQ_ENABLE, 0);
+  endtask
+
+  // In test mode the reset synchronizers pass rst_n straight through, so one
+  // ref_clk edge with rst_n low is a whole reset. It comes in mid-traffic,
+  // on the edge after slice 0 has taken a read beat, and the next job must
+  // still run as after any reset. The L2 side follows ref_clk meanwhile.
+  task automatic capture_reset_checks();
+    bit [31:0] status;
+    int guard;
+    realtime pll_edge;
+
+    // Read traffic on ref_clk
+    pll_edge = core_edge;
+    core_period = ref_period;
+    @(posedge ref_clk);
+    core_edge = $realtime;
+    l2_quiet = 0;
+    load_case("odd_n100");
+    configure();
+    start_job();
+    guard = 0;
+    do begin
+      @(posedge l2_clk);
+      #1.0;
+      guard++;
+    end while (!(rvalid[0] && rready[0]) && guard < 2000);
+    if (guard >= 2000) begin
+      fail("test mode: slice 0 took no read beat");
+    end
+
+    // One edge of reset
+    @(posedge ref_clk);
+    l2_quiet = 1;
+    #1.0 rst_n = 0;
+    @(posedge ref_clk);
+    #1.0 rst_n = 1;
+    wait_rst_done();
+    wait_lock();
+    expect_register(STATUS, LOCK, 32'h3FF);
+
+    // The next job, which takes about 3 us on ref_clk
+    @(posedge ref_clk);
+    core_edge = $realtime;
+    l2_quiet = 0;
+    load_case("odd_n100");
+    configure();
+    start_job();
+    wait_job_end(status, 20);
+    check_job(status);
+    clear_done();
+
+    // Back to the PLL's phase. On ref_clk the L2 edges fall on its falling
+    // edges, where the bench drives rst_n.
+    l2_quiet = 1;
+    core_period = ref_period / 11.0;
+    core_edge = pll_edge;
   endtask
 
   // MAIN
