@@ -2,10 +2,17 @@ include = "signoff/asc_top.limits.toml"
 design = "design.json"
 patience = 4
 
+# A trial of the top on another build or on an earlier slice's views sets
+# these with -D; make's builds are the defaults
+[vars]
+top = "build/asc_top"
+slice_views = "build/asc_slice/views"
+slice_gds = "build/asc_slice/final.gds"
+
 [files]
-synth = "build/asc_top/1_synth.v"
-odb = "build/asc_top/final.odb"
-gds = "build/asc_top/final.gds"
+synth = "$top/1_synth.v"
+odb = "$top/final.odb"
+gds = "$top/final.gds"
 
 [[mode]]
 name = "func"
@@ -32,9 +39,9 @@ model = ["views/cluster_pll/cluster_pll.v"]
 
 [[macro]]
 name = "asc_slice"
-lef = "build/asc_slice/views/asc_slice.lef"
-gds = "build/asc_slice/final.gds"
-lib = { slow = "build/asc_slice/views/asc_slice_SS.lib", typical = "build/asc_slice/views/asc_slice_TT.lib", fast = "build/asc_slice/views/asc_slice_FF.lib" }
+lef = "$slice_views/asc_slice.lef"
+gds = "$slice_gds"
+lib = { slow = "$slice_views/asc_slice_SS.lib", typical = "$slice_views/asc_slice_TT.lib", fast = "$slice_views/asc_slice_FF.lib" }
 
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }

@@ -11,11 +11,14 @@ if {![grt::have_routes]} {
 
 set failures {}
 
+# At most 30 passes: with the M5 straps at 2.7 um the router held one M3
+# spacing marker against a VSS via stack from its 28th pass, and its passes
+# from the 41st took over ten minutes each. The ECO routes the slice again.
 detailed_route \
   -output_drc $build/reports/drt_drc.rpt \
   -output_maze $build/logs/drt_maze.log \
   -or_seed 1 \
-  -droute_end_iter 64 \
+  -droute_end_iter 30 \
   -drc_report_iter_step 5 \
   -verbose 1
 
@@ -25,7 +28,7 @@ if {[check_antennas]} {
   detailed_route \
     -output_drc $build/reports/drt_drc.rpt \
     -or_seed 1 \
-    -droute_end_iter 64 \
+    -droute_end_iter 30 \
     -verbose 1
 }
 set antenna_nets [check_antennas]

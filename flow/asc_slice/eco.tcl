@@ -86,10 +86,12 @@ if {$timing_work} {
   }
 
   # 15 ps of setup and 8 ps of hold margin for the change between this
-  # estimate and the new route
+  # estimate and the new route. The hold pass may not spend setup: allowed
+  # to, it put an HB4 at the root of the rewriter's phase select (fanout
+  # over 100), and the slice went from -27.9 to -63.0 ps at SS.
   repair_timing -setup -setup_margin 15 -repair_tns 100 -skip_buffer_removal
   unset_dont_use [get_lib_cells {*/HB1xp67_ASAP7_75t_L */HB2xp67_ASAP7_75t_L */HB3xp67_ASAP7_75t_L */HB4xp67_ASAP7_75t_L}]
-  repair_timing -hold -hold_margin 8 -allow_setup_violations
+  repair_timing -hold -hold_margin 8
 
   set locked {}
   foreach inst [$block getInsts] {
@@ -134,12 +136,50 @@ if {$timing_work || $drc_before > 0} {
     set_global_routing_layer_adjustment M2-M6 0.25
     global_route -congestion_iterations 50
   }
+  # At most 30 passes, as in the first route
   detailed_route \
     -output_drc $build/reports/eco_drc.rpt \
     -or_seed 2 \
-    -droute_end_iter 64 \
+    -droute_end_iter 30 \
     -verbose 1
   set drc_after [violations $build/reports/eco_drc.rpt]
+
+  # Markers the router could not clear: the signal nets that it names lose
+  # their wires and are routed again on their guides, twice at most. The
+  # slice's second detailed route kept one M3 spacing marker against a VSS
+  # via stack in the west port band from its 28th pass to its 64th.
+  foreach round {1 2} {
+    if {$drc_after == 0} {
+      break
+    }
+    set named {}
+    set channel [open $build/reports/eco_drc.rpt]
+    foreach line [split [read $channel] "\n"] {
+      if {[string match "*srcs:*" $line]} {
+        foreach {-> name} [regexp -all -inline {net:(\S+)} $line] {
+          lappend named $name
+        }
+      }
+    }
+    close $channel
+    set cleared 0
+    foreach name [lsort -unique $named] {
+      set net [$block findNet $name]
+      if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+        incr cleared
+      }
+    }
+    if {$cleared == 0} {
+      break
+    }
+    detailed_route \
+      -output_drc $build/reports/eco_drc.rpt \
+      -or_seed [expr {2 + $round}] \
+      -droute_end_iter 20 \
+      -verbose 1
+    set drc_after [violations $build/reports/eco_drc.rpt]
+  }
   set antenna_nets [check_antennas]
   if {$antenna_nets > 0} {
     lappend failures "$antenna_nets nets with antenna faults"

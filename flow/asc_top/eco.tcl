@@ -85,7 +85,8 @@ if {$timing_work} {
   # Buffer removal crashes the resizer on this database (a segmentation
   # fault in stitchTrees), so the setup pass keeps every buffer
   repair_timing -setup -setup_margin 10 -repair_tns 100 -skip_buffer_removal
-  repair_timing -hold -hold_margin 8 -allow_setup_violations
+  # The hold pass may not spend setup (the slice's ECO lost 35 ps so)
+  repair_timing -hold -hold_margin 8
 
   set locked {}
   foreach inst [$block getInsts] {

@@ -85,6 +85,41 @@ if {$timing_work || $changes > 0 || $drc_before > 0} {
     -droute_end_iter 64 \
     -verbose 1
   set drc_after [violations $build/reports/eco_drc.rpt]
+
+  # Markers the router could not clear: the signal nets that it names lose
+  # their wires and are routed again on their guides, twice at most
+  foreach round {1 2} {
+    if {$drc_after == 0} {
+      break
+    }
+    set named {}
+    set channel [open $build/reports/eco_drc.rpt]
+    foreach line [split [read $channel] "\n"] {
+      if {[string match "*srcs:*" $line]} {
+        foreach {-> name} [regexp -all -inline {net:(\S+)} $line] {
+          lappend named $name
+        }
+      }
+    }
+    close $channel
+    set cleared 0
+    foreach name [lsort -unique $named] {
+      set net [$block findNet $name]
+      if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+        incr cleared
+      }
+    }
+    if {$cleared == 0} {
+      break
+    }
+    detailed_route \
+      -output_drc $build/reports/eco_drc.rpt \
+      -or_seed [expr {2 + $round}] \
+      -droute_end_iter 64 \
+      -verbose 1
+    set drc_after [violations $build/reports/eco_drc.rpt]
+  }
   set rerouted 1
 }
 if {$drc_after != 0} {
