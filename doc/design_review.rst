@@ -104,10 +104,11 @@ plusargs (for example ``test=workload``) or the flow stages in ``runs/``.
      - A top chain stays on one tree or has a DLLx1 lockup latch at each
        change.
      - ``make check-scan-slice`` and ``make check-scan-top`` shift every
-       chain (the top's chain 11 through its lockup latch); scan-mode hold
-       at SS and FF misses at both levels in the first routed pass: in the
-       slice -19.9 ps at FF, at the top down to -399 ps on the crossing
-       paths that scan times on one clock, open
+       chain (the top's chain 11 through its lockup latch). Scan-mode hold:
+       the first routed pass missed at both levels (slice -19.9 ps at FF,
+       top down to -399 ps on the crossing paths that scan times on one
+       clock). In the second pass the slice passes, and the top's trial
+       with the scan clock balance chains misses by 2.7 ps at SS; open
    * - S1
      - The AXI ports are timed against an ideal internal clock, but no core
        clock leaves the block for L2.

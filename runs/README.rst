@@ -182,6 +182,38 @@ stage is global routing.
      -
      -
      - die 354.2 x 328.3 um, 28,403 top cells
+   * - grt-slice 5c1d4c60, commit 42d5040
+     - global routing
+     - +6.1
+     - 0
+     - -6.7 (FF)
+     - 0; densest 10 um squares 88%, 85%, 84%
+     - not routed
+     - 1,492 trim and 1,630 hold buffers
+   * - drt-slice d783ebf4, commit 99910ba
+     - detailed routing, 30 passes
+     -
+     -
+     -
+     -
+     - 1 (router's count), 3,064 s
+     -
+   * - eco-slice, commit 99910ba (stage failed; final, GDS and sign-off by hand)
+     - ECO, fill, extraction, GDS
+     - -63.0
+     - -11,353
+     - +5.3 (FF)
+     -
+     - 1 (router's count); sign-off routing, drc and lvs pass
+     - 331 cells added or resized
+   * - top trial gds aa2a2cef, commit 99910ba, first slice's views
+     - fill, extraction, GDS
+     - -58.9 (flow SDC)
+     - -460.5
+     - +8.2 (FF); scan mode +6.2 (SS)
+     - 0
+     - 0 (router's count)
+     - 420 cells in the func ECO pass, 1,288 in the scan-mode pass
 
 Records
 -------
@@ -193,8 +225,13 @@ Records
   the pins and the setup misses from the AXI ports.
 * ``slice_route.rst``: why the first slice route did not end, and the fix.
 * ``top_first_route.rst``: the top's first pass to GDS.
-* ``asc_slice_signoff.txt``, ``asc_top_signoff.txt``: the first whole
-  sign-off run of each level (check lines and failing items).
+* ``asc_top_signoff.txt``: the first whole sign-off run of the top (check
+  lines and failing items).
+* ``second_pass.rst``: the fixes for the first sign-off's open items, the
+  slice to sign-off and a trial of the top on the first slice's views.
+* ``asc_slice_signoff.txt``: sign-off of the second slice (all but lock,
+  bench, coverage and the level checks); ``asc_top_trial_signoff.txt``: the
+  top trial's.
 
 Pictures: ``asc_slice_place.png`` (placed slice), ``asc_slice_grt.png``
 (the slice after global routing), ``asc_slice_final.png`` (the routed
