@@ -104,3 +104,14 @@ axi1_bvalid into u_slice1, output setup -42.4 ps on scan_out[2]; scan hold
 -2.7 ps at SS and -0.2 ps at FF) and electrical (61 pins over the slew
 limit in the total scan, worst 0.42 ns). Static drop 0.80% on VDD and
 1.88% on VSS in the flow's estimate; sign-off's ``ir`` passes at 1.6%.
+
+ECO again without the flag
+--------------------------
+
+The slice's ECO ran once more by hand on the same routed database, with the
+hold pass no longer allowed to break setup (commit 99910ba). The flow's SDC
+after its route and extraction: SS setup -6.3 ps (TNS -24.1 ps), FF hold
++5.9 ps, SS hold +15.3 ps, 331 cells added or resized, and 2 markers left in
+the router's own report. Final and GDS were written from it; sign-off was
+not run on it before landing, so the figures above the section stay the
+signed-off ones.

@@ -80,7 +80,9 @@ Open (each in `signoff/pending` with its figure):
 
 - Slice setup -63.0 ps at SS: the ECO's hold pass, allowed to break setup,
   put a delay cell at the root of the rewriter's phase select. The flag is
-  taken off in both ECO scripts; a rerun is in the record if it landed.
+  taken off in both ECO scripts. An ECO rerun by hand without it read -6.3
+  ps at SS in the flow's SDC, with 2 router markers; sign-off was not run
+  on it (`runs/second_pass.rst`).
 - Slice static drop 0.427% on VDD with M5 straps at 2.7 um (0.49% at
   5.4 um). The denser grid costs the router: one marker between a VDD and
   a VSS via stack in the west port band stays in the router's own report.
@@ -130,5 +132,5 @@ CI runs the model tests and the tests of our own checks, `signoff run
 --only lock,design,bench,coverage,mutants` on the top, the slice flow
 through placement with the floorplan and scan check, the top's synthesis,
 and `signoff run --early` on both levels. A dry run of `.ci/run` in a fresh
-clone of commit f07060f with an empty HOME passed all 7 steps in about 21
+clone of commit 99910ba with an empty HOME passed all 7 steps in about 20
 minutes, beside other runs on the machine.
