@@ -127,6 +127,24 @@ include flow/asc_top/stages.mk
 # OWN CHECKS
 -include flow/checks.mk
 
+# HAND-OFF
+include flow/handoff.mk
+
 # CI
 ci-flow: place-slice
 	$(OPENROAD) scripts/check_floorplan.tcl 2>&1 | tee $(SLICE_BUILD)/logs/check_floorplan.log
+
+# SIGN-OFF
+# Both levels to GDS, signoff on each (the slice first: the top's levels
+# check reads its report), our own checks and the hand-off. Every step runs;
+# the target fails at the end if any of them did not pass.
+.PHONY: signoff
+signoff: views-slice gds-top
+	@mkdir -p build/signoff; status=0; \
+	signoff run signoff/asc_slice.toml --out build/signoff/asc_slice 2>&1 | tee build/signoff/asc_slice.log || status=1; \
+	grep -q '^SIGNOFF PASS' build/signoff/asc_slice.log || status=1; \
+	signoff run signoff/asc_top.toml --out build/signoff/asc_top 2>&1 | tee build/signoff/asc_top.log || status=1; \
+	grep -q '^SIGNOFF PASS' build/signoff/asc_top.log || status=1; \
+	$(MAKE) --no-print-directory checks || status=1; \
+	$(MAKE) --no-print-directory handoff || status=1; \
+	exit $$status

@@ -18,7 +18,7 @@ if {$mode ni {func scan}} {
 
 # PORT GROUPS
 set axi_inputs    [get_ports -filter "direction == input" axi_*]
-set axi_outputs   [get_ports -filter "direction == output" axi_*]
+set axi_outputs   [get_ports -filter "direction == output && name != axi_aclk" axi_*]
 set spine_inputs  [get_ports {xreq_credit xrsp_* bank_req_* ctl_* cfg_*}]
 set spine_outputs [get_ports {xreq_valid xreq_write xreq_leaf xreq_index* xreq_data* xreq_tag* bank_rsp_* sts_*}]
 set scan_inputs   [get_ports scan_in*]
@@ -34,6 +34,23 @@ if {$mode eq "func"} {
 }
 set_clock_uncertainty -setup 30 [get_clocks $clock]
 set_clock_uncertainty -hold 8 [get_clocks $clock]
+
+# FORWARDED CLOCK
+# L2 launches and captures the AXI port on axi_aclk, so its budgets count
+# from that pin's edge. In scan mode the gate is held off by test_mode.
+if {$mode eq "func" && $signed_off} {
+  # -combinational: with -divide_by 1 OpenSTA 26Q2 crashed on the first
+  # path report (Genclks::copyGenClkSrcPaths)
+  create_generated_clock -name axi_aclk -source [get_ports clk] -combinational [get_ports axi_aclk]
+  set_clock_uncertainty -setup 30 [get_clocks axi_aclk]
+  set_clock_uncertainty -hold 8 [get_clocks axi_aclk]
+  set axi_clock [list -clock axi_aclk]
+} elseif {$mode eq "func"} {
+  # The flow times SS and FF in one session, where OpenSTA crashed on the
+  # generated clock (report_clock_skew after the tree). clk_core at the pin
+  # names the same edge.
+  set axi_clock [list -clock clk_core -reference_pin [get_ports axi_aclk]]
+}
 
 # CASE ANALYSIS
 if {$mode eq "func"} {
@@ -75,10 +92,25 @@ set_load 10 [all_outputs]
 set flow_margin [expr {$signed_off ? 0 : 25}]
 set outside [at_mean_arrival $clock]
 if {$mode eq "func"} {
-  set_input_delay {*}$outside -max [expr {500 + $flow_margin}] $axi_inputs
-  set_input_delay {*}$outside -min 0 $axi_inputs
-  set_output_delay {*}$outside -max [expr {500 + $flow_margin}] $axi_outputs
-  set_output_delay {*}$outside -min 0 $axi_outputs
+  # AXI against axi_aclk, from the top's 450 ps each way (specification,
+  # Timing budgets): inputs 450 plus the top's clock and data delays, outputs
+  # 450 plus the data's less the clock's. The output -min of -5 ps allows
+  # for a late top clock against early data at FF. The input -min of 20 ps
+  # is half the top's clock and data delays at FF, which L2's earliest
+  # launch at the top's port adds.
+  set_input_delay {*}$axi_clock -max [expr {550 + $flow_margin}] $axi_inputs
+  set_input_delay {*}$axi_clock -min 20 $axi_inputs
+  set_output_delay {*}$axi_clock -max [expr {450 + $flow_margin}] $axi_outputs
+  set_output_delay {*}$axi_clock -min -5 $axi_outputs
+  # axi_aclk's own delays leave no endpoint unconstrained. Under the
+  # generated clock they time no path.
+  set_output_delay -clock $clock -max [expr {450 + $flow_margin}] [get_ports axi_aclk]
+  set_output_delay -clock $clock -min 0 [get_ports axi_aclk]
+  if {!$signed_off} {
+    # Flow only: without the generated clock, axi_aclk would be timed as
+    # data from both edges of clk_core; the flow balances it in the tree
+    set_false_path -to [get_ports axi_aclk]
+  }
 
   if {!$signed_off} {
     # scan_en is static in every sign-off mode. In the flow it counts from
@@ -102,6 +134,8 @@ if {$mode eq "func"} {
 } else {
   set scan_mode_inputs [concat $axi_inputs $spine_inputs $scan_inputs [get_ports rst_n]]
   set scan_mode_outputs [concat $axi_outputs $spine_outputs $scan_outputs]
+  # test_mode holds the forwarded clock's gate closed
+  set_case_analysis 0 [get_pins u_aclk_gate/u_cell/GCLK]
   set_input_delay {*}$outside -max 3000 $scan_mode_inputs
   set_input_delay {*}$outside -min 0 $scan_mode_inputs
   set_output_delay {*}$outside -max 3000 $scan_mode_outputs

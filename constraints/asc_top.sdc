@@ -17,8 +17,11 @@ if {$mode ni {func scan}} {
 }
 
 # PORT GROUPS
-set axi_inputs  [get_ports -filter "direction == input" axi*]
-set axi_outputs [get_ports -filter "direction == output" axi*]
+foreach port {0 1 2 3} {
+  set axi_inputs($port) [get_ports -filter "direction == input" axi${port}_*]
+  set axi_outputs($port) [get_ports -filter "direction == output && name != axi${port}_aclk" axi${port}_*]
+}
+set axi_clocks [get_ports {axi0_aclk axi1_aclk axi2_aclk axi3_aclk}]
 set ahb_inputs  [get_ports -filter "direction == input" ahb_*]
 set ahb_outputs [concat [get_ports -filter "direction == output" ahb_*] [get_ports irq]]
 # Chain 11 of the spine shifts the hclk flops and ends on the clk_ref ones;
@@ -42,6 +45,27 @@ if {$mode eq "func"} {
 set_clock_uncertainty -setup 30 $clocks
 set_clock_uncertainty -hold 8 $clocks
 
+# FORWARDED CLOCKS
+# Each AXI port is launched and captured on its own copy of clk_core, so
+# its budgets count from that port's edge. The flow times SS and FF in one
+# session, where a generated clock's latency mixes the corners; there
+# clk_core at the port names the same edge.
+if {$mode eq "func"} {
+  foreach port {0 1 2 3} {
+    if {$signed_off} {
+      # -combinational: with -divide_by 1 OpenSTA 26Q2 crashed on the
+      # first path report (Genclks::copyGenClkSrcPaths)
+      create_generated_clock -name axi${port}_aclk -source [get_pins u_pll/CLKOUT] -combinational \
+        [get_ports axi${port}_aclk]
+      set_clock_uncertainty -setup 30 [get_clocks axi${port}_aclk]
+      set_clock_uncertainty -hold 8 [get_clocks axi${port}_aclk]
+      set axi_clock($port) [list -clock axi${port}_aclk]
+    } else {
+      set axi_clock($port) [list -clock clk_core -reference_pin [get_ports axi${port}_aclk]]
+    }
+  }
+}
+
 # CASE ANALYSIS
 if {$mode eq "func"} {
   # Functional mode: PLL and hclk selected by the clock muxes, reset
@@ -62,6 +86,8 @@ if {$mode eq "func"} {
   set_case_analysis 1 [get_ports test_mode]
   # Shift mode: every scan flop takes its scan input
   set_case_analysis 1 [get_ports scan_en]
+  # test_mode holds each slice's forwarded-clock gate closed
+  set_case_analysis 0 [get_pins {u_slice0/axi_aclk u_slice1/axi_aclk u_slice2/axi_aclk u_slice3/axi_aclk}]
 }
 
 # DERATES
@@ -69,16 +95,36 @@ set_timing_derate -early -cell_delay -net_delay 0.95
 set_timing_derate -late -cell_delay -net_delay 1.05
 
 # DRIVERS AND LOADS
-set_driving_cell -lib_cell BUFx2_ASAP7_75t_L -pin Y [all_inputs]
+# The hand-off timing model is written without drivers, which it would
+# otherwise count into every arc, the clocks' included
+if {![info exists ::timing_model]} {
+  set_driving_cell -lib_cell BUFx2_ASAP7_75t_L -pin Y [all_inputs]
+}
 set_load 10 [all_outputs]
 
 # PORT BUDGETS
 if {$mode eq "func"} {
+  foreach port {0 1 2 3} {
+    set_input_delay {*}$axi_clock($port) -max 450 $axi_inputs($port)
+    set_input_delay {*}$axi_clock($port) -min 0 $axi_inputs($port)
+    set_output_delay {*}$axi_clock($port) -max 450 $axi_outputs($port)
+    set_output_delay {*}$axi_clock($port) -min 0 $axi_outputs($port)
+  }
+  # The forwarded clocks' own delays leave no endpoint unconstrained. Under
+  # the generated clocks they time no path.
+  set_output_delay -clock clk_core -max 450 $axi_clocks
+  set_output_delay -clock clk_core -min 0 $axi_clocks
+  if {!$signed_off} {
+    # Flow only: without the generated clocks, the ports would be timed as
+    # data from both edges of clk_core; the flow balances them by hand
+    set_false_path -to $axi_clocks
+  }
+
   set core_outside [at_mean_arrival clk_core]
-  set_input_delay {*}$core_outside -max 450 [concat $axi_inputs $scan_inputs]
-  set_input_delay {*}$core_outside -min 0 [concat $axi_inputs $scan_inputs]
-  set_output_delay {*}$core_outside -max 450 [concat $axi_outputs $scan_outputs]
-  set_output_delay {*}$core_outside -min 0 [concat $axi_outputs $scan_outputs]
+  set_input_delay {*}$core_outside -max 450 $scan_inputs
+  set_input_delay {*}$core_outside -min 0 $scan_inputs
+  set_output_delay {*}$core_outside -max 450 $scan_outputs
+  set_output_delay {*}$core_outside -min 0 $scan_outputs
   if {!$signed_off} {
     # scan_en is static in every sign-off mode. In the flow it counts from
     # the clock edge, which times its tree loosely and keeps the enable pins
@@ -122,18 +168,22 @@ if {$mode eq "func"} {
 
 # CROSSINGS
 if {$mode eq "func"} {
+  set core_clocks [get_clocks clk_core]
+  if {$signed_off} {
+    set core_clocks [get_clocks {clk_core axi0_aclk axi1_aclk axi2_aclk axi3_aclk}]
+  }
   # hclk to clk_core: job request, abort and hclk reset through two-stage
   # synchronizers, configuration held while BUSY and copied on the
   # synchronized request. Bounded by the faster period.
-  set_max_delay 909 -ignore_clock_latency -from [get_clocks hclk] -to [get_clocks clk_core]
+  set_max_delay 909 -ignore_clock_latency -from [get_clocks hclk] -to $core_clocks
   # hclk to clk_core is asynchronous: no hold relation exists
-  set_false_path -hold -from [get_clocks hclk] -to [get_clocks clk_core]
+  set_false_path -hold -from [get_clocks hclk] -to $core_clocks
 
   # clk_core to hclk: job done, core active and core reset through two-stage
   # synchronizers, results held while done. Bounded by the faster period.
-  set_max_delay 909 -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks hclk]
+  set_max_delay 909 -ignore_clock_latency -from $core_clocks -to [get_clocks hclk]
   # clk_core to hclk is asynchronous: no hold relation exists
-  set_false_path -hold -from [get_clocks clk_core] -to [get_clocks hclk]
+  set_false_path -hold -from $core_clocks -to [get_clocks hclk]
 
   # hclk to clk_ref: PLL_CTRL request through a synchronizer, its value held
   # until acknowledged. Bounded by the faster period.
@@ -150,7 +200,16 @@ if {$mode eq "func"} {
   # clk_ref to clk_core: the registered lock asserts the core reset, which
   # each slice and the spine release through their own synchronizers.
   # Bounded by the faster period.
-  set_max_delay 909 -ignore_clock_latency -from [get_clocks clk_ref] -to [get_clocks clk_core]
+  set_max_delay 909 -ignore_clock_latency -from [get_clocks clk_ref] -to $core_clocks
   # clk_ref to clk_core is asynchronous: no hold relation exists
-  set_false_path -hold -from [get_clocks clk_ref] -to [get_clocks clk_core]
+  set_false_path -hold -from [get_clocks clk_ref] -to $core_clocks
+
+  # The core reset forces every AXI VALID and READY output low without a
+  # clock, and each port's forwarded clock stops behind it, so L2's output
+  # budget does not apply: the registered lock reaches the ports within one
+  # core period, the 450 ps of external delay added back
+  set axi_reset_outputs [get_ports {axi*_arvalid axi*_rready axi*_awvalid axi*_wvalid axi*_bready}]
+  set_max_delay 1359 -ignore_clock_latency -from [get_clocks clk_ref] -to $axi_reset_outputs
+  # rst_n forces the same outputs low, under the same bound
+  set_max_delay 1359 -ignore_clock_latency -from [get_ports rst_n] -to $axi_reset_outputs
 }

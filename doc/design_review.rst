@@ -2,7 +2,8 @@ Design review
 =============
 
 Findings R1 to R10 come from the design review of the plan, S1 to S6 from a
-second reading of the plan and the requirements. Each has a failing case
+second reading of the plan and the requirements, F1 to F3 from the review of
+the plan's forwarded core clock. Each has a failing case
 worked through the plan, and the fix now in the specification. Every serious
 finding names the test or run that covers it. Run names are the testbench's
 plusargs (for example ``test=workload``) or the flow stages in ``runs/``.
@@ -113,10 +114,12 @@ plusargs (for example ``test=workload``) or the flow stages in ``runs/``.
      - The AXI ports are timed against an ideal internal clock, but no core
        clock leaves the block for L2.
      - serious
-     - Open. A forwarded clock output per AXI port changes the port list
-       and makes the AXI budgets count from that output, which the locked
-       port limits (against the mean clock arrival) do not allow for.
-     - none yet; listed as open in the README
+     - Each AXI4 port gets its own forwarded copy of clk_core (slice
+       ``axi_aclk``, top ``axi0_aclk`` to ``axi3_aclk``), a generated clock
+       on its port, and the port's delays count from its edge
+       (specification, Forwarded core clock).
+     - testbench: every L2 model runs on its port's forwarded clock;
+       sign-off of both levels on the new budgets; ``make check-flat-timing``
    * - S2
      - An RRESP or BRESP of SLVERR ended the job as a good one, and a failed
        pass-one read shifted every later node of the slice.
@@ -149,3 +152,38 @@ plusargs (for example ``test=workload``) or the flow stages in ``runs/``.
      - serious
      - The whole 32-bit child base is compared with N.
      - ``test=errors`` (0x00001000 and 0xFFFFFFFF at N = 4,096)
+   * - F1
+     - Top trunk 300 ps, AXI registers' mean 250 ps, ``axi_aclk`` 30 ps after
+       that mean and 50 ps of top buffer and wire gave 630 ps at
+       ``axi3_aclk`` against 595, and skew up to 120 ps against 100.
+     - serious
+     - The balance point is the top port, within 10 ps of the AXI
+       registers' mean. The slice taps the gate high in its tree so that its
+       pin leads that mean, and the top pads the rest ahead of the port
+       buffer.
+     - ``make check-flat-timing`` (the four ports in insertion and skew,
+       each port against its slice's AXI registers, the slice pin's lead);
+       the clock-tree stage reports of both levels
+   * - F2
+     - Data launched 450 ps after the top port's edge reached the slice pin
+       about 550 ps after the slice pin's edge, but the slice was closed
+       for 500 ps, so a path with 30 ps of slack at the slice was -20 ps
+       flat.
+     - serious
+     - Slice AXI budgets derived from the top's 450 ps: inputs 550 ps,
+       outputs 450 ps, output hold -5 ps, input hold 20 ps (specification,
+       Timing budgets).
+     - ``make check-flat-timing`` (AXI setup at SS and hold at FF in all four
+       placements); slice sign-off on the derived budgets
+   * - F3
+     - With an enable flop that has no reset, the first PLL edge at power-up
+       and the restarted PLL after lock loss could reach an L2 that was not
+       reset.
+     - moderate
+     - The enable is one more stage of the slice's reset synchronizer,
+       cleared asynchronously by the slice's reset.
+     - ``test=reset_core`` (lock loss with the PLL output stopped before the
+       core reset, ``rst_n`` during the unlock, 60 ns of unlocked clock
+       counted against the 30 ns bound), and in every run the checks that no
+       forwarded edge comes in test mode, with ``rst_n`` low, after the
+       lock loss or before the slice leaves reset

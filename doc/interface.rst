@@ -115,8 +115,17 @@ slot j is the slice whose range holds it. Slot i has its offset entry in bank
 AXI4 manager ports
 ------------------
 
-Each slice has one manager port on ``clk_core``, named ``axi<s>_*`` at the
-top and ``axi_*`` on ``asc_slice``. All signals are active high.
+Each slice has one manager port, named ``axi<s>_*`` at the top and ``axi_*``
+on ``asc_slice``. All signals are active high. Every signal of the port is
+launched and captured on that port's forwarded core clock ``axi<s>_aclk``,
+which L2 must use as its port clock (its inputs 450 ps and outputs 450 ps
+from the port's edge). The forwarded clock runs only while the slice is out
+of reset and not in scan mode: it starts on the first ``clk_core`` edge
+after the slice's reset synchronizer releases, and stops in the low phase
+after any core reset, including the one that follows lock loss. L2 can see
+up to three reference periods (30 ns) of the unlocked PLL clock after LOCK
+falls, before the gate closes, and must not expect a clock while the slice is
+in reset. L2 is reset by ``rst_n`` with the rest of the system.
 
 .. list-table::
    :header-rows: 1
@@ -503,10 +512,15 @@ Ports of asc_top
      - 1
      - hclk
      -
+   * - ``axi0_aclk`` to ``axi3_aclk``
+     - out
+     - 1
+     - clk_core
+     - forwarded core clock of that AXI4 port
    * - ``axi0_*`` to ``axi3_*``
      - in/out
      -
-     - clk_core
+     - axiN_aclk
      - see above
    * - ``test_mode``, ``scan_en``
      - in
@@ -537,10 +551,14 @@ a four-bank bus uses bits ``[k*W +: W]``.
      - in
      - 1
      - core clock; core reset asserted asynchronously, synchronized inside
+   * - ``axi_aclk``
+     - out
+     - 1
+     - forwarded core clock, gated off in reset and in scan mode
    * - ``axi_*``
      - in/out
      -
-     - as the top's ``axi<s>_*``
+     - as the top's ``axi<s>_*``, against ``axi_aclk``
    * - ``xreq_valid``, ``xreq_write``, ``xreq_leaf``
      - out
      - 1

@@ -279,7 +279,8 @@ Clocks and resets
 * ``hclk`` is the port, 400 MHz, asynchronous to both. In scan mode
   ``u_hclk_clkmux`` puts the hclk registers on ``ref_clk``, so one clock,
   ``clk_scan``, shifts every chain.
-* No register resets asynchronously outside the reset synchronizers,
+* No register resets asynchronously outside the reset synchronizers (the
+  forwarded clock's enable is one of their stages),
   because ASAP7's scan flops have no reset pin. Control registers reset
   synchronously. Data registers whose contents are qualified by a valid bit
   have no reset, so that synthesis can gate their clocks with ICGx1 cells
@@ -335,11 +336,49 @@ recovery needs ``rst_n``, and the integration notes require that ``rst_n``
 also resets the L2 side.
 
 Scan. With ``test_mode`` and ``scan_en`` high the PLL is bypassed, the reset
-synchronizers pass ``rst_n`` through, and every clock gate is open. Chains are
+synchronizers pass ``rst_n`` through, and every clock gate is open except
+the forwarded clocks' gates, which ``test_mode`` holds off, so a tester runs
+the AXI side from ``ref_clk``. Chains are
 stitched by location, two in each slice and four in the top, and never cross
 a level boundary. In scan mode the clk_core tree is several hundred
 picoseconds longer than the hclk and clk_ref trees, so a top chain either
 stays on one tree or has a DLLx1 lockup latch at each change of tree.
+
+Forwarded core clock
+--------------------
+
+L2 samples each AXI4 port on the clock that launched it, and ``clk_core`` is
+made inside the block, so every AXI4 port carries its own copy of the core
+clock: the slice output ``axi_aclk`` and the top outputs ``axi0_aclk`` to
+``axi3_aclk``.
+
+* The slice drives ``axi_aclk`` from its own tree through ``u_aclk_gate``
+  (an ``asc_icg``) and a port buffer at the west edge, among the AXI pins.
+  The gate's clock input is tapped high in the slice tree, so that the pin
+  leads the mean clock arrival of the AXI port registers by the top's clock
+  buffer and wire (about 50 ps at SS). The top buffers each slice's pin to its
+  port in the edge strip beside that port's data buffers, and balances the
+  port to within 10 ps of the AXI registers' mean.
+* The gate's enable ``aclk_enable`` is one more stage of the slice's reset
+  synchronizer: cleared asynchronously by the slice's ``rst_n`` and loaded
+  with the synchronized reset on each edge of ``clk``. A reset closes the gate
+  in the next low phase of ``clk`` without a clock edge, and the ICG's latch
+  keeps the stop free of runt pulses. At power-up ``rst_n`` holds the enable
+  clear, so L2 sees no edge of the unlocked PLL. In scan mode ``test_mode``
+  holds the gate off.
+* After lock loss the core reset follows the fall of LOCK within three
+  reference periods (one in this RTL, through the registered lock), so L2
+  can see up to 30 ns of the unlocked clock before the gate closes.
+* After a lock loss with ``rst_n`` high, the forwarded clock starts again on
+  relock, before ``rst_n`` has reset L2. The transfers in flight are lost
+  either way, so the system must assert ``rst_n`` on LOCK_LOST before L2
+  acts on the restarted clock.
+* Each ``axiN_aclk`` is a generated clock on its port (master ``clk_core``),
+  and the port's AXI delays are given against it. The flow times SS and FF in
+  one session, where a generated clock's latency mixes the corners, so its
+  SDC names the same edge as ``clk_core`` with the port as reference pin.
+* The forwarded clocks are endpoints of the core tree: insertion and skew
+  across both levels include them.
 
 Memories and cells
 ------------------
@@ -428,6 +467,12 @@ top trunk.
    * - both levels
      - at most 595 ps
      - at most 100 ps
+   * - slice, clock pin to ``axi_aclk``
+     - AXI registers' mean less about 50 ps
+     - not in the 40 ps
+   * - top, ``axiN_aclk`` port
+     - within 10 ps of its slice's AXI registers' mean
+     - counted in the 100 ps
 
 The 595 ps leaves 45 ps for the mux and the 60 ps source latency is not
 counted in it. The clock is routed on M5 to M7 with double width and spacing.
@@ -471,10 +516,21 @@ Timing budgets
   views); hold at SS and FF with 8 ps.
 * Every slice port is registered inside the slice. The slice budgets are the
   same for all four placements: spine-edge inputs and outputs 550 ps outside
-  the slice, AXI 500 ps, leaving 50 ps for the top's port buffer and wire
-  against the top's 450 ps.
-* Top: AXI 450 ps in and out against the mean clock arrival, AHB 1.0 ns, scan
-  ports 3.0 ns at 100 MHz.
+  the slice against the registers' mean clock arrival, and AXI against the
+  edge of ``axi_aclk`` at its pin, derived below.
+* Top: AXI 450 ps in and out against the edge of that port's ``axiN_aclk``
+  at its own pin, AHB 1.0 ns, scan ports 3.0 ns at 100 MHz.
+* AXI derivation. Let E be the edge of ``axi_aclk`` at the slice pin, C the
+  top's clock buffer and wire to ``axiN_aclk`` and D the top's data buffer
+  and wire (each about 50 ps at SS). The top port's edge is E + C. Data that
+  L2 launches 450 ps after it reaches the slice pin at E + C + 450 + D, so the
+  slice input budget is 450 + C + D, 550 ps. Slice output data that leaves
+  the pin at E + X reaches the top port at E + X + D and must be there by
+  E + C + 909 - 450, so the slice output budget is 450 + D - C, 450 ps. Its
+  hold bound is -5 ps, since a late C against an early D can leave the data
+  2 to 5 ps ahead of the top port's edge at FF. L2's earliest input launch,
+  at the top port's edge, reaches the slice pin C + D after E, about 40 ps at
+  FF, so the slice input hold bound is 20 ps.
 * Spine-edge derivation: a spine-to-slice path starts at a spine register,
   crosses at most 12 um of channel and half the spine (about 30 um in all),
   about 60 ps of wire and buffer at SS, and the slice keeps 909 - 550 = 359 ps

@@ -5,6 +5,10 @@ module asc_slice #(
   input  wire         clk,
   input  wire         rst_n,
 
+  // Forwarded core clock for L2: every AXI signal below is launched and
+  // captured against this clock
+  output wire         axi_aclk,
+
   output wire         axi_arvalid,
   input  wire         axi_arready,
   output wire [3:0]   axi_arid,
@@ -99,6 +103,28 @@ module asc_slice #(
     .arst_n    (rst_n),
     .test_mode (test_mode),
     .rst_n     (reset_n)
+  );
+
+  // FORWARDED CLOCK
+  // The gate's enable is one more stage of the reset synchronizer: cleared
+  // asynchronously by rst_n, so that the gate closes in the next low phase
+  // of clk without a clock edge, and loaded with 1 on the first edge after
+  // the synchronized reset is released. In scan mode the gate is held off.
+  reg aclk_enable;
+
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      aclk_enable <= 1'b0;
+    end else begin
+      aclk_enable <= reset_n;
+    end
+  end
+
+  asc_icg u_aclk_gate (
+    .clk         (clk),
+    .enable      (aclk_enable & ~test_mode),
+    .test_enable (1'b0),
+    .gated_clk   (axi_aclk)
   );
 
   // CONFIGURATION REGISTERS

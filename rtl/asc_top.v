@@ -23,6 +23,7 @@ module asc_top (
   output wire           irq,
 
   // AXI4 manager of slice 0
+  output wire           axi0_aclk,
   output wire           axi0_arvalid,
   input  wire           axi0_arready,
   output wire [3:0]     axi0_arid,
@@ -54,6 +55,7 @@ module asc_top (
   input  wire [1:0]     axi0_bresp,
 
   // AXI4 manager of slice 1
+  output wire           axi1_aclk,
   output wire           axi1_arvalid,
   input  wire           axi1_arready,
   output wire [3:0]     axi1_arid,
@@ -85,6 +87,7 @@ module asc_top (
   input  wire [1:0]     axi1_bresp,
 
   // AXI4 manager of slice 2
+  output wire           axi2_aclk,
   output wire           axi2_arvalid,
   input  wire           axi2_arready,
   output wire [3:0]     axi2_arid,
@@ -116,6 +119,7 @@ module asc_top (
   input  wire [1:0]     axi2_bresp,
 
   // AXI4 manager of slice 3
+  output wire           axi3_aclk,
   output wire           axi3_arvalid,
   input  wire           axi3_arready,
   output wire [3:0]     axi3_arid,
@@ -497,6 +501,7 @@ module asc_top (
   asc_slice u_slice0 (
     .clk                    (core_clk),
     .rst_n                  (core_arst_n),
+    .axi_aclk               (axi0_aclk),
     .axi_arvalid            (axi0_arvalid),
     .axi_arready            (axi0_arready),
     .axi_arid               (),
@@ -582,6 +587,7 @@ module asc_top (
   asc_slice u_slice1 (
     .clk                    (core_clk),
     .rst_n                  (core_arst_n),
+    .axi_aclk               (axi1_aclk),
     .axi_arvalid            (axi1_arvalid),
     .axi_arready            (axi1_arready),
     .axi_arid               (),
@@ -667,6 +673,7 @@ module asc_top (
   asc_slice u_slice2 (
     .clk                    (core_clk),
     .rst_n                  (core_arst_n),
+    .axi_aclk               (axi2_aclk),
     .axi_arvalid            (axi2_arvalid),
     .axi_arready            (axi2_arready),
     .axi_arid               (),
@@ -752,6 +759,7 @@ module asc_top (
   asc_slice u_slice3 (
     .clk                    (core_clk),
     .rst_n                  (core_arst_n),
+    .axi_aclk               (axi3_aclk),
     .axi_arvalid            (axi3_arvalid),
     .axi_arready            (axi3_arready),
     .axi_arid               (),

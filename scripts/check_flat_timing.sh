@@ -12,7 +12,7 @@ for mode in func scan; do
     FLAT_MODE=$mode FLAT_CORNER=$corner timeout "${FLAT_TIMEOUT:-3600}" \
       sta -no_init -no_splash -exit -threads 4 scripts/check_flat_timing.tcl > "$log" 2>&1
     code=$?
-    grep -E '^(PASS|FAIL) ' "$log"
+    grep -E '^(PASS|FAIL|INFO) ' "$log"
     grep -qE '^FAIL ' "$log" && status=1
 
     # A constraint whose object is not found is dropped, and sta goes on
@@ -20,7 +20,9 @@ for mode in func scan; do
       echo "FAIL  $mode $corner sdc        objects not found, see $log"
       status=1
     fi
-    if ! grep -q '^flat timing session done$' "$log" && ! grep -qE '^FAIL ' "$log"; then
+    # A session stops on purpose only after a FAIL line, with exit 1 and no error
+    if ! grep -q '^flat timing session done$' "$log" \
+       && { [ "$code" -ne 1 ] || grep -q '^Error' "$log" || ! grep -qE '^FAIL ' "$log"; }; then
       reason=$(grep -m1 -E '^Error' "$log")
       [ "$code" -eq 124 ] && reason="timed out"
       echo "FAIL  $mode $corner session    stopped early (exit $code) ${reason}, see $log"

@@ -25,3 +25,8 @@ name = ["clk_scan"]
 modes = ["scan"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.030]
+
+# Outline at RTL freeze: 141.696 x 136.080 um, at 53% starting utilization
+[[goal]]
+figure = "die_area_um2"
+max = 19282

@@ -37,11 +37,20 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched by location after placement"
 
+# Forwarded core clock of the AXI port, generated on its pin
+[[timing.clock]]
+name = ["axi_aclk"]
+modes = ["func"]
+period_ns = 0.909
+uncertainty_ns = [0.008, 0.030]
+
+# AXI budgets against axi_aclk, derived from the top's 450 ps
+# (specification, Timing budgets)
 [[timing.port]]
 name = ["axi_*"]
 modes = ["func"]
-input_ns = [0.0, 0.5]
-output_ns = [0.0, 0.5]
+input_ns = [0.02, 0.55]
+output_ns = [0.0, 0.45]
 
 [[timing.port]]
 name = ["xreq_*", "xrsp_*", "bank_req_*", "bank_rsp_*", "ctl_*", "cfg_*", "sts_*", "scan_*", "test_mode", "rst_n"]

@@ -69,3 +69,8 @@ min = 1.9
 figure = "pass2_slots_per_cycle"
 value = "bench_slots / bench_pass2_cycles"
 min = 1.9
+
+# Outline at RTL freeze: 354.240 x 328.320 um, from the slice at 53% starting utilization
+[[goal]]
+figure = "die_area_um2"
+max = 116305

@@ -66,7 +66,7 @@ module asc_tb;
   logic ref_clk = 0;
   logic hclk = 0;
   logic rst_n = 1;
-  logic test_mode = 0;
+  logic test_mode = 1;
   logic scan_en = 0;
   logic [11:0] scan_in = '0;
   logic [11:0] scan_out;
@@ -88,6 +88,7 @@ module asc_tb;
   logic        ahb_rst_done;
   logic        irq;
 
+  logic         aclk    [PORTS];
   logic         arvalid [PORTS];
   logic         arready [PORTS];
   logic [3:0]   arid    [PORTS];
@@ -121,6 +122,7 @@ module asc_tb;
   assign ahb_hready = ahb_hreadyout;
 
 `define ASC_TB_AXI(n) \
+    .axi``n``_aclk (aclk[n]), \
     .axi``n``_arvalid (arvalid[n]), .axi``n``_arready (arready[n]), .axi``n``_arid (arid[n]), \
     .axi``n``_araddr (araddr[n]), .axi``n``_arlen (arlen[n]), .axi``n``_arsize (arsize[n]), \
     .axi``n``_arburst (arburst[n]), .axi``n``_rvalid (rvalid[n]), .axi``n``_rready (rready[n]), \
@@ -211,54 +213,13 @@ module asc_tb;
     end
   end
 
-  // L2 CLOCK
-  // clk_core is not a port, so the L2 model runs on its own clock at the PLL
-  // frequency (ref_clk's in test mode) and acts half a period after each
-  // clk_core edge. The phase is taken from AXI output changes, which happen
-  // only on clk_core edges.
-  logic l2_clk = 0;
-  longint cycle = 0;
-  realtime core_edge = 0.0;
-  realtime bench_edge = -1.0;
-  bit l2_quiet = 1;
-
-  wire [PORTS*134-1:0] axi_outputs = {
-    arvalid[0], araddr[0], arlen[0], rready[0], awvalid[0], awaddr[0], awlen[0],
-    wvalid[0], wlast[0], wstrb[0], bready[0],
-    arvalid[1], araddr[1], arlen[1], rready[1], awvalid[1], awaddr[1], awlen[1],
-    wvalid[1], wlast[1], wstrb[1], bready[1],
-    arvalid[2], araddr[2], arlen[2], rready[2], awvalid[2], awaddr[2], awlen[2],
-    wvalid[2], wlast[2], wstrb[2], bready[2],
-    arvalid[3], araddr[3], arlen[3], rready[3], awvalid[3], awaddr[3], awlen[3],
-    wvalid[3], wlast[3], wstrb[3], bready[3]
-  };
-
-  always @(axi_outputs) begin
-    if (!l2_quiet && $realtime != bench_edge) begin
-      core_edge = $realtime;
-    end
-  end
-
-  initial begin
-    realtime next_edge;
-    wait (clocks_ready);
-    next_edge = core_period / 2.0;
-    core_edge = 0.0;
-    forever begin
-      #(next_edge - $realtime);
-      bench_edge = $realtime;
-      l2_clk = 1;
-      #(core_period / 4.0);
-      l2_clk = 0;
-      next_edge = next_edge + core_period;
-      next_edge = core_edge + ($floor((next_edge - core_edge) / core_period) + 0.5) * core_period;
-
-      // A change of core_period in test mode can leave the new edge behind
-      while (next_edge <= $realtime) begin
-        next_edge = next_edge + core_period;
-      end
-    end
-  end
+  // L2 CLOCKS
+  // Each port's L2 runs on the port's own forwarded clock, axiN_aclk, and acts
+  // on its falling edge: it samples what the slice launched on the rising edge
+  // and answers before the next one, which keeps zero-delay races out. The
+  // forwarded clocks are held off in test mode, where ref_clk clocks the
+  // slices and the L2 side follows it.
+  longint cycle [PORTS] = '{default: 0};
 
   // L2 MEMORY
   bit [255:0] memory [bit [34:0]];
@@ -380,32 +341,36 @@ module asc_tb;
   bit [31:0]  w_strobe_seen [PORTS];
   bit         w_last_seen [PORTS];
 
+  task automatic l2_reset_port(int p);
+    read_queue[p].delete();
+    write_queue[p].delete();
+    response_queue[p].delete();
+    early_beats[p].delete();
+    writes_open[p] = 0;
+    reads_open[p] = 0;
+    read_slots_open[p] = 0;
+    r_hold[p] = 0;
+    b_hold[p] = 0;
+    ar_wait[p] = 0;
+    aw_wait[p] = 0;
+    w_wait[p] = 0;
+    w_in_burst[p] = 0;
+    arready[p] = 0;
+    rvalid[p] = 0;
+    rid[p] = '0;
+    rdata[p] = '0;
+    rresp[p] = '0;
+    rlast[p] = 0;
+    awready[p] = 0;
+    wready[p] = 0;
+    bvalid[p] = 0;
+    bid[p] = '0;
+    bresp[p] = '0;
+  endtask
+
   task automatic l2_reset();
     for (int p = 0; p < PORTS; p++) begin
-      read_queue[p].delete();
-      write_queue[p].delete();
-      response_queue[p].delete();
-      early_beats[p].delete();
-      writes_open[p] = 0;
-      reads_open[p] = 0;
-      read_slots_open[p] = 0;
-      r_hold[p] = 0;
-      b_hold[p] = 0;
-      ar_wait[p] = 0;
-      aw_wait[p] = 0;
-      w_wait[p] = 0;
-      w_in_burst[p] = 0;
-      arready[p] = 0;
-      rvalid[p] = 0;
-      rid[p] = '0;
-      rdata[p] = '0;
-      rresp[p] = '0;
-      rlast[p] = 0;
-      awready[p] = 0;
-      wready[p] = 0;
-      bvalid[p] = 0;
-      bid[p] = '0;
-      bresp[p] = '0;
+      l2_reset_port(p);
     end
   endtask
 
@@ -436,7 +401,7 @@ module asc_tb;
     burst.address = araddr[p];
     burst.beats = arlen[p] + 1;
     burst.sent = 0;
-    burst.ready = cycle + read_latency;
+    burst.ready = cycle[p] + read_latency;
     burst.pass = slots_read[p] < range_end[p] - range_first[p] ? 1 : 2;
     ar_count++;
 
@@ -450,8 +415,8 @@ module asc_tb;
     if ((araddr[p] & 40'hFFF) + 32 * burst.beats > 4096) begin
       fail($sformatf("AR %0d: burst at %h of %0d beats crosses 4 KB", p, araddr[p], burst.beats));
     end
-    if (abort_cycle >= 0 && !ar_wait[p] && cycle > abort_cycle + abort_slack) begin
-      fail($sformatf("AR %0d: new read burst at %h %0d cycles after ABORT", p, araddr[p], cycle - abort_cycle));
+    if (abort_cycle >= 0 && !ar_wait[p] && cycle[p] > abort_cycle + abort_slack) begin
+      fail($sformatf("AR %0d: new read burst at %h %0d cycles after ABORT", p, araddr[p], cycle[p] - abort_cycle));
     end
 
     offset = longint'(araddr[p]) - longint'(src_base);
@@ -474,10 +439,10 @@ module asc_tb;
     slots_read[p] += slots;
 
     if (burst.pass == 1 && first_ar1 < 0) begin
-      first_ar1 = cycle;
+      first_ar1 = cycle[p];
     end
     if (burst.pass == 2 && first_ar2 < 0) begin
-      first_ar2 = cycle;
+      first_ar2 = cycle[p];
     end
 
     reads_open[p]++;
@@ -581,7 +546,7 @@ module asc_tb;
 
     write_queue[p][0].received++;
     if (last) begin
-      response.ready = cycle + 3 + ($urandom % 3);
+      response.ready = cycle[p] + 3 + ($urandom % 3);
       response.error = write_queue[p][0].error;
       response_queue[p].push_back(response);
       void'(write_queue[p].pop_front());
@@ -594,7 +559,7 @@ module asc_tb;
       return;
     end
     rvalid[p] = 0;
-    if (read_queue[p].size() == 0 || cycle < read_queue[p][0].ready || stall(r_gap)) begin
+    if (read_queue[p].size() == 0 || cycle[p] < read_queue[p][0].ready || stall(r_gap)) begin
       return;
     end
     address = read_queue[p][0].address + 32 * read_queue[p][0].sent;
@@ -614,7 +579,7 @@ module asc_tb;
       return;
     end
     bvalid[p] = 0;
-    if (response_queue[p].size() == 0 || cycle < response_queue[p][0].ready || stall(b_stall)) begin
+    if (response_queue[p].size() == 0 || cycle[p] < response_queue[p][0].ready || stall(b_stall)) begin
       return;
     end
     bvalid[p] = 1;
@@ -622,94 +587,191 @@ module asc_tb;
     bresp[p] = response_queue[p][0].error ? 2'b10 : 2'b00;
   endtask
 
-  always @(posedge l2_clk) begin
-    cycle++;
-    for (int p = 0; p < PORTS; p++) begin
-      if (reset_acted && (!rst_n || core_reset_expected)
-          && (arvalid[p] !== 1'b0 || rready[p] !== 1'b0 || awvalid[p] !== 1'b0 || wvalid[p] !== 1'b0
-              || bready[p] !== 1'b0)) begin
-        fail($sformatf("AXI %0d: VALID or READY high while the core is in reset", p));
-      end
-      if (job_lost && rst_n && (arvalid[p] || awvalid[p] || wvalid[p])) begin
-        fail($sformatf("AXI %0d: transfer offered after the job was lost", p));
-      end
-      if (lock_pending && first_active < 0.0
-          && (arvalid[p] || rready[p] || awvalid[p] || wvalid[p] || bready[p])) begin
-        first_active = $realtime;
-      end
+  task automatic l2_cycle(int p);
+    cycle[p]++;
+    if (reset_acted && (!rst_n || core_reset_expected)
+        && (arvalid[p] !== 1'b0 || rready[p] !== 1'b0 || awvalid[p] !== 1'b0 || wvalid[p] !== 1'b0
+            || bready[p] !== 1'b0)) begin
+      fail($sformatf("AXI %0d: VALID or READY high while the core is in reset", p));
+    end
+    if (job_lost && rst_n && (arvalid[p] || awvalid[p] || wvalid[p])) begin
+      fail($sformatf("AXI %0d: transfer offered after the job was lost", p));
+    end
+    if (lock_pending && first_active < 0.0
+        && (arvalid[p] || rready[p] || awvalid[p] || wvalid[p] || bready[p])) begin
+      first_active = $realtime;
     end
 
     if (!reset_acted || !rst_n || l2_frozen) begin
-      l2_reset();
-    end else begin
-      for (int p = 0; p < PORTS; p++) begin
-        // AR
-        if (ar_wait[p] && (!arvalid[p] || araddr[p] != ar_address_seen[p] || arlen[p] != ar_length_seen[p])) begin
-          fail($sformatf("AR %0d: arvalid or payload changed before arready", p));
-        end
-        arready[p] = !stall(ar_stall);
-        if (arvalid[p] && arready[p]) begin
-          accept_read(p);
-        end
-        ar_wait[p] = arvalid[p] && !arready[p];
-        ar_address_seen[p] = araddr[p];
-        ar_length_seen[p] = arlen[p];
+      l2_reset_port(p);
+      return;
+    end
 
-        // R
-        drive_read(p);
-        if (rvalid[p] && rready[p]) begin
-          if (read_queue[p][0].pass == 1) begin
-            last_r1 = cycle;
-          end
-          read_queue[p][0].sent++;
-          if (read_queue[p][0].sent == read_queue[p][0].beats) begin
-            reads_open[p]--;
-            read_slots_open[p] -= read_queue[p][0].beats / 2;
-            void'(read_queue[p].pop_front());
-          end
-        end
-        r_hold[p] = rvalid[p] && !rready[p];
+    // AR
+    if (ar_wait[p] && (!arvalid[p] || araddr[p] != ar_address_seen[p] || arlen[p] != ar_length_seen[p])) begin
+      fail($sformatf("AR %0d: arvalid or payload changed before arready", p));
+    end
+    arready[p] = !stall(ar_stall);
+    if (arvalid[p] && arready[p]) begin
+      accept_read(p);
+    end
+    ar_wait[p] = arvalid[p] && !arready[p];
+    ar_address_seen[p] = araddr[p];
+    ar_length_seen[p] = arlen[p];
 
-        // AW
-        if (aw_wait[p] && (!awvalid[p] || awaddr[p] != aw_address_seen[p] || awlen[p] != aw_length_seen[p])) begin
-          fail($sformatf("AW %0d: awvalid or payload changed before awready", p));
-        end
-        awready[p] = !stall(aw_stall);
-        if (awvalid[p] && awready[p]) begin
-          accept_write_address(p);
-        end
-        aw_wait[p] = awvalid[p] && !awready[p];
-        aw_address_seen[p] = awaddr[p];
-        aw_length_seen[p] = awlen[p];
+    // R
+    drive_read(p);
+    if (rvalid[p] && rready[p]) begin
+      if (read_queue[p][0].pass == 1) begin
+        last_r1 = cycle[p];
+      end
+      read_queue[p][0].sent++;
+      if (read_queue[p][0].sent == read_queue[p][0].beats) begin
+        reads_open[p]--;
+        read_slots_open[p] -= read_queue[p][0].beats / 2;
+        void'(read_queue[p].pop_front());
+      end
+    end
+    r_hold[p] = rvalid[p] && !rready[p];
 
-        // W
-        if (w_wait[p] && (!wvalid[p] || wdata[p] != w_data_seen[p] || wstrb[p] != w_strobe_seen[p]
-                          || wlast[p] != w_last_seen[p])) begin
-          fail($sformatf("W %0d: wvalid or payload changed before wready", p));
-        end
-        if (w_in_burst[p] && !wvalid[p]) begin
-          fail($sformatf("W %0d: gap in the middle of a write burst", p));
-        end
-        wready[p] = !stall(w_stall);
-        if (wvalid[p] && wready[p]) begin
-          accept_write_data(p);
-        end
-        w_wait[p] = wvalid[p] && !wready[p];
-        w_data_seen[p] = wdata[p];
-        w_strobe_seen[p] = wstrb[p];
-        w_last_seen[p] = wlast[p];
+    // AW
+    if (aw_wait[p] && (!awvalid[p] || awaddr[p] != aw_address_seen[p] || awlen[p] != aw_length_seen[p])) begin
+      fail($sformatf("AW %0d: awvalid or payload changed before awready", p));
+    end
+    awready[p] = !stall(aw_stall);
+    if (awvalid[p] && awready[p]) begin
+      accept_write_address(p);
+    end
+    aw_wait[p] = awvalid[p] && !awready[p];
+    aw_address_seen[p] = awaddr[p];
+    aw_length_seen[p] = awlen[p];
 
-        // B
-        drive_response(p);
-        if (bvalid[p] && bready[p]) begin
-          void'(response_queue[p].pop_front());
-          writes_open[p]--;
-          last_b2 = cycle;
-        end
-        b_hold[p] = bvalid[p] && !bready[p];
+    // W
+    if (w_wait[p] && (!wvalid[p] || wdata[p] != w_data_seen[p] || wstrb[p] != w_strobe_seen[p]
+                      || wlast[p] != w_last_seen[p])) begin
+      fail($sformatf("W %0d: wvalid or payload changed before wready", p));
+    end
+    if (w_in_burst[p] && !wvalid[p]) begin
+      fail($sformatf("W %0d: gap in the middle of a write burst", p));
+    end
+    wready[p] = !stall(w_stall);
+    if (wvalid[p] && wready[p]) begin
+      accept_write_data(p);
+    end
+    w_wait[p] = wvalid[p] && !wready[p];
+    w_data_seen[p] = wdata[p];
+    w_strobe_seen[p] = wstrb[p];
+    w_last_seen[p] = wlast[p];
+
+    // B
+    drive_response(p);
+    if (bvalid[p] && bready[p]) begin
+      void'(response_queue[p].pop_front());
+      writes_open[p]--;
+      last_b2 = cycle[p];
+    end
+    b_hold[p] = bvalid[p] && !bready[p];
+  endtask
+
+  for (genvar p = 0; p < PORTS; p++) begin : l2_port
+    always @(negedge aclk[p]) begin
+      if (!test_mode) begin
+        l2_cycle(p);
+      end
+    end
+
+    always @(negedge ref_clk) begin
+      if (test_mode) begin
+        l2_cycle(p);
       end
     end
   end
+
+  // L2 RESET
+  // L2 takes rst_n asynchronously, since its clock stops with the core's
+  // reset. A job lost to a lock loss holds it in reset as well.
+  realtime l2_reset_time = -1.0;
+
+  always @(negedge rst_n or posedge l2_frozen) begin
+    l2_reset();
+    l2_reset_time = $realtime;
+  end
+
+  // FORWARDED CLOCK CHECKS
+  // No axiN_aclk edge while test_mode is high or the slice is in reset. The
+  // slice's reset is rst_n and the lock registered on ref_clk: it falls with
+  // rst_n or at the first ref_clk edge after LOCK falls, and rises only at a
+  // ref_clk edge. The gate enable trails the synchronized reset by one core
+  // edge, so a restart comes at the fourth core edge after that ref_clk edge,
+  // three core periods or more after it; an edge leaking through an enable
+  // left set comes sooner. The 2 ps allow for the PLL model's rounding.
+  realtime ref_rise = -1.0;
+  realtime lock_fall = -1.0;
+  realtime lock_reset = -1.0;
+  realtime aclk_rise [PORTS] = '{default: -1.0};
+  realtime restart [PORTS] = '{default: -1.0};
+  int unlocked_edges [PORTS] = '{default: 0};
+  realtime unlocked_last [PORTS] = '{default: -1.0};
+
+  always @(posedge ref_clk) begin
+    ref_rise = $realtime;
+    if (lock_fall >= 0.0 && lock_reset < 0.0) begin
+      lock_reset = $realtime;
+    end
+  end
+
+  task automatic check_aclk_rise(int p);
+    if (test_mode !== 1'b0) begin
+      fail($sformatf("axi%0d_aclk rose with test_mode high", p));
+    end else if (rst_n !== 1'b1) begin
+      fail($sformatf("axi%0d_aclk rose with rst_n low", p));
+    end else if (lock_reset >= 0.0 && $realtime > lock_reset) begin
+      fail($sformatf("axi%0d_aclk rose %0.3f ns after the ref_clk edge that took the lock loss into the core reset",
+                     p, $realtime - lock_reset));
+    end else if (aclk_rise[p] < 0.0 || $realtime - aclk_rise[p] > 1.5 * core_period) begin
+      if ($realtime - ref_rise < 3.0 * core_period - 0.002) begin
+        fail($sformatf("axi%0d_aclk restarted %0.3f ns after a ref_clk edge, before the fourth core edge", p,
+                       $realtime - ref_rise));
+      end
+      if (restart[p] < 0.0) begin
+        restart[p] = $realtime;
+      end
+    end
+    if (lock_fall >= 0.0) begin
+      unlocked_edges[p]++;
+      unlocked_last[p] = $realtime;
+    end
+    aclk_rise[p] = $realtime;
+  endtask
+
+  for (genvar p = 0; p < PORTS; p++) begin : aclk_check
+    always @(posedge aclk[p]) begin
+      check_aclk_rise(p);
+    end
+  end
+
+  // LOCK LOSS
+  // LOCK falls in the time step that the PLL model is pulled out of lock. By
+  // default its output stops there too; unlocked_ns keeps it running,
+  // unlocked, for that long.
+  task automatic drop_lock(realtime unlocked_ns = 0.0);
+    cluster_pll_pkg::unlocked_run_ns = unlocked_ns;
+    lock_fall = $realtime;
+    lock_reset = -1.0;
+    for (int p = 0; p < PORTS; p++) begin
+      unlocked_edges[p] = 0;
+      unlocked_last[p] = -1.0;
+      restart[p] = -1.0;
+    end
+    cluster_pll_pkg::force_unlock = 1;
+  endtask
+
+  task automatic restore_lock();
+    cluster_pll_pkg::force_unlock = 0;
+    cluster_pll_pkg::unlocked_run_ns = 0.0;
+    lock_fall = -1.0;
+    lock_reset = -1.0;
+  endtask
 
   // AHB-LITE MANAGER
   // Transfers are driven on the falling edge of hclk and the response is read
@@ -1185,14 +1247,30 @@ module asc_tb;
     lock_pending = 0;
   endtask
 
+  // rst_n rises with the forwarded clocks stopped; the ref_clk phase is as
+  // good as any
   task automatic release_rst_n();
-    @(posedge l2_clk);
+    @(negedge ref_clk);
     lock_pending = 1;
     first_active = -1.0;
-    #0.1 rst_n = 1;
+    rst_n = 1;
     wait_rst_done();
     wait_lock();
-    l2_quiet = 0;
+  endtask
+
+  // Returns 100 ps after the next L2 action of port 0, between L2's edges and
+  // the core's. A stopped forwarded clock fails here rather than at the
+  // watchdog.
+  task automatic after_l2_edge();
+    fork : edge_or_limit
+      @(negedge aclk[0]);
+      begin
+        #(40.0 * core_period);
+        fail("axi0_aclk stopped where the bench needs it running");
+      end
+    join_any
+    disable edge_or_limit;
+    #0.1;
   endtask
 
   task automatic wait_rst_done();
@@ -1209,10 +1287,15 @@ module asc_tb;
   endtask
 
   // The reset starts high so that its falling edge reaches the asynchronous
-  // reset synchronizers whatever their starting state.
+  // reset synchronizers whatever their starting state. test_mode starts high
+  // for the same reason: the slices' reset is also held by the lock register,
+  // and a start at 0 there would leave them no edge, so a flop cleared by it,
+  // such as the forwarded clock's gate enable, would keep its starting value
+  // in simulation until a clock edge. test_mode falls while rst_n is low, as
+  // the clock muxes require.
   task automatic power_on();
-    l2_quiet = 1;
     #1.0 rst_n = 0;
+    #0.5 test_mode = 0;
     repeat (2) @(posedge hclk);
     reset_acted = 1;
     repeat (3) @(posedge ref_clk);
@@ -1223,6 +1306,31 @@ module asc_tb;
   always @(negedge hclk) begin
     if (reset_acted && ahb_rst_done === 1'b0 && ahb_hreadyout !== 1'b0) begin
       fail("ahb_hreadyout high while ahb_rst_done is low");
+    end
+  end
+
+  // Checks the AXI ports while the core is in reset, on hclk because the
+  // forwarded clocks stop then. A fall of rst_n in the same time step is left
+  // to the next edge, when the outputs it gates have settled.
+  realtime rst_n_fall = -1.0;
+  realtime rst_n_rise = -1.0;
+
+  always @(negedge rst_n) begin
+    rst_n_fall = $realtime;
+  end
+
+  always @(posedge rst_n) begin
+    rst_n_rise = $realtime;
+  end
+
+  always @(negedge hclk) begin
+    if (reset_acted && ((rst_n === 1'b0 && $realtime > rst_n_fall) || core_reset_expected)) begin
+      for (int p = 0; p < PORTS; p++) begin
+        if (arvalid[p] !== 1'b0 || rready[p] !== 1'b0 || awvalid[p] !== 1'b0 || wvalid[p] !== 1'b0
+            || bready[p] !== 1'b0) begin
+          fail($sformatf("AXI %0d: VALID or READY high while the core is in reset", p));
+        end
+      end
     end
   end
 
@@ -1431,7 +1539,7 @@ module asc_tb;
     start_job();
     wait (slots_read[0] >= 300);
     ahb_write(CTRL, ABORT);
-    abort_cycle = cycle;
+    abort_cycle = cycle[0];
     wait_job_end(status);
     if ((status & JOB_BITS) != (DONE | ABORTED)) begin
       fail($sformatf("STATUS %h after an abort in pass one, expected DONE and ABORTED", status));
@@ -1455,7 +1563,7 @@ module asc_tb;
     start_job();
     wait (slots_read[2] >= 1024 + 200);
     ahb_write(CTRL, ABORT);
-    abort_cycle = cycle;
+    abort_cycle = cycle[0];
     wait_job_end(status);
     if ((status & JOB_BITS) != (DONE | ABORTED)) begin
       fail($sformatf("STATUS %h after an abort in pass two, expected DONE and ABORTED", status));
@@ -1509,7 +1617,7 @@ module asc_tb;
       fail("ahb_rst_done high during ahb_hresetn");
     end
     ahb_hresetn = 1;
-    abort_cycle = cycle;
+    abort_cycle = cycle[0];
     wait_rst_done();
 
     // First cycle after the reset: a write that must take effect
@@ -1557,19 +1665,22 @@ module asc_tb;
 
   task automatic test_reset_core();
     bit [31:0] status;
+    realtime lock_lost;
 
-    // Lock loss in mid-traffic
+    // Lock loss in mid-traffic. The PLL's output stops with LOCK, a reference
+    // period before the core reset reaches the gate enable, so the enable is
+    // cleared with no clock running.
     ahb_write(IRQ_ENABLE, 32'h2);
     load_case("workload");
     configure();
     start_job();
     wait (slots_read[3] >= 1024 + 300);
-    @(posedge l2_clk);
-    l2_quiet = 1;
+    @(posedge ref_clk);
+    #0.5;
     l2_frozen = 1;
-    cluster_pll_pkg::force_unlock = 1;
+    drop_lock();
     lost_lock_checks();
-    cluster_pll_pkg::force_unlock = 0;
+    restore_lock();
     core_back_checks();
     recover_with_rst_n();
 
@@ -1579,13 +1690,75 @@ module asc_tb;
     configure();
     start_job();
     wait (slots_read[0] >= 1000 + 100);
-    l2_quiet = 1;
     l2_frozen = 1;
     ahb_write(PLL_CTRL, PLL_RESET_VALUE & ~32'h1);
     lost_lock_checks();
     ahb_write(PLL_CTRL, PLL_RESET_VALUE);
     core_back_checks();
     recover_with_rst_n();
+
+    // Lock loss with the PLL's output running on, unlocked, for six reference
+    // periods: the forwarded clocks stop at the ref_clk edge that registers
+    // the loss
+    ahb_write(IRQ_ENABLE, 32'h2);
+    load_case("workload");
+    configure();
+    start_job();
+    wait (slots_read[2] >= 1024 + 200);
+    @(posedge ref_clk);
+    #0.5;
+    l2_frozen = 1;
+    drop_lock(6.0 * ref_period);
+    lost_lock_checks();
+    unlocked_edge_checks();
+    restore_lock();
+    core_back_checks();
+    recover_with_rst_n();
+
+    // Lock loss, then rst_n while the PLL is still out of lock, and lock back
+    // with rst_n low. The gate enable holds 1 when the clock stops and meets
+    // its clear with no clock, as it does at power-up; the PLL then runs with
+    // the slices held in reset by rst_n. L2 is reset with its clock stopped
+    // and sees no edge before rst_n has risen.
+    load_case("odd_n4000");
+    configure();
+    start_job();
+    wait (slots_read[1] >= 1000 + 100);
+    @(posedge ref_clk);
+    #0.5;
+    lock_lost = $realtime;
+    drop_lock();
+    repeat (4) @(posedge ref_clk);
+    #0.5 rst_n = 0;
+    repeat (3) @(posedge ref_clk);
+    #0.5 restore_lock();
+    repeat (24) @(posedge ref_clk);
+    release_rst_n();
+    for (int p = 0; p < PORTS; p++) begin
+      if (restart[p] < 0.0) begin
+        fail($sformatf("axi%0d_aclk did not stop and restart across the lock loss and rst_n", p));
+      end else if (l2_reset_time < lock_lost || restart[p] <= rst_n_rise) begin
+        fail($sformatf("axi%0d_aclk restarted at %0.1f ns; L2 was reset at %0.1f ns and rst_n rose at %0.1f ns",
+                       p, restart[p], l2_reset_time, rst_n_rise));
+      end
+    end
+    expect_register(STATUS, LOCK, 32'h3FF);
+    run_case("odd_n100");
+    clear_done();
+  endtask
+
+  // Edges of the unlocked clock that reached L2 before the gate closed
+  task automatic unlocked_edge_checks();
+    for (int p = 0; p < PORTS; p++) begin
+      if (unlocked_edges[p] == 0) begin
+        fail($sformatf("axi%0d_aclk: no unlocked edge after LOCK fell, with the PLL's output running on", p));
+      end else if (unlocked_last[p] - lock_fall > 3.0 * ref_period) begin
+        fail($sformatf("axi%0d_aclk: %0d unlocked edges, the last %0.3f ns after LOCK fell, beyond three reference periods",
+                       p, unlocked_edges[p], unlocked_last[p] - lock_fall));
+      end
+      $display("lock loss: axi%0d_aclk gave %0d unlocked edges, the last %0.3f ns after LOCK fell", p,
+               unlocked_edges[p], unlocked_last[p] - lock_fall);
+    end
   endtask
 
   // Core in reset: LOCK_LOST with irq, BUSY falls, START and configuration refused
@@ -1665,8 +1838,8 @@ module asc_tb;
 
   // L2 transfers were lost, so rst_n resets both sides before the next job
   task automatic recover_with_rst_n();
-    @(posedge l2_clk);
-    #0.1 rst_n = 0;
+    after_l2_edge();
+    rst_n = 0;
     job_lost = 0;
     repeat (3) @(posedge ref_clk);
     l2_frozen = 0;
@@ -1684,19 +1857,17 @@ module asc_tb;
     configure();
     start_job();
     wait (aw_count >= 50);
-    @(posedge l2_clk);
-    l2_quiet = 1;
-    #0.1 rst_n = 0;
-    @(posedge l2_clk);
+    after_l2_edge();
+    rst_n = 0;
     hclk_wait(2);
     if (ahb_rst_done !== 1'b0) begin
       fail("ahb_rst_done high while rst_n is low");
     end
     repeat (4) @(posedge ref_clk);
-    @(posedge l2_clk);
+    @(negedge ref_clk);
     lock_pending = 1;
     first_active = -1.0;
-    #0.1 rst_n = 1;
+    rst_n = 1;
 
     // An AHB write in the first cycle with ahb_rst_done high must take effect
     wait_rst_done();
@@ -1708,7 +1879,6 @@ module asc_tb;
       fail($sformatf("IRQ_ENABLE written in the first cycle after rst_n reads %h", ahb_ops[1].read_data));
     end
     wait_lock();
-    l2_quiet = 0;
     expect_register(STATUS, LOCK, 32'h3FF);
     run_case("odd_n3");
     if (irq !== 1'b1) begin
@@ -1871,14 +2041,13 @@ module asc_tb;
   // mode, clocked by ref_clk. test_mode changes only while rst_n is low,
   // because the clock muxes are plain AND-OR cells and glitch on a change.
   task automatic scan_capture_checks();
-    l2_quiet = 1;
-    @(posedge l2_clk);
-    #0.1 rst_n = 0;
+    after_l2_edge();
+    rst_n = 0;
     hclk_wait(4);
     test_mode = 1;
     ahb_on_ref_clk = 1;
     repeat (2) @(negedge ref_clk);
-    rst_n = 1;
+    #0.1 rst_n = 1;
 
     wait_rst_done();
     ahb_ops.delete();
@@ -1896,7 +2065,7 @@ module asc_tb;
 
     // Back to function through rst_n
     @(negedge ref_clk);
-    rst_n = 0;
+    #0.1 rst_n = 0;
     repeat (2) @(negedge ref_clk);
     test_mode = 0;
     ahb_on_ref_clk = 0;
@@ -1913,20 +2082,14 @@ module asc_tb;
   task automatic capture_reset_checks();
     bit [31:0] status;
     int guard;
-    realtime pll_edge;
 
     // Read traffic on ref_clk
-    pll_edge = core_edge;
-    core_period = ref_period;
-    @(posedge ref_clk);
-    core_edge = $realtime;
-    l2_quiet = 0;
     load_case("odd_n100");
     configure();
     start_job();
     guard = 0;
     do begin
-      @(posedge l2_clk);
+      @(negedge ref_clk);
       #1.0;
       guard++;
     end while (!(rvalid[0] && rready[0]) && guard < 2000);
@@ -1936,7 +2099,6 @@ module asc_tb;
 
     // One edge of reset
     @(posedge ref_clk);
-    l2_quiet = 1;
     #1.0 rst_n = 0;
     @(posedge ref_clk);
     #1.0 rst_n = 1;
@@ -1945,21 +2107,12 @@ module asc_tb;
     expect_register(STATUS, LOCK, 32'h3FF);
 
     // The next job, which takes about 3 us on ref_clk
-    @(posedge ref_clk);
-    core_edge = $realtime;
-    l2_quiet = 0;
     load_case("odd_n100");
     configure();
     start_job();
     wait_job_end(status, 20);
     check_job(status);
     clear_done();
-
-    // Back to the PLL's phase. On ref_clk the L2 edges fall on its falling
-    // edges, where the bench drives rst_n.
-    l2_quiet = 1;
-    core_period = ref_period / 11.0;
-    core_edge = pll_edge;
   endtask
 
   // MAIN

@@ -367,3 +367,189 @@ proc relocate_leaf_buffers {block limit} {
   }
   return $moved
 }
+
+# CLOCK GATE SIZES
+# Synthesis maps every gate to ICGx1. At SS an ICGx1 took 151 ps to drive
+# an SRAM's clock pin (25 fF), and the banks and ring buffers were the
+# slice's latest sinks by 40 ps. Gates in front of a macro become ICGx5
+# (about 45 ps there), the others ICGx4, which drive their registers
+# directly (the tree builds no subtree below a gate).
+proc size_clock_gates {block} {
+  set db [ord::get_db]
+  set macro_gate [$db findMaster ICGx5_ASAP7_75t_L]
+  set register_gate [$db findMaster ICGx4_ASAP7_75t_L]
+  set sized 0
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne "ICGx1_ASAP7_75t_L"} {
+      continue
+    }
+    set master $register_gate
+    foreach iterm [[[$inst findITerm GCLK] getNet] getITerms] {
+      if {[$iterm isInputSignal] && [[[$iterm getInst] getMaster] isBlock]} {
+        set master $macro_gate
+      }
+    }
+    $inst swapMaster $master
+    incr sized
+  }
+  return $sized
+}
+
+# FORWARDED CLOCK TAP
+# axi_aclk must lead the mean clock arrival of the AXI port registers by
+# the top's clock buffer and wire, so that the top's port axiN_aclk meets
+# that mean. The gate is kept off the tree while it is built; its clock
+# input is then joined to the latest tree net that leaves room for the gate,
+# the port buffer and the wire, nearest first, and delay buffers make up the
+# rest. Arrivals are the late ones at SS.
+
+proc late_arrival {pin} {
+  set late [get_property $pin arrival_max_rise]
+  if {$late eq ""} {
+    error "cts: no clock arrival at [get_full_name $pin]"
+  }
+  return $late
+}
+
+# Registers within a few cells of a port, walked in the database
+proc port_registers {net input depth} {
+  set found {}
+  foreach iterm [$net getITerms] {
+    if {$input != [$iterm isInputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    if {[$inst findITerm CLK] ne "NULL" && ![string match ICG* [[$inst getMaster] getName]]} {
+      lappend found $inst
+    } elseif {$depth > 0 && ![[$inst getMaster] isBlock]} {
+      foreach next [$inst getITerms] {
+        if {[$next isSpecial] || [$next getNet] eq "NULL" || [$next isInputSignal] == $input} {
+          continue
+        }
+        lappend found {*}[port_registers [$next getNet] $input [expr {$depth - 1}]]
+      }
+    }
+  }
+  return $found
+}
+
+proc axi_register_clock_pins {} {
+  set block [ord::get_db_block]
+  set insts {}
+  foreach bterm [$block getBTerms] {
+    set name [$bterm getName]
+    if {![string match axi_* $name] || $name eq "axi_aclk" || [$bterm getNet] eq "NULL"} {
+      continue
+    }
+    lappend insts {*}[port_registers [$bterm getNet] [expr {[$bterm getIoType] eq "INPUT"}] 3]
+  }
+  set names {}
+  foreach inst $insts {
+    dict set names [$inst getName] 1
+  }
+  set pins {}
+  foreach pin [sta::all_registers -clock_pins] {
+    if {[dict exists $names [[sta::sta_to_db_inst [$pin instance]] getName]]} {
+      lappend pins $pin
+    }
+  }
+  if {[llength $pins] < 100} {
+    error "cts: only [llength $pins] AXI port registers found"
+  }
+  return $pins
+}
+
+# At the port buffer's output: the port itself carries no arrival
+proc forwarded_arrival {} {
+  set net [[ord::get_db_block] findNet axi_aclk]
+  if {$net eq "NULL"} {
+    set net [[[ord::get_db_block] findBTerm axi_aclk] getNet]
+  }
+  set driver [[$net getFirstOutput] getInst]
+  return [late_arrival [get_pins [$driver getName]/Y]]
+}
+
+proc tap_forwarded_clock {block gate_input target path_estimate} {
+  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+  lassign [[$gate_input getInst] getLocation] gx gy
+  set best ""
+  set best_score -1e9
+  foreach inst [$block getInsts] {
+    if {![regexp {^(clkbuf|clktrim)} [$inst getName]]} {
+      continue
+    }
+    set net [clock_output $inst]
+    if {$net eq "NULL"} {
+      continue
+    }
+    set arrival [late_arrival [get_pins [$inst getName]/Y]]
+    lassign [$inst getLocation] x y
+    set distance [expr {(abs($x - $gx) + abs($y - $gy)) / double($dbu)}]
+    # About 0.4 ps an um of clock wire at SS
+    set expected [expr {$arrival + $path_estimate + 0.4 * $distance}]
+    if {$expected > $target} {
+      continue
+    }
+    set score [expr {$expected - 0.2 * $distance}]
+    if {$score > $best_score} {
+      set best_score $score
+      set best $net
+    }
+  }
+  if {$best eq ""} {
+    error "cts: no tree net leaves room for the forwarded clock (target $target ps)"
+  }
+  $gate_input connect $best
+  return [$best getName]
+}
+
+# CLOCK CELLS AWAY FROM ROW ENDS
+# A row's M1 and M2 rails end at a macro's halo and are fed from one side
+# only. In the second routed slice the worst static drop (0.427% on VDD,
+# at most 0.4%) sat on a leaf clock buffer 0.4 um from such a row end, and
+# the next worst on delay buffers beside an east bank. Tree buffers and
+# clock gates closer than limit um to a row end are moved inward to that
+# distance; the legalizer then finds them a site.
+proc clear_row_ends {block limit} {
+  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+  set reach [expr {round($limit * $dbu)}]
+  set ends {}
+  foreach inst [$block getInsts] {
+    if {[string match PHY_EDGE_ROW_* [$inst getName]]} {
+      set box [$inst getBBox]
+      dict lappend ends [$box yMin] [list [$box xMin] [$box xMax]]
+    }
+  }
+  set moved 0
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![regexp {^(clkbuf|clktrim)} $name] && ![string match ICG* [[$inst getMaster] getName]]} {
+      continue
+    }
+    set box [$inst getBBox]
+    if {![dict exists $ends [$box yMin]]} {
+      continue
+    }
+    set shift 0
+    foreach end [dict get $ends [$box yMin]] {
+      lassign $end x0 x1
+      if {$x0 >= [$box xMax]} {
+        set gap [expr {$x0 - [$box xMax]}]
+        if {$gap < $reach} {
+          set shift [expr {$gap - $reach}]
+        }
+      } elseif {$x1 <= [$box xMin]} {
+        set gap [expr {[$box xMin] - $x1}]
+        if {$gap < $reach} {
+          set shift [expr {$reach - $gap}]
+        }
+      }
+    }
+    if {$shift != 0} {
+      $inst setLocation [expr {[$box xMin] + $shift}] [$box yMin]
+      $inst setPlacementStatus PLACED
+      incr moved
+    }
+  }
+  return $moved
+}

@@ -9,8 +9,33 @@ set block [ord::get_db_block]
 set failures {}
 
 # CLOCK GATES
-# Gates with more than 64 loads are cloned (clock_tree.tcl)
-lassign [clone_clock_gates $block 64] gates_split gate_clones
+# Gates with more than 16 loads are cloned and every gate is sized
+# (clock_tree.tcl). Each gate then drives its registers itself: with a
+# subtree of three levels below each gate, as the builder made them, the
+# gated registers were the latest by about 100 ps, and the trim lifted the
+# whole slice to them.
+lassign [clone_clock_gates $block 16] gates_split gate_clones
+set gates_sized [size_clock_gates $block]
+
+# FORWARDED CLOCK GATE
+# Beside its port buffer at the west edge, and off the tree while it is
+# built: its tap is chosen below
+set aclk_gate [$block findInst u_aclk_gate/u_cell]
+set aclk_input [$aclk_gate findITerm CLK]
+set aclk_buffer ""
+foreach iterm [[[$block findBTerm axi_aclk] getNet] getITerms] {
+  if {[$iterm isOutputSignal]} {
+    set aclk_buffer [$iterm getInst]
+  }
+}
+if {$aclk_gate eq "NULL" || $aclk_buffer eq ""} {
+  error "cts: forwarded clock gate or port buffer not found"
+}
+$aclk_buffer swapMaster [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
+lassign [$aclk_buffer getLocation] x y
+$aclk_gate setLocation [expr {$x + 2000}] $y
+$aclk_gate setPlacementStatus PLACED
+$aclk_input disconnect
 detailed_placement
 
 # CLOCK TREE
@@ -22,6 +47,7 @@ detailed_placement
 # global router gave it up one net at a time, for half an hour.
 repair_clock_inverters
 clock_tree_synthesis \
+  -clk_nets clk \
   -root_buf BUFx12_ASAP7_75t_SL \
   -buf_list {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL} \
   -sink_clustering_enable \
@@ -66,6 +92,45 @@ set latency_trimmed [list [latency_quantile $latencies 0.0] [latency_quantile $l
   [latency_quantile $latencies 0.5] [latency_quantile $latencies 0.99] [latency_quantile $latencies 1.0]]
 set sorted [lsort -real -stride 2 -index 1 $latencies]
 set latest [lrange $sorted end-19 end]
+
+# FORWARDED CLOCK TAP (clock_tree.tcl)
+# The top's buffer and wire ahead of axiN_aclk take about 50 ps at SS, so
+# the slice's pin leads its AXI port registers by that much. A tap that
+# came out late is chosen again with the measured path; delay buffers at
+# the gate's clock input then make up what is lacking.
+set aclk_lead 50.0
+set axi_pins [axi_register_clock_pins]
+set axi_arrivals [lmap pin $axi_pins {late_arrival $pin}]
+set axi_mean [expr {[tcl::mathfunc::sum {*}$axi_arrivals] / [llength $axi_arrivals]}]
+set aclk_target [expr {$axi_mean - $aclk_lead}]
+set aclk_estimate 45.0
+foreach pass {1 2 3} {
+  set aclk_tap [tap_forwarded_clock $block $aclk_input $aclk_target $aclk_estimate]
+  read_sdc $sdc_file
+  estimate_parasitics -placement
+  set tap_driver [[[$block findNet $aclk_tap] getFirstOutput] getInst]
+  set tap_arrival [late_arrival [get_pins [$tap_driver getName]/Y]]
+  set aclk_arrival [forwarded_arrival]
+  if {$aclk_arrival <= $aclk_target + 12.5} {
+    break
+  }
+  set aclk_estimate [expr {$aclk_arrival - $tap_arrival}]
+  $aclk_input disconnect
+}
+set aclk_padding 0
+foreach pass {1 2} {
+  set count [expr {int(floor(($aclk_target - [forwarded_arrival]) / 25.0 + 0.5))}]
+  if {$count > 0} {
+    insert_delay $aclk_input BUFx4_ASAP7_75t_L $count
+    incr aclk_padding $count
+  }
+  detailed_placement
+  estimate_parasitics -placement
+}
+set aclk_arrival [forwarded_arrival]
+
+# ROW ENDS (clock_tree.tcl)
+set row_end_moves [clear_row_ends $block 2.7]
 
 # SCAN CHAINS BY CLOCK LEAF (clock_tree.tcl)
 lassign [restitch_chains $block] scan_links scan_links_shared
@@ -132,7 +197,7 @@ foreach inst [$block getInsts] {
     incr holds
   }
 }
-lappend lines [format "clock gates cloned        %d into %d more" $gates_split $gate_clones]
+lappend lines [format "clock gates cloned        %d into %d more, %d sized" $gates_split $gate_clones $gates_sized]
 lappend lines [format "gate roots without NDR    %d" $ndr_dropped]
 lappend lines [format "leaf buffers moved        %d, to their registers' centre" $leaves_moved]
 lappend lines [format "latency as built          min %.1f, median %.1f, max %.1f ps (SS)" {*}$latency_built]
@@ -142,6 +207,10 @@ lappend lines [format "latency trimmed           min %.1f, 1%% %.1f, median %.1f
 foreach {name latency} $latest {
   lappend lines [format "  late  %-50s %.1f" $name $latency]
 }
+lappend lines [format "clock cells off row ends  %d" $row_end_moves]
+lappend lines [format "AXI port registers        %d, mean clock arrival %.1f ps (SS)" [llength $axi_pins] $axi_mean]
+lappend lines [format "axi_aclk                  tap %s (%.1f ps), %d delay buffers, %.1f ps at the pin (target %.1f, lead %.1f)" \
+  $aclk_tap $tap_arrival $aclk_padding $aclk_arrival $aclk_target [expr {$axi_mean - $aclk_arrival}]]
 lappend lines [format "scan links                %d, %d within one clock leaf" $scan_links $scan_links_shared]
 lappend lines [format "clock buffers             %d" $buffers]
 lappend lines [format "hold buffers              %d" $holds]

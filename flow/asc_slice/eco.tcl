@@ -68,21 +68,37 @@ if {$timing_work} {
   # flow, and repair_design passes over constant nets, which left the scan
   # enable and select nets of the node packer at 0.39 ns of slew in the first
   # sign-off: the case is lifted for this step.
+  # A 10% slew margin: a 56 um net from the node packer's rotator to eight
+  # word registers was left at 0.358 ns at SS (at most 0.32) without one.
+  # Splitting long nets instead (-max_wire_length 40, at the tree and global
+  # route) strung a dozen buffers on the rewriter's phase path, which then
+  # missed setup by 177 ps.
   unset_case_analysis [get_ports test_mode]
-  repair_design
+  repair_design -slew_margin 10
   set_case_analysis 0 [get_ports test_mode]
 
   # Removal on the reset synchronizer. In scan mode rst_n resets its two
   # flops directly, and in the first sign-off it arrived 33.6 ps too early at
   # SS against their late clock. The flow's func mode has no such check, so
   # two delay cells go ahead of their reset pins, leaving 0.88 ns of recovery.
-  set reset_pins [get_pins -of_objects [get_cells u_reset_sync/*] -filter "direction == input && name == RESETN"]
-  if {[llength $reset_pins] != 2} {
-    error "eco: expected the two reset pins of u_reset_sync, found [llength $reset_pins]"
+  # The forwarded clock's enable flop is a third stage of the synchronizer.
+  set reset_pins [concat \
+    [get_pins -of_objects [get_cells u_reset_sync/*] -filter "direction == input && name == RESETN"] \
+    [get_pins -of_objects [get_cells aclk_enable*] -filter "direction == input && name == RESETN"]]
+  if {[llength $reset_pins] != 3} {
+    error "eco: expected the reset pins of u_reset_sync and aclk_enable, found [llength $reset_pins]"
   }
-  foreach stage {1 2} {
-    insert_buffer -net [get_nets -of_objects [lindex $reset_pins 0]] -load_pins $reset_pins \
-      -buffer_cell HB4xp67_ASAP7_75t_L -buffer_name eco_reset_delay$stage -net_name eco_reset_delay$stage
+  set reset_nets {}
+  foreach pin $reset_pins {
+    dict lappend reset_nets [get_full_name [get_nets -of_objects $pin]] $pin
+  }
+  set serial 0
+  dict for {net pins} $reset_nets {
+    foreach stage {1 2} {
+      incr serial
+      insert_buffer -net [get_nets -of_objects [lindex $pins 0]] -load_pins $pins \
+        -buffer_cell HB4xp67_ASAP7_75t_L -buffer_name eco_reset_delay$serial -net_name eco_reset_delay$serial
+    }
   }
 
   # 15 ps of setup and 8 ps of hold margin for the change between this

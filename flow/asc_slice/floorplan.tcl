@@ -181,6 +181,14 @@ for {set pass 0} {$pass < 4} {incr pass} {
   set die_width [expr {$core_width + 2 * $margin}]
 }
 set die_width [snap $die_width $x_grid]
+# The outline was frozen with the RTL: 141.696 x 136.080 um, the first
+# synthesis at 53% utilization. The top's outline, its floorplan and the
+# specification's die-area goal rest on it, so later netlists keep it; the
+# report gives the outline that the netlist alone would ask for.
+set sized_outline [list $die_width $die_height]
+set die_width 141.696
+set die_height 136.080
+set core_height [expr {$die_height - 2 * $margin}]
 set core_width [expr {$die_width - 2 * $margin}]
 set blocked [blocked_area $die_width $die_height]
 set free_area [expr {$core_width * $core_height - $blocked}]
@@ -258,11 +266,14 @@ proc bank_ports {index} {
   return [lsort -dictionary $names]
 }
 
-# West edge south to north: R, AR, B, AW, W
+# West edge south to north: R, AR, B, the forwarded clock, AW, W. The
+# clock sits in the middle of the AXI pins, so that its top-level buffer and
+# wire match those of the data in each of the four placements.
 set west_groups [list \
   [ports {axi_r*}] \
   [ports {axi_ar*}] \
   [ports {axi_b*}] \
+  [ports {axi_aclk}] \
   [ports {axi_aw*}] \
   [ports {axi_w*}]]
 
@@ -323,7 +334,7 @@ write_report floorplan [list \
   [format "synthesized cells         %d" $cell_count] \
   [format "synthesized cell area     %.1f um2" $cell_area] \
   [format "macros                    %d, %.1f um2 with %.1f um halos" [llength $macros] $macro_area $halo] \
-  [format "die                       %.3f x %.3f um" $die_width $die_height] \
+  [format "die                       %.3f x %.3f um (frozen; the netlist alone asks for %.3f x %.3f)" $die_width $die_height {*}$sized_outline] \
   [format "core                      %.3f x %.3f um" $core_width $core_height] \
   [format "blocked by macros, halos  %.1f um2" $blocked] \
   [format "free core area            %.1f um2" $free_area] \

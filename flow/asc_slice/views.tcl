@@ -40,15 +40,72 @@ if {$stage eq "final"} {
   estimate_parasitics -global_routing
 }
 set tag [dict get $corner_tag $view]
-write_timing_model -library_name asc_slice_$tag -cell_name asc_slice $view_dir/asc_slice_$tag.lib
+set lib_file $view_dir/asc_slice_$tag.lib
+write_timing_model -library_name asc_slice_$tag -cell_name asc_slice $lib_file
+
+# FORWARDED CLOCK ARC
+# write_timing_model gives axi_aclk clock-to-output arcs, as for a register,
+# so the top could not carry clk_core through the slice to its axiN_aclk
+# ports. The pin's timing is replaced by one combinational arc from clk,
+# with the delay and slew measured at the port buffer's output.
+source [file join [file dirname [info script]] clock_tree.tcl]
+set aclk_net [[ord::get_db_block] findNet axi_aclk]
+if {$aclk_net eq "NULL"} {
+  error "views: no axi_aclk net"
+}
+set aclk_pin [get_pins [[[$aclk_net getFirstOutput] getInst] getName]/Y]
+# The fall arrival counts from the clock's falling edge
+set fall_edge [expr {[get_property [get_clocks clk_core] period] / 2.0}]
+set arc {}
+foreach {group property offset} [list cell_rise arrival_max_rise 0 cell_fall arrival_max_fall $fall_edge \
+    rise_transition slew_max_rise 0 fall_transition slew_max_fall 0] {
+  set value [get_property $aclk_pin $property]
+  if {$value eq "" || $value - $offset <= 0} {
+    error "views: no $property at [get_full_name $aclk_pin]"
+  }
+  set value [expr {$value - $offset}]
+  append arc [format "        %s(scalar) {\n          values(\"%.5f\");\n        }\n" $group $value]
+}
+set channel [open $lib_file r]
+set text [read $channel]
+close $channel
+set start [string first {pin("axi_aclk") } $text]
+if {$start < 0} {
+  error "views: $lib_file has no axi_aclk pin"
+}
+set depth 0
+set end -1
+for {set index [string first "\{" $text $start]} {$index < [string length $text]} {incr index} {
+  set char [string index $text $index]
+  if {$char eq "\{"} {
+    incr depth
+  } elseif {$char eq "\}"} {
+    incr depth -1
+    if {$depth == 0} {
+      set end $index
+      break
+    }
+  }
+}
+if {$end < 0} {
+  error "views: axi_aclk pin group of $lib_file does not close"
+}
+set group "pin(\"axi_aclk\") {\n      direction : output;\n      capacitance : 0.0000;\n      timing() {\n        related_pin : \"clk\";\n        timing_sense : positive_unate;\n        timing_type : combinational;\n$arc      }\n    }"
+set text [string replace $text $start $end $group]
+set channel [open $lib_file w]
+puts -nonewline $channel $text
+close $channel
 
 # MEAN REGISTER LATENCY
 # The slice's port budgets count from the mean clock arrival at its
 # registers, and the top balances its spine registers to that mean. The
-# view's max_clock_tree_path is the latest register, about 40 ps later.
-source [file join [file dirname [info script]] clock_tree.tcl]
+# view's max_clock_tree_path is the latest register, about 40 ps later. The
+# top also balances each axiN_aclk port to the mean of the AXI registers.
 set latencies [dict values [register_latencies]]
 set channel [open $view_dir/asc_slice_${tag}_latency.txt w]
 puts $channel [format "mean_register_latency_ps %.1f" [expr {[tcl::mathop::+ {*}$latencies] / double([llength $latencies])}]]
 puts $channel [format "registers %d" [llength $latencies]]
+set axi_latencies [lmap pin [axi_register_clock_pins] {late_arrival $pin}]
+puts $channel [format "mean_axi_register_latency_ps %.1f" [expr {[tcl::mathop::+ {*}$axi_latencies] / double([llength $axi_latencies])}]]
+puts $channel [format "axi_aclk_latency_ps %.1f" [get_property $aclk_pin arrival_max_rise]]
 close $channel

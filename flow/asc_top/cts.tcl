@@ -436,6 +436,62 @@ set balance_after [scan_estimates]
 read_sdc $sdc_file
 estimate_parasitics -placement
 
+# FORWARDED CLOCK BALANCE
+# Each axiN_aclk port must arrive within 10 ps of the mean clock arrival of
+# its slice's AXI port registers: the slice pin plus that mean, which the
+# slice's views stage writes beside its SS view. The slice's own pin leads
+# by about 50 ps; BUFx2 stages ahead of the port buffer make up the rest,
+# and later passes use the measured gain a stage.
+proc slice_latency {key} {
+  global slice_views
+  set channel [open $slice_views/asc_slice_SS_latency.txt]
+  set text [read $channel]
+  close $channel
+  if {![regexp "$key\\s+(\[0-9.\]+)" $text -> value]} {
+    error "cts: no $key in $slice_views/asc_slice_SS_latency.txt"
+  }
+  return $value
+}
+set axi_register_latency [slice_latency mean_axi_register_latency_ps]
+set forwarded_stages [dict create]
+set forwarded_lines {}
+foreach port {0 1 2 3} {
+  set bterm [$block findBTerm axi${port}_aclk]
+  set port_buffer [[[$bterm getNet] getFirstOutput] getInst]
+  # A BUFx2 port buffer took 54 ps into the port's 10 fF; the clock's own
+  # top delay must stay near the data's, which the slice's budgets assume
+  $port_buffer swapMaster [$db findMaster BUFx12f_ASAP7_75t_SL]
+  set port_input [$port_buffer findITerm A]
+  set slice_pin [get_pins u_slice${port}/clk]
+  set forwarded_target [expr {[clock_arrival $slice_pin clk_core] + $axi_register_latency}]
+  set output_pin [get_pins [$port_buffer getName]/Y]
+  set start [clock_arrival $output_pin clk_core]
+  set step 20.0
+  set stages 0
+  foreach pass {1 2 3} {
+    set lack [expr {$forwarded_target - [clock_arrival $output_pin clk_core]}]
+    set count [expr {max(0, int(floor($lack / $step + 0.5)))}]
+    for {set stage 0} {$stage < $count} {incr stage} {
+      incr trim_serial
+      set upstream [$port_input getNet]
+      $port_input disconnect
+      set output [add_buffer clk_forward_$trim_serial $delay_buffer {*}[$port_buffer getLocation] $upstream]
+      $port_input connect $output
+    }
+    incr stages $count
+    detailed_placement
+    estimate_parasitics -placement
+    if {$stages > 0} {
+      set step [expr {max(5.0, ([clock_arrival $output_pin clk_core] - $start) / $stages)}]
+    }
+  }
+  dict set forwarded_stages $port $stages
+  lappend forwarded_lines [format "axi%d_aclk                 %d stages, port %.1f ps against the AXI registers' %.1f ps (SS)" \
+    $port $stages [clock_arrival $output_pin clk_core] $forwarded_target]
+}
+read_sdc $sdc_file
+estimate_parasitics -placement
+
 # CLOCK FIGURES BEFORE REPAIR
 proc clock_figures {} {
   global quadrant_sinks target insertion corners
@@ -503,7 +559,7 @@ foreach corner $corners {
   lappend lines [format "%-5s hold WNS / TNS       %.1f / %.1f ps" $corner \
     [worst_slack -corner $corner -min] [total_negative_slack -corner $corner -min]]
 }
-lappend lines "before repair:" {*}$clock_lines "after repair:" {*}[clock_figures]
+lappend lines "before repair:" {*}$clock_lines {*}$forwarded_lines "after repair:" {*}[clock_figures]
 lappend lines [format "scan balance              %d HB4 stages on the hclk mux's ref_clk input, %d ahead of the clk_ref flops" \
   [dict get $balance_stages hclk] [dict get $balance_stages ref]]
 lappend lines [format "scan-mode estimate (SS)   core spine %.1f, hclk %.1f, clk_ref %.1f ps before; %.1f, %.1f, %.1f after" \

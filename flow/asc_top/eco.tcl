@@ -68,7 +68,7 @@ if {$timing_work} {
   # to the north-west slice ran 250 um behind one buffer, 21.7 ps short of
   # setup at SS.
   unset_case_analysis [get_ports test_mode]
-  repair_design -max_wire_length 150
+  repair_design -max_wire_length 150 -slew_margin 10
   set_case_analysis 0 [get_ports test_mode]
 
   # Removal on the core reset synchronizer. In scan mode rst_n resets its
@@ -111,7 +111,24 @@ if {$timing_work} {
 # all three trees run from ref_clk and the crossing paths have hold checks,
 # repairs hold there and routes the top again
 write_db $build/9_eco_func.odb
+
+# FUNC-CRITICAL NETS
+# Nets on func paths with under 40 ps of setup slack at SS. The scan-mode
+# pass may not put hold cells on them: in the second top it did, on AXI
+# inputs into the slices and on slice scan outputs, and func setup fell to
+# -63 ps.
+set critical_nets {}
+foreach path_end [find_timing_paths -path_delay max -corner slow -slack_max 40 -group_path_count 20000 -endpoint_path_count 1] {
+  foreach pin [[$path_end path] pins] {
+    set net [get_nets -quiet -of_objects $pin]
+    if {[llength $net]} {
+      lappend critical_nets [get_full_name $net]
+    }
+  }
+}
+set critical_nets [lsort -unique $critical_nets]
 set channel [open $build/reports/eco_state.tcl w]
+puts $channel [list set critical_nets $critical_nets]
 puts $channel [list set timing_work $timing_work]
 puts $channel [list set drc_before $drc_before]
 puts $channel [list set func_changes $changes]
@@ -123,7 +140,8 @@ foreach label {"SS setup WNS" "SS setup TNS" "FF setup WNS" "SS hold WNS" "FF ho
 }
 lappend lines \
   [format "%-22s %10d" "routing violations" $drc_before] \
-  [format "cells added or resized    %d" $changes]
+  [format "cells added or resized    %d" $changes] \
+  [format "func-critical nets        %d (setup slack under 40 ps at SS)" [llength $critical_nets]]
 foreach failure $failures {
   lappend lines "FAIL $failure"
 }

@@ -41,7 +41,22 @@ if {min([lindex $scan_before 0], [lindex $scan_before 1]) < 0} {
   }
   global_route -start_incremental
   unset_dont_use [get_lib_cells {*/HB1xp67_ASAP7_75t_L */HB2xp67_ASAP7_75t_L */HB3xp67_ASAP7_75t_L */HB4xp67_ASAP7_75t_L}]
+  # Scan-mode setup has 10 ns; func setup is not timed in this session, so
+  # the nets of func paths with little slack are held untouched
+  set held [get_nets -quiet $critical_nets]
+  if {[llength $held]} {
+    set_dont_touch $held
+  }
   repair_timing -hold -hold_margin 8 -allow_setup_violations
+  if {[llength $held]} {
+    unset_dont_touch $held
+  }
+  # Slew after the hold cells, with test_mode's net as at placement: the
+  # second top's sign-off found 61 pins of the total scan's outputs to the
+  # slices at up to 0.42 ns (at most 0.32)
+  unset_case_analysis [get_ports test_mode]
+  repair_design -slew_margin 10
+  set_case_analysis 1 [get_ports test_mode]
   set locked {}
   foreach inst [$block getInsts] {
     set name [$inst getName]
@@ -147,7 +162,8 @@ foreach label {"SS hold WNS" "FF hold WNS"} old $scan_before mid $scan_repaired 
 lappend lines \
   [format "routing violations        %d before, %d after" $drc_before $drc_after] \
   [format "cells added or resized    %d in scan mode, %d in func mode" $changes $func_changes] \
-  [format "routed again              %s" [expr {$rerouted ? "yes" : "no"}]]
+  [format "routed again              %s" [expr {$rerouted ? "yes" : "no"}]] \
+  [format "func-critical nets held   %d of %d" [llength [get_nets -quiet $critical_nets]] [llength $critical_nets]]
 foreach failure $failures {
   lappend lines "FAIL $failure"
 }

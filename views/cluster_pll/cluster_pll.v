@@ -22,6 +22,7 @@ module cluster_pll (
   realtime first_edge;
   realtime half_period;
   realtime next_edge;
+  reg      unlocked = 1'b0;
 
   // LOCK CONTROL
   // Every change of the run condition or of MULT bumps change_count. LOCK only
@@ -61,16 +62,27 @@ module cluster_pll (
     forever begin
       wait (LOCK);
       next_edge = $realtime;
-      while (LOCK) begin
-        next_edge = next_edge + half_period;
+      while (LOCK || unlocked) begin
+        next_edge = next_edge + (LOCK ? half_period : 0.9 * half_period);
         wait_until(next_edge);
-        if (LOCK) begin
+        if (LOCK || unlocked) begin
           CLKOUT = 1'b1;
-          next_edge = next_edge + half_period;
+          next_edge = next_edge + (LOCK ? half_period : 0.9 * half_period);
           wait_until(next_edge);
           CLKOUT = 1'b0;
         end
       end
+    end
+  end
+
+  // UNLOCKED OUTPUT
+  // The output stops when LOCK falls, unless a bench sets unlocked_run_ns:
+  // it then runs on for that long, 10% fast, as a VCO drifting off lock.
+  always @(negedge LOCK) begin
+    if (cluster_pll_pkg::unlocked_run_ns > 0.0) begin
+      unlocked = 1'b1;
+      wait_until($realtime + cluster_pll_pkg::unlocked_run_ns);
+      unlocked = 1'b0;
     end
   end
 

@@ -1,0 +1,297 @@
+Hand-off views
+==============
+
+These notes list the views that we hand off for the slice, the top and the
+cluster PLL, what each is written from, what it rests on, and how each is
+read back. ``make handoff`` writes them all under ``build/handoff/`` from
+the final databases of both levels and then reads each back once; nothing
+there is committed. ``make signoff`` runs it last, after sign-off of both
+levels and our own checks.
+
+Targets
+-------
+
+Each target is a stage with a stamp of its inputs' digest, as the flow's
+stages are, and a failing target leaves no stamp.
+
+.. list-table:: Hand-off targets
+   :header-rows: 1
+
+   * - Target
+     - Runs after
+     - Writes
+   * - ``handoff-slice``
+     - ``views-slice`` (and so the slice's final stage and GDS)
+     - ``build/handoff/asc_slice/``
+   * - ``handoff-top``
+     - ``gds-top`` (and so the top's final stage)
+     - ``build/handoff/asc_top/``
+   * - ``handoff-pll``
+     - the committed PLL views
+     - ``build/handoff/cluster_pll/``
+   * - ``handoff``
+     - the three above
+     - ``build/handoff/readback/``, one report for each read-back
+
+How the views are written
+-------------------------
+
+* Each timing model is written in an OpenROAD session of its own corner,
+  from the level's SDC without ``set_driving_cell``. With several corners
+  loaded, every model would get the slow corner's clock-to-output, and a
+  driving cell would be counted into every arc, the clocks' included. Both
+  SDCs skip their drivers when the Tcl variable ``::timing_model`` exists.
+* The models are written in the flow's form of func mode (scan enable free,
+  the flow's 25 ps port margin in the slice), as the slice's views for the
+  top always were. The SDC is read before the SPEF, as for those views: on
+  one slice database, the other order moved arcs at the ports by up to
+  27 ps.
+* The slice's abstract and its three models are the files of its views
+  stage, on which the top is built and timed. The top's abstract, models
+  and both levels' mode SDCs are written by the hand-off script, one
+  session a view.
+* Each mode SDC is the sign-off form of that mode: ``SIGNOFF_MODE`` set,
+  drivers in, scan enable held by case analysis, no flow margin. The SPEF
+  is read first, as sign-off reads it, so that the port budgets count from
+  the mean register arrival on the extracted tree. All three corners are
+  loaded, so the reference register is the one nearest the mean at all of
+  them; sign-off, one corner a session, may take another register at each
+  corner.
+* The mode SDCs are written by ``write_sdc`` and carry no ``set_units``:
+  times are in ps and capacitances in fF, the units of the kit's Liberty.
+  They name leaf pins of the final netlist, so they go with that netlist.
+* The kit has one extraction corner (a single RC set in its rules), so each
+  level has one SPEF, which every timing corner reads.
+
+Slice views
+-----------
+
+.. list-table:: build/handoff/asc_slice
+   :header-rows: 1
+
+   * - View
+     - File
+     - Written from
+     - Rests on
+   * - Layout
+     - ``asc_slice.gds``
+     - the slice's GDS stage: the final DEF streamed with the kit's cell
+       layouts
+     - the SRAMs stand as empty cells, since the kit has no layout for them
+   * - Abstract
+     - ``asc_slice.lef``
+     - ``write_abstract_lef -bloat_occupied_layers`` on the final database
+     - the kit's technology LEF
+   * - Timing models
+     - ``asc_slice_SS.lib``, ``asc_slice_TT.lib``, ``asc_slice_FF.lib``
+     - ``write_timing_model`` on the final database and SPEF, one corner a
+       session
+     - SRAM paths at SS and FF are timed on the SRAMs' typical views under
+       the SDC's wider derates, so those arcs are estimates
+   * - Netlist
+     - ``asc_slice.v``, ``asc_slice_pg.v`` (with supplies)
+     - the final stage
+     -
+   * - Parasitics
+     - ``asc_slice.spef``
+     - the final stage's extraction
+     - the kit's one RC corner
+   * - Constraints
+     - ``asc_slice_func.sdc``, ``asc_slice_scan.sdc``
+     - ``constraints/asc_slice.sdc`` in each mode, on the final database
+       and SPEF
+     - the SRAM derates are kept
+
+The slice forwards its core clock to L2 on ``axi_aclk``, behind a clock
+gate. Its models must carry an arc from a rise at ``clk`` to a rise at
+``axi_aclk``, combinational or clock-to-output, and the read-back fails at
+any corner where they do not. The slice's views stage replaces the arcs
+that ``write_timing_model`` gives the pin with one combinational arc from
+``clk``, whose delay and slew are measured at the port buffer. On a netlist of
+three cells (a flop, the kit's ICG and a flop), ``write_timing_model`` gave
+that arc in the flow's form of func mode, with or without a false path to
+the pin; with a generated clock on ``axi_aclk`` it related the pin to itself
+instead, and with the generated clock's source on the gate's clock pin it
+did not finish in 45 minutes. The data arcs were the same in every case.
+
+Top views
+---------
+
+.. list-table:: build/handoff/asc_top
+   :header-rows: 1
+
+   * - View
+     - File
+     - Written from
+     - Rests on
+   * - Layout
+     - ``asc_top.gds``
+     - the top's GDS stage, with the slice's GDS and the PLL's layout
+     - the PLL is a blank layout (outline and pins)
+   * - Abstract
+     - ``asc_top.lef``
+     - ``write_abstract_lef -bloat_occupied_layers`` on the final database
+     - the kit's technology LEF
+   * - Timing models
+     - ``asc_top_SS.lib``, ``asc_top_TT.lib``, ``asc_top_FF.lib``
+     - ``write_timing_model`` on the final database and SPEF, one corner a
+       session
+     - the slice's models and the PLL's Liberty, so the slices' SRAM arcs
+       and every PLL figure are estimates
+   * - Netlist
+     - ``asc_top.v``, ``asc_top_pg.v`` (with supplies)
+     - the final stage
+     - the slices and the PLL as macros
+   * - Parasitics
+     - ``asc_top.spef``
+     - the final stage's extraction
+     - the top's own nets; the slices' are in their own SPEF
+   * - Constraints
+     - ``asc_top_func.sdc``, ``asc_top_scan.sdc``
+     - ``constraints/asc_top.sdc`` in each mode, on the final database and
+       SPEF
+     - ``clk_core`` is created on the PLL's ``CLKOUT`` with an assumed
+       source latency of 60 ps
+
+The top's models time only what is related to a clock port: the AHB side
+on ``hclk`` and the PLL control on ``ref_clk``. The core clock starts at the
+PLL's ``CLKOUT``, and the PLL's Liberty has no arc from ``REFCLK`` to it, so
+the AXI ports, the scan ports and the forwarded clocks have no arcs in the
+top's models (2,784 of 2,874 signal pins in our trial). Their timing is
+given by the budgets of the top's SDC (Houlton-ASC specification, Timing
+budgets).
+
+PLL views
+---------
+
+The PLL's views are the project's own, generated by ``scripts/pll_views.py``
+and used as they are by the top flow. Its Liberty gives specified figures,
+not characterized ones: setup 300 ps, hold 100 ps and LOCK 400 ps after
+``REFCLK`` at every corner, with only the supply, the LOCK slew and the
+leakage following the corner. Every figure that passes through the PLL is
+therefore an estimate.
+
+.. list-table:: build/handoff/cluster_pll
+   :header-rows: 1
+
+   * - View
+     - File
+   * - Abstract
+     - ``cluster_pll.lef``
+   * - Timing views
+     - ``cluster_pll_SS.lib``, ``cluster_pll_TT.lib``, ``cluster_pll_FF.lib``
+   * - Layout (blank: outline, pins and supply straps)
+     - ``cluster_pll.gds``
+   * - Netlist (ports only)
+     - ``cluster_pll.cdl``
+   * - Behavioural model
+     - ``cluster_pll.v``
+   * - Black-box stub for synthesis
+     - ``cluster_pll_stub.v``
+
+Read-back
+---------
+
+Each script prints PASS or FAIL lines, writes its report under
+``build/handoff/readback/``, and fails on a missing file, a crash or a line
+it cannot parse.
+
+.. list-table:: Read-back scripts
+   :header-rows: 1
+
+   * - Script
+     - Reads
+     - Fails when
+   * - ``scripts/handoff_views.tcl``
+     - a level's LEF on the kit's technology LEF and its three Liberty files,
+       in a fresh OpenROAD session
+     - the LEF has no macro of the level's name, a pin is in one view and
+       not the other, a corner has no arcs, or a required arc is missing
+       (the slice's ``clk`` to ``axi_aclk``)
+   * - ``scripts/handoff_gds.py``
+     - a level's GDS in KLayout
+     - the top cell is not the level, the bounding box differs from the LEF
+       outline, no layer has shapes, or an empty cell is not an SRAM
+   * - ``scripts/handoff_timing.tcl``
+     - a level's netlist, SPEF and one mode's SDC at SS, on the kit's views
+       and the hand-off's own macro views
+     - the netlist does not link, a driver with loads has no parasitics, a
+       constraint matches nothing, a clock of the mode is missing, or no
+       slack is computed
+
+The figures below are from a trial on earlier databases: the second pass's
+slice (before ``axi_aclk``) and a trial top built on the first slice's
+views. They are not the release's figures.
+
+.. list-table:: Read-back figures of the trial
+   :header-rows: 1
+
+   * - Item
+     - Slice
+     - Top
+     - PLL
+   * - LEF outline
+     - 141.696 x 136.080 um
+     - 354.240 x 328.320 um
+     - 30.024 x 25.110 um
+   * - Pins (signal, supply)
+     - 1,791, 2
+     - 2,874, 4
+     - 9, 2
+   * - Arcs at SS (setup, hold, clock-to-output, combinational)
+     - 1,047, 1,046, 707, 5
+     - 53, 51, 37, 2
+     - 6, 6, 1, 0
+   * - Signal pins without an arc
+     - 36 (tied outputs, unread inputs)
+     - 2,784
+     - 1 (``CLKOUT``)
+   * - ``clk`` to ``axi_aclk`` arc
+     - missing at SS, TT and FF (the trial database has no ``axi_aclk``)
+     -
+     -
+   * - GDS bounding box equals the LEF outline
+     - yes
+     - yes
+     - yes
+   * - GDS layers with shapes
+     - 27
+     - 33
+     - 3
+   * - Drivers without parasitics
+     - 8, none with a load
+     - 499, none with a load
+     -
+   * - Worst setup slack at SS, func (figure only)
+     - -6.3 ps
+     - -62.9 ps on the views the trial top was built on
+     -
+   * - Worst hold slack at SS, scan (figure only)
+     - 27.8 ps
+     - -3.7 ps
+     -
+
+The top's slacks are those of its netlist linked with the slice views it was
+built on, which agree with its sign-off run (-63.0 ps setup in func mode).
+Linked with the second-pass slice's models instead, the top read -311.6 ps
+at SS in func mode, on ``rst_n`` through the slice's combinational arc to
+``axi_wvalid`` (AXI VALID gated by the raw reset) against the top's
+909 ps bound on ``rst_n`` and its 450 ps output budget.
+
+Known limits
+------------
+
+* The top's timing models carry no arc for the AXI ports, the scan ports
+  or the forwarded clocks (see Top views).
+* The ``axi_aclk`` arc holds single values, measured under the SDC's
+  10 fF output load, so it does not follow the load that the top puts on
+  the pin.
+  Its fall is measured from the falling edge of the 909 ps clock.
+* Unedited, ``write_timing_model`` gave the three-cell netlist's gated
+  output a falling-edge arc whose rise was a negative delay of about half
+  the period (-450 ps at the smallest load), valid only at that period and
+  a duty cycle of one half.
+* The models list the supplies as plain input pins, besides the LEF's
+  supply pins.
+* The SRAM arcs at SS and FF and every PLL figure are estimates (see the
+  tables above).

@@ -1,0 +1,67 @@
+# Hand-off views of one level from its final database, one view a session.
+# LEVEL is asc_slice or asc_top. VIEW is lef, a corner (slow, typical or
+# fast) for the timing model, or a mode (func or scan) for its SDC. Make
+# takes only the slice's modes from here: its abstract and timing models are
+# those of its views stage, on which the top is built.
+set level $::env(LEVEL)
+set view $::env(VIEW)
+if {$level ni {asc_slice asc_top}} {
+  error "handoff: unknown level '$level'"
+}
+if {$view ni {lef slow typical fast func scan}} {
+  error "handoff: unknown view '$view'"
+}
+
+# One corner for a timing model. An SDC takes its reference registers
+# nearest the mean clock arrival at all three corners.
+if {$view in {slow typical fast}} {
+  set corners $view
+} elseif {$view in {func scan}} {
+  set corners {slow typical fast}
+}
+source [file join [file dirname [info script]] $level setup.tcl]
+set handoff build/handoff/$level
+if {[info exists ::env(HANDOFF_DIR)]} {
+  set handoff $::env(HANDOFF_DIR)
+}
+file mkdir $handoff
+
+read_db $build/final.odb
+
+# ABSTRACT
+if {$view eq "lef"} {
+  write_abstract_lef -bloat_occupied_layers $handoff/$level.lef
+  exit
+}
+
+# The tree is built: clocks propagate, and port budgets count from the mean
+# register arrival
+set ::clock_tree_built 1
+
+# TIMING MODEL
+# The SDC without its drivers, which the model would otherwise count into
+# every arc, the clocks' included. SDC, then SPEF, as for the slice's views:
+# the other order gave arcs at ports up to 27 ps apart on the same database.
+if {$view in {slow typical fast}} {
+  set ::timing_model 1
+  # The flow's form of func mode, as for the slice's views: a mode named in
+  # the environment would make the model's clocks those of sign-off
+  unset -nocomplain ::env(SIGNOFF_MODE)
+  read_sdc $sdc_file
+  read_spef $build/final.spef
+  set tag [dict get $corner_tag $view]
+  write_timing_model -library_name ${level}_$tag -cell_name $level $handoff/${level}_$tag.lib
+  exit
+}
+
+# MODE SDC
+# The sign-off form of the mode: drivers in, scan enable held, no flow
+# margin. SPEF first, as sign-off reads them, so that the mean arrival is
+# that of the extracted tree. The kit has one extraction corner; each timing
+# corner reads it.
+foreach corner $corners {
+  read_spef -corner $corner $build/final.spef
+}
+set ::SIGNOFF_MODE $view
+read_sdc $sdc_file
+write_sdc -digits 4 $handoff/${level}_$view.sdc

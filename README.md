@@ -114,6 +114,7 @@ passes on it at both levels. The freeze now stands at 42d5040.
     make route-slice       # detailed routing
     make views-slice       # ECO, fill, extraction, GDS and the hand-off views
     make gds-top           # the top from synthesis to GDS on the slice's views
+    make handoff           # hand-off views of both levels and the PLL, each read back
     make checks            # our own checks (flow/checks.mk)
     python3 -m pytest tests
     signoff run signoff/asc_slice.toml --out build/signoff/asc_slice
