@@ -49,7 +49,7 @@ synth-slice:
 	@echo "$(SLICE_DONT_USE)" > $(SLICE_BUILD)/logs/dont_use.txt
 	$(call stage,$(SLICE_BUILD),synth,$(SLICE_RTL) $(SLICE_FLOW)/config.mk $(SLICE_FLOW)/sources.mk $(SLICE_FLOW)/synth.tcl \
 	  $(SLICE_BUILD)/logs/dont_use.txt,$(SLICE_NETLIST), \
-	  $(SLICE_ORFS) clean_synth > /dev/null && \
+	  $(SLICE_ORFS) clean_synth > /dev/null; \
 	  $(SLICE_ORFS) $(SLICE_NETLIST) 2>&1 | tee $(SLICE_BUILD)/logs/synth.log)
 
 floorplan-slice: synth-slice
@@ -107,7 +107,7 @@ gds-slice: final-slice
 	$(call stage,$(SLICE_BUILD),gds,$(SLICE_BUILD)/stamps/final,$(SLICE_BUILD)/final.gds, \
 	  $(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py \
 	    --template $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyt --output $(SLICE_BUILD)/klayout.lyt \
-	    --lef-files $(SLICE_GDS_LEFS) --reference-dir $(SLICE_BUILD) && \
+	    --lef-files $(SLICE_GDS_LEFS) --reference-dir $(SLICE_BUILD); \
 	  QT_QPA_PLATFORM=offscreen GDS_ALLOW_EMPTY="fakeram.*" klayout -zz -rd design_name=asc_slice -rd in_def=$(SLICE_BUILD)/final.def \
 	    -rd in_files="$(SLICE_GDS_CELLS)" -rd seal_file="" -rd out_file=$(SLICE_BUILD)/final.gds \
 	    -rd tech_file=$(SLICE_BUILD)/klayout.lyt -rd layer_map="" \
@@ -137,14 +137,15 @@ ci-flow: place-slice
 # SIGN-OFF
 # Both levels to GDS, signoff on each (the slice first: the top's levels
 # check reads its report), our own checks and the hand-off. Every step runs;
-# the target fails at the end if any of them did not pass.
+# the target fails at the end if any of them did not pass. The signoff lines
+# stay apart from the $(MAKE) lines, which make runs even under -n.
 .PHONY: signoff
 signoff: views-slice gds-top
-	@mkdir -p build/signoff; status=0; \
-	signoff run signoff/asc_slice.toml --out build/signoff/asc_slice 2>&1 | tee build/signoff/asc_slice.log || status=1; \
-	grep -q '^SIGNOFF PASS' build/signoff/asc_slice.log || status=1; \
-	signoff run signoff/asc_top.toml --out build/signoff/asc_top 2>&1 | tee build/signoff/asc_top.log || status=1; \
-	grep -q '^SIGNOFF PASS' build/signoff/asc_top.log || status=1; \
-	$(MAKE) --no-print-directory checks || status=1; \
-	$(MAKE) --no-print-directory handoff || status=1; \
-	exit $$status
+	@mkdir -p build/signoff && rm -f build/signoff/failed
+	signoff run signoff/asc_slice.toml --out build/signoff/asc_slice 2>&1 | tee build/signoff/asc_slice.log || touch build/signoff/failed
+	grep -q '^SIGNOFF PASS' build/signoff/asc_slice.log || touch build/signoff/failed
+	signoff run signoff/asc_top.toml --out build/signoff/asc_top 2>&1 | tee build/signoff/asc_top.log || touch build/signoff/failed
+	grep -q '^SIGNOFF PASS' build/signoff/asc_top.log || touch build/signoff/failed
+	$(MAKE) --no-print-directory checks || touch build/signoff/failed
+	$(MAKE) --no-print-directory handoff || touch build/signoff/failed
+	@if [ -e build/signoff/failed ]; then echo "make signoff: not every step passed"; exit 1; fi

@@ -22,26 +22,34 @@ proc sink_center {iterm} {
   return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
 
-# Split a list of {iterm x y} into groups of at most max_sinks
-proc bisect_sinks {sinks max_sinks} {
-  if {[llength $sinks] <= $max_sinks} {
+# Split a list of {iterm x y} into groups of at most max_sinks, whose box
+# has a half-perimeter of at most max_span (database units)
+proc bisect_sinks {sinks max_sinks {max_span 1e12}} {
+  if {[llength $sinks] < 2} {
     return [list $sinks]
   }
   set xs [lmap s $sinks {lindex $s 1}]
   set ys [lmap s $sinks {lindex $s 2}]
   set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
   set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  if {[llength $sinks] <= $max_sinks && $width + $height <= $max_span} {
+    return [list $sinks]
+  }
   set index [expr {$width >= $height ? 1 : 2}]
   set sorted [lsort -integer -index $index $sinks]
   # Halves of sizes that both divide into full groups where possible
   set groups [expr {int(ceil([llength $sinks] / double($max_sinks)))}]
   set first [expr {int(ceil($groups / 2.0)) * [llength $sinks] / $groups}]
+  if {[llength $sinks] <= $max_sinks} {
+    set first [expr {[llength $sinks] / 2}]
+  }
   return [concat \
-    [bisect_sinks [lrange $sorted 0 [expr {$first - 1}]] $max_sinks] \
-    [bisect_sinks [lrange $sorted $first end] $max_sinks]]
+    [bisect_sinks [lrange $sorted 0 [expr {$first - 1}]] $max_sinks $max_span] \
+    [bisect_sinks [lrange $sorted $first end] $max_sinks $max_span]]
 }
 
-proc clone_clock_gates {block max_sinks} {
+proc clone_clock_gates {block max_sinks {max_span_um 1e6}} {
+  set max_span [expr {$max_span_um * [[ord::get_db_tech] getDbUnitsPerMicron]}]
   set clones 0
   set split 0
   foreach inst [$block getInsts] {
@@ -56,11 +64,11 @@ proc clone_clock_gates {block max_sinks} {
         lappend sinks [concat [list $iterm] [sink_center $iterm]]
       }
     }
-    if {[llength $sinks] <= $max_sinks} {
+    set groups [bisect_sinks $sinks $max_sinks $max_span]
+    if {[llength $groups] < 2} {
       continue
     }
     incr split
-    set groups [bisect_sinks $sinks $max_sinks]
     set number 0
     foreach group $groups {
       set xs [lmap s $group {lindex $s 1}]

@@ -9,12 +9,14 @@ set block [ord::get_db_block]
 set failures {}
 
 # CLOCK GATES
-# Gates with more than 16 loads are cloned and every gate is sized
-# (clock_tree.tcl). Each gate then drives its registers itself: with a
-# subtree of three levels below each gate, as the builder made them, the
-# gated registers were the latest by about 100 ps, and the trim lifted the
-# whole slice to them.
-lassign [clone_clock_gates $block 16] gates_split gate_clones
+# Gates with more than 16 loads, or loads spread over more than 24 um of
+# half-perimeter, are cloned and every gate is sized (clock_tree.tcl). Each
+# gate then drives its registers itself: with a subtree of three levels
+# below each gate, as the builder made them, the gated registers were the
+# latest by about 100 ps, and the trim lifted the whole slice to them. Split
+# by count alone, the gates whose 15 to 17 registers lay far apart gave 95
+# clock pins 61 to 119 ps of slew at TT (at most 60).
+lassign [clone_clock_gates $block 16 24.0] gates_split gate_clones
 set gates_sized [size_clock_gates $block]
 
 # FORWARDED CLOCK GATE

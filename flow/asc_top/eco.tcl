@@ -49,6 +49,72 @@ if {$drc_before < 0} {
 lassign $before setup_slow setup_tns setup_fast hold_slow hold_fast hold_tns
 set timing_work [expr {min($setup_slow, $setup_fast) < 0 || min($hold_slow, $hold_fast) < 0}]
 
+# FORWARDED CLOCK TRIM
+# The clock-tree stage pads each axiN_aclk port in BUFx2 steps of about
+# 25 ps, and the second top came out 12.8 ps late of its slice's AXI
+# registers (at most 10). On the extracted parasitics each port's stage
+# cells are resized to the master that brings the port nearest its target.
+proc forwarded_targets {} {
+  global slice_views block
+  set channel [open $slice_views/asc_slice_SS_latency.txt]
+  set text [read $channel]
+  close $channel
+  if {![regexp {mean_axi_register_latency_ps\s+([0-9.]+)} $text -> latency]} {
+    error "eco: no mean_axi_register_latency_ps in $slice_views/asc_slice_SS_latency.txt"
+  }
+  set targets {}
+  foreach port {0 1 2 3} {
+    set port_buffer [[[[$block findBTerm axi${port}_aclk] getNet] getFirstOutput] getInst]
+    set output [get_pins [$port_buffer getName]/Y]
+    set target [expr {[get_property [get_pins u_slice${port}/clk] arrival_max_rise] + $latency}]
+    set stages {}
+    set net [[$port_buffer findITerm A] getNet]
+    while {1} {
+      set driver [[$net getFirstOutput] getInst]
+      if {![string match clk_forward_* [$driver getName]]} {
+        break
+      }
+      lappend stages $driver
+      set net [[$driver findITerm A] getNet]
+    }
+    lappend targets [list $port $output $target $stages]
+  }
+  return $targets
+}
+proc forwarded_offsets {} {
+  set offsets {}
+  foreach entry [forwarded_targets] {
+    lassign $entry port output target stages
+    lappend offsets [expr {[get_property $output arrival_max_rise] - $target}]
+  }
+  return $offsets
+}
+set forwarded_before [forwarded_offsets]
+if {[tcl::mathfunc::max {*}[lmap offset $forwarded_before {expr {abs($offset)}}]] > 5.0} {
+  set timing_work 1
+}
+proc trim_forwarded_clocks {} {
+  set masters [lmap name {BUFx2_ASAP7_75t_L BUFx2_ASAP7_75t_SL BUFx3_ASAP7_75t_SL BUFx4_ASAP7_75t_SL BUFx4f_ASAP7_75t_SL} {
+    [ord::get_db] findMaster $name
+  }]
+  foreach entry [forwarded_targets] {
+    lassign $entry port output target stages
+    foreach stage $stages {
+      set best [$stage getMaster]
+      set best_offset [expr {abs([get_property $output arrival_max_rise] - $target)}]
+      foreach master $masters {
+        $stage swapMaster $master
+        set offset [expr {abs([get_property $output arrival_max_rise] - $target)}]
+        if {$offset < $best_offset} {
+          set best $master
+          set best_offset $offset
+        }
+      }
+      $stage swapMaster $best
+    }
+  }
+}
+
 # TIMING REPAIR
 # Slew and capacitance, then setup at SS and hold at FF, on the extracted
 # parasitics. Only new and resized cells move: every other cell is locked
@@ -67,6 +133,8 @@ if {$timing_work} {
   # resizer's own bound for this kit is 151 um): the first top's scan input
   # to the north-west slice ran 250 um behind one buffer, 21.7 ps short of
   # setup at SS.
+  trim_forwarded_clocks
+
   unset_case_analysis [get_ports test_mode]
   repair_design -max_wire_length 150 -slew_margin 10
   set_case_analysis 0 [get_ports test_mode]
@@ -141,7 +209,10 @@ foreach label {"SS setup WNS" "SS setup TNS" "FF setup WNS" "SS hold WNS" "FF ho
 lappend lines \
   [format "%-22s %10d" "routing violations" $drc_before] \
   [format "cells added or resized    %d" $changes] \
-  [format "func-critical nets        %d (setup slack under 40 ps at SS)" [llength $critical_nets]]
+  [format "func-critical nets        %d (setup slack under 40 ps at SS)" [llength $critical_nets]] \
+  [format "axi0..3_aclk against AXI registers  before %s, after %s ps (SS)" \
+    [join [lmap value $forwarded_before {format %+.1f $value}] " "] \
+    [join [lmap value [forwarded_offsets] {format %+.1f $value}] " "]]
 foreach failure $failures {
   lappend lines "FAIL $failure"
 }

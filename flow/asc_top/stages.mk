@@ -23,9 +23,9 @@ synth-top:
 	@echo "$(SLICE_DONT_USE)" > $(TOP_BUILD)/logs/dont_use.txt
 	$(call stage,$(TOP_BUILD),synth,$(TOP_RTL) rtl/asc_slice.v views/cluster_pll/cluster_pll_stub.v \
 	  $(TOP_FLOW)/config.mk $(TOP_FLOW)/sources.mk $(TOP_BUILD)/logs/dont_use.txt,$(TOP_BUILD)/1_synth.v, \
-	  yosys -q -p "read_verilog -lib rtl/asc_slice.v; write_verilog -blackboxes $(TOP_BUILD)/asc_slice_stub.v" && \
-	  $(TOP_ORFS) clean_synth > /dev/null && \
-	  $(TOP_ORFS) $(TOP_NETLIST) 2>&1 | tee $(TOP_BUILD)/logs/synth.log && \
+	  yosys -q -p "read_verilog -lib rtl/asc_slice.v; write_verilog -blackboxes $(TOP_BUILD)/asc_slice_stub.v"; \
+	  $(TOP_ORFS) clean_synth > /dev/null; \
+	  $(TOP_ORFS) $(TOP_NETLIST) 2>&1 | tee $(TOP_BUILD)/logs/synth.log; \
 	  cp $(TOP_NETLIST) $(TOP_BUILD)/1_synth.v)
 
 # The top reads the routed slice's abstract, its Liberty at SS, TT and FF
@@ -61,7 +61,7 @@ route-top: grt-top
 # Two sessions: repair in func mode, then hold in scan mode and the route
 eco-top: route-top
 	$(call stage,$(TOP_BUILD),eco,$(TOP_BUILD)/stamps/drt $(TOP_FLOW)/eco.tcl $(TOP_FLOW)/eco_route.tcl $(TOP_COMMON), \
-	  $(TOP_BUILD)/9_eco.odb,$(call top_stage,eco,$(TOP_FLOW)/eco.tcl) && \
+	  $(TOP_BUILD)/9_eco.odb,$(call top_stage,eco,$(TOP_FLOW)/eco.tcl); \
 	  SIGNOFF_MODE=scan $(call top_stage,eco_route,$(TOP_FLOW)/eco_route.tcl))
 
 final-top: eco-top
@@ -77,7 +77,7 @@ gds-top: final-top
 	$(call stage,$(TOP_BUILD),gds,$(TOP_BUILD)/stamps/final $(SLICE_BUILD)/stamps/gds views/cluster_pll/cluster_pll.gds,$(TOP_BUILD)/final.gds, \
 	  $(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py \
 	    --template $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyt --output $(TOP_BUILD)/klayout.lyt \
-	    --lef-files $(TOP_GDS_LEFS) --reference-dir $(TOP_BUILD) && \
+	    --lef-files $(TOP_GDS_LEFS) --reference-dir $(TOP_BUILD); \
 	  QT_QPA_PLATFORM=offscreen GDS_ALLOW_EMPTY="fakeram.*" klayout -zz -rd design_name=asc_top -rd in_def=$(TOP_BUILD)/final.def \
 	    -rd in_files="$(TOP_GDS_CELLS)" -rd seal_file="" -rd out_file=$(TOP_BUILD)/final.gds \
 	    -rd tech_file=$(TOP_BUILD)/klayout.lyt -rd layer_map="" \

@@ -1,0 +1,109 @@
+Third pass: forwarded core clocks, the slice tree and the slice's last items
+============================================================================
+
+The inputs are commit f5d22b4: the forwarded core clocks (review S1, F1 to
+F3), the slice tree with sized clock gates that drive their registers, the
+forwarded clock's tap, clock cells kept off row ends, the slice ECO without
+the setup-breaking hold flag, and the top's forwarded-clock balance. The
+slice ran under make from synthesis to its views on 8 threads (one restart
+at the clock tree, below). Sign-off ran whole on it. The top then ran under
+make on those views (section Top).
+
+Slice
+-----
+
+Stamps: synth 3d7194ee, floorplan 82a393eb, pdn 555f6658, scan c7a3ca6b,
+place f4edadff, cts 05ef73d5, grt 5c2102da, drt 9229af2a, eco fa0f1817,
+final 3d50a979, gds 78e34b76, views 418f5fb1. The outline is the one frozen
+with the RTL, 141.696 x 136.080 um (19,282 um2, the goal's limit).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Second pass
+     - This pass
+   * - synthesis
+     - 39,522 cells
+     - 39,516 cells (the forwarded clock's gate and enable added)
+   * - clock tree, as built (SS)
+     - 180 to 381 ps, median 302
+     - 206 to 316 ps, median 266
+   * - clock tree, after the trim (SS)
+     - 306 to 378 ps, 1,492 trim buffers
+     - 280 to 327 ps, median 291, 1,154 trim buffers
+   * - clock gates
+     - 13 cloned into 32 more, all ICGx1, each with a subtree
+     - 153 cloned into 420 more, 602 sized (ICGx4, ICGx5 at the SRAMs),
+       no subtree
+   * - ``axi_aclk`` at its pin
+     - none
+     - 39.4 ps ahead of the AXI registers' mean in the flow, 48.9 ps in the
+       SS view
+   * - global route, SS setup / FF hold
+     - +6.1 / -6.7 ps
+     - +6.0 / +5.0 ps, densest squares 88%, 83%, 81%
+   * - detailed route
+     - 1 marker after 30 passes, 3,064 s
+     - 0 violations, 1,954 s
+   * - ECO, SS setup before / after
+     - -27.9 / -63.0 ps
+     - -16.4 / +13.7 ps, FF hold +1.6 / +5.4 ps, 313 cells, 0 violations
+   * - sign-off setup / hold
+     - -63.0 / +5.3 ps
+     - +15.5 / +6.2 ps
+   * - static drop on VDD
+     - 0.427% at a clock leaf buffer
+     - 0.245% (1.714 mV)
+   * - data slew
+     - 0.358 ns on 10 pins
+     - passes
+   * - clock-pin slew at TT
+     - 111.2 ps on 2 pins
+     - 118.7 ps on 95 pins (open, below)
+   * - power (TT, workload)
+     - 30.3 mW
+     - 31.1 mW
+
+Clock tree. The slice's latest registers were the gated ones: synthesis
+maps every gate to an ICGx1, the builder made a three-level subtree below
+each, and the ICGx1 in front of each SRAM took 151 ps to drive its 25 fF
+clock pin. The trim then lifted the whole slice to them. Gates are now
+cloned to at most 16 registers, sized to ICGx4 (ICGx5 in front of a macro),
+and the tree is built on the clk net alone, so each gate drives its
+registers directly. The trim target (the 95th percentile) fell from 325 to
+299 ps, the latest register from 378 to 327 ps. Figures include the 46 ps of
+the SDC's driving cell on the clock port, which the views leave out; in the
+SS view the mean register latency is 242.6 ps (second pass 284.2).
+
+Static drop. The worst drop of the second pass sat on a leaf buffer 0.4 um
+from a row end at a macro halo, where the rails are fed from one side. Tree
+buffers and clock gates within 2.7 um of a row end now move inward (640
+cells). With the sized gates spreading the leaf current, the worst drop on
+VDD is 1.714 mV, 0.245%, with the M5 straps still at 2.7 um
+(``runs/asc_slice_drop_vdd.png``, made by ``scripts/drop_map.py`` from the
+sign-off's ir voltages, 3 mV full scale).
+
+Data slew. The node packer's 56 um nets from the rotator to eight word
+registers are now repaired in the ECO with a 10% slew margin. A first try
+split long nets at 40 um at the tree and global route instead: it strung a
+dozen buffers on the rewriter's phase path and global route read -177.2 ps
+at SS, so that run was stopped in detailed routing and the change taken out.
+
+ECO. The hold pass no longer may spend setup; setup ends at +13.7 ps in the
+flow and +15.5 ps in sign-off. The forwarded clock's enable flop gets the
+same two delay cells on its reset pin as the synchronizer.
+
+Clock-pin slew (open). Eleven gates drive 13 to 17 registers each that lie
+far apart, because gates were split by count alone. At TT 95 clock pins see
+61 to 119 ps (limit 60). Sizing the eleven gates to ICGx8DC in a trial on
+the final database left 25 pins at up to 92.9 ps, so the wire dominates.
+Split by span as well (half-perimeter at most 24 um), a clock-tree trial on
+this placement gave no clock pin over 80 ps at SS (worst 62.3 ps, against
+146.6 ps by count alone), 761 clones, and a trimmed latency of 267 to 314 ps.
+That change is in the flow for the next run; this slice was not rebuilt
+with it.
+
+Sign-off of this slice (whole run, ``runs/asc_slice_signoff.txt``): every
+check passes but clocks (above) and record, whose figures changed with the
+design; the record is taken again with ``--record``.
