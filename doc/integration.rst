@@ -1,0 +1,430 @@
+Chip integration notes
+======================
+
+``asc_top`` is a hard block of 354.240 by 328.320 um in ASAP7. Four slices
+of the compaction engine stand in two columns around the spine, the east
+pair mirrored, and the cluster PLL sits in the southwest corner. The PLL
+makes the 1.1 GHz core clock from ``ref_clk`` inside the block, so each of
+the four AXI4 manager ports carries its own copy of that clock out to L2.
+The chip reaches the block through signal pins on its west, east and south
+edges and through bumps on M9.
+
+Outline, pins, bumps, scan chains and cell counts come from the top run of
+commit f5d22b4 and the slice run of the same commit, each stage named by
+its make target and the first eight hex digits of its stamp. The stages
+of the top named here have the same inputs at commit 183bafe. The top was
+in detailed routing when these notes were written, and its routed figures
+and sign-off were not yet available, so power and static drop come from
+the top trial's sign-off of the second pass (commit 42d5040, on the first
+slice's views).
+
+Placement
+---------
+
+We build and time the block in R0, with its origin at the southwest corner
+of the die, and we have not checked it in any other orientation. The core
+is inset 2.16 um on every side. Inside the block signals route on M2 to M7
+and the clock on M5 to M7, and the supply grid uses M1, M2 and M5 to M9.
+The abstract blocks every layer the block occupies over its whole outline.
+
+.. list-table:: Pins by edge (run floorplan-top 5462992c)
+   :header-rows: 1
+
+   * - Edge
+     - Ports
+     - Pins
+     - Span (um)
+     - Layers
+   * - West
+     - ``axi0_*``, slice 0
+     - 683
+     - y 58.3 to 164.7
+     - M4, M6
+   * - West
+     - ``axi1_*``, slice 1
+     - 683
+     - y 181.5 to 297.1
+     - M4, M6
+   * - East
+     - ``axi2_*``, slice 2
+     - 683
+     - y 58.2 to 164.9
+     - M4, M6
+   * - East
+     - ``axi3_*``, slice 3
+     - 683
+     - y 181.5 to 297.1
+     - M4, M6
+   * - South
+     - ``ref_clk``
+     - 1
+     - x 32.2
+     - M5
+   * - South
+     - ``ahb_*``, ``irq``, ``hclk``, ``rst_n``
+     - 119
+     - x 57.1 to 157.1
+     - M5, M7
+   * - South
+     - ``test_mode``, ``scan_en``, ``scan_in``, ``scan_out``
+     - 26
+     - x 162.2 to 192.1
+     - M5
+   * - North
+     - none
+     -
+     -
+     -
+
+Each AXI group lies level with its slice, whose AXI edge faces the die
+edge. ``ref_clk`` enters just east of the PLL. A port's forwarded clock
+sits among its data pins (Clocks).
+
+Bumps and supplies
+------------------
+
+.. list-table:: Bumps (run pdn-top 9fe7f271)
+   :header-rows: 1
+
+   * - Supply
+     - Bumps
+     - Placement
+     - Feeds
+   * - VDD
+     - 48
+     - 16 um pads on a 50 um grid centred on the die
+     - cells and slices
+   * - VSS
+     - 36
+     - the same grid shifted by 25 um in x and y
+     - cells and slices
+   * - VDDA
+     - 1
+     - pad 0 to 16 by 0 to 16 um, over the PLL
+     - the PLL
+   * - VSSA
+     - 1
+     - pad 18.36 to 34.36 by 12.36 to 28.36 um, over the PLL
+     - the PLL
+
+Each bump is a set of pin shapes on the M9 straps of its net under its
+pad. No VDD or VSS bump lies over the PLL or its 8 um halo. The core grid
+has M1 and M2 rails, M7 straps that also take the slices' M6 pins, and M8
+and M9 meshes of 1.6 um straps. VDDA and VSSA never join it. Each has its
+own bus over the PLL, kept at least 8 um from the core grid, as the note to
+the cluster PLL's analog designers gives in detail (VDDA and VSSA). All four
+supplies run at 0.70 V typical, 0.63 V at SS and 0.77 V at FF.
+
+The specification shares the 2% static drop out as 0.4% inside a slice
+and 1.6% at the top (Houlton-ASC specification, Power). The trial's
+sign-off fed each supply over the pin shapes of its bumps on M9.
+
+.. list-table:: Power and static drop (top trial's sign-off, second pass)
+   :header-rows: 1
+
+   * - Figure
+     - Limit
+     - Result
+   * - Power at TT, workload run
+     -
+     - 139.3 mW, with 30.3 mW for each slice and 3 mW for the PLL
+   * - Static drop on VDD
+     - 1.6%
+     - 0.83%, 5.8 mV
+   * - Static drop on VSS
+     - 1.6%
+     - 1.39%, 9.76 mV
+   * - Static drop on VDDA
+     - 1.6%
+     - 0.35%, 2.44 mV
+   * - Static drop on VSSA
+     - 1.6%
+     - 0.18%, 1.25 mV
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Source
+     - Period
+     - Use
+   * - ``clk_ref``
+     - port ``ref_clk``
+     - 10 ns
+     - PLL reference, PLL control registers, and the scan clock
+   * - ``hclk``
+     - port ``hclk``
+     - 2.5 ns
+     - AHB-Lite port, asynchronous to the other clocks
+   * - ``clk_core``
+     - PLL output, MULT 11 after reset
+     - 909 ps
+     - slices and spine
+   * - ``axi0_aclk`` to ``axi3_aclk``
+     - output ports, one for each AXI4 port
+     - 909 ps
+     - L2's clock for that port
+
+Each slice forwards its own tree's clock through a clock gate, and the top
+buffers it to the port beside that port's data buffers. The port's edge is
+balanced to its slice's AXI registers (Houlton-ASC specification, Forwarded
+core clock). In run cts-top 2eb56eaa, with placement parasitics at SS, the
+four ports arrived at 601.6 to 601.9 ps against their AXI registers' means
+of 588.4 to 589.1 ps. That is 12.8 to 13.2 ps apart, where the
+specification allows 10 ps. The routed top has not been measured yet.
+
+.. list-table:: Forwarded clock pins (run floorplan-top 5462992c)
+   :header-rows: 1
+
+   * - Port
+     - Edge
+     - Position (um)
+     - Layer
+   * - ``axi0_aclk``
+     - west
+     - y 109.52
+     - M6
+   * - ``axi1_aclk``
+     - west
+     - y 247.76
+     - M6
+   * - ``axi2_aclk``
+     - east
+     - y 109.50
+     - M4
+   * - ``axi3_aclk``
+     - east
+     - y 247.74
+     - M4
+
+L2 runs each port on that port's forwarded clock. The clock runs only while
+its slice is out of reset and not in scan mode.
+
+* It starts on the first ``clk_core`` edge after the slice's reset
+  synchronizer releases. At power-up ``rst_n`` holds it off, so L2 sees no
+  edge of the unlocked PLL.
+* It stops in the low phase after any core reset, which is ``rst_n``, a lock
+  loss or PLL_CTRL.EN cleared. The gate's latch keeps the stop free of runt
+  pulses. L2 must not expect a clock while the slice is in reset.
+* ``test_mode`` holds it off in scan mode, where a tester runs the AXI side
+  from ``ref_clk``.
+* After LOCK falls, up to three reference periods (30 ns) of the PLL's
+  unlocked output can reach L2 before the gate closes. In this RTL the
+  registered lock makes it at most one period. In the top's bench on the
+  RTL and testbench of commit f5d22b4 (sign-off's bench check,
+  ``test=reset_core``, with the PLL model running on 10% fast for six
+  reference periods after LOCK fell), each port gave 12 unlocked edges, the
+  last 9.4 ns after LOCK fell.
+
+``rst_n`` resets L2 with the rest of the system. The forwarded clocks stand
+still while ``rst_n`` is low, so L2's reset must take effect without an
+edge of its port's clock.
+
+A lock loss loses every AXI transfer in flight. If ``rst_n`` stays high,
+the forwarded clock starts again on relock, before ``rst_n`` has reset L2.
+The system must therefore assert ``rst_n`` on LOCK_LOST (STATUS bit 7, and
+``irq`` when IRQ_ENABLE bit 1 is set) before L2 acts on the restarted
+clock.
+
+Resets
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Asserted by
+     - Resets
+     - Released
+   * - ``rst_n``
+     - the port, low, asynchronously
+     - all three domains, and L2 through the system
+     - by each domain's own synchronizer
+   * - ``ahb_hresetn``
+     - the AHB fabric, low, asynchronously
+     - the hclk domain alone
+     - by the hclk synchronizer, which then raises ``ahb_rst_done``
+   * - core reset
+     - lock loss or PLL_CTRL.EN cleared, inside the block
+     - the clk_core domain, and it stops the forwarded clocks
+     - by the synchronizers of each slice and of the spine, once lock
+       returns
+
+* ``rst_n`` may be asserted and released at any time, with or without
+  clocks. Each synchronizer holds its domain in reset for two edges of its
+  clock after ``rst_n`` rises, and the control registers, which reset
+  synchronously, take their reset values on those edges.
+* After ``rst_n`` the PLL controls hold EN 1 and MULT 11, so the PLL locks
+  without software.
+* Every AXI VALID and READY output is low while its slice's core reset is
+  asserted, whether or not a clock runs. The SDC bounds their fall to one
+  core period (909 ps) after ``rst_n`` at its pin, or after the ``ref_clk``
+  edge that registers a lock loss.
+* While ``ahb_rst_done`` is low, ``ahb_hreadyout`` is low and no transfer
+  is taken. The AHB manager must hold the port idle until ``ahb_rst_done``
+  is high, because on a shared bus another subordinate's ready could
+  complete an address phase.
+* START and configuration writes get an ERROR response while STATUS
+  CORE_RESET is set, so software waits for it to clear after any reset.
+
+The interface specification (Resets) gives what each reset does to the
+registers and to a running job.
+
+Port budgets
+------------
+
+Each budget counts from the clock edge named in its row. Every input is
+driven by a BUFx2 and every output carries 10 fF in the SDC, so a chip that
+drives a pin more weakly or loads it more heavily must buffer it.
+The 450 ps on each side of an AXI port belong to L2 and to the chip's wires
+between the block and L2, which should therefore be matched between a
+port's clock and its data.
+
+.. list-table:: Top, asc_top
+   :header-rows: 1
+
+   * - Ports
+     - Mode
+     - Clock
+     - Input max, min
+     - Output max, min
+   * - ``axiN_*``
+     - func
+     - ``axiN_aclk`` at its own pin
+     - 450, 0 ps
+     - 450, 0 ps
+   * - ``ahb_*``, ``irq``
+     - func
+     - ``hclk``, mean register arrival
+     - 1,000, 0 ps
+     - 1,000, 0 ps
+   * - every port but ``ref_clk``
+     - scan
+     - ``clk_scan`` on ``ref_clk``, 100 MHz
+     - 3,000, 0 ps
+     - 3,000, 0 ps
+   * - ``rst_n``
+     - func
+     - none
+     - 909 ps to every reset pin
+     -
+   * - ``test_mode``, ``scan_en``
+     - both
+     - static
+     -
+     -
+
+In function the top's scan ports carry 450 ps against the clock of their
+chain's registers, which only keeps them constrained.
+
+.. list-table:: Slice, asc_slice
+   :header-rows: 1
+
+   * - Ports
+     - Clock
+     - Input max, min
+     - Output max, min
+   * - spine edge (``xreq``, ``xrsp``, ``bank_req``, ``bank_rsp``,
+       ``ctl``, ``cfg``, ``sts``) and ``scan_in``, ``scan_out``
+     - ``clk``, mean arrival at the registers
+     - 550, 0 ps
+     - 550, 0 ps
+   * - ``axi_*``
+     - ``axi_aclk`` at the slice pin
+     - 550, 20 ps
+     - 450, -5 ps
+   * - every port in scan mode
+     - ``clk_scan``, mean arrival at the registers
+     - 3,000, 0 ps
+     - 3,000, 0 ps
+
+The slice's AXI budgets follow from the top's 450 ps and the top's clock
+and data buffers, as the specification derives them (Houlton-ASC
+specification, Timing budgets). The flow builds the slice 25 ps inside its
+budgets, and sign-off judges the budgets themselves.
+
+Scan
+----
+
+With ``test_mode`` and ``scan_en`` high the PLL is bypassed, ``ref_clk``
+clocks every register through the clock muxes, the reset synchronizers pass
+``rst_n`` straight through, and the forwarded clocks are held off. The
+chains shift on ``ref_clk`` at up to 100 MHz, and each captures in the
+register order of its stitching, which is written with the layout. With
+``test_mode`` high and ``scan_en`` low the registers work as in function on
+``ref_clk``, and one ``ref_clk`` edge with ``rst_n`` low resets the design.
+``scan_out`` is undefined while ``test_mode`` is low.
+
+.. list-table:: Scan chains
+   :header-rows: 1
+
+   * - Chain
+     - Where
+     - Flops
+     - Run
+   * - 2s
+     - slice s, south half
+     - 5,341
+     - place-slice f4edadff
+   * - 2s+1
+     - slice s, north half
+     - 5,342
+     - place-slice f4edadff
+   * - 8, 9, 10
+     - spine, the clk_core flops split by height
+     - 1,391, 1,391, 1,389
+     - place-top 624c5746
+   * - 11
+     - spine, the hclk flops, a DLLx1 lockup latch, then the clk_ref flops
+     - 378
+     - place-top 624c5746
+
+There are 47,281 scan flops in all. The longest chain takes 5,342 shift
+cycles, 53.4 us at 100 MHz. Every scan flop is an SDFH with only a QN
+output, so the data inverts at each flop and a chain of odd length returns
+its data inverted. The slice restitches its chains by clock leaf after the
+clock tree, into chains of the same lengths. The flops without a scan twin
+stay off the chains, three in each slice (the two stages of its reset
+synchronizer and the forwarded clock's enable) and six in the spine (the
+three reset synchronizers), as runs scan-slice c7a3ca6b and scan-top
+9fa5062c report.
+
+Cell counts
+-----------
+
+.. list-table:: Standard cells at synthesis, without SRAMs and the PLL
+   :header-rows: 1
+
+   * - Level
+     - Requirements' estimate
+     - Synthesized
+     - Run
+   * - slice
+     - about 21,000
+     - 39,516
+     - synth-slice 3d7194ee
+   * - spine
+     - about 16,000
+     - 24,926
+     - synth-top f3b79294
+   * - four slices and the spine
+     - about 100,000
+     - 182,990
+     -
+
+We set ``LOOKUP_TAGS`` to 16, the low end of its range, so the parameter
+cannot make the design any smaller. The requester with its tag table is
+3,257 cells of the slice, and the first syntheses of the slice differed by
+about 1,000 cells between 32 tags and 16 (Houlton-ASC specification, Lookup
+path). Tags 8 to 15 are never issued, but synthesis keeps their entries.
+
+Most of the size is storage, which the slice holds in flops outside its
+six SRAMs. A slice has 10,686 flops, of which 4,210 are in the two packers
+and 2,544 in the rewriter, and about 3.7 cells for each flop in all. The
+two packers come to 15,629 cells and the rewriter to 7,872. In the spine
+the crossbar with its four ingress queues and sixteen arbiters takes 17,861
+of the 24,926 cells. Sign-off's size check plans 42,000 cells a slice and
+32,000 for the spine.
