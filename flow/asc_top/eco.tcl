@@ -188,10 +188,11 @@ write_db $build/9_eco_func.odb
 set critical_nets {}
 foreach path_end [find_timing_paths -path_delay max -corner slow -slack_max 40 -group_path_count 20000 -endpoint_path_count 1] {
   foreach pin [[$path_end path] pins] {
-    set net [get_nets -quiet -of_objects $pin]
-    if {[llength $net]} {
-      lappend critical_nets [get_full_name $net]
+    # Port pins and pins without a net give no net object
+    if {[catch {get_full_name [get_nets -quiet -of_objects $pin]} name] || $name eq ""} {
+      continue
     }
+    lappend critical_nets $name
   }
 }
 set critical_nets [lsort -unique $critical_nets]
