@@ -214,6 +214,54 @@ stage is global routing.
      - 0
      - 0 (router's count)
      - 420 cells in the func ECO pass, 1,288 in the scan-mode pass
+   * - grt-slice, commit f5d22b4 before its last change (repair_design -max_wire_length 40)
+     - global route, stopped in detailed routing
+     - -177.2
+     - -3,506.5
+     - +4.0 / -14.7 (SS / FF)
+     - 0
+     - not routed
+     - long nets split into strings of buffers on the rewriter's phase path
+   * - cts-slice 05ef73d5, commit f5d22b4
+     - clock tree, trim, repair
+     - +13.0
+     - 0
+     - +3.8 (FF)
+     - not read
+     - not routed
+     - 602 gates sized, 420 clones, trimmed 280 to 327 ps
+   * - grt-slice 5c2102da, commit f5d22b4
+     - global route
+     - +6.0
+     - 0
+     - +5.0 (FF)
+     - 0
+     - not routed
+     - densest squares 88%, 83%, 81%
+   * - eco-slice fa0f1817, commit f5d22b4 (drt 9229af2a, 0 violations, 1,954 s)
+     - ECO, fill, extraction, GDS, views
+     - +15.5 (sign-off)
+     - 0
+     - +6.2 (sign-off)
+     - 0
+     - 0; sign-off SIGNOFF OPEN, clocks open
+     - 313 cells in the ECO, 31.1 mW
+   * - cts-slice trial, commit 183bafe (gates split by span), same placement
+     - clock tree, trim
+     - not repaired
+     -
+     -
+     -
+     - not routed
+     - 761 clones; no clock pin over 80 ps at SS (146.6 ps by count alone)
+   * - top of commit f5d22b4 on that slice, cts 2eb56eaa, grt 311b8069, drt b7735255
+     - detailed route; ECO running at landing
+     - -9.0 (global route)
+     - -9.0
+     - +10.0 (FF)
+     - 0
+     - 0 (router's count), 2,045 s
+     - forwarded ports 12.8 to 13.2 ps late after the tree
 
 Records
 -------
@@ -229,12 +277,15 @@ Records
   lines and failing items).
 * ``second_pass.rst``: the fixes for the first sign-off's open items, the
   slice to sign-off and a trial of the top on the first slice's views.
-* ``asc_slice_signoff.txt``: sign-off of the second slice (all but lock,
-  bench, coverage and the level checks); ``asc_top_trial_signoff.txt``: the
-  top trial's.
+* ``asc_top_trial_signoff.txt``: the second pass's top trial.
+* ``third_pass.rst``: the forwarded core clocks, the slice's new tree and
+  its sign-off, and the top of this pass.
+* ``asc_slice_signoff.txt``: the whole sign-off of the third slice.
 
 Pictures: ``asc_slice_place.png`` (placed slice), ``asc_slice_grt.png``
 (the slice after global routing), ``asc_slice_final.png`` (the routed
 slice), ``asc_top_final.png`` (the routed top), ``asc_top_place.png`` (first top
 floorplan with the slices as blocks), ``asc_top_grt.png`` (the top after
-global routing).
+global routing), ``asc_slice_drop_vdd.png`` (the third slice's static drop
+on VDD, made by ``scripts/drop_map.py``), ``pll_corner.png`` (the PLL corner
+of the first routed top).

@@ -51,6 +51,13 @@ reason = "scan chains are stitched by location after placement"
 
 # Scan ports carry no function in func mode; they keep the AXI-like budget
 # the SDC gives them so that the chain ends stay timed
+# Forwarded core clocks of the AXI ports, generated on their pins
+[[timing.clock]]
+name = ["axi0_aclk", "axi1_aclk", "axi2_aclk", "axi3_aclk"]
+modes = ["func"]
+period_ns = 0.909
+uncertainty_ns = [0.008, 0.030]
+
 [[timing.port]]
 name = ["scan_in*", "scan_out*"]
 modes = ["func"]

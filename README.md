@@ -9,94 +9,86 @@ the sequencer, the PLL control and a 32-bit AHB-Lite port.
 
 ![top after routing](runs/asc_top_final.png)
 
-**Status: not signed off.** The second pass took the slice from synthesis
-to a routed, filled and streamed database with sign-off run on it, and took
-a trial of the top's own fixes to GDS and sign-off on the first slice's
-views. Neither level passes. Open items are listed below and in
-`signoff/pending`. RTL changed after the freeze for four sign-off items
-(see RTL freeze).
+**Status: not signed off.** The third pass added the forwarded core clocks
+(review S1) and rebuilt both levels under make on commit f5d22b4: the
+slice from synthesis to its views, then the top on those views. The slice's
+sign-off is SIGNOFF OPEN with one open check (clock-pin slew); the top of this pass was in its ECO when these figures were taken, so it has no sign-off yet.
+Every miss is in `signoff/pending` with its figure and cause.
 
-Figures come from these runs (`runs/second_pass.rst`; stage stamps there):
+Figures come from these runs (`runs/third_pass.rst`, stage stamps there):
 
-- slice: commit 42d5040 with the router pass limits of the commit that
-  adds the record, make from synthesis through detailed routing; the ECO
-  stage failed (one router marker, setup lost to a hold cell), and final,
-  GDS and sign-off were run by hand on its database
-  (`runs/asc_slice_signoff.txt`). Its views were not written.
-- top: the same commits, make in a trial folder on copies of the first
-  slice's views and GDS, 6 threads (`runs/asc_top_trial_signoff.txt`;
-  bench, coverage, mutants, drc and levels left out of that run).
-- bench, coverage and mutants: commit 49a58f4 (signoff `--only`).
+- slice: commit f5d22b4, `make views-slice`, 8 threads; sign-off whole
+  with `--record` (`runs/asc_slice_signoff.txt`, `runs/signoff.csv`).
+- top: commit f5d22b4 with the ECO's forwarded-clock trim of commit
+  183bafe, `make gds-top` on that slice's views; stages through detailed routing (its figures below), the ECO's first session stopped at the critical-net list and was run again.
+- bench, coverage and mutants: the slice's whole sign-off run.
 
 | Target | Limit | Measured | Run |
 | --- | --- | --- | --- |
 | Pass one | at least 1.9 slots a cycle | 4,096 / 2,111 = 1.94 | bench, test=workload |
 | Pass two | at least 1.9 slots a cycle | 4,096 / 2,129 = 1.92 | bench, test=workload |
 | Remote lookup | at most 13 cycles, equal for all pairs | 10 for all 64 pairs | bench, test=latency |
-| Mutants, top draw | 85% of all, 70% of control | 27 of 30, 17 of 20 | signoff top --only mutants |
+| Mutants, top draw | 85% of all, 70% of control | 27 of 30, 17 of 20 | signoff top --only mutants (bench of this pass) |
 | Mutants, slice draw | 85% of all, 70% of control | 26 of 30, 17 of 20 | signoff slice, mutants |
-| Coverage | 90% of lines and branches | 99.9%, 99.4% (first pass) | signoff --only coverage |
-| Slice cells at synthesis | 42,000 planned, 63,000 at most | 39,522 | synth-slice (63e998c4) |
-| Starting utilization | 53% | 52.90% | floorplan-slice (5006269a) |
-| Slice setup at SS | 0 ps | -63.0 ps, 668 endpoints (missed) | signoff slice |
-| Slice hold, recovery, removal, every corner and mode | 0 ps | pass, hold +5.3 ps | signoff slice |
-| Slice detailed routing | 0 violations | sign-off's routing check passes; the router's own report keeps 1 marker | drt-slice (d783ebf4), signoff slice |
-| Slice DRC, LVS | no marker beyond a stock block's | pass | signoff slice |
-| Slice RTL proof | equal | passes; 136 SRAM data points rest on 20,000 random cycles | signoff slice, rtl |
-| Slice clock insertion | at most 250 ps | 306 to 378 ps after the trim (missed) | cts-slice (7a6aa0bb) |
-| Slice clock-pin slew at TT | at most 60 ps | 111.2 ps on 2 pins (missed) | signoff slice, clocks |
-| Slice static drop | at most 0.4% | 0.427% VDD (missed), VSS passes | signoff slice, ir |
-| Slice power | | 30.3 mW (TT, workload run) | signoff slice, power |
-| Spine cells at synthesis | 32,000 planned | 24,926 | synth-top (trial) |
-| Top die | about 335 x 320 um | 354.2 x 328.3 um | floorplan-top |
-| CLKOUT to slice pins | at most 300 ps, 20 ps apart | 270 to 281 ps, 10.9 ps apart | final-top (trial) |
-| Top setup at SS, func | 0 ps | -63.0 ps (missed) | signoff top (trial) |
-| Top hold in scan mode | 0 ps | -2.7 ps at SS, -0.2 ps at FF (first pass: -399 ps) | signoff top (trial) |
-| Top port skew in scan mode | at most 0.5 ns | passes (first pass: 0.66 ns) | signoff top (trial), clocks |
-| Top gate-level runs | all pass | pass | signoff top (trial), gatesim |
-| Top power | | 139.3 mW, the slices at 30.3 mW each | signoff top (trial), power |
-| Top static drop | at most 1.6% | passes on all four supplies, fed over the M9 pin shapes under each bump | signoff top (trial), ir |
-| Slice sign-off | SIGNOFF PASS | FAIL: 16 checks pass, 4 open (slack, clocks, electrical, ir), 4 fail only on pending rows now removed | signoff slice |
-| Top sign-off | SIGNOFF PASS | not run on this slice; trial: 17 pass, 2 open (slack, electrical) | signoff top (trial) |
+| Slice cells at synthesis | 42,000 planned, 63,000 at most | 39,516 | synth-slice (3d7194ee) |
+| Slice die area | at most 19,282 um2 (outline at RTL freeze) | 19,282 um2, 141.696 x 136.080 um | signoff slice, goals |
+| Slice setup at SS | 0 ps | +15.5 ps | signoff slice |
+| Slice hold, recovery, removal, every corner and mode | 0 ps | pass, hold +6.2 ps | signoff slice |
+| Slice detailed routing | 0 violations | 0 (router and sign-off) | drt-slice (9229af2a), signoff slice |
+| Slice DRC, LVS, RTL proof, gate-level runs | pass | pass | signoff slice |
+| Slice clock latency, pin to registers (SS, flow) | at most 250 ps | 280 to 327 ps after the trim, median 291 (missed; second pass 306 to 378) | cts-slice (05ef73d5) |
+| Slice mean register latency (SS view, no driver) | | 242.6 ps (second pass 284.2) | views-slice |
+| axi_aclk lead over the AXI registers' mean | about 50 ps | 48.9 ps (SS view), 39.4 ps in the flow | views-slice, cts-slice |
+| Slice clock-pin slew at TT | at most 60 ps | 118.7 ps on 95 pins (missed) | signoff slice, clocks |
+| Slice data slew | at most 0.32 ns | passes | signoff slice, electrical |
+| Slice static drop | at most 0.4% | 0.245% on VDD, VSS passes | signoff slice, ir |
+| Slice power | | 31.1 mW (TT, workload run) | signoff slice, power |
+| Spine cells at synthesis | 32,000 planned | 24,926 | synth-top (f3b79294) |
+| Top die area | at most 116,305 um2 (outline at RTL freeze) | 116,304 um2, 354.240 x 328.320 um | floorplan-top (5462992c) |
+| CLKOUT to slice pins (SS) | at most 300 ps, 20 ps apart | 286.0 to 286.7 ps, 0.7 ps apart | cts-top (2eb56eaa) |
+| Spine registers against the slice pin plus the slice's mean (SS) | balanced | target 529.4 ps, quadrant means 524.1 to 537.9 ps | cts-top |
+| axiN_aclk against its slice's AXI registers (SS) | within 10 ps | +12.8 to +13.2 ps after the tree (missed); the ECO trims its stages | cts-top |
+| Top setup / hold, global route (SS / FF) | 0 ps | -9.0 / +10.0 ps | grt-top (311b8069) |
+| Top detailed routing | 0 violations | 0, 2,045 s | drt-top (b7735255) |
+| Slice sign-off | SIGNOFF PASS | OPEN: 27 checks pass, clocks open | signoff slice |
+| Top sign-off | SIGNOFF PASS | not run on this pass's top (in its ECO); the second pass's trial read 17 passes, slack and electrical open | signoff top |
+
+![slice static drop on VDD, 3 mV full scale](runs/asc_slice_drop_vdd.png)
 
 ## Closed and open
 
-Closed in this state: the specification, the interface, the review table,
-the full RTL at size, the reference model and its cases, the testbench
-(twelve runs, both levels), mutants of both draws and coverage, the PLL
-views, the SDC of both levels, both flows as make stages, and our own
+Closed in this state: the specification, the interface, the review table
+(S1 and F1 to F3 now with their tests), the full RTL at size with the
+forwarded core clocks, the reference model and its cases, the testbench
+(twelve runs, both levels, every L2 model on its port's forwarded clock),
+mutants of both draws and coverage, the PLL views, the SDC of both levels,
+both flows as make stages, `make signoff` and `make handoff`, and our own
 checks (SLVT share, top floorplan, scan shift, control outputs after reset,
-flat timing), each seen to fail on a bad input.
+flat timing with the forwarded clocks), each seen to fail on a bad input.
 
-Fixed in this pass and passing in sign-off: the slice's routing, DRC and LVS
-(the ECO writes its database before extraction), the slice's RTL proof
-(ARLEN bit 0 and the start-address registers), slice hold and scan removal,
-the slice's mutants, and in the top trial the gate-level runs (AXI outputs
-gated by the raw reset as well), the unconstrained tied outputs (tie cells
-at the top), scan-mode port skew and crossing holds (scan clock balance
-chains), and test_mode's slew.
+Fixed in this pass and passing in the slice's sign-off: setup (the ECO's
+hold pass may not spend setup), static drop (clock cells off row ends, sized
+clock gates), data slew (the ECO's slew margin), and the router's marker.
+The slice's clock latency fell by about 50 ps at its latest register.
 
 Open (each in `signoff/pending` with its figure):
 
-- Slice setup -63.0 ps at SS: the ECO's hold pass, allowed to break setup,
-  put a delay cell at the root of the rewriter's phase select. The flag is
-  taken off in both ECO scripts. An ECO rerun by hand without it read -6.3
-  ps at SS in the flow's SDC, with 2 router markers; sign-off was not run
-  on it (`runs/second_pass.rst`).
-- Slice static drop 0.427% on VDD with M5 straps at 2.7 um (0.49% at
-  5.4 um). The denser grid costs the router: one marker between a VDD and
-  a VSS via stack in the west port band stays in the router's own report.
-- Slice clock-pin slew on 2 pins and data slew on 10 pins of the node
-  packer.
-- Clock insertion 306 to 378 ps in the slice against the planned 250, so
-  flat insertion stays over 595 ps; flat timing was not rerun this pass.
-- Top: func setup -63.0 ps on AXI inputs into the slices and slice scan
-  outputs after the ECO's scan-mode pass added hold cells on port paths;
-  slew on 61 pins of the total scan. The top has not been built or signed
-  off on this pass's slice: the next make rebuilds the slice from its ECO
-  and then the whole top.
-- Review case S1 (no core clock output for L2) is open; see the review
-  table.
+- Slice clock-pin slew, 95 pins at up to 118.7 ps at TT: eleven clock gates
+  drive 13 to 17 registers that lie far apart, since gates were split by
+  count alone. Attempts: leaf buffers at their registers (second pass, 2
+  pins left), gates sized to ICGx8DC (trial, 25 pins left at 92.9 ps), and
+  gates split by span as well, which is in the flow for the next run: a
+  clock-tree trial gave no clock pin over 80 ps at SS (worst 62.3 ps).
+- Slice clock latency 280 to 327 ps against the planned 250 ps (includes
+  46 ps of the port's driving cell that the top does not see).
+- The top of this pass has not been signed off: its ECO was running at
+  landing. Its rows in `signoff/pending` still give the second pass's trial
+  figures (func setup -63 ps, total-scan slew), whose fixes (func-critical
+  nets held in the scan-mode pass, slew repair after it) are in this ECO.
+- The top's levels check fails while the slice's run is not PASS.
+- Flat timing (`make check-flat-timing`) was not run on this pass: it needs
+  the top's final netlist and parasitics.
+- Release 1.0 (a `make signoff` of a clean checkout) was not run.
 
 ## RTL freeze
 
@@ -105,7 +97,10 @@ after it, each change for a failed sign-off item: ARLEN bit 0 as a
 constant (rtl), the start-address registers cut to the bits the packers
 read (rtl), AXI VALID and READY gated by the raw reset input (gate-level
 runs), and the fixed AXI fields tied at the top (constrained). The bench
-passes on it at both levels. The freeze now stands at 42d5040.
+passes on it at both levels. Commit f5d22b4 changed it again for review
+case S1: the slice's forwarded clock `axi_aclk` (its gate and enable flop)
+and the top's outputs `axi0_aclk` to `axi3_aclk`. The freeze now stands at
+f5d22b4.
 
 ## Use
 
@@ -115,6 +110,7 @@ passes on it at both levels. The freeze now stands at 42d5040.
     make views-slice       # ECO, fill, extraction, GDS and the hand-off views
     make gds-top           # the top from synthesis to GDS on the slice's views
     make handoff           # hand-off views of both levels and the PLL, each read back
+    make signoff           # both levels to GDS, signoff on each, our checks, the hand-off
     make checks            # our own checks (flow/checks.mk)
     python3 -m pytest tests
     signoff run signoff/asc_slice.toml --out build/signoff/asc_slice
@@ -133,5 +129,8 @@ CI runs the model tests and the tests of our own checks, `signoff run
 --only lock,design,bench,coverage,mutants` on the top, the slice flow
 through placement with the floorplan and scan check, the top's synthesis,
 and `signoff run --early` on both levels. A dry run of `.ci/run` in a fresh
-clone of commit 99910ba with an empty HOME passed all 7 steps in about 20
-minutes, beside other runs on the machine.
+clone of commit 28ffc3a with an empty HOME passed 6 of 7 steps in about 20
+minutes beside the flow's runs. The top's early sign-off failed: its
+configuration gave the forwarded clocks no uncertainty entry. The entry was
+added, and that step, run again on its own, passes; the whole dry run was
+not repeated.
