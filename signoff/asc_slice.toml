@@ -2,10 +2,14 @@ include = "signoff/asc_slice.limits.toml"
 design = "designs/asc_slice.json"
 patience = 3
 
+# A trial build elsewhere: -D slice_build=FOLDER
+[vars]
+slice_build = "build/asc_slice"
+
 [files]
-synth = "build/asc_slice/orfs/results/asap7/asc_slice/base/1_2_yosys.v"
-odb = "build/asc_slice/final.odb"
-gds = "build/asc_slice/final.gds"
+synth = "$slice_build/orfs/results/asap7/asc_slice/base/1_2_yosys.v"
+odb = "$slice_build/final.odb"
+gds = "$slice_build/final.gds"
 
 [[mode]]
 name = "func"
