@@ -101,9 +101,52 @@ the final database left 25 pins at up to 92.9 ps, so the wire dominates.
 Split by span as well (half-perimeter at most 24 um), a clock-tree trial on
 this placement gave no clock pin over 80 ps at SS (worst 62.3 ps, against
 146.6 ps by count alone), 761 clones, and a trimmed latency of 267 to 314 ps.
-That change is in the flow for the next run; this slice was not rebuilt
-with it.
+That change is in the flow (commit 183bafe). A trial build of it from the
+same placement to the final database (ECO -29.8 to -1.0 ps at SS in the
+flow, 325 cells) passes clocks, slack (+6.3 ps setup, +6.8 ps hold) and
+electrical in sign-off (``--only``, ``-D slice_build``). The slice in
+``build/`` and the top on it were not rebuilt with it in this session.
 
 Sign-off of this slice (whole run, ``runs/asc_slice_signoff.txt``): every
 check passes but clocks (above) and record, whose figures changed with the
 design; the record is taken again with ``--record``.
+
+Top
+---
+
+Stamps: synth f3b79294, floorplan 5462992c, pdn 9fe7f271, scan 9fa5062c,
+place 624c5746, cts 2eb56eaa, grt 311b8069, drt b7735255. The top's outline
+is 354.240 x 328.320 um, 116,304 um2.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Figure
+   * - CLKOUT to slice pins (SS)
+     - 286.0 to 286.7 ps, 0.7 ps apart
+   * - spine registers (SS)
+     - target 529.4 ps (slice pin plus the slice's mean 242.6 ps), quadrant
+       means 524.1 to 537.9 ps
+   * - ``axiN_aclk`` against the AXI registers (SS)
+     - +12.8 to +13.2 ps after the tree; +12.4 to +12.6 on the routed top;
+       +0.9 to +1.0 ps after the ECO resized the stage cells
+   * - global route, SS setup / FF hold
+     - -9.0 / +10.0 ps
+   * - detailed route
+     - 0 violations, 2,045 s
+   * - ECO, func session (estimate)
+     - SS setup -20.2 to +27.7 ps, SS hold -16.5 to +16.2 ps, 410 cells,
+       42 func-critical nets
+   * - ECO, scan session
+     - scan hold -72.0 / -78.3 ps (SS / FF) to +13.3 / +3.8 ps after the
+       route, 1,246 hold cells, the 42 nets held untouched; 1 router marker
+       left, so the stage failed
+
+The clock-tree stage pads each forwarded port in BUFx2 steps and overshot
+by about 13 ps (at most 10). The ECO now measures each port on the extracted
+parasitics and resizes its stage cells; the four ports came to within 1 ps.
+The first ECO session stopped at its critical-net list on a pin without a
+net, after writing its database (fixed in 28ffc3a, then run again). The
+scan session's route left one marker, so the stage failed. Final, GDS and
+sign-off were run by hand on its database.
