@@ -94,6 +94,13 @@ to = ["u_slice*.rst_n"]
 reason = "the slice's reset input is released inside the slice through its own two-stage synchronizer, which the slice's own crossings check passes"
 
 [[crossing]]
+scheme = "other"
+from = ["u_pll_ctrl.lock"]
+to = ["axi*_arvalid", "axi*_awvalid", "axi*_bready", "axi*_rready", "axi*_wvalid"]
+modes = ["func"]
+reason = "the core reset forces each slice's AXI VALID and READY low without a clock, and the port's forwarded clock stops behind it; L2 is reset with rst_n after a lock loss (specification, Forwarded core clock)"
+
+[[crossing]]
 scheme = "reset"
 from = ["u_core_reset_sync.stage2", "u_hclk_reset_sync.stage2"]
 reason = "one domain's synchronized reset into another domain's synchronizer"

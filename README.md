@@ -12,7 +12,7 @@ the sequencer, the PLL control and a 32-bit AHB-Lite port.
 **Status: not signed off.** The third pass added the forwarded core clocks
 (review S1) and rebuilt both levels under make on commit f5d22b4: the
 slice from synthesis to its views, then the top on those views. The slice's
-sign-off is SIGNOFF OPEN with one open check (clock-pin slew); the top of this pass was in its ECO when these figures were taken, so it has no sign-off yet.
+sign-off is SIGNOFF OPEN with one open check (clock-pin slew); the top's is SIGNOFF FAIL, with slack, electrical and levels open and its record and crossings failing until they were taken again (below).
 Every miss is in `signoff/pending` with its figure and cause.
 
 Figures come from these runs (`runs/third_pass.rst`, stage stamps there):
@@ -20,7 +20,7 @@ Figures come from these runs (`runs/third_pass.rst`, stage stamps there):
 - slice: commit f5d22b4, `make views-slice`, 8 threads; sign-off whole
   with `--record` (`runs/asc_slice_signoff.txt`, `runs/signoff.csv`).
 - top: commit f5d22b4 with the ECO's forwarded-clock trim of commit
-  183bafe, `make gds-top` on that slice's views; stages through detailed routing (its figures below), the ECO's first session stopped at the critical-net list and was run again.
+  183bafe, `make gds-top` on that slice's views; the ECO run again on commit 28ffc3a after its first session stopped; its route left one router marker, so final, GDS and sign-off were run by hand (`runs/asc_top_signoff.txt`); flat timing from `make check-flat-timing` (`runs/flat_timing.txt`).
 - bench, coverage and mutants: the slice's whole sign-off run.
 
 | Target | Limit | Measured | Run |
@@ -47,11 +47,17 @@ Figures come from these runs (`runs/third_pass.rst`, stage stamps there):
 | Top die area | at most 116,305 um2 (outline at RTL freeze) | 116,304 um2, 354.240 x 328.320 um | floorplan-top (5462992c) |
 | CLKOUT to slice pins (SS) | at most 300 ps, 20 ps apart | 286.0 to 286.7 ps, 0.7 ps apart | cts-top (2eb56eaa) |
 | Spine registers against the slice pin plus the slice's mean (SS) | balanced | target 529.4 ps, quadrant means 524.1 to 537.9 ps | cts-top |
-| axiN_aclk against its slice's AXI registers (SS) | within 10 ps | +12.8 to +13.2 ps after the tree (missed); the ECO trims its stages | cts-top |
+| axiN_aclk against its slice's AXI registers (SS) | within 10 ps | +0.9 ps on the slice's views after the ECO's trim; flat -26.7 ps at SS, -14.8 ps at FF (missed) | eco-top, check-flat-timing |
+| Flat clock insertion, both levels (SS) | at most 595 ps | 547.4 ps | check-flat-timing |
+| Flat clock skew, both levels, forwarded ports included (SS / FF) | at most 100 ps | 82.5 / 53.9 ps | check-flat-timing |
+| Flat AXI setup at SS, hold at FF | 0 ps | setup -54.8 ps on axi0 and axi1, +32 ps on axi2 and axi3 (missed); hold +44 to +47 ps | check-flat-timing |
+| Top setup at SS, func | 0 ps | -70.1 ps on 4 endpoints (missed) | signoff top |
+| Top hold in scan mode | 0 ps | -6.4 ps at FF on 106 endpoints (missed) | signoff top |
+| Top DRC, LVS, routing, clocks, IR, gate-level runs | pass | pass | signoff top |
 | Top setup / hold, global route (SS / FF) | 0 ps | -9.0 / +10.0 ps | grt-top (311b8069) |
 | Top detailed routing | 0 violations | 0, 2,045 s | drt-top (b7735255) |
 | Slice sign-off | SIGNOFF PASS | OPEN: 27 checks pass, clocks open | signoff slice |
-| Top sign-off | SIGNOFF PASS | not run on this pass's top (in its ECO); the second pass's trial read 17 passes, slack and electrical open | signoff top |
+| Top sign-off | SIGNOFF PASS | FAIL: 24 checks pass; slack, electrical, levels open; crossings and record failed and pass after a crossing entry and --record | signoff top |
 
 ![slice static drop on VDD, 3 mV full scale](runs/asc_slice_drop_vdd.png)
 
@@ -81,14 +87,22 @@ Open (each in `signoff/pending` with its figure):
   clock-tree trial gave no clock pin over 80 ps at SS (worst 62.3 ps).
 - Slice clock latency 280 to 327 ps against the planned 250 ps (includes
   46 ps of the port's driving cell that the top does not see).
-- The top of this pass has not been signed off: its ECO was running at
-  landing. Its rows in `signoff/pending` still give the second pass's trial
-  figures (func setup -63 ps, total-scan slew), whose fixes (func-critical
-  nets held in the scan-mode pass, slew repair after it) are in this ECO.
-- The top's levels check fails while the slice's run is not PASS.
-- Flat timing (`make check-flat-timing`) was not run on this pass: it needs
-  the top's final netlist and parasitics.
-- Release 1.0 (a `make signoff` of a clean checkout) was not run.
+- Top func setup -70.1 ps at SS (AXI inputs into slice 0 and 1, slice 3's
+  scan outputs): the scan-mode ECO still put hold cells on AXI input paths.
+  It holds only nets of func paths under 40 ps of slack, and these had more
+  before two HB4 cells. Next: hold every net on a top-level port path in that
+  session, and mend the remaining scan-mode hold at the capture side.
+- Top scan hold -6.4 ps at FF on 106 endpoints, and slew on 56 total-scan
+  outputs that drive all four slices' pins (0.40 ns at SS).
+- Forwarded ports 26.7 ps early in flat timing at SS (limit 10): the top
+  balanced them to the slice view's latencies, and the views are written
+  with an ideal clock input, so the slice's own lead reads 48.9 ps in the
+  view and 63.3 ps flat. Next: write the views with the top's clock slew.
+- The top's levels check is open while the slice is SIGNOFF OPEN.
+- Release 1.0 (`make signoff` of a clean checkout) was not run, and the
+  hand-off was only tried on earlier databases (`doc/handoff.rst`).
+- The PLL's control registers stand about 130 um east of the PLL, not north
+  of its pin edge as the floorplan section says (integration notes).
 
 ## RTL freeze
 
