@@ -135,17 +135,11 @@ ci-flow: place-slice
 	$(OPENROAD) scripts/check_floorplan.tcl 2>&1 | tee $(SLICE_BUILD)/logs/check_floorplan.log
 
 # SIGN-OFF
-# Both levels to GDS, signoff on each (the slice first: the top's levels
-# check reads its report), our own checks and the hand-off. Every step runs;
-# the target fails at the end if any of them did not pass. The signoff lines
-# stay apart from the $(MAKE) lines, which make runs even under -n.
+# Both levels to GDS, signoff on each, our own checks and the hand-off
+# (flow/signoff.sh says in which order and what runs side by side). Every
+# step runs; the target fails at the end if any of them did not pass. Each
+# sign-off takes the record (runs/signoff.csv) unless SIGNOFF_RECORD=0.
 .PHONY: signoff
-signoff: views-slice gds-top
-	@mkdir -p build/signoff && rm -f build/signoff/failed
-	signoff run signoff/asc_slice.toml --out build/signoff/asc_slice 2>&1 | tee build/signoff/asc_slice.log || touch build/signoff/failed
-	grep -q '^SIGNOFF PASS' build/signoff/asc_slice.log || touch build/signoff/failed
-	signoff run signoff/asc_top.toml --out build/signoff/asc_top 2>&1 | tee build/signoff/asc_top.log || touch build/signoff/failed
-	grep -q '^SIGNOFF PASS' build/signoff/asc_top.log || touch build/signoff/failed
-	$(MAKE) --no-print-directory checks || touch build/signoff/failed
-	$(MAKE) --no-print-directory handoff || touch build/signoff/failed
-	@if [ -e build/signoff/failed ]; then echo "make signoff: not every step passed"; exit 1; fi
+SIGNOFF_RECORD ?= 1
+signoff:
+	SIGNOFF_RECORD=$(SIGNOFF_RECORD) flow/signoff.sh
