@@ -132,15 +132,11 @@ if {$timing_work} {
   # test_mode's net as at placement. Nets over 150 um get buffers (the
   # resizer's own bound for this kit is 151 um): the first top's scan input
   # to the north-west slice ran 250 um behind one buffer, 21.7 ps short of
-  # setup at SS. The slew margin is 30%: the third top's sign-off read the
-  # total scan's outputs to the four slices at up to 0.40 ns (at most
-  # 0.32) after this repair at 10%, and the same repair on the release
-  # run's globally routed top left one of them at 0.242 ns on placement
-  # parasitics, where sign-off's slow corner takes the maximum RC.
+  # setup at SS.
   trim_forwarded_clocks
 
   unset_case_analysis [get_ports test_mode]
-  repair_design -max_wire_length 150 -slew_margin 30
+  repair_design -max_wire_length 150 -slew_margin 10
   set_case_analysis 0 [get_ports test_mode]
 
   # Removal on the core reset synchronizer. In scan mode rst_n resets its
@@ -200,31 +196,8 @@ foreach path_end [find_timing_paths -path_delay max -corner slow -slack_max 40 -
   }
 }
 set critical_nets [lsort -unique $critical_nets]
-
-# FUNC SETUP BUDGET OF EACH DRIVER
-# The worst func setup slack at SS through each driver, cell output or top
-# input, where it is under 250 ps. The scan-mode pass keeps its hold cells
-# behind a driver only while their delay at SS stays inside that slack, less
-# a margin: in the third top, hold cells on nets with more than 40 ps of
-# func slack (two HB4 on axi0_wready) took func setup to -70.1 ps, since a
-# hold cell that makes up a miss at FF costs about twice as much at SS.
-set func_budget {}
-set drivers [get_pins -of_objects [get_cells *] -filter "direction == output"]
-lappend drivers {*}[get_ports -filter "direction == input"]
-foreach pin $drivers {
-  set slack [get_property $pin slack_max]
-  if {![string is double -strict $slack] || $slack >= 250.0} {
-    continue
-  }
-  dict set func_budget [get_full_name $pin] [format %.1f $slack]
-}
-if {[dict size $func_budget] == 0} {
-  error "eco: no driver with func setup slack under 250 ps: the slack property read nothing"
-}
-
 set channel [open $build/reports/eco_state.tcl w]
 puts $channel [list set critical_nets $critical_nets]
-puts $channel [list set func_budget $func_budget]
 puts $channel [list set timing_work $timing_work]
 puts $channel [list set drc_before $drc_before]
 puts $channel [list set func_changes $changes]
@@ -238,7 +211,6 @@ lappend lines \
   [format "%-22s %10d" "routing violations" $drc_before] \
   [format "cells added or resized    %d" $changes] \
   [format "func-critical nets        %d (setup slack under 40 ps at SS)" [llength $critical_nets]] \
-  [format "func budgets              %d drivers under 250 ps at SS" [dict size $func_budget]] \
   [format "axi0..3_aclk against AXI registers  before %s, after %s ps (SS)" \
     [join [lmap value $forwarded_before {format %+.1f $value}] " "] \
     [join [lmap value [forwarded_offsets] {format %+.1f $value}] " "]]

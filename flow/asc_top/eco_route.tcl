@@ -31,112 +31,9 @@ proc violations {file} {
   return $count
 }
 
-# HOLD CELLS BY DRIVER
-# The original driver of a net that new cells were put on: a cell output or
-# a top input, walked upstream through new cells. Returns its full name.
-proc original_driver {block placed added net} {
-  for {set depth 0} {$depth < 64} {incr depth} {
-    set driver [$net getFirstOutput]
-    if {$driver eq "NULL"} {
-      set bterms [$net getBTerms]
-      foreach bterm $bterms {
-        if {[$bterm getIoType] eq "INPUT"} {
-          return [$bterm getName]
-        }
-      }
-      return ""
-    }
-    set inst [$driver getInst]
-    if {![dict exists $added [$inst getName]]} {
-      return "[$inst getName]/[[$driver getMTerm] getName]"
-    }
-    set input ""
-    foreach iterm [$inst getITerms] {
-      if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
-        set input [$iterm getNet]
-        break
-      }
-    }
-    if {$input eq ""} {
-      return ""
-    }
-    set net $input
-  }
-  return ""
-}
-# {driver {delay_ps cells}}: the new cells behind each original driver and
-# the sum of their delays at SS (late rise, input to output)
-proc hold_roots {block placed added} {
-  set roots [dict create]
-  dict for {name -} $added {
-    set inst [$block findInst $name]
-    if {$inst eq "NULL"} {
-      continue
-    }
-    set input ""
-    set output ""
-    foreach iterm [$inst getITerms] {
-      if {[$iterm getNet] eq "NULL" || [$iterm isSpecial]} {
-        continue
-      }
-      if {[$iterm isInputSignal]} {
-        set input $iterm
-      } elseif {[$iterm isOutputSignal]} {
-        set output $iterm
-      }
-    }
-    if {$input eq "" || $output eq ""} {
-      continue
-    }
-    set root [original_driver $block $placed $added [$input getNet]]
-    if {$root eq ""} {
-      continue
-    }
-    set pin_in [get_pins $name/[[$input getMTerm] getName]]
-    set pin_out [get_pins $name/[[$output getMTerm] getName]]
-    set delay 0.0
-    # The late arrival is the slow corner's in this session
-    set at_in [get_property $pin_in arrival_max_rise]
-    set at_out [get_property $pin_out arrival_max_rise]
-    if {[string is double -strict $at_in] && [string is double -strict $at_out]} {
-      set delay [expr {max(0.0, $at_out - $at_in)}]
-    }
-    if {[dict exists $roots $root]} {
-      lassign [dict get $roots $root] sum cells
-    } else {
-      set sum 0.0
-      set cells {}
-    }
-    dict set roots $root [list [expr {$sum + $delay}] [lappend cells $name]]
-  }
-  return $roots
-}
-# The net that an original driver drives, by name
-proc root_net {block root} {
-  if {[string first / $root] < 0} {
-    set bterm [$block findBTerm $root]
-    if {$bterm eq "NULL" || [$bterm getNet] eq "NULL"} {
-      return ""
-    }
-    return [[$bterm getNet] getName]
-  }
-  set slash [string last / $root]
-  set inst [$block findInst [string range $root 0 [expr {$slash - 1}]]]
-  if {$inst eq "NULL"} {
-    return ""
-  }
-  set iterm [$inst findITerm [string range $root [expr {$slash + 1}] end]]
-  if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
-    return ""
-  }
-  return [[$iterm getNet] getName]
-}
-
 # SCAN-MODE HOLD
 set scan_before [list [worst_slack -corner slow -min] [worst_slack -corner fast -min]]
 set changes 0
-set removed_total 0
-set held_later {}
 if {min([lindex $scan_before 0], [lindex $scan_before 1]) < 0} {
   set placed [dict create]
   foreach inst [$block getInsts] {
@@ -150,72 +47,15 @@ if {min([lindex $scan_before 0], [lindex $scan_before 1]) < 0} {
   if {[llength $held]} {
     set_dont_touch $held
   }
-  # Each round repairs hold, then weighs the new cells behind each original
-  # driver: where their delay at SS (the sum over all of them, which is at
-  # least that on any one path) exceeds the driver's func setup slack less
-  # the margin, they are taken out again and the driver's net is held for
-  # the next round. The slacks are those of the func session on the same
-  # parasitics, so the margin covers the route.
-  set budget_margin 25.0
-  set removed_total 0
-  set held_later {}
-  foreach round {1 2 3} {
-    repair_timing -hold -hold_margin 8 -allow_setup_violations
-    # Every new cell so far, so that the sum behind a driver counts the
-    # cells of earlier rounds too
-    set added [dict create]
-    foreach inst [$block getInsts] {
-      set name [$inst getName]
-      if {![dict exists $placed $name]} {
-        dict set added $name 1
-      }
-    }
-    set roots [hold_roots $block $placed $added]
-    set over {}
-    dict for {root entry} $roots {
-      lassign $entry delay cells
-      if {![dict exists $func_budget $root]} {
-        continue
-      }
-      if {$delay > [dict get $func_budget $root] - $budget_margin} {
-        lappend over $root
-      }
-    }
-    puts [format "scan hold round %d: %d new cells behind %d drivers, %d drivers over their func budget" \
-      $round [dict size $added] [dict size $roots] [llength $over]]
-    if {![llength $over]} {
-      break
-    }
-    set removed {}
-    dict for {root entry} $roots {
-      if {$root in $over} {
-        lappend removed {*}[lindex $entry 1]
-      }
-    }
-    set removed [lsort -unique $removed]
-    if {[llength $removed]} {
-      remove_buffers {*}$removed
-      incr removed_total [llength $removed]
-    }
-    foreach root $over {
-      set net [root_net $block $root]
-      if {$net ne ""} {
-        set_dont_touch [get_nets $net]
-        lappend held_later $net
-      }
-    }
-  }
+  repair_timing -hold -hold_margin 8 -allow_setup_violations
   if {[llength $held]} {
     unset_dont_touch $held
   }
-  foreach net [lsort -unique $held_later] {
-    unset_dont_touch [get_nets $net]
-  }
   # Slew after the hold cells, with test_mode's net as at placement: the
   # second top's sign-off found 61 pins of the total scan's outputs to the
-  # slices at up to 0.42 ns (at most 0.32); margin as in the func session
+  # slices at up to 0.42 ns (at most 0.32)
   unset_case_analysis [get_ports test_mode]
-  repair_design -slew_margin 30
+  repair_design -slew_margin 10
   set_case_analysis 1 [get_ports test_mode]
   set locked {}
   foreach inst [$block getInsts] {
@@ -327,8 +167,7 @@ lappend lines \
   [format "routing violations        %d before, %d after" $drc_before $drc_after] \
   [format "cells added or resized    %d in scan mode, %d in func mode" $changes $func_changes] \
   [format "routed again              %s" [expr {$rerouted ? "yes" : "no"}]] \
-  [format "func-critical nets held   %d of %d" [llength [get_nets -quiet $critical_nets]] [llength $critical_nets]] \
-  [format "hold cells taken out      %d, behind %d drivers over their func budget" $removed_total [llength [lsort -unique $held_later]]]
+  [format "func-critical nets held   %d of %d" [llength [get_nets -quiet $critical_nets]] [llength $critical_nets]]
 lappend lines {*}$notes
 foreach failure $failures {
   lappend lines "FAIL $failure"
