@@ -50,9 +50,12 @@ def level_section(build, name):
             fail(f"{report}: check {check} has no status or items")
         lines.append(f"{status.upper():5} {check} ({body.get('seconds', 0):.0f} s)")
         for item in body["items"]:
-            lines.append(f"    {item.get('status', '?'):5} {item.get('name', '?')}: {item.get('text', '')}")
+            text = item.get("text", "")
+            if len(text) > 200:
+                text = text[:197] + "..."
+            lines.append(f"    {item.get('status', '?'):5} {item.get('name', '?')}: {text}")
         for note in body.get("notes", []):
-            lines.append(f"    note: {note}")
+            lines.append(f"    note: {note[:200]}")
     return lines
 
 
@@ -107,7 +110,8 @@ def main():
         lines += level_section(args.build, name)
     lines += own_checks(args.build)
     lines += handoff(args.build)
-    print("\n".join(lines))
+    # The locked limits live beside the checkout, not in it
+    print(re.sub(r"\.\./[a-z]+/lock", "the lock folder beside the checkout", "\n".join(lines)))
 
 
 if __name__ == "__main__":
