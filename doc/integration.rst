@@ -9,14 +9,19 @@ the four AXI4 manager ports carries its own copy of that clock out to L2.
 The chip reaches the block through signal pins on its west, east and south
 edges and through bumps on M9.
 
-Outline, pins, bumps, scan chains and cell counts come from the top run of
-commit f5d22b4 and the slice run of the same commit, each stage named by
-its make target and the first eight hex digits of its stamp. The stages
-of the top named here have the same inputs at commit 183bafe. The top was
-in detailed routing when these notes were written, and its routed figures
-and sign-off were not yet available, so power and static drop come from
-the top trial's sign-off of the second pass (commit 42d5040, on the first
-slice's views).
+The figures in these notes come from the Release 1.0 run, except where a
+section says otherwise. That run was ``make signoff`` from a clean checkout
+of commit 827e583 on an empty build folder, between 22:37 UTC on 23
+December 2026 and 02:09 UTC on 24 December 2026. We name each stage of it
+by its make target and the first eight hex digits of its stamp, as in run
+cts-top 078ad4cb.
+
+In that run the slice signed off, with all 27 of its checks passing. The
+top's sign-off passed 26 checks and left slack and electrical open, so the
+top is not signed off. Our own checks failed on flat timing alone, and the
+hand-off passed. We read the run's sign-off reports, the flow's reports and
+logs, the logs of our own checks and the hand-off's views. We ran nothing
+again for these notes.
 
 Placement
 ---------
@@ -27,7 +32,7 @@ is inset 2.16 um on every side. Inside the block signals route on M2 to M7
 and the clock on M5 to M7, and the supply grid uses M1, M2 and M5 to M9.
 The abstract blocks every layer the block occupies over its whole outline.
 
-.. list-table:: Pins by edge (run floorplan-top 5462992c)
+.. list-table:: Pins by edge (run floorplan-top 0e37575d)
    :header-rows: 1
 
    * - Edge
@@ -76,14 +81,17 @@ The abstract blocks every layer the block occupies over its whole outline.
      -
      -
 
-Each AXI group lies level with its slice, whose AXI edge faces the die
-edge. ``ref_clk`` enters just east of the PLL. A port's forwarded clock
-sits among its data pins (Clocks).
+We read the spans and layers from the release's abstract of the top, and
+the counts agree with the floorplan report of the same run (1,366 pins
+west, 1,366 east, 146 south and none north). Each AXI group lies level
+with its slice, whose AXI edge faces the die edge. ``ref_clk`` enters just
+east of the PLL. A port's forwarded clock sits among its data pins
+(Clocks).
 
 Bumps and supplies
 ------------------
 
-.. list-table:: Bumps (run pdn-top 9fe7f271)
+.. list-table:: Bumps (run pdn-top c82b2eb3)
    :header-rows: 1
 
    * - Supply
@@ -116,30 +124,39 @@ the cluster PLL's analog designers gives in detail (VDDA and VSSA). All four
 supplies run at 0.70 V typical, 0.63 V at SS and 0.77 V at FF.
 
 The specification shares the 2% static drop out as 0.4% inside a slice
-and 1.6% at the top (Houlton-ASC specification, Power). The trial's
-sign-off fed each supply over the pin shapes of its bumps on M9.
+and 1.6% at the top (Houlton-ASC specification, Power). The release's
+sign-off of the top computed static drop with ideal supplies, fed over the
+pin shapes of the bumps on M9. These are 279 shapes for VDD, 243 for VSS
+and 5 each for VDDA and VSSA.
 
-.. list-table:: Power and static drop (top trial's sign-off, second pass)
+.. list-table:: Power and static drop (sign-off of the top, Release 1.0 run)
    :header-rows: 1
 
    * - Figure
      - Limit
      - Result
-   * - Power at TT, workload run
+   * - Power at TT, workload run in func mode
      -
-     - 139.3 mW, with 30.3 mW for each slice and 3 mW for the PLL
+     - 149.7 mW, with 32.98 mW for each slice and 3.0 mW for the PLL
    * - Static drop on VDD
      - 1.6%
-     - 0.83%, 5.8 mV
+     - 0.90%, 6.3 mV, worst in ``u_slice3``
    * - Static drop on VSS
      - 1.6%
-     - 1.39%, 9.76 mV
+     - 1.46%, 10.3 mV, worst in ``u_slice0``
    * - Static drop on VDDA
      - 1.6%
-     - 0.35%, 2.44 mV
+     - 0.35%, 2.44 mV, in the PLL
    * - Static drop on VSSA
      - 1.6%
-     - 0.18%, 1.25 mV
+     - 0.18%, 1.25 mV, in the PLL
+
+All four drop items passed. Each slice counts in the top's power with the
+32.98 mW of its own sign-off run. The PLL's 3.0 mW is the figure that
+sign-off is given for it, not a measured one, so the power and the drop
+are estimates. The activity comes from a bench run without cell delays,
+which leaves glitch power out. The slice's own sign-off gave 0.24%
+(1.71 mV) on VDD and 0.23% (1.6 mV) on VSS, within its 0.4%.
 
 Clocks
 ------
@@ -170,13 +187,57 @@ Clocks
 
 Each slice forwards its own tree's clock through a clock gate, and the top
 buffers it to the port beside that port's data buffers. The port's edge is
-balanced to its slice's AXI registers (Houlton-ASC specification, Forwarded
-core clock). In run cts-top 2eb56eaa, with placement parasitics at SS, the
-four ports arrived at 601.6 to 601.9 ps against their AXI registers' means
-of 588.4 to 589.1 ps. That is 12.8 to 13.2 ps apart, where the
-specification allows 10 ps. The routed top has not been measured yet.
+balanced to its slice's AXI registers, within 10 ps (Houlton-ASC
+specification, Forwarded core clock). The release run measured this in two
+ways, and the two disagree.
 
-.. list-table:: Forwarded clock pins (run floorplan-top 5462992c)
+The flow times the slices on their views. In run cts-top 078ad4cb, before
+routing and at SS, it gave the four ports 575.7 to 576.6 ps against their
+AXI registers' 582.5 to 583.2 ps, 6.6 to 6.8 ps early. On the routed top,
+run eco-top 3aedfa7f gave the ports 6.8 to 6.9 ps early, before and after
+its repairs. Both are within the 10 ps.
+
+Our own flat-timing check times the final netlists of the top and the four
+slices together. It found the ports 31.3 to 31.5 ps early at SS and 19.5
+to 19.7 ps early at FF. That misses the 10 ps at both corners, and these
+rows are among those on which the check failed. The same check reports that inside each slice the
+forwarded clock's output buffer already leads the mean of the slice's 651
+AXI port registers, by 51.7 ps at SS and 32.1 ps at FF.
+
+.. list-table:: Forwarded clocks against their AXI registers (Release 1.0 run)
+   :header-rows: 1
+
+   * - Port
+     - Flow, cts-top 078ad4cb, SS
+     - Flow, eco-top 3aedfa7f, SS
+     - Flat check, SS
+     - Flat check, FF
+   * - ``axi0_aclk``
+     - 576.5 against 583.2 ps
+     - 6.8 ps early
+     - 31.5 ps early
+     - 19.7 ps early
+   * - ``axi1_aclk``
+     - 576.6 against 583.2 ps
+     - 6.8 ps early
+     - 31.4 ps early
+     - 19.7 ps early
+   * - ``axi2_aclk``
+     - 575.7 against 582.5 ps
+     - 6.9 ps early
+     - 31.3 ps early
+     - 19.6 ps early
+   * - ``axi3_aclk``
+     - 575.9 against 582.7 ps
+     - 6.9 ps early
+     - 31.3 ps early
+     - 19.5 ps early
+
+Our check judges the flat figures, and on them the release's forwarded
+clocks miss the specification. We have not found why the flow's figures on the slice
+views differ from them.
+
+.. list-table:: Forwarded clock pins (run floorplan-top 0e37575d)
    :header-rows: 1
 
    * - Port
@@ -213,11 +274,10 @@ its slice is out of reset and not in scan mode.
   from ``ref_clk``.
 * After LOCK falls, up to three reference periods (30 ns) of the PLL's
   unlocked output can reach L2 before the gate closes. In this RTL the
-  registered lock makes it at most one period. In the top's bench on the
-  RTL and testbench of commit f5d22b4 (sign-off's bench check,
-  ``test=reset_core``, with the PLL model running on 10% fast for six
-  reference periods after LOCK fell), each port gave 12 unlocked edges, the
-  last 9.4 ns after LOCK fell.
+  registered lock makes it at most one period. In the release run's bench
+  of the top (sign-off's bench check, ``test=reset_core``, with the PLL
+  model running on 10% fast for six reference periods after LOCK fell),
+  each port gave 12 unlocked edges, the last 9.4 ns after LOCK fell.
 
 ``rst_n`` resets L2 with the rest of the system. The forwarded clocks stand
 still while ``rst_n`` is low, so L2's reset must take effect without an
@@ -358,7 +418,7 @@ register order of its stitching, which is written with the layout. With
 ``ref_clk``, and one ``ref_clk`` edge with ``rst_n`` low resets the design.
 ``scan_out`` is undefined while ``test_mode`` is low.
 
-.. list-table:: Scan chains
+.. list-table:: Scan chains (our own scan check, Release 1.0 run)
    :header-rows: 1
 
    * - Chain
@@ -376,13 +436,16 @@ register order of its stitching, which is written with the layout. With
    * - 8, 9, 10
      - spine, the clk_core flops split by height
      - 1,391, 1,391, 1,389
-     - place-top 624c5746
+     - place-top 33535e43
    * - 11
      - spine, the hclk flops, a DLLx1 lockup latch, then the clk_ref flops
      - 378
-     - place-top 624c5746
+     - place-top 33535e43
 
-There are 47,281 scan flops in all. The longest chain takes 5,342 shift
+Our scan check read the final netlists of the release run. It found all
+47,281 scan flops on the twelve chains, and each chain shifted 256 bits
+through in as many clocks as it has flops. The Run column names the stage
+that stitched each chain. The longest chain takes 5,342 shift
 cycles, 53.4 us at 100 MHz. Every scan flop is an SDFH with only a QN
 output, so the data inverts at each flop and a chain of odd length returns
 its data inverted. The slice restitches its chains by clock leaf after the
@@ -390,12 +453,12 @@ clock tree, into chains of the same lengths. The flops without a scan twin
 stay off the chains, three in each slice (the two stages of its reset
 synchronizer and the forwarded clock's enable) and six in the spine (the
 three reset synchronizers), as runs scan-slice c7a3ca6b and scan-top
-9fa5062c report.
+9b61a493 report.
 
 Cell counts
 -----------
 
-.. list-table:: Standard cells at synthesis, without SRAMs and the PLL
+.. list-table:: Standard cells at synthesis, without SRAMs and the PLL (Release 1.0 run)
    :header-rows: 1
 
    * - Level
@@ -415,6 +478,35 @@ Cell counts
      - 182,990
      -
 
+At synthesis the slice is about 1.9 times the requirements' estimate, the
+spine about 1.6 times and the whole about 1.8 times. Sign-off's size check
+counts the cells without buffers and ties, and it passed at both levels.
+
+.. list-table:: Sign-off's size check (Release 1.0 run)
+   :header-rows: 1
+
+   * - Level
+     - Cells, buffers and ties aside
+     - Planned
+     - Limit
+   * - slice
+     - 36,822
+     - 42,000
+     - 63,000
+   * - spine
+     - 22,213
+     - 32,000
+     - 48,000
+   * - four slices and the spine
+     - 169,501
+     -
+     -
+
+We found no count by module in the release run's reports and logs. The
+module counts in the next two paragraphs come from the syntheses with the
+same stamps in the runs of commit f5d22b4, and we have not checked them in
+the release.
+
 We set ``LOOKUP_TAGS`` to 16, the low end of its range, so the parameter
 cannot make the design any smaller. The requester with its tag table is
 3,257 cells of the slice, and the first syntheses of the slice differed by
@@ -426,5 +518,4 @@ six SRAMs. A slice has 10,686 flops, of which 4,210 are in the two packers
 and 2,544 in the rewriter, and about 3.7 cells for each flop in all. The
 two packers come to 15,629 cells and the rewriter to 7,872. In the spine
 the crossbar with its four ingress queues and sixteen arbiters takes 17,861
-of the 24,926 cells. Sign-off's size check plans 42,000 cells a slice and
-32,000 for the spine.
+of the 24,926 cells.
