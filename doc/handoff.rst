@@ -5,8 +5,8 @@ These notes list the views that we hand off for the slice, the top and the
 cluster PLL, what each is written from, what it rests on, and how each is
 read back. ``make handoff`` writes them all under ``build/handoff/`` from
 the final databases of both levels and then reads each back once; nothing
-there is committed. ``make signoff`` runs it last, after sign-off of both
-levels and our own checks.
+there is committed. ``make signoff`` runs it once the top's GDS is written,
+beside the top's sign-off and our own checks.
 
 Targets
 -------
@@ -153,13 +153,16 @@ Top views
      - ``clk_core`` is created on the PLL's ``CLKOUT`` with an assumed
        source latency of 60 ps
 
-The top's models time only what is related to a clock port: the AHB side
-on ``hclk`` and the PLL control on ``ref_clk``. The core clock starts at the
-PLL's ``CLKOUT``, and the PLL's Liberty has no arc from ``REFCLK`` to it, so
-the AXI ports, the scan ports and the forwarded clocks have no arcs in the
-top's models (2,784 of 2,874 signal pins in our trial). Their timing is
-given by the budgets of the top's SDC (Houlton-ASC specification, Timing
-budgets).
+The top's models time only what is related to a clock port or to
+``rst_n``. They carry the AHB side on ``hclk``, the PLL control on
+``ref_clk``, the spine's chain 11 and ``scan_en`` on those two clocks, and
+the reset paths to the five VALID and READY outputs of each AXI port from
+``rst_n`` and ``ref_clk``. The core clock starts at the PLL's ``CLKOUT``,
+and the PLL's Liberty has no arc from ``REFCLK`` to it. The AXI ports'
+other pins, the other scan ports and the forwarded clocks therefore have no
+arcs in the top's models, and in the release run 2,768 of the 2,878 signal
+pins have none. Their timing is given by the budgets of the top's SDC
+(Houlton-ASC specification, Timing budgets).
 
 PLL views
 ---------
@@ -219,11 +222,12 @@ it cannot parse.
        constraint matches nothing, a clock of the mode is missing, or no
        slack is computed
 
-The figures below are from a trial on earlier databases: the second pass's
-slice (before ``axi_aclk``) and a trial top built on the first slice's
-views. They are not the release's figures.
+The figures below are the release run's. We read them from the read-back
+reports and logs of its ``make handoff``, which passed, and from its
+hand-off views. Each read-back item passed. The slacks are figures only,
+and the read-back does not judge them.
 
-.. list-table:: Read-back figures of the trial
+.. list-table:: Read-back figures of the Release 1.0 run
    :header-rows: 1
 
    * - Item
@@ -235,54 +239,98 @@ views. They are not the release's figures.
      - 354.240 x 328.320 um
      - 30.024 x 25.110 um
    * - Pins (signal, supply)
-     - 1,791, 2
-     - 2,874, 4
+     - 1,792, 2
+     - 2,878, 4
      - 9, 2
    * - Arcs at SS (setup, hold, clock-to-output, combinational)
-     - 1,047, 1,046, 707, 5
-     - 53, 51, 37, 2
+     - 1,047, 1,046, 707, 6
+     - 53, 51, 57, 22
      - 6, 6, 1, 0
+   * - Clock tree path arcs at SS (max, min)
+     - 1, 1
+     - 2, 2
+     - none
+   * - Arcs at TT and FF
+     - as at SS
+     - as at SS
+     - as at SS
    * - Signal pins without an arc
-     - 36 (tied outputs, unread inputs)
-     - 2,784
+     - 36
+     - 2,768
      - 1 (``CLKOUT``)
    * - ``clk`` to ``axi_aclk`` arc
-     - missing at SS, TT and FF (the trial database has no ``axi_aclk``)
+     - combinational, rise to rise, at SS, TT and FF
      -
+     -
+   * - Netlist linked (instances, nets, ports)
+     - 105,379, 47,772, 1,792
+     - 170,514, 34,030, 2,878
      -
    * - GDS bounding box equals the LEF outline
      - yes
      - yes
      - yes
-   * - GDS layers with shapes
-     - 27
-     - 33
-     - 3
+   * - GDS layers with shapes (layer and datatype pairs)
+     - 27 (34)
+     - 33 (48)
+     - 3 (7)
+   * - GDS cells, of which empty
+     - 150, 2 (the SRAMs)
+     - 191, 2 (the SRAMs)
+     - 1, none
    * - Drivers without parasitics
      - 8, none with a load
-     - 499, none with a load
+     - 504, none with a load
      -
-   * - Worst setup slack at SS, func (figure only)
-     - -6.3 ps
-     - -62.9 ps on the views the trial top was built on
+   * - Constraints that match nothing, func and scan
+     - 0, 0
+     - 0, 0
      -
-   * - Worst hold slack at SS, scan (figure only)
-     - 27.8 ps
-     - -3.7 ps
+   * - Clocks of the func SDC
+     - ``axi_aclk``, ``clk_core``
+     - ``axi0_aclk`` to ``axi3_aclk``, ``clk_core``, ``clk_ref``, ``hclk``
+     -
+   * - Worst setup slack at SS, func
+     - 6.3 ps
+     - -32.8 ps
+     -
+   * - Worst hold slack at SS, func
+     - 18.9 ps
+     - 16.3 ps
+     -
+   * - Worst setup slack at SS, scan
+     - 3,612.2 ps
+     - 3,307.6 ps
+     -
+   * - Worst hold slack at SS, scan
+     - 19.8 ps
+     - -3.6 ps
      -
 
-The top's slacks are those of its netlist linked with the slice views it was
-built on, which agree with its sign-off run (-63.0 ps setup in func mode).
-Linked with the second-pass slice's models instead, the top read -311.6 ps
-at SS in func mode, on ``rst_n`` through the slice's combinational arc to
-``axi_wvalid`` (AXI VALID gated by the raw reset) against the top's
-909 ps bound on ``rst_n`` and its 450 ps output budget.
+The scan SDC of each level has ``clk_scan`` as its one clock. The slice's
+36 pins without an arc begin with ``axi_arburst`` and ``axi_arid`` in the
+report's list. The top's 22 combinational arcs are the 20 reset arcs from
+``rst_n`` to the AXI VALID and READY outputs and two from
+``ahb_hwdata[0]``, one to ``ahb_hreadyout`` and one to ``ahb_hresp``.
+
+The top's read-back links its netlist with the hand-off's slice models.
+Its slacks lie close to those of the release's sign-off of the top, which
+gave -32.4 ps for setup and 16.3 ps for hold at SS in func mode, and in
+scan mode at SS -1.95 ps for hold and -3.1 ps for removal. The slice's
+figures match its sign-off's 6.3 ps setup and 18.9 ps hold at SS in func
+mode, and its scan hold at SS reads 19.8 ps against sign-off's 18.9 ps. We
+have not traced these differences of under 1 ps.
 
 Known limits
 ------------
 
-* The top's timing models carry no arc for the AXI ports, the scan ports
-  or the forwarded clocks (see Top views).
+* The top's timing models carry no arc for the AXI ports' data, for the
+  forwarded clocks, or for the scan ports other than chain 11 and
+  ``scan_en``. Their only AXI arcs are the reset paths to each port's
+  VALID and READY outputs (see Top views).
+* The top's models carry combinational arcs from ``ahb_hwdata[0]`` to
+  ``ahb_hreadyout`` and to ``ahb_hresp``. We have not traced them in the
+  netlist.
 * The ``axi_aclk`` arc holds single values, measured under the SDC's
   10 fF output load, so it does not follow the load that the top puts on
   the pin.
