@@ -10,13 +10,21 @@ TT and FF, a blank layout and a ports-only netlist (Hand-off views, PLL
 views). Their timing is specified and not characterized, so every figure
 below that passes through the PLL rests on the Liberty as we wrote it.
 
-Slack and drop figures come from the top trial's sign-off of the second
-pass (commit 42d5040, on the first slice's views). The top of commit
-f5d22b4 was being rebuilt when this note was written, and its sign-off
-figures were not yet available. The PLL's abstract and Liberty, the top's
-floorplan and power grid scripts, and the SDC's constraints on ``clk_ref``
-and the PLL pins are the same in both commits. Placement figures in die
-coordinates come from the top run of commit f5d22b4.
+Every figure that a run measured in this note comes from the Release 1.0
+run, which ran ``make signoff`` from a clean checkout of commit 827e583
+into an empty build folder, from 22:37 UTC on 2026-12-23 to 02:09 UTC on
+2026-12-24. The PLL's pins, outline and Liberty arcs come from the PLL
+views of that commit. The one exception is the picture under Keep-out,
+which an earlier run gave. Slack, clock, drop and bench figures come from
+the Release 1.0 run's sign-off of the top. Placement, blockage and power
+grid figures come from the top's flow reports and final database in the
+same run. A figure that comes from a single stage of the flow names that
+stage's run, for instance run cts-top 078ad4cb.
+
+The sign-off's verdict on the top is open. Twenty-six checks pass, and
+the slack and electrical checks are open on paths and pins elsewhere in the
+top. No open item lies on a PLL pin, and every slack at the PLL's pins
+below is positive.
 
 Pins and timing
 ---------------
@@ -64,30 +72,42 @@ latency ignored, so the 60 ps enters none of those checks, and the core
 clock's insertion budget leaves it out (Houlton-ASC specification, Clock
 tree).
 
-In the trial, CLKOUT drives one AO22x2 input of the core clock mux, which
-placement puts about 8 um north of the pin, just outside the halo. The
-load reads 1.03 to 1.14 fF at SS and 1.13 to 1.25 fF at FF. Timing takes
-CLKOUT's transition as zero, because the Liberty gives it no arc, and the
-clock as a square wave of 909 ps with a 50% duty cycle.
+In the Release 1.0 run, CLKOUT drives one AO22x2 input of the core clock
+mux, which sits about 8 um north of the pin, just outside the halo, and
+one straight M5 wire joins them. In the sign-off's timing reports of func
+mode the load reads 1.02 to 1.14 fF at SS and 1.13 to 1.25 fF at FF.
+Timing takes CLKOUT's transition as zero, because the Liberty gives it no
+arc, and the clock as a square wave of 909 ps with a 50% duty cycle.
 
 ``ref_clk`` enters on the south edge of the die at x 32.2 um, just east of
 the PLL. Its tree feeds REFCLK, both clock muxes' ``ref_clk`` inputs, and
 the twelve clk_ref registers behind a chain of HB4 delay cells, which
-balances that tree against the core tree in scan mode. In the trial
-REFCLK arrived about 257 ps after the ``ref_clk`` pin at SS with 30 ps of
-transition, and about 160 ps after it at FF with 25 ps. The clk_ref registers
-are clocked about 640 ps later than REFCLK at SS. The current top run puts
-ten HB4 stages on that chain (run cts-top 2eb56eaa).
+balances that tree against the core tree in scan mode. The Release 1.0
+run puts ten HB4 stages ahead of the clk_ref registers and five on the
+hclk mux's ``ref_clk`` input (run cts-top 078ad4cb).
+
+In the sign-off's reported paths, REFCLK's path from the ``ref_clk`` port
+runs through a BUFx12f, eight BUFx12 delay buffers and two BUFx12 tree
+buffers. The clock edge reaches REFCLK 280.2 ps after the edge of
+``clk_ref`` at SS, with 29.6 ps of transition, and 169.1 ps after it at FF,
+with 24.2 ps. The sign-off's clock arrivals put the twelve clk_ref
+registers' clock pins at 770.9 to 771.4 ps at SS and at 428.2 to 428.8 ps
+at FF, so they are clocked about 490 ps later than REFCLK at SS and about
+260 ps later at FF.
 
 The control registers sit about 130 um east of the PLL's pins, in the
-channel between slice 0 and the spine at x 157 to 160 um and y 49 to 56 um,
-in the trial and in the current placement (run place-top 624c5746). In the
-trial's reported path MULT[0] crosses that distance through an inverter and
-a BUFx2. MULT[0] to MULT[4] arrive with 86 to 190 ps of transition at SS and
-51 to 141 ps at FF in the trial, and EN is not among the reported paths.
-LOCK drives one BUFx2, 1.80 fF in all, with 15.6 ps of transition at SS.
+channel between slice 0 and the spine, at x 157 to 161 um and y 49 to
+53 um in the Release 1.0 run's final database. In the sign-off's reported
+path MULT[0] crosses that distance through an inverter and a BUFx2.
+MULT[0] to MULT[4] arrive with 86 to 197 ps of transition at SS and 51 to
+148 ps at FF in the reported paths. EN is not among the reported paths, so
+we have no transition for it. LOCK drives one BUFx2, 1.82 fF in all, with
+15.6 ps of transition at SS.
 
-.. list-table:: Slack at the PLL pins (top trial's sign-off, func mode)
+The table gives the slack at each pin as the sign-off of the Release 1.0
+run records it for func mode, at SS and at FF.
+
+.. list-table:: Slack at the PLL pins (Release 1.0 run, commit 827e583, sign-off of the top, func mode)
    :header-rows: 1
 
    * - Pin
@@ -96,40 +116,40 @@ LOCK drives one BUFx2, 1.80 fF in all, with 15.6 ps of transition at SS.
      - Hold at SS
      - Hold at FF
    * - EN
-     - 8,831.3 ps
-     - 9,226.2 ps
-     - 539.1 ps
-     - 241.2 ps
+     - 8,933.5 ps
+     - 9,280.6 ps
+     - 450.3 ps
+     - 191.4 ps
    * - MULT[0]
-     - 8,775.3 ps
-     - 9,191.5 ps
-     - 583.2 ps
-     - 272.0 ps
+     - 8,834.8 ps
+     - 9,220.8 ps
+     - 534.4 ps
+     - 245.0 ps
    * - MULT[1]
-     - 8,776.9 ps
-     - 9,189.0 ps
-     - 581.3 ps
-     - 275.1 ps
+     - 8,900.2 ps
+     - 9,259.9 ps
+     - 476.6 ps
+     - 210.2 ps
    * - MULT[2]
-     - 8,820.6 ps
-     - 9,215.8 ps
-     - 547.6 ps
-     - 250.7 ps
+     - 8,899.7 ps
+     - 9,258.8 ps
+     - 475.3 ps
+     - 211.0 ps
    * - MULT[3]
-     - 8,799.0 ps
-     - 9,208.9 ps
-     - 564.1 ps
-     - 256.3 ps
+     - 8,885.8 ps
+     - 9,254.8 ps
+     - 487.1 ps
+     - 214.4 ps
    * - MULT[4]
-     - 8,828.9 ps
-     - 9,225.0 ps
-     - 540.6 ps
-     - 241.9 ps
+     - 8,904.1 ps
+     - 9,267.6 ps
+     - 472.4 ps
+     - 202.7 ps
    * - LOCK, at the lock register
-     - 9,693.4 ps
-     - 9,628.5 ps
-     - 13.8 ps
-     - at least 72.0 ps
+     - 9,710.1 ps
+     - 9,631.2 ps
+     - 16.3 ps
+     - at least 61.2 ps
    * - REFCLK, CLKOUT
      - clock pins, no check
      -
@@ -137,11 +157,12 @@ LOCK drives one BUFx2, 1.80 fF in all, with 15.6 ps of transition at SS.
      -
 
 Sign-off records the worst path of each endpoint. At FF the lock register's
-worst hold path starts at the clk_ref reset synchronizer, with 72.0 ps, so
-the path from LOCK holds by at least that much. The 13.8 ps at SS is the
-worst hold of the whole top in function at that corner. The check takes
+worst hold path starts at the clk_ref reset synchronizer, with 61.2 ps, so
+the path from LOCK holds by at least that much. The 16.3 ps at SS is the
+worst hold of the whole top in func mode at that corner. The check takes
 LOCK 380 ps after REFCLK (400 ps less the 5% early derate), and it passes
-with the nine hold buffers that the flow put on LOCK's path.
+with the five hold buffers that the flow put on LOCK's path, beside one
+placement buffer and the gate in front of the register.
 
 Keep-out
 --------
@@ -150,28 +171,35 @@ Keep-out
    :width: 600
 
    The PLL corner of the top's first pass to GDS (run gds-top 3f232a57),
-   about 0 to 48 um in x and 0 to 42 um in y, drawn with KLayout in batch.
+   an earlier run than the Release 1.0 run, about 0 to 48 um in x and 0 to
+   42 um in y, drawn with KLayout in batch.
    M4 is red, M5 blue, M6 green, M7 orange, M8 purple and M9 grey, the last
    two hatched. The boxes mark the PLL, its halo, both bumps and the M4 and
    M5 pin window.
 
+The picture does not show the Release 1.0 run, whose layout we did not
+draw, and we have not compared the two. The figures in the text and tables
+below come from the Release 1.0 run's flow reports and final database.
+
 * Placement keeps an 8 um halo on every side of the PLL. The rows are cut
-  by it, so no cell, tap or end cap lands there. On the west and south the
-  halo reaches the die edge.
+  by it, so no cell, tap or end cap lands there, and the Release 1.0 run's
+  final database has none. On the west and south the halo reaches the die
+  edge.
 * A routing blockage covers M1 to M5 over the whole PLL, in 33 boxes (run
-  floorplan-top 5462992c). It leaves open the window over the signal pins
+  floorplan-top 0e37575d). It leaves open the window over the signal pins
   on M4 and M5, from x 10.800 to 23.520 um in the die and 0.48 um deep at
   the north edge, and on M5 the eight supply straps. This matches the
   PLL's own obstructions.
 * M6 and above are not blocked. Over the PLL they carry the VDDA and VSSA
-  grid on M6 to M9 (below). In both routed tops we have, the first pass and
-  the trial, no signal or clock wire crosses the PLL on M6 or M7. The only
-  signal metal over it is the nine pin nets, on M4 and M5 inside the
-  window, each with a via between them.
+  grid on M6 to M9 (below). In the Release 1.0 run's final database no
+  signal or clock wire crosses the PLL on M6 or M7. The only signal metal
+  over it is the nine pin nets, each a short M5 wire inside the window with
+  one via down to its M4 pin.
 * The core grid keeps at least 8.05 um from the PLL on every layer (run
-  pdn-top 9fe7f271). The rails and the M5 to M7 shapes stop 8.05 to 8.34 um
-  away, and the M8 and M9 straps 10.2 um or more. No VDD or VSS bump lies
-  over the PLL or its halo.
+  pdn-top c82b2eb3, read in the Release 1.0 run's final database). The
+  rails and the M5 to M7 shapes stop 8.05 to 8.34 um away, and the M8 and
+  M9 straps 9.0 um or more. No VDD or VSS bump lies over the PLL or its
+  halo.
 
 VDDA and VSSA
 -------------
@@ -179,7 +207,10 @@ VDDA and VSSA
 Each supply has one bump over its own bus. The buses are cut out of the
 core grid together with the PLL and its halo, and never join it.
 
-.. list-table:: Analog supplies (run pdn-top 9fe7f271, die coordinates in um)
+The table gives the analog grid as the Release 1.0 run's final database
+holds it.
+
+.. list-table:: Analog supplies (Release 1.0 run, run pdn-top c82b2eb3, die coordinates in um)
    :header-rows: 1
 
    * - Layer
@@ -209,7 +240,10 @@ core grid together with the PLL and its halo, and never join it.
 Each bus thus carries 8 um of metal on M9 and again on M8, the width the
 specification asks for (Houlton-ASC specification, Power).
 
-.. list-table:: Static drop with the PLL at 3 mW (top trial's sign-off)
+The sign-off's IR check of the Release 1.0 run gives the drop on each
+analog supply, and both pass.
+
+.. list-table:: Static drop with the PLL at 3 mW (Release 1.0 run, commit 827e583, sign-off of the top)
    :header-rows: 1
 
    * - Supply
@@ -225,7 +259,7 @@ specification asks for (Houlton-ASC specification, Power).
      - 1.25 mV, 0.18%
      - 29.2, 14.7, on the VSSA pin column
 
-The analysis is static at 0.70 V, with the PLL drawing 3 mW and each
+The analysis is static at 0.70 V, with the PLL drawing 3.00 mW and each
 supply fed over the five pin shapes of its bump on M9. It covers the top's
 metal down to the PLL's pins and nothing inside the PLL.
 
@@ -251,13 +285,13 @@ figures.
   know, since they are open to our routing and carry the analog grid.
 * The Liberty arcs. EN and MULT have setup_rising of 300 ps and
   hold_rising of 100 ps to REFCLK, and these must hold for input
-  transitions up to the 190 ps seen above. LOCK has a rising_edge arc of
+  transitions up to the 197 ps seen above. LOCK has a rising_edge arc of
   400 ps from REFCLK for both edges.
 * LOCK changes only in step with REFCLK, 400 ps after its rising edge and
   not sooner. The register that takes it is a plain register on
-  ``clk_ref``, not a synchronizer, and its hold at SS had 13.8 ps in the
-  trial. If LOCK can change earlier, or at any other time, we need its
-  earliest time to add hold delay, or a synchronizer.
+  ``clk_ref``, not a synchronizer, and its hold at SS had 16.3 ps in the
+  Release 1.0 run. If LOCK can change earlier, or at any other time, we
+  need its earliest time to add hold delay, or a synchronizer.
 * LOCK falls whenever EN falls or MULT changes. The core is held in reset
   only through the registered lock, so PLL_CTRL.EN cleared and a new MULT
   reach the core through LOCK alone.
@@ -292,10 +326,9 @@ stops in three steps.
 Until the gate closes, every edge that CLKOUT makes reaches L2 on all four
 ports, whatever its frequency. The interface allows up to three reference
 periods (30 ns) of this, and the RTL takes at most one. In the top's bench
-on the RTL and testbench of commit f5d22b4 (sign-off's bench check,
-``test=reset_core``, with the model running on 10% fast for six reference
-periods after LOCK fell), each port gave 12 unlocked edges, the last
-9.4 ns after LOCK fell.
+of the Release 1.0 run (the sign-off's bench check, ``test=reset_core``,
+with the model running on 10% fast for six reference periods after LOCK
+fell), each port gave 12 unlocked edges, the last 9.4 ns after LOCK fell.
 
 The gate passes CLKOUT's pulses as they come while it is open, so a short
 pulse from the unlocked PLL reaches L2 and the core. The 30 ns are counted
