@@ -168,18 +168,15 @@ Keep-out
 --------
 
 .. figure:: ../runs/pll_corner.png
-   :width: 600
+   :width: 400
 
-   The PLL corner of the top's first pass to GDS (run gds-top 3f232a57),
-   an earlier run than the Release 1.0 run, about 0 to 48 um in x and 0 to
-   42 um in y, drawn with KLayout in batch.
-   M4 is red, M5 blue, M6 green, M7 orange, M8 purple and M9 grey, the last
-   two hatched. The boxes mark the PLL, its halo, both bumps and the M4 and
-   M5 pin window.
+   The PLL corner of the Release 1.0 top (its final database, 0 to 60 um in
+   x and 0 to 50 um in y), drawn by OpenROAD in batch with the supply
+   straps shown. The PLL is the dark red block with its halo hatched around
+   it.
 
-The picture does not show the Release 1.0 run, whose layout we did not
-draw, and we have not compared the two. The figures in the text and tables
-below come from the Release 1.0 run's flow reports and final database.
+The figures in the text and tables below come from the Release 1.0 run's
+flow reports and final database.
 
 * Placement keeps an 8 um halo on every side of the PLL. The rows are cut
   by it, so no cell, tap or end cap lands there, and the Release 1.0 run's

@@ -325,4 +325,4 @@ top with its clock nets), ``asc_top_place.png`` (first top floorplan with
 the slices as blocks), ``asc_top_grt.png`` (the top after global routing),
 ``asc_slice_drop_vdd.png`` (the Release 1.0 slice's static drop on VDD,
 made by ``scripts/drop_map.py``), ``pll_corner.png`` (the PLL corner of the
-first routed top).
+Release 1.0 top).
