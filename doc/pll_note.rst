@@ -14,8 +14,7 @@ Every figure that a run measured in this note comes from the Release 1.0
 run, which ran ``make signoff`` from a clean checkout of commit 827e583
 into an empty build folder, from 22:37 UTC on 2026-12-23 to 02:09 UTC on
 2026-12-24. The PLL's pins, outline and Liberty arcs come from the PLL
-views of that commit. The one exception is the picture under Keep-out,
-which an earlier run gave. Slack, clock, drop and bench figures come from
+views of that commit. Slack, clock, drop and bench figures come from
 the Release 1.0 run's sign-off of the top. Placement, blockage and power
 grid figures come from the top's flow reports and final database in the
 same run. A figure that comes from a single stage of the flow names that
