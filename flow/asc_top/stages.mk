@@ -1,4 +1,4 @@
-.PHONY: synth-top floorplan-top pdn-top scan-top place-top cts-top grt-top route-top eco-top final-top gds-top
+.PHONY: synth-top floorplan-top pdn-top scan-top place-top cts-top grt-top route-top eco-top drive-top final-top gds-top
 
 include flow/asc_top/sources.mk
 TOP_BUILD   := build/asc_top
@@ -64,8 +64,13 @@ eco-top: route-top
 	  $(TOP_BUILD)/9_eco.odb,$(call top_stage,eco,$(TOP_FLOW)/eco.tcl); \
 	  SIGNOFF_MODE=scan $(call top_stage,eco_route,$(TOP_FLOW)/eco_route.tcl))
 
-final-top: eco-top
-	$(call stage,$(TOP_BUILD),final,$(TOP_BUILD)/stamps/eco $(TOP_FLOW)/final.tcl $(TOP_COMMON), \
+# Buffers that still drive long nets after the ECO's route, resized in place
+drive-top: eco-top
+	$(call stage,$(TOP_BUILD),drive,$(TOP_BUILD)/stamps/eco $(TOP_FLOW)/eco_drive.tcl $(TOP_COMMON), \
+	  $(TOP_BUILD)/9_drive.odb,$(call top_stage,eco_drive,$(TOP_FLOW)/eco_drive.tcl))
+
+final-top: drive-top
+	$(call stage,$(TOP_BUILD),final,$(TOP_BUILD)/stamps/drive $(TOP_FLOW)/final.tcl $(TOP_COMMON), \
 	  $(TOP_BUILD)/final.odb,$(call top_stage,final,$(TOP_FLOW)/final.tcl))
 
 # The GDS: KLayout streams the final DEF with the kit's cell layouts, the

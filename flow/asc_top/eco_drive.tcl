@@ -1,0 +1,129 @@
+set corners {slow fast}
+source [file join [file dirname [info script]] setup.tcl]
+
+# WEAK DRIVERS ON THE ROUTED TOP
+# After the ECO's route, buffers of the smallest sizes still drive long
+# nets: each total-scan output is a BUFx2 driving the same configuration
+# input of all four slices (64 fF), 0.418 ns of slew at SS in the Release
+# 1.0 sign-off, and a BUFx2 on scan_in[3] drives 29.7 fF into slice 1
+# (-32.4 ps of func setup). The ECO's repair_design, at a 10% or a 30%
+# margin, does not reach them. Here every buffer whose output slew at SS
+# is over 200 ps on the extracted parasitics, and every buffer on a failing
+# setup path with over 80 ps, is resized in place to BUFx6f or BUFx8, and
+# only the nets on their pins are routed again.
+set ::clock_tree_built 1
+read_stage 9_eco
+define_process_corner -ext_model_index 0 X
+foreach corner $corners {
+  read_spef -corner $corner $build/9_eco.spef
+}
+set block [ord::get_db_block]
+set failures {}
+
+proc slacks {} {
+  return [list [worst_slack -corner slow -max] [worst_slack -corner fast -min]]
+}
+
+proc violations {file} {
+  if {![file exists $file]} {
+    return -1
+  }
+  set channel [open $file]
+  set count [regexp -all -line {^violation type:} [read $channel]]
+  close $channel
+  return $count
+}
+
+# CANDIDATES
+set larger [dict create \
+  BUFx2_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx6f_ASAP7_75t_L \
+  BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4f_ASAP7_75t_L BUFx8_ASAP7_75t_L \
+  BUFx2_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL]
+set chosen [dict create]
+foreach pin [get_pins -of_objects [get_cells *] -filter "direction == output"] {
+  set slew [get_property $pin slew_max]
+  if {![string is double -strict $slew] || $slew < 200.0} {
+    continue
+  }
+  set inst [$block findInst [get_full_name [get_cells -of_objects $pin]]]
+  if {$inst ne "NULL" && [dict exists $larger [[$inst getMaster] getName]]} {
+    dict set chosen [$inst getName] $inst
+  }
+}
+foreach path_end [find_timing_paths -path_delay max -corner slow -slack_max 0 -group_path_count 100 -endpoint_path_count 1] {
+  foreach pin [[$path_end path] pins] {
+    if {[get_property $pin direction] ne "output" || [catch {get_cells -of_objects $pin} cell] || $cell eq ""} {
+      continue
+    }
+    set inst [$block findInst [get_full_name $cell]]
+    if {$inst ne "NULL" && [dict exists $larger [[$inst getMaster] getName]] && [get_property $pin slew_max] > 80.0} {
+      dict set chosen [$inst getName] $inst
+    }
+  }
+}
+set before [slacks]
+
+# RESIZE
+global_route -start_incremental
+set touched [dict create]
+dict for {name inst} $chosen {
+  $inst swapMaster [[ord::get_db] findMaster [dict get $larger [[$inst getMaster] getName]]]
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getNet] ne "NULL" && ![[$iterm getNet] isSpecial]} {
+      dict set touched [[$iterm getNet] getName] 1
+    }
+  }
+}
+# Only the resized cells may move
+set locked {}
+foreach inst [$block getInsts] {
+  if {![dict exists $chosen [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+global_connect
+global_route -end_incremental
+
+# ROUTE
+foreach name [dict keys $touched] {
+  set net [$block findNet $name]
+  if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
+detailed_route -output_drc $build/reports/drive_drc.rpt -droute_end_iter 30 -verbose 1
+set markers [violations $build/reports/drive_drc.rpt]
+if {$markers < 0} {
+  lappend failures "no DRC report from the detailed route"
+}
+
+# The database is written before extraction, which drops the router's patches
+write_db $build/9_drive.odb
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $build/9_drive.spef
+foreach corner $corners {
+  read_spef -corner $corner $build/9_drive.spef
+}
+set after [slacks]
+
+set lines [list "                          before      after"]
+foreach label {"SS setup WNS" "FF hold WNS"} old $before new $after {
+  lappend lines [format "%-22s %10.1f %10.1f ps" $label $old $new]
+}
+lappend lines \
+  [format "buffers resized           %d" [dict size $chosen]] \
+  [format "nets routed again         %d" [dict size $touched]] \
+  [format "router markers            %d" $markers]
+foreach failure $failures {
+  lappend lines "FAIL $failure"
+}
+write_report eco_drive $lines
+
+if {[llength $failures]} {
+  exit 1
+}
