@@ -155,3 +155,51 @@ every open item, so the change was reverted (commit 1507ebd).
    * - total-scan slew at SS
      - 0.418 ns, 61 pins
      - 0.406 ns, 57 pins
+
+Drive stage after the release
+-----------------------------
+
+The total-scan outputs that break the slew limit are BUFx2 cells, each
+driving one configuration input of all four slices over about 250 um
+(64 fF). The flow's own timing of the release's final database shows them
+too (up to 0.35 ns at SS), so the ECO's repair_design leaves them for a
+reason other than the margin. The same weak buffers sit on the failing func
+setup path (a BUFx2 driving 29.7 fF from ``scan_in[3]`` into slice 1).
+
+A new stage after the ECO (``make drive-top``, commit 30d0468) resizes, on
+the extracted parasitics, every buffer whose output slew at SS is over
+200 ps and every buffer with over 80 ps on a failing setup path, to BUFx6f
+or BUFx8, and routes only their nets again. Run under make on the
+release's routed and ECO'd top (stamps up to eco equal the release's):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Release 1.0
+     - With the drive stage
+   * - buffers resized, nets routed again
+     -
+     - 246, 491, 0 router markers, 1,242 s
+   * - SS setup / FF hold in the flow
+     - -33.7 / +7.0 ps
+     - -16.9 / +6.7 ps
+   * - total-scan slew at SS (sign-off)
+     - 0.418 ns, 61 pins
+     - passes (electrical, 13 of 13 items)
+   * - func setup at SS (sign-off)
+     - -32.4 ps
+     - -8.8 ps
+   * - scan outputs, func setup at SS (sign-off)
+     - -14.4 ps
+     - -13.4 ps
+   * - scan hold at FF (sign-off)
+     - -6.1 ps, 306 endpoints
+     - -5.7 ps, 277 endpoints
+   * - verdict
+     - OPEN, 26 checks pass
+     - OPEN, 29 checks pass (lock and record among them), slack open (runs/asc_top_drive_signoff.txt)
+
+Our flat check on this top: func setup at SS +6.4 ps (-44.9 ps in the
+release), insertion 531.0 ps and skew 75.7 ps, the forwarded ports still
+31.3 to 31.5 ps early at SS, and scan hold -14.4 ps at SS.

@@ -16,6 +16,11 @@ the sequencer, the PLL control and a 32-bit AHB-Lite port.
 electrical open. Our flat-timing check fails on the forwarded ports and on
 flat slack. Every miss is in `signoff/pending` with its figure and cause.
 Every figure below comes from that run unless its row says otherwise.
+After the release, a drive stage (commit 30d0468, `make drive-top`) was
+added and run under make on the release's top from its ECO on: it closes
+electrical and brings func setup to -8.8 ps; that top reads SIGNOFF OPEN
+with 29 checks passing and slack alone open ("drive run" below,
+`runs/release_1.0.rst`, `runs/asc_top_drive_signoff.txt`).
 
 | Target | Limit | Measured | Where |
 | --- | --- | --- | --- |
@@ -40,9 +45,9 @@ Every figure below comes from that run unless its row says otherwise.
 | Flat clock skew, forwarded ports included (SS / FF) | at most 100 ps | 75.7 / 61.7 ps | make checks, flat timing |
 | axiN_aclk against its slice's AXI registers | within 10 ps | 6.8 ps early in the flow; 31.4 ps early at SS, 19.7 ps at FF flat (missed) | cts-top, flat timing |
 | Flat AXI setup at SS, hold at FF | 0 ps | setup +27.1 to +30.0 ps, hold +43.4 to +48.0 ps | flat timing |
-| Top setup at SS, func | 0 ps | -32.4 ps on scan_in[3] into slice 1, -14.4 ps on slice 3's scan outputs (missed) | top sign-off, slack |
-| Top hold in scan mode | 0 ps | -6.1 ps at FF on 306 AXI inputs, -2.0 ps at SS (missed) | top sign-off, slack |
-| Top data slew at SS | at most 0.32 ns | 0.418 ns on 61 total-scan outputs (missed) | top sign-off, electrical |
+| Top setup at SS, func | 0 ps | -32.4 ps on scan_in[3] into slice 1, -14.4 ps on slice 3's scan outputs (missed); -8.8 and -13.4 ps with the drive stage | top sign-off, slack; drive run |
+| Top hold in scan mode | 0 ps | -6.1 ps at FF on 306 AXI inputs, -2.0 ps at SS (missed); -5.7 ps on 277 and -1.0 ps with the drive stage | top sign-off, slack; drive run |
+| Top data slew at SS | at most 0.32 ns | 0.418 ns on 61 total-scan outputs (missed); passes with the drive stage | top sign-off, electrical; drive run |
 | Top static drop, VDD / VSS / VDDA / VSSA | at most 1.6% | 0.90% / 1.46% / 0.35% / 0.18% | top sign-off, ir |
 | Top power | | 149.7 mW (TT, workload run) | top sign-off, power |
 | Top routing, DRC, LVS, clocks, gate-level runs, levels | pass | pass, 0 router markers | top sign-off |
@@ -78,10 +83,11 @@ outputs after reset, flat timing), each seen to fail on a bad input.
 
 Open, each in `signoff/pending`:
 
-- Top func setup, -32.4 ps at SS. A scan input reaches slice 1 through a
-  BUFx2 that drives 29.7 fF, under the 450 ps budget that scan ports keep
-  in func mode. Slice 3's scan outputs miss by 14.4 ps.
-- Top scan hold, -6.1 ps at FF on 306 AXI inputs into the slices. In scan
+- Top func setup, -32.4 ps at SS in the release and -8.8 ps after the
+  drive stage, on a scan input into slice 1 under the 450 ps budget that
+  scan ports keep in func mode. Slice 3's scan outputs miss by 13.4 ps.
+- Top scan hold, -6.1 ps at FF on 306 AXI inputs into the slices (-5.7 ps
+  on 277 after the drive stage). In scan
   mode they count from a spine register at the scan clock's mean, about
   80 ps before the slices' registers at FF with derates, though the two are
   balanced at SS. Hold cells on these wires cost func setup. Three ECO
@@ -91,10 +97,10 @@ Open, each in `signoff/pending`:
   (trial after the release, -47.0 ps and -33.8 ps). The next step is the
   capture side, a larger hold bound on the slice's AXI inputs so that the
   slice takes the delay inside.
-- Top slew, 0.418 ns on 61 total-scan outputs. Each is a BUFx2 that drives
-  the same configuration input of all four slices (64 fF). The ECO's repair
-  does not reach them at a 10% or a 30% margin. A trial that resizes such
-  drivers on the routed top is recorded in `runs/release_1.0.rst`.
+- Top slew, 0.418 ns on 61 total-scan outputs in the release. Each is a
+  BUFx2 that drives the same configuration input of all four slices
+  (64 fF), which the ECO's repair does not reach. The drive stage resizes
+  them and electrical passes; the release itself is not rebuilt with it.
 - Forwarded ports in flat timing, 31.4 ps early at SS (limit 10). The flow
   balances them on the slice's views and reads 6.8 ps. The cause of the
   25 ps gap between the views and flat timing was not found; the slice's
