@@ -93,6 +93,17 @@ if {$mode eq "func"} {
 # DERATES
 set_timing_derate -early -cell_delay -net_delay 0.95
 set_timing_derate -late -cell_delay -net_delay 1.05
+# The slice's timing views are written with the slice's own derates, so
+# each of their delay arcs already carries the 5% either way; derated again
+# here, the slice's clock-to-output arcs read about 20 ps late at SS (the
+# drive-stage top's scan outputs, 413 ps in the view and 431.5 ps timed).
+# Flat, the slice's cells take the derates above. Its checks are not
+# derated at either level.
+set slice_views [get_lib_cells -quiet */asc_slice]
+if {[llength $slice_views]} {
+  set_timing_derate -early -cell_delay 1.0 $slice_views
+  set_timing_derate -late -cell_delay 1.0 $slice_views
+}
 
 # DRIVERS AND LOADS
 # The hand-off timing model is written without drivers, which it would

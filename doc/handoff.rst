@@ -87,7 +87,9 @@ Slice views
      - ``write_timing_model`` on the final database and SPEF, one corner a
        session
      - SRAM paths at SS and FF are timed on the SRAMs' typical views under
-       the SDC's wider derates, so those arcs are estimates
+       the SDC's wider derates, so those arcs are estimates. Every arc
+       carries the slice SDC's derates (5% either way), so a parent must
+       not derate the slice's cells again, as the top's SDC does not
    * - Netlist
      - ``asc_slice.v``, ``asc_slice_pg.v`` (with supplies)
      - the final stage
@@ -107,7 +109,11 @@ gate. Its models must carry an arc from a rise at ``clk`` to a rise at
 ``axi_aclk``, combinational or clock-to-output, and the read-back fails at
 any corner where they do not. The slice's views stage replaces the arcs
 that ``write_timing_model`` gives the pin with one combinational arc from
-``clk``, whose delay and slew are measured at the port buffer. On a netlist of
+``clk``, whose delay and slew are measured at the pin for each load of the
+model's output-load table (1.44 to 92.16 fF). An earlier form gave one
+figure, measured at the port buffer under the SDC's 10 fF port load: in flat
+timing of the drive-stage top the port buffer was 12 ps faster into the
+top's own load than that figure. On a netlist of
 three cells (a flop, the kit's ICG and a flop), ``write_timing_model`` gave
 that arc in the flow's form of func mode, with or without a false path to
 the pin; with a generated clock on ``axi_aclk`` it related the pin to itself
@@ -137,7 +143,9 @@ Top views
      - ``write_timing_model`` on the final database and SPEF, one corner a
        session
      - the slice's models and the PLL's Liberty, so the slices' SRAM arcs
-       and every PLL figure are estimates
+       and every PLL figure are estimates. Every arc carries the top SDC's
+       derates (5% either way), and the slices' arcs within them carry the
+       slice's, which the top does not apply again
    * - Netlist
      - ``asc_top.v``, ``asc_top_pg.v`` (with supplies)
      - the final stage

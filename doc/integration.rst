@@ -32,7 +32,7 @@ is inset 2.16 um on every side. Inside the block signals route on M2 to M7
 and the clock on M5 to M7, and the supply grid uses M1, M2 and M5 to M9.
 The abstract blocks every layer the block occupies over its whole outline.
 
-.. list-table:: Pins by edge (run floorplan-top 0e37575d)
+.. list-table:: Pins by edge (run floorplan-top 334f94eb)
    :header-rows: 1
 
    * - Edge
@@ -71,19 +71,24 @@ The abstract blocks every layer the block occupies over its whole outline.
      - x 57.1 to 157.1
      - M5, M7
    * - South
-     - ``test_mode``, ``scan_en``, ``scan_in``, ``scan_out``
-     - 26
+     - ``test_mode``, ``scan_en``; ``scan_in`` and ``scan_out`` of chains
+       0, 1, 4, 5 and 8 to 11
+     - 18
      - x 162.2 to 192.1
      - M5
    * - North
-     - none
-     -
-     -
-     -
+     - ``scan_in`` and ``scan_out`` of chains 2 and 3 (slice 1, at x 162.2
+       to 162.3) and 6 and 7 (slice 3, at x 192.0 to 192.1)
+     - 8
+     - x 162.2 to 192.1
+     - M5
 
-We read the spans and layers from the release's abstract of the top, and
-the counts agree with the floorplan report of the same run (1,366 pins
-west, 1,366 east, 146 south and none north). Each AXI group lies level
+We read the spans and layers from the floorplan database of that stage
+run, and the counts agree with its floorplan report (1,366 pins west, 1,366
+east, 138 south and 8 north). The north slices' chains leave by the north
+edge since their slices' scan pins lie about 77 um below it and 250 um above
+the south edge; from the south edge, the drive-stage top missed func setup
+on those chains by up to 13.4 ps. Each AXI group lies level
 with its slice, whose AXI edge faces the die edge. ``ref_clk`` enters just
 east of the PLL. A port's forwarded clock sits among its data pins
 (Clocks).

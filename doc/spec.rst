@@ -403,7 +403,9 @@ The top is about 335 by 320 um; the origin is its southwest corner.
   placement halo and a routing blockage on M1 to M5 over it, the PLL control
   and clock mux north of its pin edge, the sequencer, AHB port and test logic
   east of it. AHB and test pins sit on the south edge, and ``ref_clk`` and
-  the VDDA and VSSA bumps beside the PLL.
+  the VDDA and VSSA bumps beside the PLL. The scan ports of the north
+  slices' chains (2, 3, 6 and 7) sit on the north edge above the spine,
+  nearer their slices' scan pins.
 * Spine, 30 um wide at the die centre, from the band to the north edge. The
   arbiters for banks 4s to 4s+3 sit beside slice s.
 * Slices, about 140 by 130 um each at 53% starting utilization: slice 0 and

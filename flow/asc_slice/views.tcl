@@ -47,28 +47,43 @@ write_timing_model -library_name asc_slice_$tag -cell_name asc_slice $lib_file
 # write_timing_model gives axi_aclk clock-to-output arcs, as for a register,
 # so the top could not carry clk_core through the slice to its axiN_aclk
 # ports. The pin's timing is replaced by one combinational arc from clk,
-# with the delay and slew measured at the port buffer's output.
+# with the delay and slew measured at the pin for each load of the model's
+# load table. A single figure at the SDC's 10 fF port load read 12 ps late
+# against the top's own load in flat timing of the drive-stage top.
 source [file join [file dirname [info script]] clock_tree.tcl]
 set aclk_net [[ord::get_db_block] findNet axi_aclk]
 if {$aclk_net eq "NULL"} {
   error "views: no axi_aclk net"
 }
-set aclk_pin [get_pins [[[$aclk_net getFirstOutput] getInst] getName]/Y]
+set aclk_port [get_ports axi_aclk]
+set aclk_pin [sta::get_port_pin $aclk_port]
+set channel [open $lib_file r]
+set text [read $channel]
+close $channel
+if {![regexp {lu_table_template\(template_1\)\s*\{\s*variable_1 : total_output_net_capacitance;\s*index_1\("([^"]+)"\);} \
+    $text -> load_index]} {
+  error "views: $lib_file has no output-load template template_1"
+}
+set loads [lmap value [split $load_index ,] {string trim $value}]
 # The fall arrival counts from the clock's falling edge
 set fall_edge [expr {[get_property [get_clocks clk_core] period] / 2.0}]
 set arc {}
 foreach {group property offset} [list cell_rise arrival_max_rise 0 cell_fall arrival_max_fall $fall_edge \
     rise_transition slew_max_rise 0 fall_transition slew_max_fall 0] {
-  set value [get_property $aclk_pin $property]
-  if {$value eq "" || $value - $offset <= 0} {
-    error "views: no $property at [get_full_name $aclk_pin]"
+  set values {}
+  foreach load $loads {
+    set_load $load $aclk_port
+    set value [get_property $aclk_pin $property]
+    if {$value eq "" || $value - $offset <= 0} {
+      error "views: no $property at axi_aclk with $load fF"
+    }
+    lappend values [format "%.5f" [expr {$value - $offset}]]
   }
-  set value [expr {$value - $offset}]
-  append arc [format "        %s(scalar) {\n          values(\"%.5f\");\n        }\n" $group $value]
+  append arc [format "        %s(template_1) {\n          index_1(\"%s\");\n          values(\"%s\");\n        }\n" \
+    $group $load_index [join $values ,]]
 }
-set channel [open $lib_file r]
-set text [read $channel]
-close $channel
+set_load 10 $aclk_port
+set aclk_driver [get_pins [[[$aclk_net getFirstOutput] getInst] getName]/Y]
 set start [string first {pin("axi_aclk") } $text]
 if {$start < 0} {
   error "views: $lib_file has no axi_aclk pin"
@@ -107,5 +122,5 @@ puts $channel [format "mean_register_latency_ps %.1f" [expr {[tcl::mathop::+ {*}
 puts $channel [format "registers %d" [llength $latencies]]
 set axi_latencies [lmap pin [axi_register_clock_pins] {late_arrival $pin}]
 puts $channel [format "mean_axi_register_latency_ps %.1f" [expr {[tcl::mathop::+ {*}$axi_latencies] / double([llength $axi_latencies])}]]
-puts $channel [format "axi_aclk_latency_ps %.1f" [get_property $aclk_pin arrival_max_rise]]
+puts $channel [format "axi_aclk_latency_ps %.1f" [get_property $aclk_driver arrival_max_rise]]
 close $channel

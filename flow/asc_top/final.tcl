@@ -3,7 +3,7 @@ source [file join [file dirname [info script]] setup.tcl]
 
 # The tree is built: the SDC counts port budgets from its mean arrival
 set ::clock_tree_built 1
-read_stage 9_drive
+read_stage 9_pad
 
 set block [ord::get_db_block]
 set failures {}

@@ -219,13 +219,31 @@ proc ports {patterns} {
 # Each AXI port on the outer edge beside its slice; ref_clk on the south
 # edge just east of the PLL keep-out; test and scan pins under the spine,
 # where the slices' scan ports face; AHB-Lite, its clock and the resets west
-# of them
+# of them. The north slices' chains (1 and 3, ports 2, 3, 6 and 7) leave by
+# the north edge over the spine: their slice pins lie about 77 um below it
+# and 250 um above the south edge, and from the south edge the drive-stage
+# top missed func setup by 8.8 ps into slice 1 and 13.4 ps out of slice 3.
 set pll_east [expr {$pll_x1 + $pll_halo}]
 set die_middle [expr {$die_width / 2.0}]
 set south_low [expr {$south_y}]
 set south_high [expr {$south_y + $slice_height}]
 set north_low [expr {$north_y}]
 set north_high [expr {$north_y + $slice_height}]
+set north_scan {}
+set south_scan {}
+foreach name [ports {scan_in* scan_out*}] {
+  if {![regexp {\[([0-9]+)\]$} $name -> chain]} {
+    error "floorplan: scan port $name has no chain index"
+  }
+  if {$chain in {2 3 6 7}} {
+    lappend north_scan $name
+  } else {
+    lappend south_scan $name
+  }
+}
+if {[llength $north_scan] != 8} {
+  error "floorplan: [llength $north_scan] scan ports of the north slices' chains, expected 8"
+}
 set pin_groups [list \
   [ports axi0_*] [format "left:%.3f-%.3f" $south_low $south_high] \
   [ports axi1_*] [format "left:%.3f-%.3f" $north_low $north_high] \
@@ -233,7 +251,9 @@ set pin_groups [list \
   [ports axi3_*] [format "right:%.3f-%.3f" $north_low $north_high] \
   [ports ref_clk] [format "bottom:%.3f-%.3f" $pll_x1 $pll_east] \
   [ports {ahb_* irq hclk rst_n}] [format "bottom:%.3f-%.3f" [expr {$die_middle - 120.0}] [expr {$die_middle - 20.0}]] \
-  [ports {test_mode scan_en scan_in* scan_out*}] [format "bottom:%.3f-%.3f" [expr {$die_middle - 15.0}] [expr {$die_middle + 15.0}]]]
+  [concat [ports {test_mode scan_en}] $south_scan] \
+    [format "bottom:%.3f-%.3f" [expr {$die_middle - 15.0}] [expr {$die_middle + 15.0}]] \
+  $north_scan [format "top:%.3f-%.3f" [expr {$die_middle - 15.0}] [expr {$die_middle + 15.0}]]]
 set assigned {}
 foreach {names region} $pin_groups {
   set_io_pin_constraint -pin_names $names -region $region

@@ -1,4 +1,4 @@
-.PHONY: synth-top floorplan-top pdn-top scan-top place-top cts-top grt-top route-top eco-top drive-top final-top gds-top
+.PHONY: synth-top floorplan-top pdn-top scan-top place-top cts-top grt-top route-top eco-top drive-top pad-top final-top gds-top
 
 include flow/asc_top/sources.mk
 TOP_BUILD   := build/asc_top
@@ -69,8 +69,30 @@ drive-top: eco-top
 	$(call stage,$(TOP_BUILD),drive,$(TOP_BUILD)/stamps/eco $(TOP_FLOW)/eco_drive.tcl $(TOP_COMMON), \
 	  $(TOP_BUILD)/9_drive.odb,$(call top_stage,eco_drive,$(TOP_FLOW)/eco_drive.tcl))
 
-final-top: drive-top
-	$(call stage,$(TOP_BUILD),final,$(TOP_BUILD)/stamps/drive $(TOP_FLOW)/final.tcl $(TOP_COMMON), \
+# Hold pads, each mode and corner timed in a session of its own as sign-off
+# times them: three measures side by side on 4 threads each, then the edit
+# on the pinned thread count
+PAD_MEASURES := scan:fast scan:slow func:fast
+define pad_measures
+pids=; for session in $(PAD_MEASURES); do \
+	    mode=$${session%%:*}; corner=$${session#*:}; \
+	    PAD_ROLE=measure PAD_STAGE=$(1) SIGNOFF_MODE=$$mode PAD_CORNER=$$corner \
+	      openroad -exit -no_init -threads 4 $(TOP_FLOW)/eco_pad.tcl > $(TOP_BUILD)/logs/pad_$(1)_$${mode}_$$corner.log 2>&1 & \
+	    pids="$$pids $$!"; \
+	  done; \
+	  status=0; for pid in $$pids; do wait $$pid || status=1; done; \
+	  if grep -E '^\[WARNING STA-[0-9]+\] .* not found|^\[ERROR|^Error' $(TOP_BUILD)/logs/pad_$(1)_*.log; then status=1; fi; \
+	  test $$status = 0
+endef
+
+pad-top: drive-top
+	$(call stage,$(TOP_BUILD),pad,$(TOP_BUILD)/stamps/drive $(TOP_FLOW)/eco_pad.tcl $(TOP_COMMON), \
+	  $(TOP_BUILD)/9_pad.odb,$(call pad_measures,9_drive) && \
+	  PAD_ROLE=edit $(call top_stage,eco_pad,$(TOP_FLOW)/eco_pad.tcl) && \
+	  $(call pad_measures,9_pad))
+
+final-top: pad-top
+	$(call stage,$(TOP_BUILD),final,$(TOP_BUILD)/stamps/pad $(TOP_FLOW)/final.tcl $(TOP_COMMON), \
 	  $(TOP_BUILD)/final.odb,$(call top_stage,final,$(TOP_FLOW)/final.tcl))
 
 # The GDS: KLayout streams the final DEF with the kit's cell layouts, the
