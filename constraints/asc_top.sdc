@@ -99,10 +99,10 @@ set_timing_derate -late -cell_delay -net_delay 1.05
 # drive-stage top's scan outputs, 413 ps in the view and 431.5 ps timed).
 # Flat, the slice's cells take the derates above. Its checks are not
 # derated at either level.
-set slice_views [get_lib_cells -quiet */asc_slice]
-if {[llength $slice_views]} {
-  set_timing_derate -early -cell_delay 1.0 $slice_views
-  set_timing_derate -late -cell_delay 1.0 $slice_views
+set slice_model_cells [get_lib_cells -quiet */asc_slice]
+if {[llength $slice_model_cells]} {
+  set_timing_derate -early -cell_delay 1.0 $slice_model_cells
+  set_timing_derate -late -cell_delay 1.0 $slice_model_cells
 }
 
 # DRIVERS AND LOADS
