@@ -6,6 +6,16 @@ logs=${FLAT_LOGS:-build/checks/flat_timing}
 mkdir -p "$logs"
 status=0
 
+# The nets across each slice's edge, both halves joined, for every session
+export FLAT_BOUNDARY_SPEF=$logs/boundary.spef
+rm -f "$FLAT_BOUNDARY_SPEF"
+if ! python3 scripts/stitch_spef.py "${FLAT_TOP_SPEF:-build/asc_top/final.spef}" \
+     "${FLAT_SLICE_SPEF:-build/asc_slice/final.spef}" u_slice0 u_slice1 u_slice2 u_slice3 -o "$FLAT_BOUNDARY_SPEF"; then
+  echo "FAIL  boundary nets not joined (scripts/stitch_spef.py)"
+  rm -f "$FLAT_BOUNDARY_SPEF"
+  status=1
+fi
+
 for mode in func scan; do
   for corner in SS FF; do
     log=$logs/${mode}_${corner}.log

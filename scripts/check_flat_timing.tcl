@@ -6,10 +6,11 @@ set files [dict create \
   slice_spef build/asc_slice/final.spef \
   top_netlist build/asc_top/final.v \
   top_spef build/asc_top/final.spef \
+  boundary_spef build/checks/flat_timing/boundary.spef \
   sdc constraints/asc_top.sdc \
   pll_views views/cluster_pll]
 foreach {key variable} {slice_netlist FLAT_SLICE_NETLIST slice_spef FLAT_SLICE_SPEF top_netlist FLAT_TOP_NETLIST
-                        top_spef FLAT_TOP_SPEF sdc FLAT_SDC pll_views FLAT_PLL_VIEWS} {
+                        top_spef FLAT_TOP_SPEF boundary_spef FLAT_BOUNDARY_SPEF sdc FLAT_SDC pll_views FLAT_PLL_VIEWS} {
   if {[info exists ::env($variable)]} {
     dict set files $key $::env($variable)
   }
@@ -140,6 +141,56 @@ foreach slice $slices {
   read_spef -path $slice [dict get $files slice_spef]
 }
 read_spef [dict get $files top_spef]
+# The nets that cross a slice's edge are in both files, each with its own
+# half, and the later read replaces the earlier: the drive-stage top's flat
+# timing had no wire on them (404 unannotated and 6,082 partly annotated
+# drivers). scripts/stitch_spef.py joins the two halves of each, and this
+# read replaces them.
+read_spef [dict get $files boundary_spef]
+sta::redirect_string_begin
+report_parasitic_annotation -report_unannotated
+set annotation [sta::redirect_string_end]
+if {![regexp {Found (\d+) partially unannotated drivers} $annotation -> partial]} {
+  report parasitics 0 "no count of partly annotated drivers in report_parasitic_annotation"
+  exit 1
+}
+regexp {Found (\d+) unannotated drivers} $annotation -> unannotated
+# A partly annotated driver whose missing load lies across a slice's edge
+# is a boundary net that was not joined
+proc level_of {name} {
+  if {[regexp {^(u_slice[0-3])/} $name -> slice]} {
+    return $slice
+  }
+  return top
+}
+set crossing {}
+set in_partial 0
+foreach line [split $annotation "\n"] {
+  if {[string match "Found * partially unannotated drivers." $line]} {
+    set in_partial 1
+    continue
+  } elseif {[string match "Found *" $line]} {
+    set in_partial 0
+    continue
+  }
+  if {!$in_partial} {
+    continue
+  }
+  if {[regexp {^  (\S+)$} $line -> load]} {
+    if {[level_of $load] ne [level_of $driver]} {
+      lappend crossing "$driver to $load"
+    }
+  } elseif {[regexp {^ (\S+)$} $line -> driver]} {
+  } elseif {[string trim $line] ne ""} {
+    report parasitics 0 "unparsed line of report_parasitic_annotation: $line"
+    exit 1
+  }
+}
+if {[llength $crossing]} {
+  report parasitics 0 "[llength $crossing] loads across a slice's edge without parasitics, first [lindex $crossing 0]"
+  exit 1
+}
+inform parasitics "no load across a slice's edge without parasitics; $partial drivers partly annotated and [expr {[info exists unannotated] ? $unannotated : {no count of}}] without parasitics elsewhere"
 
 # CONSTRAINTS
 # The tree is built, so the SDC counts its port budgets from the mean

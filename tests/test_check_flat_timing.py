@@ -84,3 +84,16 @@ def test_missing_spef_fails(tmp_path):
     code, output, found = check(FLAT / "asc_top.v", tmp_path, FLAT_TOP_SPEF=tmp_path / "final.spef")
     assert code == 1, output
     assert all(found[mode, corner, "session"][0] == "FAIL" for mode in ("func", "scan") for corner in ("SS", "FF"))
+
+
+def test_unjoined_boundary_net_fails(tmp_path):
+    # The slice's SPEF lists the port clk but has no net for it, so the
+    # joined clock net ends at the slice pin and the slice's clock loads
+    # inside are left without parasitics
+    code, output, found = check(FLAT / "asc_top.v", tmp_path,
+                                FLAT_SLICE_SPEF=FLAT / "asc_slice_without_clk_net.spef")
+    assert code == 1, output
+    for mode in ("func", "scan"):
+        for corner in ("SS", "FF"):
+            verdict, detail = found[mode, corner, "parasitics"]
+            assert verdict == "FAIL" and "across a slice's edge without parasitics" in detail, output
