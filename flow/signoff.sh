@@ -63,8 +63,10 @@ else
 fi
 
 # THE TOP
+top_built=0
 if $make_cmd --no-print-directory gds-top; then
   log "gds-top done"
+  top_built=1
 else
   fail "gds-top"
 fi
@@ -72,7 +74,9 @@ if [ -n "$slice_pid" ]; then
   wait "$slice_pid"
 fi
 
-if [ -e build/asc_top/stamps/gds ]; then
+# Only a top that this run built to its GDS is signed off: a failed stage
+# leaves the stamps of an earlier build in place
+if [ "$top_built" = 1 ]; then
   signoff_level asc_top &
   top_pid=$!
   ( if $make_cmd --no-print-directory checks > "$out/checks.log" 2>&1; then
@@ -89,7 +93,7 @@ if [ -e build/asc_top/stamps/gds ]; then
   handoff_pid=$!
   wait "$top_pid" "$checks_pid" "$handoff_pid"
 else
-  fail "asc_top sign-off, checks and hand-off not run: the top has no GDS"
+  fail "asc_top sign-off, checks and hand-off not run: the top's build failed"
 fi
 
 if [ -e "$out/failed" ]; then

@@ -1,10 +1,9 @@
 # HOLD PADS, ONE CORNER A SESSION
-# The flow's repair sessions load SS and FF together, and there the slices'
-# views and the scan-mode clocks mix the corners: the drive-stage top's
+# The flow's scan-mode hold session loads SS and FF together. After its route
+# it read +7.0 ps at FF and +13.8 ps at SS, where the drive-stage top's
 # sign-off, one corner a session, found scan-mode hold at FF 5.7 ps short on
 # 277 AXI inputs of the slices, whose func setup at SS had 172 to 201 ps to
-# spare, and a removal miss of 2.3 ps at SS on the hclk reset synchronizer,
-# which the flow's sessions did not show.
+# spare, and a removal miss of 2.3 ps at SS on the hclk reset synchronizer.
 #
 # This stage times each mode at each corner in a session of its own, with
 # the sign-off form of the SDC, as sign-off does, and pads the endpoints
@@ -176,13 +175,13 @@ dict for {net_name names} $groups {
   incr serial
   insert_buffer -buffer_cell $chosen -load_pins [get_pins $names] -location [list $x $y] \
     -buffer_name hold_pad_$serial -net_name hold_pad_net_$serial
-  # insert_buffer appends a number to the net name it is given: the new
-  # net is read from the pad's output
-  set pad [$block findInst hold_pad_$serial]
-  if {$pad eq "NULL"} {
-    error "eco_pad: insert_buffer made no hold_pad_$serial"
+  # insert_buffer appends a number to the cell and net names it is given:
+  # the pad is read as the new driver of the first endpoint
+  set pad [[[$iterm getNet] getFirstOutput] getInst]
+  if {![string match hold_pad_* [$pad getName]]} {
+    error "eco_pad: $first is driven by [$pad getName] after insert_buffer, not by a pad"
   }
-  lappend inserted [list hold_pad_$serial $chosen $lack $room $names]
+  lappend inserted [list [$pad getName] $chosen $lack $room $names]
   dict set touched $net_name 1
   dict set touched [[[$pad findITerm Y] getNet] getName] 1
 }
