@@ -134,6 +134,7 @@ dict for {name lack} $need {
 
 global_route -start_incremental
 set inserted {}
+set pad_names [dict create]
 set touched [dict create]
 set serial 0
 dict for {net_name names} $groups {
@@ -175,13 +176,16 @@ dict for {net_name names} $groups {
   incr serial
   insert_buffer -buffer_cell $chosen -load_pins [get_pins $names] -location [list $x $y] \
     -buffer_name hold_pad_$serial -net_name hold_pad_net_$serial
-  # insert_buffer appends a number to the cell and net names it is given:
-  # the pad is read as the new driver of the first endpoint
+  # insert_buffer appends a number to the cell and net names it is given,
+  # and puts the cell under the endpoint's level of the names
+  # (u_hclk_reset_sync/hold_pad_N): the pad is read as the new driver of the
+  # first endpoint
   set pad [[[$iterm getNet] getFirstOutput] getInst]
-  if {![string match hold_pad_* [$pad getName]]} {
+  if {![string match *hold_pad_* [$pad getName]]} {
     error "eco_pad: $first is driven by [$pad getName] after insert_buffer, not by a pad"
   }
   lappend inserted [list [$pad getName] $chosen $lack $room $names]
+  dict set pad_names [$pad getName] 1
   dict set touched $net_name 1
   dict set touched [[[$pad findITerm Y] getNet] getName] 1
 }
@@ -189,7 +193,7 @@ dict for {net_name names} $groups {
 # Only the pads may move
 set locked {}
 foreach inst [$block getInsts] {
-  if {![string match hold_pad_* [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
+  if {![dict exists $pad_names [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
     $inst setPlacementStatus LOCKED
     lappend locked $inst
   }
