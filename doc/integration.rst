@@ -32,7 +32,7 @@ is inset 2.16 um on every side. Inside the block signals route on M2 to M7
 and the clock on M5 to M7, and the supply grid uses M1, M2 and M5 to M9.
 The abstract blocks every layer the block occupies over its whole outline.
 
-.. list-table:: Pins by edge (run floorplan-top 334f94eb)
+.. list-table:: Pins by edge (runs floorplan-top 334f94eb and 52bfbe68, the same)
    :header-rows: 1
 
    * - Edge
@@ -193,56 +193,50 @@ Clocks
 Each slice forwards its own tree's clock through a clock gate, and the top
 buffers it to the port beside that port's data buffers. The port's edge is
 balanced to its slice's AXI registers, within 10 ps (Houlton-ASC
-specification, Forwarded core clock). The release run measured this in two
-ways, and the two disagree.
+specification, Forwarded core clock).
 
-The flow times the slices on their views. In run cts-top 078ad4cb, before
-routing and at SS, it gave the four ports 575.7 to 576.6 ps against their
-AXI registers' 582.5 to 583.2 ps, 6.6 to 6.8 ps early. On the routed top,
-run eco-top 3aedfa7f gave the ports 6.8 to 6.9 ps early, before and after
-its repairs. Both are within the 10 ps.
+The flow times the slices on their views. In run cts-top 16f6a57f, before
+routing and at SS, it gave the four ports 595.4 to 596.4 ps against their
+AXI registers' 582.5 to 583.4 ps, and run eco-top cedc6646 trimmed the
+ports' stage cells on the routed top from 10.7 to 11.3 ps late to within
+0.4 ps. Our own flat-timing check times the final netlists of the top and
+the four slices together, each net across a slice's edge with both halves
+of its wiring. It finds the ports within 2.5 ps.
 
-Our own flat-timing check times the final netlists of the top and the four
-slices together. It found the ports 31.3 to 31.5 ps early at SS and 19.5
-to 19.7 ps early at FF. That misses the 10 ps at both corners, and these
-rows are among those on which the check failed. The same check reports that inside each slice the
-forwarded clock's output buffer already leads the mean of the slice's 651
-AXI port registers, by 51.7 ps at SS and 32.1 ps at FF.
-
-.. list-table:: Forwarded clocks against their AXI registers (Release 1.0 run)
+.. list-table:: Forwarded clocks against their AXI registers (fourth pass, make signoff at commit 4657d61)
    :header-rows: 1
 
    * - Port
-     - Flow, cts-top 078ad4cb, SS
-     - Flow, eco-top 3aedfa7f, SS
+     - Flow, eco-top cedc6646, SS
      - Flat check, SS
      - Flat check, FF
    * - ``axi0_aclk``
-     - 576.5 against 583.2 ps
-     - 6.8 ps early
-     - 31.5 ps early
-     - 19.7 ps early
+     - 0.4 ps early
+     - 511.5 against 509.0 ps, 2.5 ps late
+     - 0.9 ps late
    * - ``axi1_aclk``
-     - 576.6 against 583.2 ps
-     - 6.8 ps early
-     - 31.4 ps early
-     - 19.7 ps early
+     - 0.1 ps early
+     - 513.1 against 510.7 ps, 2.4 ps late
+     - 0.8 ps late
    * - ``axi2_aclk``
-     - 575.7 against 582.5 ps
-     - 6.9 ps early
-     - 31.3 ps early
-     - 19.6 ps early
+     - 0.4 ps early
+     - 509.2 against 506.7 ps, 2.5 ps late
+     - 0.9 ps late
    * - ``axi3_aclk``
-     - 575.9 against 582.7 ps
-     - 6.9 ps early
-     - 31.3 ps early
-     - 19.5 ps early
+     - 0.0 ps
+     - 508.3 against 505.8 ps, 2.5 ps late
+     - 0.9 ps late
 
-Our check judges the flat figures, and on them the release's forwarded
-clocks miss the specification. We have not found why the flow's figures on the slice
-views differ from them.
+In Release 1.0 the flat check found the ports 31.3 to 31.5 ps early at SS,
+where the flow read 6.8 ps. Three causes were found: the slice's view gave
+``axi_aclk`` one figure measured under the SDC's 10 fF port load (the port
+buffer was 12 ps faster into the top's own load), the top derated the
+slice's arcs a second time (about 10 ps), and the flat check itself left
+the nets across a slice's edge without wire. The slice's views carry the
+slice's derates in every arc, so a parent must not derate the slice's
+cells again (Hand-off views, Slice views).
 
-.. list-table:: Forwarded clock pins (run floorplan-top 0e37575d)
+.. list-table:: Forwarded clock pins (runs floorplan-top 0e37575d, 334f94eb and 52bfbe68, the same)
    :header-rows: 1
 
    * - Port

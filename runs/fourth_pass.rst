@@ -60,7 +60,7 @@ Changes
   output loads (1.44 to 92.16 fF), measured at the pin, in place of one
   figure at 10 fF.
 * Top floorplan: the scan ports of chains 2, 3, 6 and 7 on the north edge
-  above the spine (floorplan-top 334f94eb: 138 pins south, 8 north).
+  above the spine (floorplan-top 52bfbe68: 138 pins south, 8 north).
 * Top flow: a pad stage (``make pad-top``, ``flow/asc_top/eco_pad.tcl``)
   between the drive stage and the final one. Three sessions time scan at FF,
   scan at SS and func at FF, one corner each with the sign-off form of the
@@ -107,4 +107,145 @@ given). The committed script reads each new net from the pad's output.
 This pass's run
 ---------------
 
-(filled in from the make signoff run of commit dfb3ab7)
+Three ``make signoff`` runs in the project's checkout, on 8 threads. The
+slice's stages were unchanged from Release 1.0 (stamps synth 3d7194ee to
+gds 5c7696bb); its views stage ran again (views c09fbe74) for the new
+``axi_aclk`` arc.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - What it did
+     - Result
+   * - commit dfb3ab7, 05:15 UTC
+     - views, slice sign-off, the top from floorplan to drive (floorplan
+       52bfbe68, place c1131db8, cts 16f6a57f, grt 9b42aacf, drt 919890e1,
+       eco cedc6646, drive d22da9b8; 0 router markers)
+     - slice SIGNOFF PASS, 28 checks; the pad stage stopped on its own
+       check of the pad's name (``insert_buffer`` appends a number to it)
+   * - commit b01f065, 07:11 UTC
+     - the pad stage again
+     - stopped: a pad under ``u_hclk_reset_sync`` carries that prefix
+   * - commit 4657d61, 07:18 to 07:56 UTC
+     - slice sign-off, pad 2dcdf6d4, final e4d84236, GDS 98aa20ed, top
+       sign-off, own checks, hand-off
+     - slice SIGNOFF PASS (28 checks); top SIGNOFF OPEN, 28 checks pass,
+       slack alone open; own checks pass; hand-off done
+
+The first run's top sign-off started on the earlier build's stamps after
+the pad stage failed and was stopped by hand; ``flow/signoff.sh`` now signs
+off the top only when the same run built it. The stages up to drive, built
+at dfb3ab7, have the same inputs at 4657d61 (the later commits changed only
+the pad stage, the sign-off script, the configuration and our checks), so
+the third run reused them by their digests.
+
+Pad stage (reports/eco_pad.rpt): 638 endpoints under 5 ps, 633 HB1 pads,
+1,266 nets routed again, 0 router markers, func setup at SS +16.7 ps before
+and +16.6 ps after. Its own measures after the pads: scan hold at SS +6.0
+ps, at FF -5.2 ps on the four AXI ``bvalid`` inputs it left (35 to 36 ps of
+func setup, under the 67.5 ps it asked of an HB1), func hold at FF +7.7 ps.
+
+.. list-table:: Top sign-off, drive-stage top against this pass (SS setup, FF hold)
+   :header-rows: 1
+
+   * - Item
+     - Drive-stage top
+     - This pass
+   * - func setup
+     - -8.8 ps (scan_in[3] into slice 1)
+     - +16.6 ps (axi0_wready into slice 0)
+   * - func output setup
+     - -13.4 ps (slice 3's scan output)
+     - +98.9 ps
+   * - scan removal at SS
+     - -2.3 ps
+     - +21.1 ps
+   * - scan hold at SS
+     - -1.0 ps
+     - +6.0 ps
+   * - scan hold at FF
+     - -5.7 ps, 277 endpoints
+     - -5.2 ps, 4 endpoints (AXI bvalid)
+   * - func hold at FF
+     - +6.7 ps
+     - +7.7 ps
+   * - static drop VDD / VSS
+     - 0.90% / 1.46%
+     - 0.90% / 1.46%
+   * - power (TT, workload)
+     - 149.7 mW
+     - 149.8 mW
+   * - verdict
+     - OPEN, 29 checks pass
+     - OPEN, 28 checks pass (record N/A: the run took the record)
+
+Our own checks all pass (``runs/flat_timing.txt``). With the boundary nets
+joined, flat timing of the drive-stage top had read func setup -66.8 ps
+(scan_in[3] into slice 1), insertion 542.4 ps, forwarded ports 27.8 ps
+early at SS; this pass reads:
+
+.. list-table:: Flat timing (make check-flat-timing), SS / FF
+   :header-rows: 1
+
+   * - Item
+     - Limit
+     - This pass
+   * - func setup / hold
+     - 0 ps
+     - +4.0 ps (axi0_wready) / +6.8 ps
+   * - insertion, both levels
+     - 595 ps
+     - 540.1 / 396.5 ps
+   * - skew, forwarded ports included
+     - 100 ps
+     - 67.5 / 72.7 ps
+   * - axiN_aclk against its AXI registers
+     - 10 ps
+     - +2.4 to +2.5 ps / +0.8 to +0.9 ps
+   * - AXI setup at SS / hold at FF
+     - 0 ps
+     - +4.0 to +11.3 ps / +41.7 to +42.9 ps
+   * - scan hold
+     - 0 ps
+     - +2.4 / +0.7 ps
+
+The remaining miss
+------------------
+
+The four ``bvalid`` inputs are timed in scan mode against a spine register
+at the scan clock's mean. On the sign-off database, with sign-off's
+parasitics and one corner a session (OpenROAD, by hand):
+
+.. list-table:: Port buffer of each slice's bvalid replaced in place (scan hold at FF / func setup at SS, ps)
+   :header-rows: 1
+
+   * - Slice
+     - As built
+     - HB1xp67
+     - HB2xp67
+   * - 0
+     - -3.2 / +34.5
+     - -1.2 / +30.9
+     - +6.9 / +11.4
+   * - 1
+     - -5.2 / +35.9
+     - -2.6 / +31.1
+     - +5.6 / +11.4
+   * - 2
+     - -2.0 / +36.4
+     - +0.3 / +32.2
+     - +8.4 / +12.7
+   * - 3
+     - -0.7 / +35.2
+     - +2.6 / +29.0
+     - +10.9 / +9.1
+
+Flat timing gives the same four paths only 11.3 to 13.3 ps of func setup
+(``axi3_bvalid`` to ``u_slice3/u_egress/outstanding[2]``), so HB2 would
+fail our flat check on them, and no pad of the kit adds 5.2 ps at FF for
+less than about 10 ps at SS. The pad stage left them unpadded for want of
+setup room, and the two swaps above were measured only, not committed. The
+next step is more func room on
+``bvalid`` inside the slice, through the slice's input budget on it, which
+needs the slice built again.

@@ -9,18 +9,18 @@ the sequencer, the PLL control and a 32-bit AHB-Lite port.
 
 ![top after routing, clock nets shown](runs/asc_top_final.png)
 
-**Status: the slice is signed off, the top is not.** Release 1.0 is one
-`make signoff` of a clean checkout of commit 827e583 on an empty build
-(2026-12-23 22:37 to 2026-12-24 02:09 UTC, `runs/release_1.0.rst`). In it
-`asc_slice` reads SIGNOFF PASS and `asc_top` SIGNOFF OPEN, with slack and
-electrical open. Our flat-timing check fails on the forwarded ports and on
-flat slack. Every miss is in `signoff/pending` with its figure and cause.
-Every figure below comes from that run unless its row says otherwise.
-After the release, a drive stage (commit 30d0468, `make drive-top`) was
-added and run under make on the release's top from its ECO on: it closes
-electrical and brings func setup to -8.8 ps; that top reads SIGNOFF OPEN
-with 29 checks passing and slack alone open ("drive run" below,
-`runs/release_1.0.rst`, `runs/asc_top_drive_signoff.txt`).
+**Status: the slice is signed off; the top is open on one slack item.**
+The latest figures come from `make signoff` at commit 4657d61 in the
+project's checkout (2026-12-24, `runs/fourth_pass.rst`), whose top stages
+up to the drive stage were built by make at commit dfb3ab7 with the same
+inputs and whose slice stages are Release 1.0's (same inputs). It was not
+a clean clone on an empty build. In it `asc_slice` reads SIGNOFF PASS and
+`asc_top` SIGNOFF OPEN with 28 checks passing and slack alone open: scan
+hold at FF misses by 0.7 to 5.2 ps on the four AXI `bvalid` inputs of the
+slices. Our own checks all pass, flat timing included. The miss is in
+`signoff/pending` with its figure and cause. Release 1.0 (commit 827e583,
+clean clone, empty build) is the last release. Rows that name no run come
+from Release 1.0; the slice's sign-off figures are the same in both runs.
 
 | Target | Limit | Measured | Where |
 | --- | --- | --- | --- |
@@ -37,21 +37,21 @@ with 29 checks passing and slack alone open ("drive run" below,
 | Slice static drop | at most 0.4% | 0.245% on VDD, 0.229% on VSS | slice sign-off, ir |
 | Slice power | | 33.0 mW (TT, workload run) | slice sign-off, power |
 | Slice routing, DRC, LVS, RTL proof, gate-level runs | pass | pass, 0 router markers | slice sign-off |
-| Slice sign-off | SIGNOFF PASS | PASS, 27 checks | slice sign-off |
+| Slice sign-off | SIGNOFF PASS | PASS, 28 checks (Release 1.0: 27, lock N/A in the clone) | fourth pass, slice sign-off |
 | Spine cells at synthesis | 32,000 planned | 24,926 | synth-top f3b79294 |
 | Top die area | at most 116,305 um2 | 116,304 um2, 354.240 x 328.320 um | top sign-off, goals |
 | CLKOUT to slice pins (SS) | at most 300 ps, 20 ps apart | 286.3 to 287.1 ps, 0.8 ps apart | cts-top 078ad4cb |
-| Flat clock insertion, both levels (SS) | at most 595 ps | 530.8 ps | make checks, flat timing |
-| Flat clock skew, forwarded ports included (SS / FF) | at most 100 ps | 75.7 / 61.7 ps | make checks, flat timing |
-| axiN_aclk against its slice's AXI registers | within 10 ps | 6.8 ps early in the flow; 31.4 ps early at SS, 19.7 ps at FF flat (missed) | cts-top, flat timing |
-| Flat AXI setup at SS, hold at FF | 0 ps | setup +27.1 to +30.0 ps, hold +43.4 to +48.0 ps | flat timing |
-| Top setup at SS, func | 0 ps | -32.4 ps on scan_in[3] into slice 1, -14.4 ps on slice 3's scan outputs (missed); -8.8 and -13.4 ps with the drive stage | top sign-off, slack; drive run |
-| Top hold in scan mode | 0 ps | -6.1 ps at FF on 306 AXI inputs, -2.0 ps at SS (missed); -5.7 ps on 277 and -1.0 ps with the drive stage | top sign-off, slack; drive run |
-| Top data slew at SS | at most 0.32 ns | 0.418 ns on 61 total-scan outputs (missed); passes with the drive stage | top sign-off, electrical; drive run |
-| Top static drop, VDD / VSS / VDDA / VSSA | at most 1.6% | 0.90% / 1.46% / 0.35% / 0.18% | top sign-off, ir |
-| Top power | | 149.7 mW (TT, workload run) | top sign-off, power |
-| Top routing, DRC, LVS, clocks, gate-level runs, levels | pass | pass, 0 router markers | top sign-off |
-| Top sign-off | SIGNOFF PASS | OPEN, 26 checks pass | top sign-off |
+| Flat clock insertion, both levels (SS) | at most 595 ps | 540.1 ps | fourth pass, flat timing |
+| Flat clock skew, forwarded ports included (SS / FF) | at most 100 ps | 67.5 / 72.7 ps | fourth pass, flat timing |
+| axiN_aclk against its slice's AXI registers | within 10 ps | +2.4 to +2.5 ps at SS, +0.8 to +0.9 ps at FF, flat (the Release 1.0 top missed by 31.4 ps) | fourth pass, flat timing |
+| Flat AXI setup at SS, hold at FF | 0 ps | setup +4.0 to +11.3 ps, hold +41.7 to +42.9 ps | fourth pass, flat timing |
+| Top setup at SS, func | 0 ps | +16.6 ps (Release 1.0: -32.4 ps) | fourth pass, top sign-off |
+| Top hold in scan mode | 0 ps | -5.2 ps at FF on 4 AXI bvalid inputs (missed), +6.0 ps at SS (Release 1.0: -6.1 ps on 306) | fourth pass, top sign-off |
+| Top data slew at SS | at most 0.32 ns | 0.314 ns (Release 1.0: 0.418 ns, missed) | fourth pass, top sign-off |
+| Top static drop, VDD / VSS / VDDA / VSSA | at most 1.6% | 0.90% / 1.46% / 0.35% / 0.18% | fourth pass, top sign-off |
+| Top power | | 149.8 mW (TT, workload run) | fourth pass, top sign-off |
+| Top routing, DRC, LVS, clocks, electrical, gate-level runs, levels | pass | pass, 0 router markers | fourth pass, top sign-off |
+| Top sign-off | SIGNOFF PASS | OPEN, 28 checks pass, slack open | fourth pass, top sign-off |
 
 ![slice static drop on VDD, 3 mV full scale](runs/asc_slice_drop_vdd.png)
 
@@ -79,36 +79,42 @@ levels, every L2 model on its port's forwarded clock), mutants and
 coverage of both draws, the PLL views, the SDC of both levels, both flows
 as make stages, `make signoff` and `make handoff`, the slice to SIGNOFF
 PASS, and our own checks (SLVT share, top floorplan, scan shift, control
-outputs after reset, flat timing), each seen to fail on a bad input.
+outputs after reset, flat timing), each seen to fail on a bad input. In
+the fourth pass (`runs/fourth_pass.rst`) the top's func setup, electrical,
+scan removal and scan hold at SS closed, and so did the forwarded ports,
+insertion, skew and setup in flat timing:
 
-Open, each in `signoff/pending`:
+- The slice's views carry the slice's derates, and the top's SDC no longer
+  derates the slice's model cells again (sign-off takes this under
+  `depth_derates`, with its reason).
+- The slice's `axi_aclk` arc is a table over output load, measured at the
+  pin, where one figure at the SDC's 10 fF made the flow balance the
+  forwarded ports 12 ps early.
+- The north slices' scan ports are on the north edge.
+- A pad stage (`make pad-top`) times each mode and corner in a session of
+  its own, as sign-off does, and puts a delay cell on each endpoint under
+  5 ps of hold where func setup has room (633 pads).
+- Our flat check joins the two halves of every net across a slice's edge
+  (`scripts/stitch_spef.py`). Before, the later SPEF replaced the earlier
+  on those nets and they had no wire; the check fails now on any load across
+  an edge without parasitics.
 
-- Top func setup, -32.4 ps at SS in the release and -8.8 ps after the
-  drive stage, on a scan input into slice 1 under the 450 ps budget that
-  scan ports keep in func mode. Slice 3's scan outputs miss by 13.4 ps.
-- Top scan hold, -6.1 ps at FF on 306 AXI inputs into the slices (-5.7 ps
-  on 277 after the drive stage). In scan
-  mode they count from a spine register at the scan clock's mean, about
-  80 ps before the slices' registers at FF with derates, though the two are
-  balanced at SS. Hold cells on these wires cost func setup. Three ECO
-  forms were tried: hold cells held off nets under 40 ps of func slack
-  (third pass, func setup -70.1 ps), the same in this release (-32.4 ps,
-  hold -6.1 ps), and hold cells kept only within each driver's func slack
-  (trial after the release, -47.0 ps and -33.8 ps). The next step is the
-  capture side, a larger hold bound on the slice's AXI inputs so that the
-  slice takes the delay inside.
-- Top slew, 0.418 ns on 61 total-scan outputs in the release. Each is a
-  BUFx2 that drives the same configuration input of all four slices
-  (64 fF), which the ECO's repair does not reach. The drive stage resizes
-  them and electrical passes; the release itself is not rebuilt with it.
-- Forwarded ports in flat timing, 31.4 ps early at SS (limit 10). The flow
-  balances them on the slice's views and reads 6.8 ps. The cause of the
-  25 ps gap between the views and flat timing was not found; the slice's
-  own lead reads 39.5 ps in its views and 51.7 ps flat. It does not come
-  from the clock's input slew or from the set of AXI registers, both of
-  which were measured on the release's slice.
+Open, in `signoff/pending`:
+
+- Top scan hold at FF, -5.2 ps on the AXI `bvalid` input of slice 1 and
+  -3.2, -2.0 and -0.7 ps on those of slices 0, 2 and 3. A delay cell there
+  costs func setup at SS about twice its FF delay, and flat timing leaves
+  these paths only 11.3 to 13.3 ps of func setup, so no pad closes slice 1
+  without breaking flat setup. The pad stage left them unpadded; two swaps
+  of the port buffer were measured (HB1: -2.6 ps left; HB2: closes hold,
+  but 11.4 ps of setup in the views and a flat miss). The next step is
+  more func room on `bvalid` inside the slice through its input budget,
+  which needs the slice built again.
 - The PLL's control registers stand about 130 um east of the PLL, not north
   of its pin edge as the floorplan section says (integration notes).
+- The fourth pass's figures come from a `make signoff` in the project's
+  checkout that reused stages by their digests, not from a clean clone on
+  an empty build.
 
 ## RTL freeze
 
@@ -128,7 +134,7 @@ f5d22b4.
     make grt-slice         # clock tree, trim and global routing of the slice
     make route-slice       # detailed routing
     make views-slice       # ECO, fill, extraction, GDS and the hand-off views
-    make gds-top           # the top from synthesis to GDS on the slice's views
+    make gds-top           # the top from synthesis to GDS on the slice's views (pad-top: the hold pads)
     make handoff           # hand-off views of both levels and the PLL, each read back
     make signoff           # both levels to GDS, signoff on each, our checks, the hand-off
     make checks            # our own checks (flow/checks.mk)
@@ -143,11 +149,13 @@ installed `signoff` command, which is the project's sign-off. Only SIGNOFF
 PASS is signed off. `build/` holds every result and is rebuilt by make from
 committed files; a stage reruns when the content of its inputs changes. The
 stages run on 8 pinned threads. From an empty build, the slice took 1 h 33 min to its views and the top
-1 h 34 min more to its GDS in the release run.
+1 h 34 min more to its GDS in the release run; the drive and pad stages,
+added since, took 14 and 13 minutes in the fourth pass.
 
 CI runs the model tests and the tests of our own checks, `signoff run
 --only lock,design,bench,coverage,mutants` on the top, the slice flow
 through placement with the floorplan and scan check, the top's synthesis,
 and `signoff run --early` on both levels. A dry run of `.ci/run` in a fresh
-clone of commit 827e583 with an empty HOME passed all 7 steps in about 18
-minutes, beside the release run.
+clone of commit 4657d61 with an empty HOME passed all 7 steps; the one
+before it, of commit dfb3ab7, failed the top's early sign-off on the slice
+model's derates, which the configuration's `depth_derates` now covers.
