@@ -10,6 +10,21 @@ read_stage 8_route
 set block [ord::get_db_block]
 set failures {}
 
+# AXI INPUTS AGAINST THE TOP'S SCAN-MODE LAUNCH
+# The top times scan mode with the slice's one set of views, whose hold arcs
+# come from the functional paths. In scan mode the top launches the AXI
+# inputs from its spine registers, which at FF reach the slice's pin about
+# 113 ps after its clk pin, 18 ps before axi_aclk (131.4 ps): 38 ps earlier
+# than the functional budget's 20 ps after axi_aclk. The fourth pass's top
+# missed scan hold by up to 5.2 ps on axi_bvalid, whose short path (the
+# response flag) and long path (the outstanding count) end at different
+# registers: a pad at the top's port costs both, a pad here the short one
+# alone. This stage's hold repair takes the AXI inputs' earliest arrival as
+# 30 ps before axi_aclk, the top's scan launch less 12 ps for the spread
+# between the four slices' places.
+set_input_delay -clock clk_core -reference_pin [get_ports axi_aclk] -min -30 \
+  [get_ports -filter "direction == input" axi_*]
+
 # EXTRACTION
 # One RC set on this kit; each corner reads it, since a single read leaves
 # the fast corner's hold a few ps off
