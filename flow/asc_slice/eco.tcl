@@ -10,20 +10,23 @@ read_stage 8_route
 set block [ord::get_db_block]
 set failures {}
 
-# AXI INPUTS AGAINST THE TOP'S SCAN-MODE LAUNCH
+# AXI_BVALID AGAINST THE TOP'S SCAN-MODE LAUNCH
 # The top times scan mode with the slice's one set of views, whose hold arcs
 # come from the functional paths. In scan mode the top launches the AXI
 # inputs from its spine registers, which at FF reach the slice's pin about
 # 113 ps after its clk pin, 18 ps before axi_aclk (131.4 ps): 38 ps earlier
-# than the functional budget's 20 ps after axi_aclk. The fourth pass's top
-# missed scan hold by up to 5.2 ps on axi_bvalid, whose short path (the
-# response flag) and long path (the outstanding count) end at different
-# registers: a pad at the top's port costs both, a pad here the short one
-# alone. This stage's hold repair takes the AXI inputs' earliest arrival as
-# 30 ps before axi_aclk, the top's scan launch less 12 ps for the spread
+# than the functional budget's 20 ps after axi_aclk. The top's pad stage
+# pads its AXI inputs where func setup has room. axi_bvalid has none: its
+# long path (the outstanding count) leaves the views 2 ps of room at FF, and
+# the fourth pass's top missed scan hold on it by up to 5.2 ps. Its short
+# path (the response flag) ends at another register, so a pad here costs
+# the long path nothing. This stage's hold repair takes its earliest arrival
+# as 30 ps before axi_aclk, the top's scan launch less 12 ps for the spread
 # between the four slices' places.
-set_input_delay -clock clk_core -reference_pin [get_ports axi_aclk] -min -30 \
-  [get_ports -filter "direction == input" axi_*]
+# Taken for all AXI inputs, the same requirement put 569 delay cells in the
+# AXI port band and the route that followed stood at 7,300 markers after
+# eight passes (stopped): the top pads the other inputs.
+set_input_delay -clock clk_core -reference_pin [get_ports axi_aclk] -min -30 [get_ports axi_bvalid]
 
 # EXTRACTION
 # One RC set on this kit; each corner reads it, since a single read leaves
