@@ -533,6 +533,16 @@ Timing budgets
   2 to 5 ps ahead of the top port's edge at FF. L2's earliest input launch,
   at the top port's edge, reaches the slice pin C + D after E, about 40 ps at
   FF, so the slice input hold bound is 20 ps.
+* Scan-mode launch. In scan mode the top launches the AXI inputs from its
+  spine registers, which at FF reach the slice pin about 113 ps after its
+  ``clk`` pin, 18 ps before ``axi_aclk``, and the top times that mode with
+  the slice's one set of views. The top's pad stage pads those inputs where
+  func setup has room. ``axi_bvalid`` has none, so the slice's ECO repairs
+  its hold against an earliest arrival 30 ps before ``axi_aclk`` (the scan
+  launch less 12 ps for the spread between the four placements), on its
+  short path to the response flag alone. In the fifth pass's clean-clone
+  run this gave the slice's FF view a hold arc of 41.5 ps on it, where the
+  fourth pass's had 98.2 ps.
 * Spine-edge derivation: a spine-to-slice path starts at a spine register,
   crosses at most 12 um of channel and half the spine (about 30 um in all),
   about 60 ps of wire and buffer at SS, and the slice keeps 909 - 550 = 359 ps

@@ -9,18 +9,17 @@ the sequencer, the PLL control and a 32-bit AHB-Lite port.
 
 ![top after routing, clock nets shown](runs/asc_top_final.png)
 
-**Status: the slice is signed off; the top is open on one slack item.**
-The latest figures come from `make signoff` at commit 4657d61 in the
-project's checkout (2026-12-24, `runs/fourth_pass.rst`), whose top stages
-up to the drive stage were built by make at commit dfb3ab7 with the same
-inputs and whose slice stages are Release 1.0's (same inputs). It was not
-a clean clone on an empty build. In it `asc_slice` reads SIGNOFF PASS and
-`asc_top` SIGNOFF OPEN with 28 checks passing and slack alone open: scan
-hold at FF misses by 0.7 to 5.2 ps on the four AXI `bvalid` inputs of the
-slices. Our own checks all pass, flat timing included. The miss is in
-`signoff/pending` with its figure and cause. Release 1.0 (commit 827e583,
-clean clone, empty build) is the last release. Rows that name no run come
-from Release 1.0; the slice's sign-off figures are the same in both runs.
+**Status: the slice is signed off; the top is open on one slew pin.**
+The latest figures come from `make signoff` in a clean clone of commit
+7196380 on an empty build folder, 8 threads, 2026-12-24 13:04 to 16:54 UTC
+(`runs/fifth_pass.rst`, every item in `runs/fifth_pass.txt`). In it
+`asc_slice` reads SIGNOFF PASS (28 checks, lock included) and `asc_top`
+SIGNOFF FAIL with 27 checks passing: every slack item passes (the scan
+hold on the AXI `bvalid` inputs closed inside the slice), and electrical
+fails on one pin, a crossbar INVx1 at 0.356 ns of slew against 0.32 at SS;
+slack's verdict also counts the pending row that nothing failed under any
+more, now removed. Our own checks all pass, flat timing included. The miss
+is in `signoff/pending`. Rows that name no run come from Release 1.0.
 
 | Target | Limit | Measured | Where |
 | --- | --- | --- | --- |
@@ -31,27 +30,27 @@ from Release 1.0; the slice's sign-off figures are the same in both runs.
 | Mutants, slice draw | 85% of all, 70% of control | 86.7%, 85.0% | slice sign-off, mutants |
 | Slice cells | 42,000 planned, 63,000 at most | 39,516 at synthesis, 36,822 logic cells | slice sign-off, size |
 | Slice die area | at most 19,282 um2 | 19,282 um2, 141.696 x 136.080 um | slice sign-off, goals |
-| Slice setup at SS / hold at FF | 0 ps | +6.3 / +6.8 ps | slice sign-off, slack |
-| Slice clock-pin slew at TT | at most 60 ps | 44.8 ps | slice sign-off, clocks |
-| Slice clock latency, pin to registers (SS, flow) | 250 ps planned | 266.5 to 314.3 ps after the trim, mean 256.3 ps in sign-off | cts-slice 7ae8e9f9, slice sign-off |
+| Slice setup at SS / hold at FF | 0 ps | +13.2 / +5.1 ps | fifth pass, slice sign-off |
+| Slice clock-pin slew at TT | at most 60 ps | 43.5 ps | fifth pass, slice sign-off |
+| Slice clock latency, pin to registers (SS, flow) | 250 ps planned | 266.5 to 314.3 ps after the trim, mean 256.9 ps in sign-off | cts-slice 7ae8e9f9, fifth pass slice sign-off |
 | Slice static drop | at most 0.4% | 0.245% on VDD, 0.229% on VSS | slice sign-off, ir |
-| Slice power | | 33.0 mW (TT, workload run) | slice sign-off, power |
+| Slice power | | 32.97 mW (TT, workload run) | fifth pass, slice sign-off |
 | Slice routing, DRC, LVS, RTL proof, gate-level runs | pass | pass, 0 router markers | slice sign-off |
-| Slice sign-off | SIGNOFF PASS | PASS, 28 checks (Release 1.0: 27, lock N/A in the clone) | fourth pass, slice sign-off |
+| Slice sign-off | SIGNOFF PASS | PASS, 28 checks, lock included (Release 1.0: 27, lock N/A in the clone) | fifth pass, clean clone |
 | Spine cells at synthesis | 32,000 planned | 24,926 | synth-top f3b79294 |
 | Top die area | at most 116,305 um2 | 116,304 um2, 354.240 x 328.320 um | top sign-off, goals |
-| CLKOUT to slice pins (SS) | at most 300 ps, 20 ps apart | 286.3 to 287.1 ps, 0.8 ps apart | cts-top 078ad4cb |
-| Flat clock insertion, both levels (SS) | at most 595 ps | 540.1 ps | fourth pass, flat timing |
-| Flat clock skew, forwarded ports included (SS / FF) | at most 100 ps | 67.5 / 72.7 ps | fourth pass, flat timing |
-| axiN_aclk against its slice's AXI registers | within 10 ps | +2.4 to +2.5 ps at SS, +0.8 to +0.9 ps at FF, flat (the Release 1.0 top missed by 31.4 ps) | fourth pass, flat timing |
-| Flat AXI setup at SS, hold at FF | 0 ps | setup +4.0 to +11.3 ps, hold +41.7 to +42.9 ps | fourth pass, flat timing |
-| Top setup at SS, func | 0 ps | +16.6 ps (Release 1.0: -32.4 ps) | fourth pass, top sign-off |
-| Top hold in scan mode | 0 ps | -5.2 ps at FF on 4 AXI bvalid inputs (missed), +6.0 ps at SS (Release 1.0: -6.1 ps on 306) | fourth pass, top sign-off |
-| Top data slew at SS | at most 0.32 ns | 0.314 ns (Release 1.0: 0.418 ns, missed) | fourth pass, top sign-off |
-| Top static drop, VDD / VSS / VDDA / VSSA | at most 1.6% | 0.90% / 1.46% / 0.35% / 0.18% | fourth pass, top sign-off |
-| Top power | | 149.8 mW (TT, workload run) | fourth pass, top sign-off |
-| Top routing, DRC, LVS, clocks, electrical, gate-level runs, levels | pass | pass, 0 router markers | fourth pass, top sign-off |
-| Top sign-off | SIGNOFF PASS | OPEN, 28 checks pass, slack open | fourth pass, top sign-off |
+| CLKOUT to slice pins (SS) | at most 300 ps, 20 ps apart | 286.3 to 287.1 ps, 0.8 ps apart | fifth pass, cts-top ae1fa203 |
+| Flat clock insertion, both levels (SS) | at most 595 ps | 542.5 ps | fifth pass, flat timing |
+| Flat clock skew, forwarded ports included (SS / FF) | at most 100 ps | 65.7 / 77.3 ps | fifth pass, flat timing |
+| axiN_aclk against its slice's AXI registers | within 10 ps | +2.3 to +2.8 ps at SS, +0.7 to +1.1 ps at FF, flat (the Release 1.0 top missed by 31.4 ps) | fifth pass, flat timing |
+| Flat AXI setup at SS, hold at FF | 0 ps | setup +5.1 to +6.9 ps, hold +41.3 to +42.4 ps | fifth pass, flat timing |
+| Top setup at SS, func | 0 ps | +14.2 ps (fourth pass +16.6, Release 1.0 -32.4) | fifth pass, top sign-off |
+| Top hold in scan mode | 0 ps | +4.7 ps at FF, +5.0 ps at SS (fourth pass -5.2 ps at FF on 4 AXI bvalid inputs) | fifth pass, top sign-off |
+| Top data slew at SS | at most 0.32 ns | 0.356 ns on one pin, missed (fourth pass 0.314 ns) | fifth pass, top sign-off |
+| Top static drop, VDD / VSS / VDDA / VSSA | at most 1.6% | 0.90% / 1.46% / 0.35% / 0.18% | fifth pass, top sign-off |
+| Top power | | 149.9 mW (TT, workload run) | fifth pass, top sign-off |
+| Top routing, DRC, LVS, clocks, gate-level runs, levels, lock | pass | pass, 0 router markers | fifth pass, top sign-off |
+| Top sign-off | SIGNOFF PASS | FAIL, 27 checks pass; electrical (one slew pin) and a stale pending row | fifth pass, clean clone |
 
 ![slice static drop on VDD, 3 mV full scale](runs/asc_slice_drop_vdd.png)
 
@@ -78,43 +77,34 @@ the reference model and its cases, the testbench (twelve runs, both
 levels, every L2 model on its port's forwarded clock), mutants and
 coverage of both draws, the PLL views, the SDC of both levels, both flows
 as make stages, `make signoff` and `make handoff`, the slice to SIGNOFF
-PASS, and our own checks (SLVT share, top floorplan, scan shift, control
-outputs after reset, flat timing), each seen to fail on a bad input. In
-the fourth pass (`runs/fourth_pass.rst`) the top's func setup, electrical,
-scan removal and scan hold at SS closed, and so did the forwarded ports,
-insertion, skew and setup in flat timing:
+PASS from a clean clone on an empty build, and our own checks (SLVT share,
+top floorplan, scan shift, control outputs after reset, flat timing), each
+seen to fail on a bad input. Every slack item of the top now passes in
+sign-off (`runs/fifth_pass.rst`): the slice's ECO pads `axi_bvalid`'s short
+path inside the slice against the top's scan-mode launch, which closed the
+scan hold miss of the fourth pass (-5.2 ps) without costing its long path.
+The fourth pass's fixes stand (`runs/fourth_pass.rst`): the slice's views
+carry its derates and are not derated again, the `axi_aclk` arc is a table
+over load, the north slices' scan ports are on the north edge, the pad
+stage, and our flat check's joined boundary nets.
 
-- The slice's views carry the slice's derates, and the top's SDC no longer
-  derates the slice's model cells again (sign-off takes this under
-  `depth_derates`, with its reason).
-- The slice's `axi_aclk` arc is a table over output load, measured at the
-  pin, where one figure at the SDC's 10 fF made the flow balance the
-  forwarded ports 12 ps early.
-- The north slices' scan ports are on the north edge.
-- A pad stage (`make pad-top`) times each mode and corner in a session of
-  its own, as sign-off does, and puts a delay cell on each endpoint under
-  5 ps of hold where func setup has room (633 pads).
-- Our flat check joins the two halves of every net across a slice's edge
-  (`scripts/stitch_spef.py`). Before, the later SPEF replaced the earlier
-  on those nets and they had no wire; the check fails now on any load across
-  an edge without parasitics.
+Open, in `signoff/pending` or here:
 
-Open, in `signoff/pending`:
-
-- Top scan hold at FF, -5.2 ps on the AXI `bvalid` input of slice 1 and
-  -3.2, -2.0 and -0.7 ps on those of slices 0, 2 and 3. A delay cell there
-  costs func setup at SS about twice its FF delay, and flat timing leaves
-  these paths only 11.3 to 13.3 ps of func setup, so no pad closes slice 1
-  without breaking flat setup. The pad stage left them unpadded; two swaps
-  of the port buffer were measured (HB1: -2.6 ps left; HB2: closes hold,
-  but 11.4 ps of setup in the views and a flat miss). The next step is
-  more func room on `bvalid` inside the slice through its input budget,
-  which needs the slice built again.
-- The PLL's control registers stand about 130 um east of the PLL, not north
-  of its pin edge as the floorplan section says (integration notes).
-- The fourth pass's figures come from a `make signoff` in the project's
-  checkout that reused stages by their digests, not from a clean clone on
-  an empty build.
+- Top data slew at SS: one pin, `u_xbar/_09337_` (INVx1), 0.356 ns against
+  0.32, driving 100 um to slice 1's `bank_req_row[28]`. The drive stage
+  resizes buffers only. A form that also resizes logic cells within their
+  family (`runs/fifth_pass.rst`, drive stage for logic cells) is the next
+  step; the flow's extraction shows 59 logic outputs over 250 ps, so the
+  slew tail stands close to the limit in every placement.
+- The PLL's control registers stand up to about 130 um east of the PLL, not
+  north of its pin edge as the floorplan section says. A placement region
+  there was tried (`runs/fifth_pass.rst`): its top passed every sign-off
+  check but the stale pending row, and our flat check failed it, -35.2 ps
+  from `rst_n` through the lock-gated reset to the north slices'
+  `axiN_arvalid`, since the reset's gate moved with the registers. The next
+  form leaves that gate out of the region; it was not run.
+- No release since Release 1.0: `signoff run --release` needs both levels
+  at SIGNOFF PASS.
 
 ## RTL freeze
 
@@ -148,14 +138,14 @@ Verilator, Icarus, KLayout with its Python module (`PYTHON_EXE`), and the
 installed `signoff` command, which is the project's sign-off. Only SIGNOFF
 PASS is signed off. `build/` holds every result and is rebuilt by make from
 committed files; a stage reruns when the content of its inputs changes. The
-stages run on 8 pinned threads. From an empty build, the slice took 1 h 33 min to its views and the top
-1 h 34 min more to its GDS in the release run; the drive and pad stages,
-added since, took 14 and 13 minutes in the fourth pass.
+stages run on 8 pinned threads. From an empty build, in the fifth pass's
+clean clone, the slice took 1 h 16 min to its views and the top 2 h 4 min
+more to its GDS (beside the slice's sign-off and a trial build), and the
+whole `make signoff` 3 h 50 min.
 
 CI runs the model tests and the tests of our own checks, `signoff run
 --only lock,design,bench,coverage,mutants` on the top, the slice flow
 through placement with the floorplan and scan check, the top's synthesis,
 and `signoff run --early` on both levels. A dry run of `.ci/run` in a fresh
-clone of commit 4657d61 with an empty HOME passed all 7 steps; the one
-before it, of commit dfb3ab7, failed the top's early sign-off on the slice
-model's derates, which the configuration's `depth_derates` now covers.
+clone of commit 7196380 with an empty HOME passed all 7 steps in about
+15 minutes.
