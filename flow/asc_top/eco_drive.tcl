@@ -11,6 +11,13 @@ source [file join [file dirname [info script]] setup.tcl]
 # is over 200 ps on the extracted parasitics, and every buffer on a failing
 # setup path with over 80 ps, is resized in place to BUFx6f or BUFx8, and
 # only the nets on their pins are routed again.
+#
+# Logic cells too: in the fifth pass's clean-clone run an INVx1 of the
+# crossbar drove 100 um of wire to slice 1's bank_req_row[28] (27.5 fF),
+# 0.356 ns of slew at SS in sign-off against 0.32. A logic cell whose output
+# slew at SS is over 200 ps takes the smallest drive of its own family
+# (the same name but for the drive, same Vt) that is at least three times
+# its own, or the family's largest, never a barred cell.
 set ::clock_tree_built 1
 read_stage 9_eco
 define_process_corner -ext_model_index 0 X
@@ -39,15 +46,77 @@ set larger [dict create \
   BUFx2_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx6f_ASAP7_75t_L \
   BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4f_ASAP7_75t_L BUFx8_ASAP7_75t_L \
   BUFx2_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL]
+# Drive strengths of each logic family: NAME x DRIVE (f) _ASAP7_75t_ VT,
+# where a p in the drive stands for a decimal point
+set family_drives [dict create]
+proc drive_value {text} {
+  return [expr {double([string map {p .} $text])}]
+}
+foreach lib [[ord::get_db] getLibs] {
+  foreach master [$lib getMasters] {
+    set name [$master getName]
+    if {[regexp {^(.+)x([0-9p]+)(f?)_ASAP7_75t_(L|SL)$} $name -> base drive suffix vt]} {
+      set barred 0
+      foreach pattern $dont_use_cells {
+        if {[string match $pattern $name]} {
+          set barred 1
+        }
+      }
+      if {!$barred} {
+        dict lappend family_drives "$base $suffix $vt" [list [drive_value $drive] $name]
+      }
+    }
+  }
+}
+proc stronger_logic_cell {name} {
+  global family_drives
+  if {![regexp {^(.+)x([0-9p]+)(f?)_ASAP7_75t_(L|SL)$} $name -> base drive suffix vt]} {
+    return ""
+  }
+  set key "$base $suffix $vt"
+  if {![dict exists $family_drives $key]} {
+    return ""
+  }
+  set own [drive_value $drive]
+  set sizes [lsort -real -index 0 [dict get $family_drives $key]]
+  set pick ""
+  foreach entry $sizes {
+    if {[lindex $entry 0] > $own} {
+      set pick [lindex $entry 1]
+      if {[lindex $entry 0] >= 3.0 * $own} {
+        break
+      }
+    }
+  }
+  return $pick
+}
+
 set chosen [dict create]
+set new_master [dict create]
+set left {}
 foreach pin [get_pins -of_objects [get_cells *] -filter "direction == output"] {
   set slew [get_property $pin slew_max]
   if {![string is double -strict $slew] || $slew < 200.0} {
     continue
   }
   set inst [$block findInst [get_full_name [get_cells -of_objects $pin]]]
-  if {$inst ne "NULL" && [dict exists $larger [[$inst getMaster] getName]]} {
+  if {$inst eq "NULL" || [[$inst getMaster] isBlock]} {
+    continue
+  }
+  set name [[$inst getMaster] getName]
+  if {[dict exists $larger $name]} {
     dict set chosen [$inst getName] $inst
+    dict set new_master [$inst getName] [dict get $larger $name]
+  } elseif {[string match *DFF* $name] || [string match SDF* $name] || [string match ICG* $name] || [string match DLL* $name]} {
+    continue
+  } else {
+    set stronger [stronger_logic_cell $name]
+    if {$stronger ne ""} {
+      dict set chosen [$inst getName] $inst
+      dict set new_master [$inst getName] $stronger
+    } else {
+      lappend left "[$inst getName] ($name): [format %.1f $slew] ps of slew at SS, no stronger cell of its family"
+    }
   }
 }
 foreach path_end [find_timing_paths -path_delay max -corner slow -slack_max 0 -group_path_count 100 -endpoint_path_count 1] {
@@ -58,7 +127,14 @@ foreach path_end [find_timing_paths -path_delay max -corner slow -slack_max 0 -g
     set inst [$block findInst [get_full_name $cell]]
     if {$inst ne "NULL" && [dict exists $larger [[$inst getMaster] getName]] && [get_property $pin slew_max] > 80.0} {
       dict set chosen [$inst getName] $inst
+      dict set new_master [$inst getName] [dict get $larger [[$inst getMaster] getName]]
     }
+  }
+}
+set logic_resized 0
+dict for {name inst} $chosen {
+  if {![dict exists $larger [[$inst getMaster] getName]]} {
+    incr logic_resized
   }
 }
 set before [slacks]
@@ -67,7 +143,7 @@ set before [slacks]
 global_route -start_incremental
 set touched [dict create]
 dict for {name inst} $chosen {
-  $inst swapMaster [[ord::get_db] findMaster [dict get $larger [[$inst getMaster] getName]]]
+  $inst swapMaster [[ord::get_db] findMaster [dict get $new_master $name]]
   foreach iterm [$inst getITerms] {
     if {[$iterm getNet] ne "NULL" && ![[$iterm getNet] isSpecial]} {
       dict set touched [[$iterm getNet] getName] 1
@@ -116,9 +192,12 @@ foreach label {"SS setup WNS" "FF hold WNS"} old $before new $after {
   lappend lines [format "%-22s %10.1f %10.1f ps" $label $old $new]
 }
 lappend lines \
-  [format "buffers resized           %d" [dict size $chosen]] \
+  [format "cells resized             %d (%d logic cells)" [dict size $chosen] $logic_resized] \
   [format "nets routed again         %d" [dict size $touched]] \
   [format "router markers            %d" $markers]
+foreach entry $left {
+  lappend lines "left: $entry"
+}
 foreach failure $failures {
   lappend lines "FAIL $failure"
 }
