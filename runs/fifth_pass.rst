@@ -227,9 +227,53 @@ Drive stage for logic cells
 
 The drive stage (``flow/asc_top/eco_drive.tcl``) resized buffers only:
 each buffer over 200 ps of output slew at SS, and each on a failing setup
-path over 80 ps. Its next form also takes each logic cell over 200 ps to
+path over 80 ps. Commit 443e2af also takes each logic cell over 200 ps to
 the smallest drive of its own family (the same name but for the drive,
-same Vt, never a barred cell) that is at least three times its own. That
-form had not been run to sign-off when this record was written.
+same Vt, never a barred cell) that is at least three times its own, or the
+family's largest.
 
+It ran as ``make signoff`` in a clone with the same flow files, whose build
+held the clean run's stages up to the top's ECO (equal digests), from 17:33
+to 18:37 UTC; the drive, pad, final and GDS stages, both sign-offs, our
+checks and the hand-off ran again. It is not a clean-clone run. Every
+check item is in ``fifth_pass_drive.txt`` and the top's worst paths in
+``pass5_paths.txt``.
 
+.. list-table:: Drive stage, clean run against this form
+   :header-rows: 1
+
+   * - Item
+     - Clean run (buffers only)
+     - Logic cells too
+   * - cells resized (reports/eco_drive.rpt)
+     - 255 buffers
+     - 349, 94 of them logic cells; 716 nets routed again, 0 markers
+   * - logic outputs over 250 ps at SS (flow's extraction)
+     - 59, worst 355.7 ps
+     - 10, worst 289.6 ps
+   * - pad stage
+     - 445 pads, func setup +14.2 ps
+     - 424 pads, func setup +14.8 ps
+   * - sign-off data slew at SS
+     - 0.356 ns, 1 pin over
+     - 0.298 ns, none over
+   * - sign-off func setup at SS
+     - +14.2 ps
+     - +14.8 ps
+   * - sign-off scan hold at FF / SS
+     - +4.7 / +5.0 ps
+     - +4.4 / +6.2 ps
+   * - sign-off func hold at FF
+     - +6.9 ps
+     - +6.9 ps
+   * - flat setup / insertion / skew SS, FF (our check)
+     - +5.1 ps / 542.5 ps / 65.7, 77.3 ps
+     - +5.1 ps / 542.4 ps / 65.6, 76.4 ps
+   * - top sign-off
+     - FAIL: electrical, and the stale pending row
+     - FAIL on the stale pending row alone (``asc_top:slack:*``, which the
+       run's checkout still held); 28 checks pass
+
+The slice's sign-off in the same run read SIGNOFF PASS again (28 checks).
+With the pending list empty, as committed now, the top's sign-off of that
+database was run once more on its own: it was still running when this record was written.

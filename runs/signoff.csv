@@ -20,18 +20,18 @@ asc_top,bench_pass1_cycles,2111
 asc_top,bench_pass2_cycles,2129
 asc_top,bench_pass2_cycles_latency90,2179
 asc_top,bench_slots,4096
-asc_top,cell_area_um2,4246.37
+asc_top,cell_area_um2,4249.6
 asc_top,core_area_um2,113374
 asc_top,die_area_um2,116304
 asc_top,excepted_endpoints,846
 asc_top,exceptions,19
-asc_top,hold_slack_ns,0.004682
+asc_top,hold_slack_ns,0.004401
 asc_top,max_delays_ns,4.768
 asc_top,pass1_slots_per_cycle,1.94031
 asc_top,pass2_slots_per_cycle,1.92391
 asc_top,period_ns,10
-asc_top,power_mw,149.861
-asc_top,setup_slack_ns,0.014248
+asc_top,power_mw,149.863
+asc_top,setup_slack_ns,0.014783
 asc_top,synth_cells,24926
 asc_top,timed_endpoints,29267
-asc_top,wire_length_um,502488
+asc_top,wire_length_um,502431

@@ -9,17 +9,20 @@ the sequencer, the PLL control and a 32-bit AHB-Lite port.
 
 ![top after routing, clock nets shown](runs/asc_top_final.png)
 
-**Status: the slice is signed off; the top is open on one slew pin.**
-The latest figures come from `make signoff` in a clean clone of commit
-7196380 on an empty build folder, 8 threads, 2026-12-24 13:04 to 16:54 UTC
-(`runs/fifth_pass.rst`, every item in `runs/fifth_pass.txt`). In it
-`asc_slice` reads SIGNOFF PASS (28 checks, lock included) and `asc_top`
-SIGNOFF FAIL with 27 checks passing: every slack item passes (the scan
-hold on the AXI `bvalid` inputs closed inside the slice), and electrical
-fails on one pin, a crossbar INVx1 at 0.356 ns of slew against 0.32 at SS;
-slack's verdict also counts the pending row that nothing failed under any
-more, now removed. Our own checks all pass, flat timing included. The miss
-is in `signoff/pending`. Rows that name no run come from Release 1.0.
+**Status: the slice is signed off; the top passed every check but a stale pending row, in a run that was not a clean clone.**
+A `make signoff` in a clean clone of commit 7196380 on an empty build
+folder (8 threads, 2026-12-24 13:04 to 16:54 UTC, `runs/fifth_pass.rst`,
+every item in `runs/fifth_pass.txt`) gave `asc_slice` SIGNOFF PASS (28
+checks, lock included) and closed every slack item of the top, the scan
+hold on the AXI `bvalid` inputs included; the top failed on one pin of
+data slew (a crossbar INVx1, 0.356 ns against 0.32). Commit 443e2af lets
+the drive stage resize logic cells as well as buffers. A `make signoff`
+with its flow files, reusing the clean run's stages up to the top's ECO by
+their digests (not a clean clone), 17:33 to 18:37 UTC
+(`runs/fifth_pass_drive.txt`), gave the slice SIGNOFF PASS again and the
+top every check but a stale pending row, with slew at 0.298 ns; our own
+checks passed in both runs. The top's sign-off of that database with the pending list empty, as committed, was still running when this was written. The figures below come from
+that last run unless they name another.
 
 | Target | Limit | Measured | Where |
 | --- | --- | --- | --- |
@@ -40,17 +43,17 @@ is in `signoff/pending`. Rows that name no run come from Release 1.0.
 | Spine cells at synthesis | 32,000 planned | 24,926 | synth-top f3b79294 |
 | Top die area | at most 116,305 um2 | 116,304 um2, 354.240 x 328.320 um | top sign-off, goals |
 | CLKOUT to slice pins (SS) | at most 300 ps, 20 ps apart | 286.3 to 287.1 ps, 0.8 ps apart | fifth pass, cts-top ae1fa203 |
-| Flat clock insertion, both levels (SS) | at most 595 ps | 542.5 ps | fifth pass, flat timing |
-| Flat clock skew, forwarded ports included (SS / FF) | at most 100 ps | 65.7 / 77.3 ps | fifth pass, flat timing |
+| Flat clock insertion, both levels (SS) | at most 595 ps | 542.4 ps (clean run 542.5) | drive run, flat timing |
+| Flat clock skew, forwarded ports included (SS / FF) | at most 100 ps | 65.6 / 76.4 ps (clean run 65.7 / 77.3) | drive run, flat timing |
 | axiN_aclk against its slice's AXI registers | within 10 ps | +2.3 to +2.8 ps at SS, +0.7 to +1.1 ps at FF, flat (the Release 1.0 top missed by 31.4 ps) | fifth pass, flat timing |
 | Flat AXI setup at SS, hold at FF | 0 ps | setup +5.1 to +6.9 ps, hold +41.3 to +42.4 ps | fifth pass, flat timing |
-| Top setup at SS, func | 0 ps | +14.2 ps (fourth pass +16.6, Release 1.0 -32.4) | fifth pass, top sign-off |
-| Top hold in scan mode | 0 ps | +4.7 ps at FF, +5.0 ps at SS (fourth pass -5.2 ps at FF on 4 AXI bvalid inputs) | fifth pass, top sign-off |
-| Top data slew at SS | at most 0.32 ns | 0.356 ns on one pin, missed (fourth pass 0.314 ns) | fifth pass, top sign-off |
+| Top setup at SS, func | 0 ps | +14.8 ps (clean run +14.2, fourth pass +16.6) | drive run, top sign-off |
+| Top hold in scan mode | 0 ps | +4.4 ps at FF, +6.2 ps at SS (clean run +4.7 / +5.0; fourth pass -5.2 ps at FF on 4 AXI bvalid inputs) | drive run, top sign-off |
+| Top data slew at SS | at most 0.32 ns | 0.298 ns (clean run 0.356 ns on one pin, missed) | drive run, top sign-off |
 | Top static drop, VDD / VSS / VDDA / VSSA | at most 1.6% | 0.90% / 1.46% / 0.35% / 0.18% | fifth pass, top sign-off |
 | Top power | | 149.9 mW (TT, workload run) | fifth pass, top sign-off |
 | Top routing, DRC, LVS, clocks, gate-level runs, levels, lock | pass | pass, 0 router markers | fifth pass, top sign-off |
-| Top sign-off | SIGNOFF PASS | FAIL, 27 checks pass; electrical (one slew pin) and a stale pending row | fifth pass, clean clone |
+| Top sign-off | SIGNOFF PASS | FAIL on a stale pending row alone, 28 checks pass; sign-off with the list empty still running | drive run |
 
 ![slice static drop on VDD, 3 mV full scale](runs/asc_slice_drop_vdd.png)
 
@@ -88,14 +91,12 @@ carry its derates and are not derated again, the `axi_aclk` arc is a table
 over load, the north slices' scan ports are on the north edge, the pad
 stage, and our flat check's joined boundary nets.
 
-Open, in `signoff/pending` or here:
+Closed in the drive run (`runs/fifth_pass.rst`, drive stage for logic
+cells): the top's data slew, 0.298 ns where the clean run had one pin at
+0.356 ns, once the drive stage resizes weak logic cells as well as buffers.
 
-- Top data slew at SS: one pin, `u_xbar/_09337_` (INVx1), 0.356 ns against
-  0.32, driving 100 um to slice 1's `bank_req_row[28]`. The drive stage
-  resizes buffers only. A form that also resizes logic cells within their
-  family (`runs/fifth_pass.rst`, drive stage for logic cells) is the next
-  step; the flow's extraction shows 59 logic outputs over 250 ps, so the
-  slew tail stands close to the limit in every placement.
+Open:
+
 - The PLL's control registers stand up to about 130 um east of the PLL, not
   north of its pin edge as the floorplan section says. A placement region
   there was tried (`runs/fifth_pass.rst`): its top passed every sign-off
@@ -103,8 +104,11 @@ Open, in `signoff/pending` or here:
   from `rst_n` through the lock-gated reset to the north slices'
   `axiN_arvalid`, since the reset's gate moved with the registers. The next
   form leaves that gate out of the region; it was not run.
-- No release since Release 1.0: `signoff run --release` needs both levels
-  at SIGNOFF PASS.
+- No `make signoff` of a clean clone has given both levels SIGNOFF PASS
+  yet: the drive run reused the clean run's stages up to the top's ECO. A
+  clean-clone run of the current commit is the next step; it takes about
+  3 h 50 min.
+- No release since Release 1.0: `signoff run --release` was not run.
 
 ## RTL freeze
 
