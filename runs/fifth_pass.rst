@@ -276,4 +276,8 @@ check item is in ``fifth_pass_drive.txt`` and the top's worst paths in
 
 The slice's sign-off in the same run read SIGNOFF PASS again (28 checks).
 With the pending list empty, as committed now, the top's sign-off of that
-database was run once more on its own: it was still running when this record was written.
+database was run once more on its own: it read SIGNOFF PASS, 30 checks passing and frozen, antenna, rebuilt
+and faults not applicable (18:38 to 19:01 UTC, check lines in
+``asc_top_pass5_signoff.txt``). Both levels have thus signed off on the
+current flow, but not from one clean-clone ``make signoff``: that run is
+the next step.

@@ -9,7 +9,7 @@ the sequencer, the PLL control and a 32-bit AHB-Lite port.
 
 ![top after routing, clock nets shown](runs/asc_top_final.png)
 
-**Status: the slice is signed off; the top passed every check but a stale pending row, in a run that was not a clean clone.**
+**Status: both levels read SIGNOFF PASS, the top in a run that was not a clean clone.**
 A `make signoff` in a clean clone of commit 7196380 on an empty build
 folder (8 threads, 2026-12-24 13:04 to 16:54 UTC, `runs/fifth_pass.rst`,
 every item in `runs/fifth_pass.txt`) gave `asc_slice` SIGNOFF PASS (28
@@ -21,7 +21,7 @@ with its flow files, reusing the clean run's stages up to the top's ECO by
 their digests (not a clean clone), 17:33 to 18:37 UTC
 (`runs/fifth_pass_drive.txt`), gave the slice SIGNOFF PASS again and the
 top every check but a stale pending row, with slew at 0.298 ns; our own
-checks passed in both runs. The top's sign-off of that database with the pending list empty, as committed, was still running when this was written. The figures below come from
+checks passed in both runs. Signed off again on its own with the pending list empty, as committed, that top read SIGNOFF PASS with 30 checks (18:38 to 19:01 UTC, `runs/asc_top_pass5_signoff.txt`). The figures below come from
 that last run unless they name another.
 
 | Target | Limit | Measured | Where |
@@ -53,7 +53,7 @@ that last run unless they name another.
 | Top static drop, VDD / VSS / VDDA / VSSA | at most 1.6% | 0.90% / 1.46% / 0.35% / 0.18% | fifth pass, top sign-off |
 | Top power | | 149.9 mW (TT, workload run) | fifth pass, top sign-off |
 | Top routing, DRC, LVS, clocks, gate-level runs, levels, lock | pass | pass, 0 router markers | fifth pass, top sign-off |
-| Top sign-off | SIGNOFF PASS | FAIL on a stale pending row alone, 28 checks pass; sign-off with the list empty still running | drive run |
+| Top sign-off | SIGNOFF PASS | SIGNOFF PASS, 30 checks (rerun with the pending list empty; not a clean clone) | drive run |
 
 ![slice static drop on VDD, 3 mV full scale](runs/asc_slice_drop_vdd.png)
 
