@@ -7,22 +7,19 @@ a 256-bit AXI4 manager port, six SRAMs and a share of the offset table, sit
 around a spine that holds the lookup crossbar, the scan of slice totals,
 the sequencer, the PLL control and a 32-bit AHB-Lite port.
 
-![top after routing, clock nets shown](runs/asc_top_final.png)
+![top after routing, Release 2.0 run, supply nets hidden](runs/asc_top_final.png)
 
-**Status: both levels read SIGNOFF PASS, the top in a run that was not a clean clone.**
-A `make signoff` in a clean clone of commit 7196380 on an empty build
-folder (8 threads, 2026-12-24 13:04 to 16:54 UTC, `runs/fifth_pass.rst`,
-every item in `runs/fifth_pass.txt`) gave `asc_slice` SIGNOFF PASS (28
-checks, lock included) and closed every slack item of the top, the scan
-hold on the AXI `bvalid` inputs included; the top failed on one pin of
-data slew (a crossbar INVx1, 0.356 ns against 0.32). Commit 443e2af lets
-the drive stage resize logic cells as well as buffers. A `make signoff`
-with its flow files, reusing the clean run's stages up to the top's ECO by
-their digests (not a clean clone), 17:33 to 18:37 UTC
-(`runs/fifth_pass_drive.txt`), gave the slice SIGNOFF PASS again and the
-top every check but a stale pending row, with slew at 0.298 ns; our own
-checks passed in both runs. Signed off again on its own with the pending list empty, as committed, that top read SIGNOFF PASS with 30 checks (18:38 to 19:01 UTC, `runs/asc_top_pass5_signoff.txt`). The figures below come from
-that last run unless they name another.
+**Status: both levels read SIGNOFF PASS from one `make signoff` of a clean clone (Release 2.0).**
+A `make signoff` in a clean clone of commit 3fc181b on an empty build
+folder (8 threads, 2026-12-24 19:23 to 23:46 UTC; record
+`runs/release_2.0.rst`, every item in `runs/release_2.0.txt`) gave
+`asc_slice` SIGNOFF PASS (28 checks, lock included) and `asc_top` SIGNOFF
+PASS (29 checks, lock and levels included); our own checks, flat timing
+included, and `make handoff` passed. `signoff run --release` on the same
+build gave `asc_slice` SIGNOFF PASS (29 checks, the record compared); the
+top's release run is in the record. The run repeats the fifth pass's drive
+run figure for figure (the same stage digests). The figures below come from
+the Release 2.0 run unless they name another.
 
 | Target | Limit | Measured | Where |
 | --- | --- | --- | --- |
@@ -33,29 +30,43 @@ that last run unless they name another.
 | Mutants, slice draw | 85% of all, 70% of control | 86.7%, 85.0% | slice sign-off, mutants |
 | Slice cells | 42,000 planned, 63,000 at most | 39,516 at synthesis, 36,822 logic cells | slice sign-off, size |
 | Slice die area | at most 19,282 um2 | 19,282 um2, 141.696 x 136.080 um | slice sign-off, goals |
-| Slice setup at SS / hold at FF | 0 ps | +13.2 / +5.1 ps | fifth pass, slice sign-off |
-| Slice clock-pin slew at TT | at most 60 ps | 43.5 ps | fifth pass, slice sign-off |
-| Slice clock latency, pin to registers (SS, flow) | 250 ps planned | 266.5 to 314.3 ps after the trim, mean 256.9 ps in sign-off | cts-slice 7ae8e9f9, fifth pass slice sign-off |
+| Slice setup at SS / hold at FF | 0 ps | +13.2 / +5.1 ps | Release 2.0, slice sign-off |
+| Slice clock-pin slew at TT | at most 60 ps | 43.5 ps | Release 2.0, slice sign-off |
+| Slice clock latency, pin to registers (SS, flow) | 250 ps planned | 266.5 to 314.3 ps after the trim, mean 256.9 ps in sign-off | cts-slice 7ae8e9f9, Release 2.0 slice sign-off |
 | Slice static drop | at most 0.4% | 0.245% on VDD, 0.229% on VSS | slice sign-off, ir |
-| Slice power | | 32.97 mW (TT, workload run) | fifth pass, slice sign-off |
+| Slice power | | 32.97 mW (TT, workload run) | Release 2.0, slice sign-off |
 | Slice routing, DRC, LVS, RTL proof, gate-level runs | pass | pass, 0 router markers | slice sign-off |
-| Slice sign-off | SIGNOFF PASS | PASS, 28 checks, lock included (Release 1.0: 27, lock N/A in the clone) | fifth pass, clean clone |
+| Slice sign-off | SIGNOFF PASS | PASS, 28 checks, lock included; 29 with --release | Release 2.0, clean clone |
 | Spine cells at synthesis | 32,000 planned | 24,926 | synth-top f3b79294 |
 | Top die area | at most 116,305 um2 | 116,304 um2, 354.240 x 328.320 um | top sign-off, goals |
-| CLKOUT to slice pins (SS) | at most 300 ps, 20 ps apart | 286.3 to 287.1 ps, 0.8 ps apart | fifth pass, cts-top ae1fa203 |
-| Flat clock insertion, both levels (SS) | at most 595 ps | 542.4 ps (clean run 542.5) | drive run, flat timing |
-| Flat clock skew, forwarded ports included (SS / FF) | at most 100 ps | 65.6 / 76.4 ps (clean run 65.7 / 77.3) | drive run, flat timing |
-| axiN_aclk against its slice's AXI registers | within 10 ps | +2.3 to +2.8 ps at SS, +0.7 to +1.1 ps at FF, flat (the Release 1.0 top missed by 31.4 ps) | fifth pass, flat timing |
-| Flat AXI setup at SS, hold at FF | 0 ps | setup +5.1 to +6.9 ps, hold +41.3 to +42.4 ps | fifth pass, flat timing |
-| Top setup at SS, func | 0 ps | +14.8 ps (clean run +14.2, fourth pass +16.6) | drive run, top sign-off |
-| Top hold in scan mode | 0 ps | +4.4 ps at FF, +6.2 ps at SS (clean run +4.7 / +5.0; fourth pass -5.2 ps at FF on 4 AXI bvalid inputs) | drive run, top sign-off |
-| Top data slew at SS | at most 0.32 ns | 0.298 ns (clean run 0.356 ns on one pin, missed) | drive run, top sign-off |
-| Top static drop, VDD / VSS / VDDA / VSSA | at most 1.6% | 0.90% / 1.46% / 0.35% / 0.18% | fifth pass, top sign-off |
-| Top power | | 149.9 mW (TT, workload run) | fifth pass, top sign-off |
-| Top routing, DRC, LVS, clocks, gate-level runs, levels, lock | pass | pass, 0 router markers | fifth pass, top sign-off |
-| Top sign-off | SIGNOFF PASS | SIGNOFF PASS, 30 checks (rerun with the pending list empty; not a clean clone) | drive run |
+| CLKOUT to slice pins (SS) | at most 300 ps, 20 ps apart | 286.3 to 287.1 ps, 0.8 ps apart | Release 2.0, cts-top ae1fa203 |
+| Flat clock insertion, both levels (SS) | at most 595 ps | 542.4 ps | Release 2.0, flat timing |
+| Flat clock skew, forwarded ports included (SS / FF) | at most 100 ps | 65.6 / 76.4 ps | Release 2.0, flat timing |
+| axiN_aclk against its slice's AXI registers | within 10 ps | +2.3 to +2.8 ps at SS, +0.7 to +1.1 ps at FF, flat (the Release 1.0 top missed by 31.4 ps) | Release 2.0, flat timing |
+| Flat AXI setup at SS, hold at FF | 0 ps | setup +5.1 to +6.9 ps, hold +41.3 to +42.4 ps | Release 2.0, flat timing |
+| Top setup at SS, func | 0 ps | +14.8 ps (fifth pass clean run +14.2) | Release 2.0, top sign-off |
+| Top hold in scan mode | 0 ps | +4.4 ps at FF, +6.2 ps at SS (fourth pass -5.2 ps at FF on 4 AXI bvalid inputs) | Release 2.0, top sign-off |
+| Top data slew at SS | at most 0.32 ns | 0.298 ns (0.299 at FF; fifth pass clean run 0.356 ns on one pin, missed) | Release 2.0, top sign-off |
+| Top static drop, VDD / VSS / VDDA / VSSA | at most 1.6% | 0.90% / 1.46% / 0.35% / 0.18% | Release 2.0, top sign-off |
+| Top power | | 149.9 mW (TT, workload run) | Release 2.0, top sign-off |
+| Top routing, DRC, LVS, clocks, gate-level runs, levels, lock | pass | pass, 0 router markers | Release 2.0, top sign-off |
+| Top sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks | Release 2.0, clean clone |
 
 ![slice static drop on VDD, 3 mV full scale](runs/asc_slice_drop_vdd.png)
+
+## Release 2.0
+
+- Commit 3fc181b, rebuilt by `make signoff` in a clean clone under the
+  project's folder on an empty build, 8 threads, 4 h 23 min. Record:
+  `runs/release_2.0.rst`, every check item in `runs/release_2.0.txt`, the
+  top's worst paths in `runs/release_2.0_paths.txt`, figures in
+  `runs/signoff.csv` (unchanged by the run's `--record`).
+- Signed off: `asc_slice` and `asc_top` (SIGNOFF PASS), our own checks and
+  the hand-off passed. `signoff run --release` passed on `asc_slice`; the
+  top's is in the record.
+- Pictures of this run: `runs/asc_top_final.png`, `runs/asc_slice_final.png`
+  and the slice's drop map `runs/asc_slice_drop_vdd.png`.
+- To rebuild: `make signoff` from the project's root (below).
 
 ## Release 1.0
 
@@ -91,9 +102,12 @@ carry its derates and are not derated again, the `axi_aclk` arc is a table
 over load, the north slices' scan ports are on the north edge, the pad
 stage, and our flat check's joined boundary nets.
 
-Closed in the drive run (`runs/fifth_pass.rst`, drive stage for logic
-cells): the top's data slew, 0.298 ns where the clean run had one pin at
-0.356 ns, once the drive stage resizes weak logic cells as well as buffers.
+Closed in Release 2.0 (`runs/release_2.0.rst`): `make signoff` from a
+clean clone gives SIGNOFF PASS at both levels and our own checks pass,
+flat insertion 542.4 ps and skew 65.6 / 76.4 ps with the forwarded clocks
+included; the top's data slew (0.298 ns, where the fifth pass's clean run
+had one pin at 0.356 ns) closed once the drive stage resizes weak logic
+cells as well as buffers.
 
 Open:
 
@@ -102,13 +116,15 @@ Open:
   there was tried (`runs/fifth_pass.rst`): its top passed every sign-off
   check but the stale pending row, and our flat check failed it, -35.2 ps
   from `rst_n` through the lock-gated reset to the north slices'
-  `axiN_arvalid`, since the reset's gate moved with the registers. The next
-  form leaves that gate out of the region; it was not run.
-- No `make signoff` of a clean clone has given both levels SIGNOFF PASS
-  yet: the drive run reused the clean run's stages up to the top's ECO. A
-  clean-clone run of the current commit is the next step; it takes about
-  3 h 50 min.
-- No release since Release 1.0: `signoff run --release` was not run.
+  `axiN_arvalid`, since the reset's gate moved with the registers. A second
+  form, which leaves the reset's gate and two status inverters free, ran
+  beside the Release 2.0 run on a branch; see `runs/release_2.0.rst`.
+- Sign-off's own limits of its verdict, as its notes give them: DRC on
+  sampled windows, no LVS device extraction and no antenna rules in the
+  kit, equivalence in function mode only (`runs/release_2.0.rst`, What
+  sign-off did not cover).
+- The top's data slew stands within 21 ps of its limit (0.299 ns at FF
+  against 0.32).
 
 ## RTL freeze
 
@@ -142,10 +158,11 @@ Verilator, Icarus, KLayout with its Python module (`PYTHON_EXE`), and the
 installed `signoff` command, which is the project's sign-off. Only SIGNOFF
 PASS is signed off. `build/` holds every result and is rebuilt by make from
 committed files; a stage reruns when the content of its inputs changes. The
-stages run on 8 pinned threads. From an empty build, in the fifth pass's
-clean clone, the slice took 1 h 16 min to its views and the top 2 h 4 min
-more to its GDS (beside the slice's sign-off and a trial build), and the
-whole `make signoff` 3 h 50 min.
+stages run on 8 pinned threads. From an empty build, in the Release 2.0
+clean clone, the slice took 1 h 41 min to its views and the top 2 h 16 min
+more to its GDS (beside the slice's sign-off and a trial build at 4
+threads, which slowed both), and the whole `make signoff` 4 h 23 min; the
+fifth pass's clean clone took 3 h 50 min.
 
 CI runs the model tests and the tests of our own checks, `signoff run
 --only lock,design,bench,coverage,mutants` on the top, the slice flow
