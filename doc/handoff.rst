@@ -168,8 +168,8 @@ the reset paths to the five VALID and READY outputs of each AXI port from
 ``rst_n`` and ``ref_clk``. The core clock starts at the PLL's ``CLKOUT``,
 and the PLL's Liberty has no arc from ``REFCLK`` to it. The AXI ports'
 other pins, the other scan ports and the forwarded clocks therefore have no
-arcs in the top's models, and in the release run 2,768 of the 2,878 signal
-pins have none. Their timing is given by the budgets of the top's SDC
+arcs in the top's models, and in the Release 2.0 run 2,768 of the 2,878
+signal pins have none. Their timing is given by the budgets of the top's SDC
 (Houlton-ASC specification, Timing budgets).
 
 PLL views
@@ -230,12 +230,13 @@ it cannot parse.
        constraint matches nothing, a clock of the mode is missing, or no
        slack is computed
 
-The figures below are the release run's. We read them from the read-back
-reports and logs of its ``make handoff``, which passed, and from its
-hand-off views. Each read-back item passed. The slacks are figures only,
+The figures below are the Release 2.0 run's (``make signoff`` in a clean
+clone of commit 3fc181b, on 24 December 2026). We read them from the
+read-back reports and logs of its ``make handoff``, which passed, and from
+its hand-off views. Each read-back item passed. The slacks are figures only,
 and the read-back does not judge them.
 
-.. list-table:: Read-back figures of the Release 1.0 run
+.. list-table:: Read-back figures of the Release 2.0 run
    :header-rows: 1
 
    * - Item
@@ -271,8 +272,8 @@ and the read-back does not judge them.
      -
      -
    * - Netlist linked (instances, nets, ports)
-     - 105,379, 47,772, 1,792
-     - 170,514, 34,030, 2,878
+     - 105,380, 47,777, 1,792
+     - 170,434, 34,201, 2,878
      -
    * - GDS bounding box equals the LEF outline
      - yes
@@ -284,11 +285,11 @@ and the read-back does not judge them.
      - 3 (7)
    * - GDS cells, of which empty
      - 150, 2 (the SRAMs)
-     - 191, 2 (the SRAMs)
+     - 194, 2 (the SRAMs)
      - 1, none
    * - Drivers without parasitics
      - 8, none with a load
-     - 504, none with a load
+     - 507, none with a load
      -
    * - Constraints that match nothing, func and scan
      - 0, 0
@@ -299,20 +300,20 @@ and the read-back does not judge them.
      - ``axi0_aclk`` to ``axi3_aclk``, ``clk_core``, ``clk_ref``, ``hclk``
      -
    * - Worst setup slack at SS, func
-     - 6.3 ps
-     - -32.8 ps
+     - 13.2 ps
+     - 8.6 ps
      -
    * - Worst hold slack at SS, func
-     - 18.9 ps
-     - 16.3 ps
+     - 16.7 ps
+     - 23.4 ps
      -
    * - Worst setup slack at SS, scan
-     - 3,612.2 ps
-     - 3,307.6 ps
+     - 3,611.8 ps
+     - 3,281.5 ps
      -
    * - Worst hold slack at SS, scan
-     - 19.8 ps
-     - -3.6 ps
+     - 28.7 ps
+     - 4.8 ps
      -
 
 The scan SDC of each level has ``clk_scan`` as its one clock. The slice's
@@ -322,12 +323,15 @@ report's list. The top's 22 combinational arcs are the 20 reset arcs from
 ``ahb_hwdata[0]``, one to ``ahb_hreadyout`` and one to ``ahb_hresp``.
 
 The top's read-back links its netlist with the hand-off's slice models.
-Its slacks lie close to those of the release's sign-off of the top, which
-gave -32.4 ps for setup and 16.3 ps for hold at SS in func mode, and in
-scan mode at SS -1.95 ps for hold and -3.1 ps for removal. The slice's
-figures match its sign-off's 6.3 ps setup and 18.9 ps hold at SS in func
-mode, and its scan hold at SS reads 19.8 ps against sign-off's 18.9 ps. We
-have not traced these differences of under 1 ps.
+In the same run the top's sign-off, which read SIGNOFF PASS, gave 14.8 ps
+for setup and 23.4 ps for hold at SS in func mode, and in scan mode at SS
+6.2 ps for hold and 50.1 ps for removal. The top's read-back gives the same
+func hold, but 8.6 ps for func setup and 4.8 ps for scan hold. The slice's
+func figures match its sign-off's 13.2 ps setup and 16.7 ps hold at SS,
+and its scan setup matches sign-off's 3,611.8 ps on the outputs, but its
+scan hold at SS reads 28.7 ps against sign-off's 16.7 ps. We have not
+traced these differences, of up to 12 ps. Every slack item of both levels'
+sign-off passed.
 
 Known limits
 ------------
@@ -339,9 +343,9 @@ Known limits
 * The top's models carry combinational arcs from ``ahb_hwdata[0]`` to
   ``ahb_hreadyout`` and to ``ahb_hresp``. We have not traced them in the
   netlist.
-* The ``axi_aclk`` arc holds single values, measured under the SDC's
-  10 fF output load, so it does not follow the load that the top puts on
-  the pin.
+* The ``axi_aclk`` arc is a table over the model's output loads, 1.44 to
+  92.16 fF in the Release 2.0 run's slice models, so a load outside that
+  range is not covered by a measured point.
   Its fall is measured from the falling edge of the 909 ps clock.
 * Unedited, ``write_timing_model`` gave the three-cell netlist's gated
   output a falling-edge arc whose rise was a negative delay of about half

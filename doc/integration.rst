@@ -9,18 +9,17 @@ the four AXI4 manager ports carries its own copy of that clock out to L2.
 The chip reaches the block through signal pins on its west, east and south
 edges and through bumps on M9.
 
-The figures in these notes come from the Release 1.0 run, except where a
-section says otherwise. That run was ``make signoff`` from a clean checkout
-of commit 827e583 on an empty build folder, between 22:37 UTC on 23
-December 2026 and 02:09 UTC on 24 December 2026. We name each stage of it
-by its make target and the first eight hex digits of its stamp, as in run
-cts-top 078ad4cb.
+The figures in these notes come from the Release 2.0 run, except where a
+section says otherwise. That run was ``make signoff`` from a clean clone of
+commit 3fc181b on an empty build folder, between 19:23 and 23:46 UTC on 24
+December 2026. We name each stage of it by its make target and the first
+eight hex digits of its stamp, as in run cts-top ae1fa203.
 
-In that run the slice signed off, with all 27 of its checks passing. The
-top's sign-off passed 26 checks and left slack and electrical open, so the
-top is not signed off. Our own checks failed on flat timing alone, and the
-hand-off passed. We read the run's sign-off reports, the flow's reports and
-logs, the logs of our own checks and the hand-off's views. We ran nothing
+In that run both levels signed off. The slice's sign-off read SIGNOFF PASS
+with 28 checks passing, and the top's read SIGNOFF PASS with 29. Our own
+checks passed, flat timing included, and the hand-off passed. We read the
+run's sign-off reports, the flow's reports and logs, the logs of our own
+checks and the hand-off's views and read-back reports. We ran no stage
 again for these notes.
 
 Placement
@@ -32,7 +31,7 @@ is inset 2.16 um on every side. Inside the block signals route on M2 to M7
 and the clock on M5 to M7, and the supply grid uses M1, M2 and M5 to M9.
 The abstract blocks every layer the block occupies over its whole outline.
 
-.. list-table:: Pins by edge (runs floorplan-top 334f94eb and 52bfbe68, the same)
+.. list-table:: Pins by edge (run floorplan-top 42cfc5e4, Release 2.0 run)
    :header-rows: 1
 
    * - Edge
@@ -84,19 +83,19 @@ The abstract blocks every layer the block occupies over its whole outline.
      - M5
 
 We read the spans and layers from the floorplan database of that stage
-run, and the counts agree with its floorplan report (1,366 pins west, 1,366
-east, 138 south and 8 north). The north slices' chains leave by the north
-edge since their slices' scan pins lie about 77 um below it and 250 um above
-the south edge; from the south edge, the drive-stage top missed func setup
-on those chains by up to 13.4 ps. Each AXI group lies level
-with its slice, whose AXI edge faces the die edge. ``ref_clk`` enters just
-east of the PLL. A port's forwarded clock sits among its data pins
-(Clocks).
+run, opened read-only, and the counts agree with its floorplan report
+(1,366 pins west, 1,366 east, 138 south and 8 north). The north slices'
+chains leave by the north edge since their slices' scan pins lie about
+77 um below it and 250 um above the south edge; from the south edge, the
+drive-stage top missed func setup on those chains by up to 13.4 ps. Each
+AXI group lies level with its slice, whose AXI edge faces the die edge.
+``ref_clk`` enters just east of the PLL. A port's forwarded clock sits
+among its data pins (Clocks).
 
 Bumps and supplies
 ------------------
 
-.. list-table:: Bumps (run pdn-top c82b2eb3)
+.. list-table:: Bumps (run pdn-top 4fa0560e, Release 2.0 run)
    :header-rows: 1
 
    * - Supply
@@ -113,12 +112,20 @@ Bumps and supplies
      - cells and slices
    * - VDDA
      - 1
-     - pad 0 to 16 by 0 to 16 um, over the PLL
+     - one pad over the PLL, with its M9 pin shapes in 2.36 to 12.36 by
+       2.36 to 12.36 um
      - the PLL
    * - VSSA
      - 1
-     - pad 18.36 to 34.36 by 12.36 to 28.36 um, over the PLL
+     - one pad over the PLL, with its M9 pin shapes in 21.36 to 31.36 by
+       15.36 to 25.36 um
      - the PLL
+
+The counts and the 16 um pads on a 50 um grid for VDD and VSS are read from
+the report of run pdn-top 4fa0560e, and the analog pins' shapes from the
+top's hand-off abstract of the same run. The pads' own positions (the VDD
+grid's centring, the VSS grid's 25 um shift and the extents of the VDDA and
+VSSA pads) were not read in the Release 2.0 run.
 
 Each bump is a set of pin shapes on the M9 straps of its net under its
 pad. No VDD or VSS bump lies over the PLL or its 8 um halo. The core grid
@@ -129,12 +136,12 @@ the cluster PLL's analog designers gives in detail (VDDA and VSSA). All four
 supplies run at 0.70 V typical, 0.63 V at SS and 0.77 V at FF.
 
 The specification shares the 2% static drop out as 0.4% inside a slice
-and 1.6% at the top (Houlton-ASC specification, Power). The release's
-sign-off of the top computed static drop with ideal supplies, fed over the
-pin shapes of the bumps on M9. These are 279 shapes for VDD, 243 for VSS
-and 5 each for VDDA and VSSA.
+and 1.6% at the top (Houlton-ASC specification, Power). The Release 2.0
+run's sign-off of the top computed static drop with ideal supplies, fed
+over the pin shapes of the bumps on M9. These are 279 shapes for VDD, 243
+for VSS and 5 each for VDDA and VSSA.
 
-.. list-table:: Power and static drop (sign-off of the top, Release 1.0 run)
+.. list-table:: Power and static drop (sign-off of the top, Release 2.0 run)
    :header-rows: 1
 
    * - Figure
@@ -142,7 +149,7 @@ and 5 each for VDDA and VSSA.
      - Result
    * - Power at TT, workload run in func mode
      -
-     - 149.7 mW, with 32.98 mW for each slice and 3.0 mW for the PLL
+     - 149.9 mW, with 32.97 mW for each slice and 3.0 mW for the PLL
    * - Static drop on VDD
      - 1.6%
      - 0.90%, 6.3 mV, worst in ``u_slice3``
@@ -157,11 +164,12 @@ and 5 each for VDDA and VSSA.
      - 0.18%, 1.25 mV, in the PLL
 
 All four drop items passed. Each slice counts in the top's power with the
-32.98 mW of its own sign-off run. The PLL's 3.0 mW is the figure that
-sign-off is given for it, not a measured one, so the power and the drop
-are estimates. The activity comes from a bench run without cell delays,
-which leaves glitch power out. The slice's own sign-off gave 0.24%
-(1.71 mV) on VDD and 0.23% (1.6 mV) on VSS, within its 0.4%.
+32.97 mW of its own sign-off in the same run. The PLL's 3.0 mW is the
+figure that sign-off is given for it, not a measured one, so the power and
+the drop are estimates. The activity comes from a bench run without cell
+delays, which leaves glitch power out. The slice's own sign-off in the
+Release 2.0 run gave 0.24% (1.71 mV) on VDD and 0.23% (1.6 mV) on VSS,
+within its 0.4%.
 
 Clocks
 ------
@@ -195,48 +203,53 @@ buffers it to the port beside that port's data buffers. The port's edge is
 balanced to its slice's AXI registers, within 10 ps (Houlton-ASC
 specification, Forwarded core clock).
 
-The flow times the slices on their views. In run cts-top 16f6a57f, before
-routing and at SS, it gave the four ports 595.4 to 596.4 ps against their
-AXI registers' 582.5 to 583.4 ps, and run eco-top cedc6646 trimmed the
-ports' stage cells on the routed top from 10.7 to 11.3 ps late to within
+The flow times the slices on their views. In run cts-top ae1fa203, before
+routing and at SS, it gave the four ports 595.5 to 596.3 ps against their
+AXI registers' 582.6 to 583.4 ps, and run eco-top 86319bea trimmed the
+ports' stage cells on the routed top from 10.6 to 11.2 ps late to within
 0.4 ps. Our own flat-timing check times the final netlists of the top and
 the four slices together, each net across a slice's edge with both halves
-of its wiring. It finds the ports within 2.5 ps.
+of its wiring. In the Release 2.0 run it joined 6,089 such nets, found the
+ports 2.3 to 2.8 ps late at SS and 0.7 to 1.1 ps late at FF, and passed.
 
-.. list-table:: Forwarded clocks against their AXI registers (fourth pass, make signoff at commit 4657d61)
+.. list-table:: Forwarded clocks against their AXI registers (Release 2.0 run)
    :header-rows: 1
 
    * - Port
-     - Flow, eco-top cedc6646, SS
+     - Flow, eco-top 86319bea, SS
      - Flat check, SS
      - Flat check, FF
    * - ``axi0_aclk``
      - 0.4 ps early
-     - 511.5 against 509.0 ps, 2.5 ps late
+     - 514.0 against 511.5 ps, 2.5 ps late
      - 0.9 ps late
    * - ``axi1_aclk``
-     - 0.1 ps early
-     - 513.1 against 510.7 ps, 2.4 ps late
-     - 0.8 ps late
+     - 0.3 ps early
+     - 513.3 against 511.0 ps, 2.3 ps late
+     - 0.7 ps late
    * - ``axi2_aclk``
      - 0.4 ps early
-     - 509.2 against 506.7 ps, 2.5 ps late
+     - 515.3 against 512.6 ps, 2.6 ps late
      - 0.9 ps late
    * - ``axi3_aclk``
      - 0.0 ps
-     - 508.3 against 505.8 ps, 2.5 ps late
-     - 0.9 ps late
+     - 512.0 against 509.2 ps, 2.8 ps late
+     - 1.1 ps late
 
-In Release 1.0 the flat check found the ports 31.3 to 31.5 ps early at SS,
-where the flow read 6.8 ps. Three causes were found: the slice's view gave
-``axi_aclk`` one figure measured under the SDC's 10 fF port load (the port
-buffer was 12 ps faster into the top's own load), the top derated the
-slice's arcs a second time (about 10 ps), and the flat check itself left
-the nets across a slice's edge without wire. The slice's views carry the
-slice's derates in every arc, so a parent must not derate the slice's
-cells again (Hand-off views, Slice views).
+For ``axi2_aclk`` the check prints a difference of 2.6 ps from arrivals
+that it prints as 515.3 and 512.6 ps.
 
-.. list-table:: Forwarded clock pins (runs floorplan-top 0e37575d, 334f94eb and 52bfbe68, the same)
+In the Release 1.0 run (commit 827e583) the flat check failed. It found the
+ports 31.3 to 31.5 ps early at SS, where the flow read 6.8 ps. Three
+causes were found: the slice's view gave ``axi_aclk`` one figure measured
+under the SDC's 10 fF port load (the port buffer was 12 ps faster into the
+top's own load), the top derated the slice's arcs a second time (about
+10 ps), and the flat check itself left the nets across a slice's edge
+without wire. The slice's views carry the slice's derates in every arc,
+so a parent must not derate the slice's cells again (Hand-off views, Slice
+views).
+
+.. list-table:: Forwarded clock pins (run floorplan-top 42cfc5e4, Release 2.0 run)
    :header-rows: 1
 
    * - Port
@@ -273,10 +286,11 @@ its slice is out of reset and not in scan mode.
   from ``ref_clk``.
 * After LOCK falls, up to three reference periods (30 ns) of the PLL's
   unlocked output can reach L2 before the gate closes. In this RTL the
-  registered lock makes it at most one period. In the release run's bench
-  of the top (sign-off's bench check, ``test=reset_core``, with the PLL
-  model running on 10% fast for six reference periods after LOCK fell),
-  each port gave 12 unlocked edges, the last 9.4 ns after LOCK fell.
+  registered lock makes it at most one period. In the Release 2.0 run's
+  bench of the top (sign-off's bench check, ``test=reset_core``, with the
+  PLL model running on 10% fast for six reference periods after LOCK
+  fell), each port gave 12 unlocked edges, the last 9.4 ns after LOCK
+  fell.
 
 ``rst_n`` resets L2 with the rest of the system. The forwarded clocks stand
 still while ``rst_n`` is low, so L2's reset must take effect without an
@@ -417,7 +431,7 @@ register order of its stitching, which is written with the layout. With
 ``ref_clk``, and one ``ref_clk`` edge with ``rst_n`` low resets the design.
 ``scan_out`` is undefined while ``test_mode`` is low.
 
-.. list-table:: Scan chains (our own scan check, Release 1.0 run)
+.. list-table:: Scan chains (our own scan check, Release 2.0 run)
    :header-rows: 1
 
    * - Chain
@@ -435,13 +449,13 @@ register order of its stitching, which is written with the layout. With
    * - 8, 9, 10
      - spine, the clk_core flops split by height
      - 1,391, 1,391, 1,389
-     - place-top 33535e43
+     - place-top 57d494e7
    * - 11
      - spine, the hclk flops, a DLLx1 lockup latch, then the clk_ref flops
      - 378
-     - place-top 33535e43
+     - place-top 57d494e7
 
-Our scan check read the final netlists of the release run. It found all
+Our scan check read the final netlists of the Release 2.0 run. It found all
 47,281 scan flops on the twelve chains, and each chain shifted 256 bits
 through in as many clocks as it has flops. The Run column names the stage
 that stitched each chain. The longest chain takes 5,342 shift
@@ -452,12 +466,12 @@ clock tree, into chains of the same lengths. The flops without a scan twin
 stay off the chains, three in each slice (the two stages of its reset
 synchronizer and the forwarded clock's enable) and six in the spine (the
 three reset synchronizers), as runs scan-slice c7a3ca6b and scan-top
-9b61a493 report.
+1f822c25 report.
 
 Cell counts
 -----------
 
-.. list-table:: Standard cells at synthesis, without SRAMs and the PLL (Release 1.0 run)
+.. list-table:: Standard cells at synthesis, without SRAMs and the PLL (Release 2.0 run)
    :header-rows: 1
 
    * - Level
@@ -481,7 +495,7 @@ At synthesis the slice is about 1.9 times the requirements' estimate, the
 spine about 1.6 times and the whole about 1.8 times. Sign-off's size check
 counts the cells without buffers and ties, and it passed at both levels.
 
-.. list-table:: Sign-off's size check (Release 1.0 run)
+.. list-table:: Sign-off's size check (Release 2.0 run)
    :header-rows: 1
 
    * - Level
@@ -501,10 +515,9 @@ counts the cells without buffers and ties, and it passed at both levels.
      -
      -
 
-We found no count by module in the release run's reports and logs. The
-module counts in the next two paragraphs come from the syntheses with the
-same stamps in the runs of commit f5d22b4, and we have not checked them in
-the release.
+The module counts in the next two paragraphs are read from the synthesis
+statistics of runs synth-slice 3d7194ee and synth-top f3b79294 in the
+Release 2.0 run.
 
 We set ``LOOKUP_TAGS`` to 16, the low end of its range, so the parameter
 cannot make the design any smaller. The requester with its tag table is
