@@ -16,8 +16,9 @@ folder (8 threads, 2026-12-24 19:23 to 23:46 UTC; record
 `asc_slice` SIGNOFF PASS (28 checks, lock included) and `asc_top` SIGNOFF
 PASS (29 checks, lock and levels included); our own checks, flat timing
 included, and `make handoff` passed. `signoff run --release` on the same
-build gave `asc_slice` SIGNOFF PASS (29 checks, the record compared); the
-top's release run is in the record. The run repeats the fifth pass's drive
+build gave SIGNOFF PASS at both levels: `asc_slice` 29 checks and `asc_top`
+30, the committed record compared (`runs/asc_slice_release_2.0.txt`,
+`runs/asc_top_release_2.0.txt`). The run repeats the fifth pass's drive
 run figure for figure (the same stage digests). The figures below come from
 the Release 2.0 run unless they name another.
 
@@ -50,7 +51,7 @@ the Release 2.0 run unless they name another.
 | Top static drop, VDD / VSS / VDDA / VSSA | at most 1.6% | 0.90% / 1.46% / 0.35% / 0.18% | Release 2.0, top sign-off |
 | Top power | | 149.9 mW (TT, workload run) | Release 2.0, top sign-off |
 | Top routing, DRC, LVS, clocks, gate-level runs, levels, lock | pass | pass, 0 router markers | Release 2.0, top sign-off |
-| Top sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks | Release 2.0, clean clone |
+| Top sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks; 30 with --release | Release 2.0, clean clone |
 
 ![slice static drop on VDD, 3 mV full scale](runs/asc_slice_drop_vdd.png)
 
@@ -62,8 +63,8 @@ the Release 2.0 run unless they name another.
   top's worst paths in `runs/release_2.0_paths.txt`, figures in
   `runs/signoff.csv` (unchanged by the run's `--record`).
 - Signed off: `asc_slice` and `asc_top` (SIGNOFF PASS), our own checks and
-  the hand-off passed. `signoff run --release` passed on `asc_slice`; the
-  top's is in the record.
+  the hand-off passed. `signoff run --release` passed on both levels
+  (29 and 30 checks).
 - Pictures of this run: `runs/asc_top_final.png`, `runs/asc_slice_final.png`
   and the slice's drop map `runs/asc_slice_drop_vdd.png`.
 - To rebuild: `make signoff` from the project's root (below).
