@@ -378,6 +378,16 @@ stage is global routing.
      - 0 (router and sign-off)
      - SIGNOFF PASS, 29 checks; with --release 30; own checks and
        hand-off pass; see release_2.0.rst
+   * - PLL control region, second form, branch pll-fence2 (commit 0a8858e), top from placement on the drive run's build, 4 threads
+     - sign-off
+     - +17.7 (sign-off)
+     - 0
+     - +5.0 (FF, scan mode)
+     - not read
+     - 0 (router)
+     - SIGNOFF FAIL on electrical: 29 slew pins (0.3298 ns, crossbar
+       BUFx5 into 38 loads); flat scan hold at SS -0.1 ps; see
+       release_2.0.rst
 
 Records
 -------

@@ -113,13 +113,15 @@ cells as well as buffers.
 Open:
 
 - The PLL's control registers stand up to about 130 um east of the PLL, not
-  north of its pin edge as the floorplan section says. A placement region
-  there was tried (`runs/fifth_pass.rst`): its top passed every sign-off
-  check but the stale pending row, and our flat check failed it, -35.2 ps
-  from `rst_n` through the lock-gated reset to the north slices'
-  `axiN_arvalid`, since the reset's gate moved with the registers. A second
-  form, which leaves the reset's gate and two status inverters free, ran
-  beside the Release 2.0 run on a branch; see `runs/release_2.0.rst`.
+  north of its pin edge as the floorplan section says. Two placement
+  regions were tried. The first (`runs/fifth_pass.rst`) moved the
+  lock-gated reset's gate too, and our flat check failed it, -35.2 ps from
+  `rst_n` to the north slices' `axiN_arvalid`. The second (branch
+  `pll-fence2`, `runs/release_2.0.rst`) leaves that gate free: flat setup
+  +5.0 ps, flat insertion 517.8 ps, CLKOUT to the slice pins 16 ps
+  shorter, but its sign-off failed 29 pins of data slew in the crossbar
+  (0.3298 ns, a BUFx5 driving 38 loads) and our flat check scan hold at SS
+  by 0.1 ps. Not on main.
 - Sign-off's own limits of its verdict, as its notes give them: DRC on
   sampled windows, no LVS device extraction and no antenna rules in the
   kit, equivalence in function mode only (`runs/release_2.0.rst`, What
