@@ -6,7 +6,9 @@ OPENROAD    := openroad -exit -no_init -threads $(THREADS)
 
 # A stage runs only when the digest of its inputs differs from its stamp, or
 # its output is missing. Stamps hold content digests, so touching a file
-# changes nothing. A failing stage leaves no stamp.
+# changes nothing. A failing stage leaves no stamp. Beside the stamp,
+# NAME.out holds the digest of the stage's output, so that two runs can be
+# compared stage by stage (scripts/stage_record.py).
 # $(call stage,BUILD,NAME,INPUTS,OUTPUT,COMMAND)
 define stage
 	@mkdir -p $(1)/stamps $(1)/logs
@@ -15,13 +17,17 @@ define stage
 	if [ -f $$stamp ] && [ -e $(4) ] && [ "$$(cat $$stamp)" = "$$digest" ]; then \
 	  echo "$(notdir $(1)) $(2): inputs unchanged"; \
 	else \
-	  rm -f $$stamp; \
+	  rm -f $$stamp $$stamp.out; \
 	  echo "$(notdir $(1)) $(2): running"; \
 	  start=$$(date +%s); \
 	  $(5); \
 	  echo "$(notdir $(1)) $(2): $$(( $$(date +%s) - start )) s"; \
 	  echo $$digest > $$stamp; \
-	fi
+	fi; \
+	if [ ! -f $$stamp.out ]; then \
+	  echo "$$(sha256sum < $(4) | cut -c1-64) $(4)" > $$stamp.out; \
+	fi; \
+	echo "$(notdir $(1)) $(2): inputs $$(cut -c1-16 $$stamp), output $$(cut -c1-16 $$stamp.out)"
 endef
 
 # An OpenROAD stage fails on any constraint that matches nothing.
@@ -94,7 +100,7 @@ route-slice: grt-slice
 
 # The last timing misses on extracted parasitics, repaired on the routed slice
 eco-slice: route-slice
-	$(call stage,$(SLICE_BUILD),eco,$(SLICE_BUILD)/stamps/drt $(SLICE_FLOW)/eco.tcl $(SLICE_LATE), \
+	$(call stage,$(SLICE_BUILD),eco,$(SLICE_BUILD)/stamps/drt $(SLICE_FLOW)/eco.tcl flow/route_recovery.tcl $(SLICE_LATE), \
 	  $(SLICE_BUILD)/9_eco.odb,$(call openroad_stage,$(SLICE_BUILD),eco,$(SLICE_FLOW)/eco.tcl))
 
 final-slice: eco-slice

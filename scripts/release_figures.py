@@ -64,9 +64,12 @@ def stage_times(build, name):
     stamps = build / name / "stamps"
     if not stamps.is_dir():
         fail(f"missing {stamps}")
-    lines = [f"== {name} stages (digest of inputs)"]
-    for stamp in sorted(stamps.iterdir(), key=lambda path: path.stat().st_mtime):
-        lines.append(f"    {stamp.name:10} {stamp.read_text().strip()[:8]}")
+    lines = [f"== {name} stages (digest of inputs, digest of output)"]
+    inputs = [path for path in stamps.iterdir() if path.suffix != ".out"]
+    for stamp in sorted(inputs, key=lambda path: path.stat().st_mtime):
+        output = stamp.with_name(stamp.name + ".out")
+        digest = output.read_text().split()[0][:8] if output.is_file() else "none"
+        lines.append(f"    {stamp.name:10} {stamp.read_text().strip()[:8]}  {digest}")
     if not logs.is_dir():
         fail(f"missing {logs}")
     return lines

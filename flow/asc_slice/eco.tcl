@@ -2,6 +2,7 @@
 # slice is routed again
 set corners {slow fast}
 source [file join [file dirname [info script]] setup.tcl]
+source [file join [file dirname [info script]] .. route_recovery.tcl]
 
 # The tree is built: the SDC counts port budgets from its mean arrival
 set ::clock_tree_built 1
@@ -160,6 +161,7 @@ if {$timing_work} {
 set drc_after $drc_before
 set after $before
 set rerouted 0
+set route_recovered {}
 if {$timing_work || $drc_before > 0} {
   foreach net [$block getNets] {
     if {![$net isSpecial] && [$net getWire] ne "NULL"} {
@@ -171,11 +173,11 @@ if {$timing_work || $drc_before > 0} {
     global_route -congestion_iterations 50
   }
   # At most 30 passes, as in the first route
-  detailed_route \
+  set route_recovered [detailed_route_recovering $build/logs/eco_drt.log \
     -output_drc $build/reports/eco_drc.rpt \
     -or_seed 2 \
     -droute_end_iter 30 \
-    -verbose 1
+    -verbose 1]
   set drc_after [violations $build/reports/eco_drc.rpt]
 
   # Markers the router could not clear: the signal nets that it names lose
@@ -207,11 +209,11 @@ if {$timing_work || $drc_before > 0} {
     if {$cleared == 0} {
       break
     }
-    detailed_route \
+    lappend route_recovered {*}[detailed_route_recovering $build/logs/eco_drt.log \
       -output_drc $build/reports/eco_drc.rpt \
       -or_seed [expr {2 + $round}] \
       -droute_end_iter 20 \
-      -verbose 1
+      -verbose 1]
     set drc_after [violations $build/reports/eco_drc.rpt]
   }
   set antenna_nets [check_antennas]
@@ -250,6 +252,10 @@ lappend lines \
   [format "%-22s %10d %10d" "routing violations" $drc_before $drc_after] \
   [format "cells added or resized    %d" [llength $changed]] \
   [format "cells moved               %d" [llength $moved]]
+lappend lines [format "pin-access recoveries     %d" [llength $route_recovered]]
+foreach entry $route_recovered {
+  lappend lines "recovered: $entry"
+}
 lappend lines {*}$notes
 foreach failure $failures {
   lappend lines "FAIL $failure"

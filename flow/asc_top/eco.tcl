@@ -122,6 +122,7 @@ proc trim_forwarded_clocks {} {
 # route, which the resizer needs, and that route ends after the legalization
 # so that its guides hold the cells where they stand.
 set changes 0
+set setup_passes 0
 if {$timing_work} {
   set placed [dict create]
   foreach inst [$block getInsts] {
@@ -153,6 +154,13 @@ if {$timing_work} {
   # Buffer removal crashes the resizer on this database (a segmentation
   # fault in stitchTrees), so the setup pass keeps every buffer
   repair_timing -setup -setup_margin 10 -repair_tns 100 -skip_buffer_removal
+  # A second pass where the first left a miss: a clean rebuild on another
+  # machine started this stage at -44.6 ps, where Release 2.0's read -0.3 ps
+  set setup_passes 1
+  if {[worst_slack -corner slow -max] < 0} {
+    repair_timing -setup -setup_margin 20 -repair_tns 100 -skip_buffer_removal
+    set setup_passes 2
+  }
   # The hold pass may not spend setup (the slice's ECO lost 35 ps so)
   repair_timing -hold -hold_margin 8
 
@@ -210,6 +218,7 @@ foreach label {"SS setup WNS" "SS setup TNS" "FF setup WNS" "SS hold WNS" "FF ho
 lappend lines \
   [format "%-22s %10d" "routing violations" $drc_before] \
   [format "cells added or resized    %d" $changes] \
+  [format "setup repair passes       %d" $setup_passes] \
   [format "func-critical nets        %d (setup slack under 40 ps at SS)" [llength $critical_nets]] \
   [format "axi0..3_aclk against AXI registers  before %s, after %s ps (SS)" \
     [join [lmap value $forwarded_before {format %+.1f $value}] " "] \

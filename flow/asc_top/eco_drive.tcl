@@ -1,5 +1,6 @@
 set corners {slow fast}
 source [file join [file dirname [info script]] setup.tcl]
+source [file join [file dirname [info script]] .. route_recovery.tcl]
 
 # WEAK DRIVERS ON THE ROUTED TOP
 # After the ECO's route, buffers of the smallest sizes still drive long
@@ -150,7 +151,11 @@ dict for {name inst} $chosen {
     }
   }
 }
-# Only the resized cells may move
+# Only the resized cells may move. Each keeps a site free on either side,
+# so that a wider cell does not close a neighbour's pin access.
+if {[dict size $chosen]} {
+  set_placement_padding -left 1 -right 1 -instances [get_cells [dict keys $chosen]]
+}
 set locked {}
 foreach inst [$block getInsts] {
   if {![dict exists $chosen [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
@@ -172,7 +177,8 @@ foreach name [dict keys $touched] {
     odb::dbWire_destroy [$net getWire]
   }
 }
-detailed_route -output_drc $build/reports/drive_drc.rpt -droute_end_iter 30 -verbose 1
+set route_recovered [detailed_route_recovering $build/logs/drive_drt.log \
+  -output_drc $build/reports/drive_drc.rpt -droute_end_iter 30 -verbose 1]
 set markers [violations $build/reports/drive_drc.rpt]
 if {$markers < 0} {
   lappend failures "no DRC report from the detailed route"
@@ -195,6 +201,10 @@ lappend lines \
   [format "cells resized             %d (%d logic cells)" [dict size $chosen] $logic_resized] \
   [format "nets routed again         %d" [dict size $touched]] \
   [format "router markers            %d" $markers]
+lappend lines [format "pin-access recoveries     %d" [llength $route_recovered]]
+foreach entry $route_recovered {
+  lappend lines "recovered: $entry"
+}
 foreach entry $left {
   lappend lines "left: $entry"
 }

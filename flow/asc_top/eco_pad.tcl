@@ -28,6 +28,7 @@ if {$role eq "measure"} {
   error "eco_pad: unknown PAD_ROLE '$role'"
 }
 source [file join [file dirname [info script]] setup.tcl]
+source [file join [file dirname [info script]] .. route_recovery.tcl]
 
 set margin 5.0
 set ::clock_tree_built 1
@@ -190,7 +191,10 @@ dict for {net_name names} $groups {
   dict set touched [[[$pad findITerm Y] getNet] getName] 1
 }
 
-# Only the pads may move
+# Only the pads may move, a site free on either side of each
+if {[dict size $pad_names]} {
+  set_placement_padding -left 1 -right 1 -instances [get_cells [dict keys $pad_names]]
+}
 set locked {}
 foreach inst [$block getInsts] {
   if {![dict exists $pad_names [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
@@ -214,7 +218,8 @@ foreach name [dict keys $touched] {
     odb::dbWire_destroy [$net getWire]
   }
 }
-detailed_route -output_drc $build/reports/pad_drc.rpt -droute_end_iter 30 -verbose 1
+set route_recovered [detailed_route_recovering $build/logs/pad_drt.log \
+  -output_drc $build/reports/pad_drc.rpt -droute_end_iter 30 -verbose 1]
 set markers -1
 if {[file exists $build/reports/pad_drc.rpt]} {
   set channel [open $build/reports/pad_drc.rpt]
@@ -248,6 +253,10 @@ foreach entry $inserted {
 }
 dict for {cell count} $counts {
   lappend lines [format "  %-22s %d" $cell $count]
+}
+lappend lines [format "pin-access recoveries     %d" [llength $route_recovered]]
+foreach entry $route_recovered {
+  lappend lines "recovered: $entry"
 }
 foreach entry $skipped {
   lappend lines "left: $entry"

@@ -1,5 +1,6 @@
 set corners {slow fast}
 source [file join [file dirname [info script]] setup.tcl]
+source [file join [file dirname [info script]] .. route_recovery.tcl]
 
 # SCAN MODE
 # This session reads the SDC in scan mode (SIGNOFF_MODE=scan from make): all
@@ -84,6 +85,7 @@ set scan_repaired [list [worst_slack -corner slow -min] [worst_slack -corner fas
 # but the router left violations, a fresh global route comes first.
 set drc_after $drc_before
 set rerouted 0
+set route_recovered {}
 if {$timing_work || $changes > 0 || $drc_before > 0} {
   foreach net [$block getNets] {
     if {![$net isSpecial] && [$net getWire] ne "NULL"} {
@@ -94,11 +96,11 @@ if {$timing_work || $changes > 0 || $drc_before > 0} {
     set_global_routing_layer_adjustment M2-M7 0.25
     global_route -congestion_iterations 50
   }
-  detailed_route \
+  set route_recovered [detailed_route_recovering $build/logs/eco_drt.log \
     -output_drc $build/reports/eco_drc.rpt \
     -or_seed 2 \
     -droute_end_iter 64 \
-    -verbose 1
+    -verbose 1]
   set drc_after [violations $build/reports/eco_drc.rpt]
 
   # Markers the router could not clear: the signal nets that it names lose
@@ -128,11 +130,11 @@ if {$timing_work || $changes > 0 || $drc_before > 0} {
     if {$cleared == 0} {
       break
     }
-    detailed_route \
+    lappend route_recovered {*}[detailed_route_recovering $build/logs/eco_drt.log \
       -output_drc $build/reports/eco_drc.rpt \
       -or_seed [expr {2 + $round}] \
       -droute_end_iter 64 \
-      -verbose 1
+      -verbose 1]
     set drc_after [violations $build/reports/eco_drc.rpt]
   }
   set rerouted 1
@@ -168,6 +170,10 @@ lappend lines \
   [format "cells added or resized    %d in scan mode, %d in func mode" $changes $func_changes] \
   [format "routed again              %s" [expr {$rerouted ? "yes" : "no"}]] \
   [format "func-critical nets held   %d of %d" [llength [get_nets -quiet $critical_nets]] [llength $critical_nets]]
+lappend lines [format "pin-access recoveries     %d" [llength $route_recovered]]
+foreach entry $route_recovered {
+  lappend lines "recovered: $entry"
+}
 lappend lines {*}$notes
 foreach failure $failures {
   lappend lines "FAIL $failure"

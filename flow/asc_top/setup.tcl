@@ -67,6 +67,10 @@ proc read_stage {name} {
   read_db $build/$name.odb
   read_sdc $sdc_file
   source $platform/setRC.tcl
+  # Fanout bound for every repair: Release 2.0's placement repair left nets
+  # of up to 125 loads behind one buffer, and a PLL control trial failed
+  # sign-off slew on a BUFx5 into 38 crossbar loads
+  set_max_fanout 20 [current_design]
   # Clock nets are routed on M5 and above: the platform default is M2-like
   set_wire_rc -clock -layer M5
   set_dont_use $dont_use_cells

@@ -60,13 +60,13 @@ route-top: grt-top
 
 # Two sessions: repair in func mode, then hold in scan mode and the route
 eco-top: route-top
-	$(call stage,$(TOP_BUILD),eco,$(TOP_BUILD)/stamps/drt $(TOP_FLOW)/eco.tcl $(TOP_FLOW)/eco_route.tcl $(TOP_COMMON), \
+	$(call stage,$(TOP_BUILD),eco,$(TOP_BUILD)/stamps/drt $(TOP_FLOW)/eco.tcl $(TOP_FLOW)/eco_route.tcl flow/route_recovery.tcl $(TOP_COMMON), \
 	  $(TOP_BUILD)/9_eco.odb,$(call top_stage,eco,$(TOP_FLOW)/eco.tcl); \
 	  SIGNOFF_MODE=scan $(call top_stage,eco_route,$(TOP_FLOW)/eco_route.tcl))
 
 # Buffers that still drive long nets after the ECO's route, resized in place
 drive-top: eco-top
-	$(call stage,$(TOP_BUILD),drive,$(TOP_BUILD)/stamps/eco $(TOP_FLOW)/eco_drive.tcl $(TOP_COMMON), \
+	$(call stage,$(TOP_BUILD),drive,$(TOP_BUILD)/stamps/eco $(TOP_FLOW)/eco_drive.tcl flow/route_recovery.tcl $(TOP_COMMON), \
 	  $(TOP_BUILD)/9_drive.odb,$(call top_stage,eco_drive,$(TOP_FLOW)/eco_drive.tcl))
 
 # Hold pads, each mode and corner timed in a session of its own as sign-off
@@ -86,7 +86,7 @@ pids=; for session in $(PAD_MEASURES); do \
 endef
 
 pad-top: drive-top
-	$(call stage,$(TOP_BUILD),pad,$(TOP_BUILD)/stamps/drive $(TOP_FLOW)/eco_pad.tcl $(TOP_COMMON), \
+	$(call stage,$(TOP_BUILD),pad,$(TOP_BUILD)/stamps/drive $(TOP_FLOW)/eco_pad.tcl flow/route_recovery.tcl $(TOP_COMMON), \
 	  $(TOP_BUILD)/9_pad.odb,$(call pad_measures,9_drive) && \
 	  PAD_ROLE=edit $(call top_stage,eco_pad,$(TOP_FLOW)/eco_pad.tcl) && \
 	  $(call pad_measures,9_pad))
