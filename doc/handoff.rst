@@ -55,8 +55,12 @@ How the views are written
   is read first, as sign-off reads it, so that the port budgets count from
   the mean register arrival on the extracted tree. All three corners are
   loaded, so the reference register is the one nearest the mean at all of
-  them; sign-off, one corner a session, may take another register at each
-  corner.
+  them. Sign-off, one corner a session, may take another register at each
+  corner, which moved port slacks by up to 2.97 ps on the Release 2.0
+  build (Read-back against sign-off).
+* ``write_sdc`` leaves out a derate of exactly 1, so the top's mode SDCs
+  lack the top SDC's 1.0 on the slice's model cells, and a tool that reads
+  them derates the slice's arcs a second time.
 * The mode SDCs are written by ``write_sdc`` and carry no ``set_units``:
   times are in ps and capacitances in fF, the units of the kit's Liberty.
   They name leaf pins of the final netlist, so they go with that netlist.
@@ -224,7 +228,7 @@ it cannot parse.
      - the top cell is not the level, the bounding box differs from the LEF
        outline, no layer has shapes, or an empty cell is not an SRAM
    * - ``scripts/handoff_timing.tcl``
-     - a level's netlist, SPEF and one mode's SDC at SS, on the kit's views
+     - a level's netlist, SPEF and one mode's SDC at SS, on the kit's views (SEQ files from build/handoff/libs)
        and the hand-off's own macro views
      - the netlist does not link, a driver with loads has no parasitics, a
        constraint matches nothing, a clock of the mode is missing, or no
@@ -322,16 +326,193 @@ report's list. The top's 22 combinational arcs are the 20 reset arcs from
 ``rst_n`` to the AXI VALID and READY outputs and two from
 ``ahb_hwdata[0]``, one to ``ahb_hreadyout`` and one to ``ahb_hresp``.
 
-The top's read-back links its netlist with the hand-off's slice models.
-In the same run the top's sign-off, which read SIGNOFF PASS, gave 14.8 ps
-for setup and 23.4 ps for hold at SS in func mode, and in scan mode at SS
-6.2 ps for hold and 50.1 ps for removal. The top's read-back gives the same
-func hold, but 8.6 ps for func setup and 4.8 ps for scan hold. The slice's
-func figures match its sign-off's 13.2 ps setup and 16.7 ps hold at SS,
-and its scan setup matches sign-off's 3,611.8 ps on the outputs, but its
-scan hold at SS reads 28.7 ps against sign-off's 16.7 ps. We have not
-traced these differences, of up to 12 ps. Every slack item of both levels'
-sign-off passed.
+The top's read-back links its netlist with the hand-off's slice models,
+as the top's sign-off does. In the same run both levels' sign-off read
+SIGNOFF PASS, and every slack item of both passed.
+
+Read-back against sign-off
+--------------------------
+
+Four of the read-back's slacks at SS differ from those of sign-off in the
+same run, by up to 12.6 ps. We traced each difference by experiment on the
+Release 2.0 run's build (commit 3fc181b, build folder build_clean6), in
+OpenROAD sessions of one corner each, on 25 December 2026. Each session
+repeated the read-back's own session and changed one thing toward
+sign-off's. It then compared the slack of every endpoint, setup and hold,
+with the slacks that sign-off's timing reports of the run list. Our
+sessions in the read-back's form gave each read-back figure of both
+levels to within 0.1 ps.
+
+.. list-table:: Read-back and sign-off at SS (reports of the Release 2.0 run)
+   :header-rows: 1
+
+   * - Figure
+     - Read-back
+     - Sign-off
+     - Worst path in the read-back
+     - Cause
+   * - Slice, scan hold
+     - 28.7 ps
+     - 16.7 ps
+     - ``leaf_dst[8]`` to ``u_bank1/request_row[2]``, a register that no
+       clock gate drives
+     - the kit's clock-gate Liberty
+   * - Top, func setup
+     - 8.6 ps
+     - 14.8 ps
+     - ``axi0_wready`` into ``u_slice0``, 17.7 ps in sign-off
+     - the slice derates lost by ``write_sdc``
+   * - Top, scan setup
+     - 3,281.5 ps
+     - 3,294.1 ps
+     - ``rst_n`` through ``u_slice1`` to ``axi1_arvalid``
+     - the slice derates lost by ``write_sdc``
+   * - Top, scan hold
+     - 4.8 ps
+     - 6.2 ps
+     - ``ahb_hwdata[26]`` to ``u_ahb_regs/src_base[26]``, as in sign-off
+     - the mode SDC's reference register
+
+The other read-back slacks (slice func setup and hold, slice scan setup,
+top func hold) equal sign-off's. Three causes account for every
+difference.
+
+* **The kit's clock-gate Liberty.** The read-back reads the kit's SEQ
+  Liberty, whose ICG cells have ``when : "(ENA) + (!ENA * SE)"`` on their
+  clock arc. Sign-off times the slice on copies of those files without
+  that line (ten lines a file, nothing else changed). In scan mode
+  ``test_mode`` holds SE high on all 943 of the slice's clock gates, and
+  OpenSTA then passes no rising edge through them. At SS 9,089 of the slice's 10,692
+  register clock pins see no rising edge, and at SS and FF 19,544 of its
+  23,839 endpoints are not checked at all. With sign-off's copies in the
+  read-back's session, and nothing else changed, scan hold at SS reads
+  16.7 ps on sign-off's path (``u_egress/awlen[1]`` to
+  ``u_egress/skid_data[183]``). In func mode SE is held low, and with either
+  Liberty every one of the slice's endpoints has sign-off's slack. The top's
+  spine has no ICG cell, so the top's read-back is not affected.
+* **The slice derates lost by write_sdc.** The top SDC sets a derate of
+  1.0 on the slice's model cells, since their arcs already carry the
+  slice's own 5% derates. ``write_sdc`` leaves out a derate of exactly 1,
+  so the top's hand-off mode SDCs hold only the 0.95 and 1.05 for every
+  cell, and the read-back derates each slice arc a second time. At SS
+  ``axi0_aclk`` then reaches its pin 9.1 ps later on the late side and
+  9.1 ps earlier on the early side. With the two derate lines added back to
+  the hand-off's SDC, the read-back gives 14.8 ps for func setup and
+  3,294.1 ps for scan setup, as sign-off does.
+* **The mode SDC's reference register.** The mode SDCs are written with
+  all three corners loaded, so the port budgets count from the register
+  nearest the mean at all of them. For the slice in scan mode that register
+  is also picked among the 1,603 registers that the kit's Liberty clocks.
+  Sign-off, one corner a session, takes the register nearest that corner's
+  own mean. For the top in scan mode the hand-off's register
+  (``u_xbar/xrsp_data[104]``) is 1.39 ps earlier on the early side at SS
+  than sign-off's (``u_xbar/g_queue[2].u_queue/entries[191]``), which is
+  the whole of the scan hold difference.
+
+The bound of each cause is how much better than sign-off's any endpoint
+of a view can read. We took the bounds of the derates and the reference
+register from the slacks of every endpoint at SS and FF in both modes,
+after the other causes were removed.
+
+.. list-table:: How much better than sign-off a read-back slack can be (our sessions on the Release 2.0 build)
+   :header-rows: 1
+
+   * - Cause
+     - Bound
+     - Seen on the Release 2.0 build
+   * - The kit's clock-gate Liberty (slice, scan mode)
+     - none: the paths behind a gate are not timed at all, and a miss there
+       does not show
+     - scan hold 12.0 ps better at SS (28.7 against 16.7 ps) and 2.3 ps at
+       FF (7.4 against 5.1 ps). Endpoints that are still timed lose their
+       worst launch, up to 412 ps better in setup and 89 ps in hold at SS
+   * - The slice derates lost by ``write_sdc`` (top, both modes)
+     - 0 ps: the second derate widens the early and late spread of the
+       slice's arcs, which launch and capture never share at the top, so
+       every check that it touches gets worse
+     - no endpoint better; up to 34.6 ps worse at SS (``axi3_arvalid``)
+       and 21.1 ps at FF
+   * - The reference register, slice func
+     - 0.43 ps at SS, 0.35 ps at FF
+     - port paths only, both ways
+   * - The reference register, slice scan
+     - 2.97 ps at SS, 0.39 ps at FF
+     - port paths only, both ways
+   * - The reference register, top func
+     - 0.34 ps at SS, 0.22 ps at FF
+     - port paths only, both ways
+   * - The reference register, top scan
+     - 1.39 ps at SS, 1.22 ps at FF
+     - port paths only; scan hold 1.4 ps worse at SS and 0.9 ps better at
+       FF (5.3 against 4.4 ps)
+
+We ruled out these, each by a session of its own:
+
+* the extraction corner: sign-off's own extraction of each level equals
+  the flow's final SPEF line for line, the date and the hierarchy divider
+  aside;
+* the order of SPEF and SDC: reading the SPEF again after the SDC left
+  every figure as it was;
+* the ``-divide_by 1`` that ``write_sdc`` adds to the ``-combinational``
+  forwarded clocks, and the place of ``set_clock_latency`` in the file:
+  no change in the top's func setup;
+* the flow's 25 ps port margin, drivers and loads: the mode SDCs carry
+  sign-off's budgets, drivers and loads. The top's func SDC and one that
+  we wrote from the sign-off form in a session of one corner differ only
+  in their reference registers;
+* the netlist: the final database and the hand-off netlist gave equal
+  worst slacks (top, scan mode, SS);
+* recovery, removal and clock-gating checks: enabling them in the
+  read-back's session changed no figure;
+* slow delays in the fast views: every model is written one corner a
+  session, and the FF models' clock-to-output arcs (slice 188.4 to
+  296.1 ps, top 205.0 to 807.7 ps) lie well below those at SS (304.2 to
+  506.3 ps and 348.6 to 1,434.0 ps).
+
+With sign-off's clock-gate Liberty, each mode SDC written in a session of
+its own corner, and the slice's derate lines added back to the top's, the
+read-back's session gave every endpoint of both levels, in both modes at
+SS and FF, sign-off's slack to within 0.01 ps.
+
+Two of these are now in the hand-off. ``make handoff`` writes copies of the
+kit's SEQ Liberty files without the clock gates' arc conditions to
+``build/handoff/libs`` (``scripts/icg_liberty.py``, which blanks the ten
+``when`` lines of the ICG cells' clock-to-output arcs in each file and
+nothing else), and the read-back times both levels on them. The top's mode
+SDCs end with the two derate lines of 1.0 on the slice's model cells. The
+mode SDCs are still written with all three corners loaded, so the
+reference-register bounds above stand. We ran the changed read-back, and
+the changed top SDC sessions, on the Release 2.0 build's hand-off views
+(sessions of our own, 25 December 2026):
+
+.. list-table:: Read-back at SS with the Liberty copies and the derate lines (Release 2.0 build)
+   :header-rows: 1
+
+   * - Figure
+     - Read-back before
+     - Read-back now
+     - Sign-off
+   * - Slice, func setup / hold
+     - 13.2 / 16.7 ps
+     - 13.2 / 16.7 ps
+     - 13.2 / 16.7 ps
+   * - Slice, scan setup / hold
+     - 3,611.8 / 28.7 ps
+     - 3,611.8 / 16.7 ps
+     - 3,611.8 / 16.7 ps
+   * - Top, func setup / hold
+     - 8.6 / 23.4 ps
+     - 14.8 / 23.4 ps
+     - 14.8 / 23.4 ps
+   * - Top, scan setup / hold
+     - 3,281.5 / 4.8 ps
+     - 3,294.1 / 4.8 ps
+     - 3,294.1 / 6.2 ps
+
+No figure at SS now reads better than sign-off's. Chip integration must
+time the slice on the same copies, or on Liberty with the same change,
+since with the kit's files as installed most of the slice's scan-mode
+paths are not timed at all.
 
 Known limits
 ------------
@@ -339,10 +520,35 @@ Known limits
 * The top's timing models carry no arc for the AXI ports' data, for the
   forwarded clocks, or for the scan ports other than chain 11 and
   ``scan_en``. Their only AXI arcs are the reset paths to each port's
-  VALID and READY outputs (see Top views).
+  VALID and READY outputs (see Top views). The AXI interface's figures
+  against each ``axiN_aclk`` at its pin are in the integration notes
+  (Chip integration notes, AXI interface timing).
 * The top's models carry combinational arcs from ``ahb_hwdata[0]`` to
-  ``ahb_hreadyout`` and to ``ahb_hresp``. We have not traced them in the
-  netlist.
+  ``ahb_hreadyout`` and to ``ahb_hresp``. They are known and intended:
+  the AHB register block decides the ERROR response to a START from HWDATA
+  in the data phase, since START is bit 0 of the word written to CTRL. A
+  START refused while BUSY or CORE_RESET is set drops ``ahb_hreadyout``
+  and raises ``ahb_hresp`` in that same cycle, through a few gates in
+  ``u_ahb_regs``. At SS, in sign-off's form of func mode on the Release 2.0
+  run's final netlist and SPEF of the top (a session of our own on 25
+  December 2026), the path takes 314.4 ps to ``ahb_hresp`` (slack
+  155.6 ps) and 291.5 ps to ``ahb_hreadyout`` (slack 178.5 ps), counted
+  from the input's external delay to the output pin.
+  The AHB budgets of 1,000 ps in and 1,000 ps out on the 2,500 ps
+  ``hclk`` leave 500 ps for a path from an AHB input to an AHB output, or
+  470 ps after the 30 ps setup uncertainty (Houlton-ASC specification,
+  Timing budgets). The two paths use 67% and 62% of that, and each is the
+  worst path to its output.
+* The kit's clock-gate Liberty, as installed, gives 9,089 of the slice's
+  10,692 registers no rising clock edge in scan mode. The read-back times
+  both levels on the hand-off's copies without those arc conditions
+  (Read-back against sign-off), and a chip-level timer must do the same.
+* The top's mode SDCs derate the slice's model arcs a second time, which
+  makes their figures worse than sign-off's, by up to 34.6 ps on the
+  Release 2.0 build, and never better.
+* Each mode SDC counts its port budgets from one reference register for
+  all three corners, so a port figure can read up to 2.97 ps better than
+  sign-off's on the Release 2.0 build (slice, scan mode, SS).
 * The ``axi_aclk`` arc is a table over the model's output loads, 1.44 to
   92.16 fF in the Release 2.0 run's slice models, so a load outside that
   range is not covered by a measured point.

@@ -626,3 +626,135 @@ their XOR with the stored check bits, and p is the XOR of all 64 stored bits.
 ECC_INJECT mode 1 inverts code bit 0, which is bit 0 of the node offset, and
 the read corrects it. Mode 2 inverts code bits 0 and 1, which gives s = 0C
 with p = 0, so the entry reads as uncorrectable.
+
+Verification
+------------
+
+The testbench drives ``asc_top`` at its ports and checks it there alone.
+The sign-off's design check fails a bench that reaches inside the design,
+and the gate-level runs keep only the ports of each level. The bank
+requests and responses, the crossbar and the tag pool are therefore
+checked through what they decide at the ports: the bytes written, the error
+record, the lookup latencies, the pass cycle counts and the order and timing
+of the write bursts.
+
+Checks added in release 2.1
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+* Write bursts. Slots retire in order and hand their node and leaf parts
+  to both packers in the same cycle, and an AW is issued only when all its
+  beats are held. Each AW therefore shows that the slot holding the last
+  word of its burst has retired, and so how far each stream has at least
+  been filled. From this lower bound the bench checks that each stream is
+  covered in order, that the packers take turns when both hold a complete
+  128-byte window, and that a complete beat does not wait through six idle
+  cycles of the write side (no AW offered, no W beat owed and fewer than
+  four bursts open). The workload run fails if it sees no early close or no
+  turn, so that the checks cannot go idle unnoticed.
+* Length of pass one. Pass one cannot end before the write of its last
+  header has its response. The write leaves the requester's boundary
+  register three stages after the R input register and is answered at edge
+  9 of the lookup path, and the slice's done status and the sequencer's
+  state add a register each, 14 edges in all. The first AR is loaded two
+  edges after the pass's first edge, behind the slice's start register, and
+  L2 counts an AR one cycle later than a beat taken on the same edge.
+  PASS1_CYCLES must therefore be at least the number of L2 cycles from the
+  first AR to the last header beat, plus 17.
+* Crowded bank. The stress run adds two treelets that the bench builds
+  itself, with 1,024 live slots whose lookups crowd one bank, once from all
+  four slices and once with slice 2's lookups bunched behind every eighth
+  one. The bench computes their regions and error records.
+
+Mutants that no output shows
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+No run of the bench catches the survivors below, and for each we give the
+reason why no output shows it. Where a reason rests on a measurement rather
+than a proof, we say so. The measurements were made on scratch copies of the RTL, with a
+display added or with the mutant written into the source, over the runs at
+the top level; the design itself is unchanged.
+
+* Slice draw 8, the decoder of bank 2 with syndrome bit 2 held at 0 where
+  it is compared with h(27) = 52. The comparator then also matches 56.
+  Every stored word comes from the encoder, and ECC_INJECT inverts code
+  bit 0 or bits 0 and 1, so a read can only see s = 00, s = 07 with p = 1,
+  or s = 0C with p = 0. None of these is 52 or 56, so the flip of data bit
+  27 never changes.
+* Top draw 14, the decoder of bank 1 of slice 3 comparing the syndrome for
+  data bit 35 with 0F in place of h(35) = 1F. Neither value is among the
+  three syndromes that a read can see, so the flip of bit 35 never changes.
+* Top draw 11, the encoder of bank 0 of slice 3 leaving data bit 1 out of
+  c0. The check bit is then wrong only for data whose bit 1 is set. Bit 1
+  of an entry is bit 1 of the node offset, a sum of node sizes of 16 and
+  16 + 8c bytes, so only the dead marker has it set. A dead marker stored
+  this way reads with s = 01 and p = 0, or with s = 06 and p = 1 when mode
+  1 is injected, or with s = 0D and p = 0 in mode 2, and is uncorrectable in
+  each case. The requester gives the null pointer and one error record for
+  an uncorrectable entry as for the dead marker, so the field, ERROR_COUNT
+  and ERROR_SLOT are those of the dead marker read without error.
+* Top draw 15, bank 2 of slice 3 with ``memory_write`` held at 0. The bank
+  then answers each pass-one write as if it were a lookup, with the data
+  the entry held before the write. The requester hands a result for the
+  ring slot named by bits 5:0 of the write data to the rewriter in pass
+  one. The rewriter's pointer table takes it, but pass two clears every
+  done flag at its start, and a table entry is used only behind its done
+  flag. The requester's idle covers its result stages, so these results
+  land before the slice reports pass one done. The latency monitor counts
+  only in pass two. The responses themselves are inside ``asc_top``, where
+  the bench may not look.
+* Slice draw 18, the rewriter setting ``lo_pending`` at the start of pass
+  two. This writes ``u_rbuf_lo`` once with the ingest's beat-0 register,
+  which holds beat 0 of the last slot read in pass one, at that slot's ring
+  position. The first read beat of pass two comes an L2 latency later, and
+  the rewriter reads a ring position only after the slot's own pass-two
+  beat 0 has been written there, so the extra write is always overwritten
+  before it is read. The pending flag keeps the rewriter from counting as
+  drained for at most two cycles at the start of the pass.
+* Slice draw 96, the rewriter's ``lo_arrival`` without ``beat_valid``.
+  Between beat 1 of one slot and beat 0 of the next, the beat registers
+  then read as beat 0, so ``u_rbuf_lo`` is written again in every phase-0
+  cycle from the beat-0 register at its own slot's position. That register
+  holds beat 0 of the slot most recently received, so the write repeats the
+  data already stored there. In pass one and between jobs it writes
+  positions that pass two writes again before reading them. Only the SRAM's
+  write cycles change.
+* Slice draw 97, the write flag of one entry of the requester's queue
+  loaded in every cycle. The flag then takes the size scan's
+  ``write_valid`` of each cycle, which matters only for a pass-one write
+  that waits in the queue for a second cycle, and a write waits only when
+  all four credits are out. In pass two the queue holds lookups and local
+  results, whose flag is 0 as ``write_valid`` is. No pass-one write waited
+  in the queue in any run, the crowded-bank jobs included (measured). We
+  have not proved that the credits cannot run out in pass one.
+* Top draw 99, the sequencer copying the configuration in every cycle but
+  the one in which the job starts. The AHB side refuses configuration
+  writes while BUSY or CORE_RESET, so its registers change only while the
+  sequencer is idle, when the next start copies the same values, or when
+  an hclk reset clears them during a job. The core then drains an aborted
+  job: it issues no new read burst, the rewriter retires with the abort and
+  hands nothing to the packers, no new write burst closes, and the AHB side
+  keeps no result. The range check of pass-two decode and the injection of
+  pass-one writes, which read the configuration during the pass, act only
+  on that drained job, and the next job writes every entry before it looks
+  it up. With the mutant written into a scratch copy, hclk resets in pass
+  one and early in a job gave the same STATUS, the same bursts and a
+  correct next job, as on the unmutated copy (measured).
+* Top draw 102, ``ctl_pass1_start`` without its reset. In reset the
+  register takes its next value from the state, so it can read 1 for the
+  first cycle of a reset that meets the last cycle of SETUP. The slices are
+  in reset at the same time, with their start register cleared. In
+  function the slices' and the spine's synchronizers hold both sides in
+  reset for at least two edges, and the register is 0 again from the
+  second. In scan mode one edge of ``rst_n`` is a whole
+  reset and the pulse could reach the slices in the next cycle, but that
+  edge has also cleared the sequencer's configuration, so the slices start
+  a pass over empty ranges, which reads and writes nothing. With the
+  mutant written into a scratch copy, one edge of reset at each of the 24
+  ref_clk edges after a START in scan mode gave no read burst after the
+  reset and a correct next job, as on the unmutated copy (measured).
+* Top draw 106, the tag-table entry of tag 9 in slice 2 written in every
+  cycle. The lowest free tag is always taken, so tag 9 is issued only while
+  tags 0 to 8 are all out. No requester had more than eight tags out in any
+  run, the crowded-bank jobs included (measured), so entry 9 is never read.
+  A traffic pattern that puts ten requests of one slice in flight at once
+  would catch it; we did not find one.

@@ -13,7 +13,7 @@ PLL_VIEWS     := $(addprefix views/cluster_pll/,cluster_pll.lef cluster_pll_SS.l
 PLL_LIBS      := $(filter %.lib,$(PLL_VIEWS))
 HANDOFF_READBACK := scripts/handoff_views.tcl scripts/handoff_gds.py scripts/handoff_timing.tcl
 
-.PHONY: handoff handoff-slice handoff-top handoff-pll
+.PHONY: handoff handoff-slice handoff-top handoff-pll handoff-libs
 
 # Slice: views as the top reads them, layout, netlist, parasitics, and the
 # SDC of each mode written from the final database
@@ -50,12 +50,21 @@ handoff-pll:
 	$(call stage,$(HANDOFF_BUILD),pll,$(PLL_VIEWS),$(HANDOFF_PLL)/cluster_pll.v, \
 	  rm -rf $(HANDOFF_PLL); mkdir -p $(HANDOFF_PLL); cp $(PLL_VIEWS) $(HANDOFF_PLL))
 
+# SEQ Liberty for timing the views: the kit's, the clock gates' arc
+# conditions blanked (scripts/icg_liberty.py)
+HANDOFF_LIBS_KIT := $(wildcard $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_SEQ_*LVT_*_nldm_220123.lib)
+handoff-libs:
+	$(call stage,$(HANDOFF_BUILD),libs,scripts/icg_liberty.py $(HANDOFF_LIBS_KIT),$(HANDOFF_BUILD)/libs/asap7sc7p5t_SEQ_LVT_SS_nldm_220123.lib, \
+	  rm -rf $(HANDOFF_BUILD)/libs; \
+	  python3 scripts/icg_liberty.py --kit $(FLOW_HOME)/platforms/asap7/lib/NLDM --out $(HANDOFF_BUILD)/libs \
+	    2>&1 | tee $(HANDOFF_BUILD)/logs/libs.log)
+
 # READ-BACK
 # Abstract and timing models in a fresh session, the GDS in KLayout, and
 # netlist, parasitics and SDC together, one mode a session
-handoff: handoff-slice handoff-top handoff-pll
+handoff: handoff-slice handoff-top handoff-pll handoff-libs
 	$(call stage,$(HANDOFF_BUILD),readback,$(HANDOFF_BUILD)/stamps/slice $(HANDOFF_BUILD)/stamps/top \
-	  $(HANDOFF_BUILD)/stamps/pll $(HANDOFF_READBACK),$(HANDOFF_BUILD)/readback/asc_top_scan_timing.rpt, \
+	  $(HANDOFF_BUILD)/stamps/pll $(HANDOFF_BUILD)/stamps/libs $(HANDOFF_READBACK),$(HANDOFF_BUILD)/readback/asc_top_scan_timing.rpt, \
 	  rm -rf $(HANDOFF_BUILD)/readback; \
 	  for level in asc_slice asc_top cluster_pll; do \
 	    LEVEL=$$level $(call openroad_stage,$(HANDOFF_BUILD),readback_views_$$level,scripts/handoff_views.tcl) || exit 1; \

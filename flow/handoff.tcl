@@ -65,3 +65,12 @@ foreach corner $corners {
 set ::SIGNOFF_MODE $view
 read_sdc $sdc_file
 write_sdc -digits 4 $handoff/${level}_$view.sdc
+# write_sdc leaves out a derate of exactly 1, and without these lines a tool
+# that reads the SDC derates the slice models' arcs a second time (the
+# Release 2.0 read-back: func setup 8.6 ps against sign-off's 14.8)
+if {$level eq "asc_top"} {
+  set channel [open $handoff/${level}_$view.sdc a]
+  puts $channel "set_timing_derate -early -cell_delay 1.0 \[get_lib_cells */asc_slice\]"
+  puts $channel "set_timing_derate -late -cell_delay 1.0 \[get_lib_cells */asc_slice\]"
+  close $channel
+}

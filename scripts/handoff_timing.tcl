@@ -38,13 +38,16 @@ set lef_files [list \
   $platform/lef/asap7_tech_1x_201209.lef \
   $platform/lef/asap7sc7p5t_28_L_1x_220121a.lef \
   $platform/lef/asap7sc7p5t_28_SL_1x_220121a.lef]
+# The SEQ files are the hand-off's copies without the clock gates' arc
+# conditions (scripts/icg_liberty.py): with the kit's, scan mode left 19,544
+# of the slice's 23,839 endpoints untimed
 set liberty_files {}
 foreach vt {LVT SLVT} {
   lappend liberty_files \
     $platform/lib/NLDM/asap7sc7p5t_AO_${vt}_SS_nldm_211120.lib.gz \
     $platform/lib/NLDM/asap7sc7p5t_INVBUF_${vt}_SS_nldm_220122.lib.gz \
     $platform/lib/NLDM/asap7sc7p5t_OA_${vt}_SS_nldm_211120.lib.gz \
-    $platform/lib/NLDM/asap7sc7p5t_SEQ_${vt}_SS_nldm_220123.lib \
+    $handoff/libs/asap7sc7p5t_SEQ_${vt}_SS_nldm_220123.lib \
     $platform/lib/NLDM/asap7sc7p5t_SIMPLE_${vt}_SS_nldm_211120.lib.gz
 }
 # The slice's SRAMs have only the kit's typical views; the top's macros are

@@ -280,6 +280,7 @@ module asc_tb;
   int aw_count = 0;
   longint first_ar1 = -1;
   longint last_r1 = -1;
+  longint last_header1 = -1;
   longint first_ar2 = -1;
   longint last_b2 = -1;
   longint abort_cycle = -1;
@@ -341,7 +342,237 @@ module asc_tb;
   bit [31:0]  w_strobe_seen [PORTS];
   bit         w_last_seen [PORTS];
 
+  // EGRESS BURST MODEL
+  // Slots retire in order and hand their node and leaf parts to both packers
+  // in the same cycle, and an AW goes out only once all its beats are held.
+  // Each AW therefore shows that the slot holding the last stream word of
+  // its burst has retired, and so how far the other stream has been filled.
+  // From that lower bound the bench checks the two burst rules that the
+  // ports can show: when both packers hold a complete window they take
+  // turns, and a packer holding a complete beat closes a burst early while
+  // no burst waits and the AW channel is idle.
+  localparam int NODE_STREAM = 0;
+  localparam int LEAF_STREAM = 1;
+  localparam int QUIET_LIMIT = 6;
+
+  int     stream_end_words [PORTS][2][$];
+  longint stream_start [PORTS][2];
+  longint stream_cover [PORTS][2];
+  int     retired [PORTS];
+  int     last_stream [PORTS];
+  int     quiet_cycles [PORTS];
+  bit     egress_watch [PORTS] = '{default: 0};
+  int     early_bursts [PORTS];
+  int     turns_taken [PORTS];
+  int     early_seen = 0;
+  int     turns_seen = 0;
+
+  function automatic int node_words_of(bit [31:0] header);
+    int children;
+    children = header[6:4] == 3'd7 ? 6 : int'(header[6:4]);
+    if (!header[0]) begin
+      return 0;
+    end
+    return header[1] ? 2 : 2 + children;
+  endfunction
+
+  function automatic int leaf_words_of(bit [31:0] header);
+    int primitives;
+    primitives = header[10:8] == 3'd7 ? 6 : int'(header[10:8]);
+    return (header[0] && header[1]) ? primitives : 0;
+  endfunction
+
+  function automatic longint stream_words(int p, int s);
+    int size;
+    size = stream_end_words[p][s].size();
+    return size == 0 ? 0 : longint'(stream_end_words[p][s][size - 1]);
+  endfunction
+
+  // Least write pointer of a stream
+  function automatic longint filled_to(int p, int s);
+    if (retired[p] < 0) begin
+      return stream_start[p][s];
+    end
+    return stream_start[p][s] + stream_end_words[p][s][retired[p]];
+  endfunction
+
+  // Slot holding a stream word
+  function automatic int slot_of_word(int p, int s, longint word);
+    int low;
+    int high;
+    int middle;
+    longint offset;
+    low = 0;
+    high = stream_end_words[p][s].size() - 1;
+    offset = word - stream_start[p][s];
+    while (low < high) begin
+      middle = (low + high) / 2;
+      if (stream_end_words[p][s][middle] > offset) begin
+        high = middle;
+      end else begin
+        low = middle + 1;
+      end
+    end
+    return low;
+  endfunction
+
+  // Stream layout of each slice
+  task automatic egress_begin();
+    bit [31:0] header;
+    int total [2];
+    bit [39:0] slot_address;
+    for (int p = 0; p < PORTS; p++) begin
+      egress_watch[p] = 0;
+      stream_end_words[p][NODE_STREAM].delete();
+      stream_end_words[p][LEAF_STREAM].delete();
+      total[NODE_STREAM] = 0;
+      total[LEAF_STREAM] = 0;
+      for (int slot = range_first[p]; slot < range_end[p]; slot++) begin
+        slot_address = src_base + 64 * slot;
+        header = read_beat(slot_address)[31:0];
+        total[NODE_STREAM] += node_words_of(header);
+        total[LEAF_STREAM] += leaf_words_of(header);
+        stream_end_words[p][NODE_STREAM].push_back(total[NODE_STREAM]);
+        stream_end_words[p][LEAF_STREAM].push_back(total[LEAF_STREAM]);
+      end
+      stream_start[p][NODE_STREAM] = longint'(node_window_low[p]) >> 3;
+      stream_start[p][LEAF_STREAM] = longint'(leaf_window_low[p]) >> 3;
+      stream_cover[p] = stream_start[p];
+      retired[p] = -1;
+      last_stream[p] = -1;
+      quiet_cycles[p] = 0;
+      early_bursts[p] = 0;
+      turns_taken[p] = 0;
+      if (params[CASE_RESULT] == NO_RESULT) begin
+        continue;
+      end
+      if (8 * longint'(total[NODE_STREAM]) != longint'(node_window_high[p] - node_window_low[p])
+          || 8 * longint'(total[LEAF_STREAM]) != longint'(leaf_window_high[p] - leaf_window_low[p])) begin
+        fail($sformatf("egress model: slice %0d headers give %0d node and %0d leaf bytes, the case %0d and %0d", p,
+                       8 * total[NODE_STREAM], 8 * total[LEAF_STREAM], node_window_high[p] - node_window_low[p],
+                       leaf_window_high[p] - leaf_window_low[p]));
+        continue;
+      end
+      egress_watch[p] = 1;
+    end
+  endtask
+
+  // Model off for aborted jobs
+  function automatic void egress_stop();
+    for (int p = 0; p < PORTS; p++) begin
+      egress_watch[p] = 0;
+    end
+  endfunction
+
+  task automatic egress_burst(int p, bit [39:0] address, int beats);
+    longint first_word;
+    longint end_word;
+    longint stream_end;
+    longint last_word;
+    int s;
+    int other;
+    int slot;
+    if (!egress_watch[p]) begin
+      return;
+    end
+    first_word = longint'(address) >> 3;
+    end_word = first_word + 4 * beats;
+    s = -1;
+    for (int k = 0; k < 2; k++) begin
+      stream_end = stream_start[p][k] + stream_words(p, k);
+      if (first_word < stream_end && end_word > stream_start[p][k]) begin
+        s = k;
+      end
+    end
+    if (s < 0) begin
+      return;
+    end
+    other = 1 - s;
+    stream_end = stream_start[p][s] + stream_words(p, s);
+
+    // Streams covered in order
+    if (first_word != (stream_cover[p][s] & ~longint'(3))) begin
+      fail($sformatf("AW %0d: %s burst at %h, where the stream's first uncovered word is at %h", p,
+                     s == LEAF_STREAM ? "leaf" : "node", address, 8 * stream_cover[p][s]));
+    end
+
+    // Turns between the packers
+    if (filled_to(p, other) / 16 > stream_cover[p][other] / 16) begin
+      if (last_stream[p] == s) begin
+        fail($sformatf("AW %0d: two %s bursts in a row, the second at %h, while the %s packer held a complete window at %h",
+                       p, s == LEAF_STREAM ? "leaf" : "node", address, other == LEAF_STREAM ? "leaf" : "node",
+                       8 * stream_cover[p][other]));
+      end
+    end
+    if (last_stream[p] == other && filled_to(p, s) / 16 > stream_cover[p][s] / 16) begin
+      turns_taken[p]++;
+    end
+
+    last_word = (end_word < stream_end ? end_word : stream_end) - 1;
+    slot = slot_of_word(p, s, last_word);
+    if (slot > retired[p]) begin
+      retired[p] = slot;
+    end
+    stream_cover[p][s] = last_word + 1;
+    if (end_word % 16 != 0 && end_word < stream_end) begin
+      early_bursts[p]++;
+    end
+    last_stream[p] = s;
+  endtask
+
+  // A complete beat held while the write side is idle must leave early. The
+  // limit allows for wready and bvalid reaching the packers a cycle or two
+  // after the port.
+  task automatic egress_idle_check(int p);
+    bit quiet;
+    bit held;
+    if (!egress_watch[p] || retired[p] < 0) begin
+      quiet_cycles[p] = 0;
+      return;
+    end
+    quiet = !awvalid[p] && write_queue[p].size() == 0 && early_beats[p].size() == 0 && !w_in_burst[p]
+            && writes_open[p] < 4;
+    held = 0;
+    for (int s = 0; s < 2; s++) begin
+      if (filled_to(p, s) / 4 > stream_cover[p][s] / 4) begin
+        held = 1;
+      end
+    end
+    quiet_cycles[p] = (quiet && held) ? quiet_cycles[p] + 1 : 0;
+    if (quiet_cycles[p] == QUIET_LIMIT) begin
+      fail($sformatf("W %0d: %0d idle cycles with a complete beat held (node filled to %h, covered to %h; leaf %h, %h)",
+                     p, QUIET_LIMIT, 8 * filled_to(p, NODE_STREAM), 8 * stream_cover[p][NODE_STREAM],
+                     8 * filled_to(p, LEAF_STREAM), 8 * stream_cover[p][LEAF_STREAM]));
+    end
+  endtask
+
+  // Streams covered to their ends
+  task automatic egress_end();
+    int early_total;
+    int turn_total;
+    early_total = 0;
+    turn_total = 0;
+    for (int p = 0; p < PORTS; p++) begin
+      if (!egress_watch[p]) begin
+        continue;
+      end
+      for (int s = 0; s < 2; s++) begin
+        if (stream_cover[p][s] != stream_start[p][s] + stream_words(p, s)) begin
+          fail($sformatf("AW %0d: %s stream covered to %h of %h", p, s == LEAF_STREAM ? "leaf" : "node",
+                         8 * stream_cover[p][s], 8 * (stream_start[p][s] + stream_words(p, s))));
+        end
+      end
+      early_total += early_bursts[p];
+      turn_total += turns_taken[p];
+    end
+    early_seen += early_total;
+    turns_seen += turn_total;
+    $display("egress %s: %0d bursts closed early, %0d turns between complete windows", case_name, early_total,
+             turn_total);
+  endtask
+
   task automatic l2_reset_port(int p);
+    egress_watch[p] = 0;
     read_queue[p].delete();
     write_queue[p].delete();
     response_queue[p].delete();
@@ -464,6 +695,7 @@ module asc_tb;
     burst.error = bad_write_armed && bad_write_address >= awaddr[p]
                   && bad_write_address < awaddr[p] + 32 * burst.beats;
     aw_count++;
+    egress_burst(p, awaddr[p], burst.beats);
     if (awid[p] != 0 || awsize[p] != 3'd5 || awburst[p] != 2'b01) begin
       fail($sformatf("AW %0d: awid %0d awsize %0d awburst %0d", p, awid[p], awsize[p], awburst[p]));
     end
@@ -624,6 +856,9 @@ module asc_tb;
     if (rvalid[p] && rready[p]) begin
       if (read_queue[p][0].pass == 1) begin
         last_r1 = cycle[p];
+        if (read_queue[p][0].sent % 2 == 0) begin
+          last_header1 = cycle[p];
+        end
       end
       read_queue[p][0].sent++;
       if (read_queue[p][0].sent == read_queue[p][0].beats) begin
@@ -671,6 +906,8 @@ module asc_tb;
       last_b2 = cycle[p];
     end
     b_hold[p] = bvalid[p] && !bready[p];
+
+    egress_idle_check(p);
   endtask
 
   for (genvar p = 0; p < PORTS; p++) begin : l2_port
@@ -1023,10 +1260,12 @@ module asc_tb;
     aw_count = 0;
     first_ar1 = -1;
     last_r1 = -1;
+    last_header1 = -1;
     first_ar2 = -1;
     last_b2 = -1;
     abort_cycle = -1;
     written.delete();
+    egress_begin();
   endtask
 
   // Writes START and reads STATUS in the very next transfer
@@ -1130,6 +1369,14 @@ module asc_tb;
     end
   endtask
 
+  // Least length of pass one after the last header beat: its write leaves
+  // the requester three stages after the input register and is answered at
+  // edge 9, and the slice's done status and the sequencer's state take one
+  // register each, 14 edges in all. The first AR is loaded two edges after
+  // the pass's first edge, behind the slice's start register, and L2 counts
+  // an AR one cycle later than a beat taken on the same edge: 3 more.
+  localparam int PASS1_TAIL = 17;
+
   task automatic check_cycles(bit pass_two, output bit [31:0] pass1, output bit [31:0] pass2);
     longint span;
     ahb_read(PASS1_CYCLES, pass1);
@@ -1137,6 +1384,10 @@ module asc_tb;
     span = last_r1 - first_ar1;
     if (first_ar1 < 0 || pass1 < span || pass1 > span + 200) begin
       fail($sformatf("PASS1_CYCLES %0d against %0d cycles from the first AR to the last R beat", pass1, span));
+    end
+    if (last_header1 >= 0 && pass1 < last_header1 - first_ar1 + PASS1_TAIL) begin
+      fail($sformatf("PASS1_CYCLES %0d: pass one ended before the write of the header taken %0d cycles after the first AR could have its response",
+                     pass1, last_header1 - first_ar1));
     end
     if (!pass_two) begin
       if (pass2 != 0 || first_ar2 >= 0 || aw_count != 0) begin
@@ -1201,6 +1452,7 @@ module asc_tb;
     check_reads(1);
     check_cycles(1, pass1, pass2);
     check_latency(latency);
+    egress_end();
     $display("job %s: N %0d, pass one %0d cycles, pass two %0d cycles, LOOKUP_LATENCY %h, %0d errors",
              case_name, node_count, pass1, pass2, latency, params[CASE_ERROR_COUNT]);
   endtask
@@ -1347,6 +1599,10 @@ module asc_tb;
     bit [31:0] pass1;
     bit [31:0] pass2;
     run_case("workload");
+    if (early_seen == 0 || turns_seen == 0) begin
+      fail($sformatf("egress checks idle in the workload: %0d bursts closed early, %0d turns", early_seen,
+                     turns_seen));
+    end
     ahb_read(PASS1_CYCLES, pass1);
     ahb_read(PASS2_CYCLES, pass2);
     $display("FIGURE slots %0d", node_count);
@@ -1538,6 +1794,7 @@ module asc_tb;
     configure();
     start_job();
     wait (slots_read[0] >= 300);
+    egress_stop();
     ahb_write(CTRL, ABORT);
     abort_cycle = cycle[0];
     wait_job_end(status);
@@ -1562,6 +1819,7 @@ module asc_tb;
     configure();
     start_job();
     wait (slots_read[2] >= 1024 + 200);
+    egress_stop();
     ahb_write(CTRL, ABORT);
     abort_cycle = cycle[0];
     wait_job_end(status);
@@ -1573,6 +1831,149 @@ module asc_tb;
     end
     read_latency = 40;
     run_case("lookup_errors");
+  endtask
+
+  // BANK CONTENTION JOB
+  // A treelet made by the bench, every slot live, whose lookups crowd one
+  // offset bank, so that they wait at its arbiter and back up into all four
+  // requesters. In the burst form slice 2 sends only every eighth lookup to
+  // that bank and the rest to seven others, so that its requests bunch up
+  // behind the crowded one and then leave together. Internal nodes at every
+  // 37th slot point past N.
+  function automatic int crowd_target(int slot, int count, int crowded_bank, bit burst);
+    int rows;
+    rows = count / 16;
+    if (slot % 37 == 36) begin
+      return count + slot;
+    end
+    if (burst && slot / (count / 4) == 2 && slot % 8 != 0) begin
+      return 16 * ((slot * 3) % rows) + (crowded_bank + slot % 8) % 16;
+    end
+    return 16 * ((slot * 5) % rows) + crowded_bank;
+  endfunction
+
+  task automatic build_crowd_case(int count, int crowded_bank, bit burst);
+    bit [511:0] slot_data;
+    bit [31:0]  header;
+    bit [31:0]  field_value;
+    bit [39:0]  address;
+    bit         leaf;
+    int quarter;
+    int owner;
+    int children;
+    int primitives;
+    int target;
+    int node_offset [];
+    int leaf_offset [];
+    int node_total [PORTS];
+    int leaf_total [PORTS];
+    int node_base_of [PORTS];
+    int leaf_base_of [PORTS];
+    int errors_made;
+    int first_error;
+    int word;
+
+    case_name = burst ? "crowd_burst" : "crowd";
+    foreach (params[i]) begin
+      params[i] = '0;
+    end
+    node_count = count;
+    src_base = 40'h44_0000_0000;
+    node_dst = 40'h45_0000_0008;
+    leaf_dst = 40'h46_0000_0010;
+    quarter = (count + 3) / 4;
+    node_offset = new[count];
+    leaf_offset = new[count];
+    node_total = '{default: 0};
+    leaf_total = '{default: 0};
+
+    // Source slots and local offsets
+    for (int slot = 0; slot < count; slot++) begin
+      owner = slot / quarter;
+      leaf = slot % 5 == 3;
+      children = slot % 4;
+      primitives = 1 + slot % 6;
+      header = {slot[15:0], 5'd0, leaf ? primitives[2:0] : 3'd0, 1'b0, leaf ? 3'd0 : children[2:0], 2'd0, leaf, 1'b1};
+      slot_data = '0;
+      slot_data[31:0] = header;
+      slot_data[63:32] = leaf ? (32'hC0DE_0000 | slot) : crowd_target(slot, count, crowded_bank, burst);
+      slot_data[95:64] = 32'h5A5A_0000 | slot;
+      slot_data[127:96] = ~slot;
+      for (int k = 0; k < 6; k++) begin
+        slot_data[128 + 64 * k +: 64] = {16'hA000 | k[15:0], slot[15:0], 32'h1234_5678 ^ slot};
+      end
+      address = src_base + 64 * slot;
+      memory[address[39:5]] = slot_data[255:0];
+      memory[address[39:5] + 1] = slot_data[511:256];
+      image[slot] = slot_data;
+      node_offset[slot] = node_total[owner];
+      leaf_offset[slot] = leaf_total[owner];
+      node_total[owner] += leaf ? 16 : 16 + 8 * children;
+      leaf_total[owner] += leaf ? 8 * primitives : 0;
+      params[CASE_LOOKUPS + owner] += (leaf || int'(slot_data[63:32]) < count) ? 1 : 0;
+    end
+
+    // Bases from the totals
+    node_bytes = 0;
+    leaf_bytes = 0;
+    for (int p = 0; p < PORTS; p++) begin
+      node_base_of[p] = node_bytes;
+      leaf_base_of[p] = leaf_bytes;
+      params[CASE_NODE_BASE + p] = node_bytes;
+      params[CASE_LEAF_BASE + p] = leaf_bytes;
+      node_bytes += node_total[p];
+      leaf_bytes += leaf_total[p];
+    end
+
+    // Expected regions
+    errors_made = 0;
+    first_error = -1;
+    for (int slot = 0; slot < count; slot++) begin
+      owner = slot / quarter;
+      slot_data = image[slot];
+      leaf = slot_data[1];
+      children = slot_data[6:4];
+      primitives = slot_data[10:8];
+      if (leaf) begin
+        field_value = leaf_base_of[owner] + leaf_offset[slot];
+        slot_data[95:64] = field_value;
+      end else begin
+        target = slot_data[63:32];
+        if (target < count) begin
+          field_value = node_base_of[target / quarter] + node_offset[target];
+        end else begin
+          field_value = 32'hFFFF_FFFF;
+          errors_made++;
+          if (first_error < 0) begin
+            first_error = slot;
+          end
+        end
+        slot_data[63:32] = field_value;
+      end
+      word = (node_base_of[owner] + node_offset[slot]) / 8;
+      for (int k = 0; k < (leaf ? 2 : 2 + children); k++) begin
+        expect_nodes[word + k] = slot_data[64 * k +: 64];
+      end
+      if (leaf) begin
+        word = (leaf_base_of[owner] + leaf_offset[slot]) / 8;
+        for (int k = 0; k < primitives; k++) begin
+          expect_leaves[word + k] = slot_data[128 + 64 * k +: 64];
+        end
+      end
+    end
+    params[CASE_ERROR_COUNT] = errors_made;
+    params[CASE_ERROR_SLOT] = first_error < 0 ? 0 : (64'h8000_0000 | first_error);
+    params[CASE_LOOKUP_ERROR] = errors_made != 0;
+    params[CASE_RESULT] = 0;
+  endtask
+
+  task automatic run_crowd_case(int count, int crowded_bank, bit burst);
+    bit [31:0] status;
+    build_crowd_case(count, crowded_bank, burst);
+    configure();
+    start_job();
+    wait_job_end(status);
+    check_job(status);
   endtask
 
   task automatic test_stress();
@@ -1598,6 +1999,10 @@ module asc_tb;
     run_case("workload", 0);
     ahb_read(PASS2_CYCLES, pass2);
     $display("FIGURE pass2_cycles_latency90 %0d", pass2);
+
+    read_latency = 40;
+    run_crowd_case(1024, 6, 0);
+    run_crowd_case(1024, 9, 1);
   endtask
 
   task automatic test_reset_hclk();
@@ -1611,6 +2016,7 @@ module asc_tb;
     start_job();
     wait (slots_read[1] >= 1024 + 100);
     @(negedge hclk);
+    egress_stop();
     ahb_hresetn = 0;
     hclk_wait(3);
     if (ahb_rst_done !== 1'b0) begin
