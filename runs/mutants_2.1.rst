@@ -230,3 +230,16 @@ Not done
 * The rest of the sign-off (layout, timing, levels and the release bars)
   was not run with the new bench. Both levels' full sign-off is still to be
   repeated before a release.
+
+Assertions in the RTL
+---------------------
+
+Assertions inside ``asc_bank_port`` and ``asc_requester`` for the bank and
+tag properties were tried and are not on main (runs/assertions_2.1.rst).
+In scratch copies of the RTL with each mutant written in, they fail all
+twelve runs for top 15, slice 97 and top 106, and without the mutant every
+run passes. They are left out for two reasons: the flow's synthesis
+removes formal cells only after optimization, so the slice's netlist
+changes with them, and the sign-off's mutant step reads the RTL with its
+assertions ignored and simulates a flattened netlist, so it would not count
+them. These three survivors stay argued in the specification.
