@@ -402,7 +402,18 @@ The top is about 335 by 320 um; the origin is its southwest corner.
 * South band, 45 um high: ``u_pll`` in the southwest corner with an 8 um
   placement halo and a routing blockage on M1 to M5 over it, the PLL control
   and clock mux north of its pin edge, the sequencer, AHB port and test logic
-  east of it. AHB and test pins sit on the south edge, and ``ref_clk`` and
+  east of it. The clock mux stands there. The placer puts the PLL control's
+  registers in the channel between slice 0 and the spine instead, about
+  125 um east of the PLL's pins (51 of its 52 cells at x 156 to 160 um, y 28
+  to 49 um, after placement of the Release 2.1 run), since the lock-gated
+  reset that it makes fans out to all four slices. Timing at the PLL's pins
+  holds there with wide margins: EN and MULT are static after reset and
+  taken on the 10 ns REFCLK, with at least 8,834 ps of setup and 450 ps of
+  hold at SS, and LOCK reaches its register with 9,710 ps of setup and
+  16.3 ps of hold at SS (Note to the cluster PLL's analog designers, Pins
+  and timing, from the Release 1.0 run). Three placement regions that hold
+  the control next to the PLL were tried and none is on main (Release 2.1
+  run record). AHB and test pins sit on the south edge, and ``ref_clk`` and
   the VDDA and VSSA bumps beside the PLL. The scan ports of the north
   slices' chains (2, 3, 6 and 7) sit on the north edge above the spine,
   nearer their slices' scan pins.

@@ -2,6 +2,8 @@
 # slice is routed again
 set corners {slow fast}
 source [file join [file dirname [info script]] setup.tcl]
+# A pin without access stops this stage with exit code 3 and the database
+# in 9_eco_resume.odb: the full route here has no resumed session
 source [file join [file dirname [info script]] .. route_recovery.tcl]
 
 # The tree is built: the SDC counts port budgets from its mean arrival
@@ -173,7 +175,7 @@ if {$timing_work || $drc_before > 0} {
     global_route -congestion_iterations 50
   }
   # At most 30 passes, as in the first route
-  set route_recovered [detailed_route_recovering $build/logs/eco_drt.log \
+  set route_recovered [detailed_route_recovering $build/logs/eco_drt.log $build/9_eco_resume.odb \
     -output_drc $build/reports/eco_drc.rpt \
     -or_seed 2 \
     -droute_end_iter 30 \
@@ -209,7 +211,7 @@ if {$timing_work || $drc_before > 0} {
     if {$cleared == 0} {
       break
     }
-    lappend route_recovered {*}[detailed_route_recovering $build/logs/eco_drt.log \
+    lappend route_recovered {*}[detailed_route_recovering $build/logs/eco_drt.log $build/9_eco_resume.odb \
       -output_drc $build/reports/eco_drc.rpt \
       -or_seed [expr {2 + $round}] \
       -droute_end_iter 20 \

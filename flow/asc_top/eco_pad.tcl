@@ -71,154 +71,173 @@ if {$role eq "measure"} {
 }
 
 # EDIT
-read_db $build/9_drive.odb
-read_spef $build/9_drive.spef
-read_signoff_sdc func
-set block [ord::get_db_block]
-set setup_before [worst_slack -max]
+set resume $build/9_pad_resume.odb
+if {[info exists ::env(ROUTE_RESUME)]} {
+  # A fresh session after a pin-access recovery: the padded and legalized
+  # database, and the figures of the first session
+  read_db $resume
+  read_signoff_sdc func
+  set block [ord::get_db_block]
+  source $build/reports/pad_state.tcl
+} else {
+  read_db $build/9_drive.odb
+  read_spef $build/9_drive.spef
+  read_signoff_sdc func
+  set block [ord::get_db_block]
+  set setup_before [worst_slack -max]
 
-# Candidates: the least hold slack of each endpoint over the three sessions
-set need [dict create]
-set worst_before [dict create]
-foreach {mode corner} {scan fast scan slow func fast} {
-  set file [measure_file 9_drive $mode $corner]
-  if {![file exists $file]} {
-    error "eco_pad: no measure $file"
+  # Candidates: the least hold slack of each endpoint over the three sessions
+  set need [dict create]
+  set worst_before [dict create]
+  foreach {mode corner} {scan fast scan slow func fast} {
+    set file [measure_file 9_drive $mode $corner]
+    if {![file exists $file]} {
+      error "eco_pad: no measure $file"
+    }
+    set channel [open $file]
+    foreach line [split [read $channel] "\n"] {
+      if {$line eq ""} {
+        continue
+      }
+      lassign [split $line "\t"] kind name value
+      if {$kind eq "worst"} {
+        dict set worst_before "$mode $corner $name" $value
+      } elseif {$kind eq "hold"} {
+        set lack [expr {$margin - $value}]
+        if {![dict exists $need $name] || [dict get $need $name] < $lack} {
+          dict set need $name $lack
+        }
+      } else {
+        error "eco_pad: unparsed line in $file: $line"
+      }
+    }
+    close $channel
   }
-  set channel [open $file]
-  foreach line [split [read $channel] "\n"] {
-    if {$line eq ""} {
+
+  # Delay cells by their delay at FF with a 20 ps input slew and about 2 fF,
+  # and the factor to SS taken as 2.5
+  set pads {
+    HB1xp67_ASAP7_75t_L 15.0
+    HB2xp67_ASAP7_75t_L 22.0
+    HB3xp67_ASAP7_75t_L 29.0
+    HB4xp67_ASAP7_75t_L 36.0
+  }
+  set slow_factor 2.5
+  set setup_reserve 30.0
+
+  # Endpoints grouped by the net that drives them; one pad a group
+  set groups [dict create]
+  set skipped {}
+  dict for {name lack} $need {
+    set pin [get_pins -quiet $name]
+    if {$pin eq ""} {
+      lappend skipped "$name: a port, left to its budget"
       continue
     }
-    lassign [split $line "\t"] kind name value
-    if {$kind eq "worst"} {
-      dict set worst_before "$mode $corner $name" $value
-    } elseif {$kind eq "hold"} {
-      set lack [expr {$margin - $value}]
-      if {![dict exists $need $name] || [dict get $need $name] < $lack} {
-        dict set need $name $lack
-      }
-    } else {
-      error "eco_pad: unparsed line in $file: $line"
+    set net [get_nets -quiet -of_objects $pin]
+    if {$net eq ""} {
+      lappend skipped "$name: no net"
+      continue
     }
+    dict lappend groups [get_full_name $net] $name
+  }
+
+  global_route -start_incremental
+  set inserted {}
+  set pad_names [dict create]
+  set touched [dict create]
+  set serial 0
+  dict for {net_name names} $groups {
+    set lack [tcl::mathfunc::max {*}[lmap name $names {dict get $need $name}]]
+    set room [tcl::mathfunc::min {*}[lmap name $names {
+      set slack [get_property [get_pins $name] slack_max]
+      expr {[string is double -strict $slack] ? $slack : 1e9}
+    }]]
+    set chosen ""
+    foreach {cell delay} $pads {
+      if {$delay >= $lack} {
+        set chosen $cell
+        break
+      }
+    }
+    if {$chosen eq ""} {
+      set chosen [lindex $pads end-1]
+      set delay [lindex $pads end]
+    }
+    if {$room < $slow_factor * $delay + $setup_reserve} {
+      lappend skipped [format "%s: %.1f ps short of hold, %.1f ps of func setup at SS" [join $names ,] $lack $room]
+      continue
+    }
+    # At the first endpoint: a macro pin's box, or the cell's origin
+    set first [lindex $names 0]
+    lassign [sta::sta_to_db_pin [get_pins $first]] iterm
+    if {$iterm in {"" NULL}} {
+      error "eco_pad: no database pin $first"
+    }
+    if {[$iterm getBBox] ne "NULL" && [[$iterm getInst] isBlock]} {
+      set box [$iterm getBBox]
+      set x [expr {([$box xMin] + [$box xMax]) / 2.0 / [$block getDbUnitsPerMicron]}]
+      set y [expr {([$box yMin] + [$box yMax]) / 2.0 / [$block getDbUnitsPerMicron]}]
+    } else {
+      lassign [[$iterm getInst] getLocation] x y
+      set x [expr {double($x) / [$block getDbUnitsPerMicron]}]
+      set y [expr {double($y) / [$block getDbUnitsPerMicron]}]
+    }
+    incr serial
+    insert_buffer -buffer_cell $chosen -load_pins [get_pins $names] -location [list $x $y] \
+      -buffer_name hold_pad_$serial -net_name hold_pad_net_$serial
+    # insert_buffer appends a number to the cell and net names it is given,
+    # and puts the cell under the endpoint's level of the names
+    # (u_hclk_reset_sync/hold_pad_N): the pad is read as the new driver of the
+    # first endpoint
+    set pad [[[$iterm getNet] getFirstOutput] getInst]
+    if {![string match *hold_pad_* [$pad getName]]} {
+      error "eco_pad: $first is driven by [$pad getName] after insert_buffer, not by a pad"
+    }
+    lappend inserted [list [$pad getName] $chosen $lack $room $names]
+    dict set pad_names [$pad getName] 1
+    dict set touched $net_name 1
+    dict set touched [[[$pad findITerm Y] getNet] getName] 1
+  }
+
+  # Only the pads may move, a site free on either side of each
+  set padded {}
+  foreach name [dict keys $pad_names] {
+    lappend padded {*}[get_cells $name]
+  }
+  if {[llength $padded]} {
+    set_placement_padding -left 1 -right 1 -instances $padded
+  }
+  set locked {}
+  foreach inst [$block getInsts] {
+    if {![dict exists $pad_names [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  global_connect
+  global_route -end_incremental
+
+  set failures {}
+  foreach name [dict keys $touched] {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} {
+      lappend failures "no net $name after the insertion"
+    } elseif {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  set channel [open $build/reports/pad_state.tcl w]
+  foreach name {setup_before need worst_before inserted skipped touched failures} {
+    puts $channel [list set $name [set $name]]
   }
   close $channel
 }
-
-# Delay cells by their delay at FF with a 20 ps input slew and about 2 fF,
-# and the factor to SS taken as 2.5
-set pads {
-  HB1xp67_ASAP7_75t_L 15.0
-  HB2xp67_ASAP7_75t_L 22.0
-  HB3xp67_ASAP7_75t_L 29.0
-  HB4xp67_ASAP7_75t_L 36.0
-}
-set slow_factor 2.5
-set setup_reserve 30.0
-
-# Endpoints grouped by the net that drives them; one pad a group
-set groups [dict create]
-set skipped {}
-dict for {name lack} $need {
-  set pin [get_pins -quiet $name]
-  if {$pin eq ""} {
-    lappend skipped "$name: a port, left to its budget"
-    continue
-  }
-  set net [get_nets -quiet -of_objects $pin]
-  if {$net eq ""} {
-    lappend skipped "$name: no net"
-    continue
-  }
-  dict lappend groups [get_full_name $net] $name
-}
-
-global_route -start_incremental
-set inserted {}
-set pad_names [dict create]
-set touched [dict create]
-set serial 0
-dict for {net_name names} $groups {
-  set lack [tcl::mathfunc::max {*}[lmap name $names {dict get $need $name}]]
-  set room [tcl::mathfunc::min {*}[lmap name $names {
-    set slack [get_property [get_pins $name] slack_max]
-    expr {[string is double -strict $slack] ? $slack : 1e9}
-  }]]
-  set chosen ""
-  foreach {cell delay} $pads {
-    if {$delay >= $lack} {
-      set chosen $cell
-      break
-    }
-  }
-  if {$chosen eq ""} {
-    set chosen [lindex $pads end-1]
-    set delay [lindex $pads end]
-  }
-  if {$room < $slow_factor * $delay + $setup_reserve} {
-    lappend skipped [format "%s: %.1f ps short of hold, %.1f ps of func setup at SS" [join $names ,] $lack $room]
-    continue
-  }
-  # At the first endpoint: a macro pin's box, or the cell's origin
-  set first [lindex $names 0]
-  lassign [sta::sta_to_db_pin [get_pins $first]] iterm
-  if {$iterm in {"" NULL}} {
-    error "eco_pad: no database pin $first"
-  }
-  if {[$iterm getBBox] ne "NULL" && [[$iterm getInst] isBlock]} {
-    set box [$iterm getBBox]
-    set x [expr {([$box xMin] + [$box xMax]) / 2.0 / [$block getDbUnitsPerMicron]}]
-    set y [expr {([$box yMin] + [$box yMax]) / 2.0 / [$block getDbUnitsPerMicron]}]
-  } else {
-    lassign [[$iterm getInst] getLocation] x y
-    set x [expr {double($x) / [$block getDbUnitsPerMicron]}]
-    set y [expr {double($y) / [$block getDbUnitsPerMicron]}]
-  }
-  incr serial
-  insert_buffer -buffer_cell $chosen -load_pins [get_pins $names] -location [list $x $y] \
-    -buffer_name hold_pad_$serial -net_name hold_pad_net_$serial
-  # insert_buffer appends a number to the cell and net names it is given,
-  # and puts the cell under the endpoint's level of the names
-  # (u_hclk_reset_sync/hold_pad_N): the pad is read as the new driver of the
-  # first endpoint
-  set pad [[[$iterm getNet] getFirstOutput] getInst]
-  if {![string match *hold_pad_* [$pad getName]]} {
-    error "eco_pad: $first is driven by [$pad getName] after insert_buffer, not by a pad"
-  }
-  lappend inserted [list [$pad getName] $chosen $lack $room $names]
-  dict set pad_names [$pad getName] 1
-  dict set touched $net_name 1
-  dict set touched [[[$pad findITerm Y] getNet] getName] 1
-}
-
-# Only the pads may move, a site free on either side of each
-if {[dict size $pad_names]} {
-  set_placement_padding -left 1 -right 1 -instances [get_cells [dict keys $pad_names]]
-}
-set locked {}
-foreach inst [$block getInsts] {
-  if {![dict exists $pad_names [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
-  }
-}
-detailed_placement
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
-}
-global_connect
-global_route -end_incremental
-
-set failures {}
-foreach name [dict keys $touched] {
-  set net [$block findNet $name]
-  if {$net eq "NULL"} {
-    lappend failures "no net $name after the insertion"
-  } elseif {[$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-  }
-}
-set route_recovered [detailed_route_recovering $build/logs/pad_drt.log \
+set route_recovered [detailed_route_recovering $build/logs/pad_drt.log $resume \
   -output_drc $build/reports/pad_drc.rpt -droute_end_iter 30 -verbose 1]
 set markers -1
 if {[file exists $build/reports/pad_drc.rpt]} {

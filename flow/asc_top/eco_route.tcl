@@ -1,5 +1,7 @@
 set corners {slow fast}
 source [file join [file dirname [info script]] setup.tcl]
+# A pin without access stops this stage with exit code 3 and the database
+# in 9_eco_resume.odb: the full route here has no resumed session
 source [file join [file dirname [info script]] .. route_recovery.tcl]
 
 # SCAN MODE
@@ -96,7 +98,7 @@ if {$timing_work || $changes > 0 || $drc_before > 0} {
     set_global_routing_layer_adjustment M2-M7 0.25
     global_route -congestion_iterations 50
   }
-  set route_recovered [detailed_route_recovering $build/logs/eco_drt.log \
+  set route_recovered [detailed_route_recovering $build/logs/eco_drt.log $build/9_eco_resume.odb \
     -output_drc $build/reports/eco_drc.rpt \
     -or_seed 2 \
     -droute_end_iter 64 \
@@ -130,7 +132,7 @@ if {$timing_work || $changes > 0 || $drc_before > 0} {
     if {$cleared == 0} {
       break
     }
-    lappend route_recovered {*}[detailed_route_recovering $build/logs/eco_drt.log \
+    lappend route_recovered {*}[detailed_route_recovering $build/logs/eco_drt.log $build/9_eco_resume.odb \
       -output_drc $build/reports/eco_drc.rpt \
       -or_seed [expr {2 + $round}] \
       -droute_end_iter 64 \

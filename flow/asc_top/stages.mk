@@ -18,6 +18,23 @@ openroad -exit -no_init -threads $(THREADS) $(2) 2>&1 | tee $(TOP_BUILD)/logs/$(
 	  if grep -E '^\[WARNING STA-[0-9]+\] .* not found' $(TOP_BUILD)/logs/$(1).log; then exit 1; fi
 endef
 
+# A stage whose route may stop on a pin without access
+# (flow/route_recovery.tcl): exit code 3 leaves the database for a fresh
+# session, which make starts with ROUTE_RESUME set, six times at most
+# $(call top_stage_resumable,NAME,ENVIRONMENT,SCRIPT)
+define top_stage_resumable
+{ code=3; attempt=0; rm -f $(TOP_BUILD)/logs/$(1)_resume*.log; \
+	  while [ $$code = 3 ] && [ $$attempt -lt 7 ]; do \
+	    attempt=$$((attempt + 1)); \
+	    if [ $$attempt = 1 ]; then resume=; log=$(TOP_BUILD)/logs/$(1).log; \
+	    else resume=ROUTE_RESUME=1; log=$(TOP_BUILD)/logs/$(1)_resume$$attempt.log; fi; \
+	    code=0; env $$resume $(2) openroad -exit -no_init -threads $(THREADS) $(3) > $$log 2>&1 || code=$$?; \
+	    tail -30 $$log; \
+	  done; \
+	  if [ $$code != 0 ]; then echo "$(1): failed with exit code $$code after $$attempt sessions"; exit 1; fi; \
+	  if grep -E '^\[WARNING STA-[0-9]+\] .* not found' $(TOP_BUILD)/logs/$(1).log $(TOP_BUILD)/logs/$(1)_resume*.log 2>/dev/null; then exit 1; fi; }
+endef
+
 synth-top:
 	@mkdir -p $(TOP_BUILD)/logs
 	@echo "$(SLICE_DONT_USE)" > $(TOP_BUILD)/logs/dont_use.txt
@@ -67,7 +84,7 @@ eco-top: route-top
 # Buffers that still drive long nets after the ECO's route, resized in place
 drive-top: eco-top
 	$(call stage,$(TOP_BUILD),drive,$(TOP_BUILD)/stamps/eco $(TOP_FLOW)/eco_drive.tcl flow/route_recovery.tcl $(TOP_COMMON), \
-	  $(TOP_BUILD)/9_drive.odb,$(call top_stage,eco_drive,$(TOP_FLOW)/eco_drive.tcl))
+	  $(TOP_BUILD)/9_drive.odb,$(call top_stage_resumable,eco_drive,,$(TOP_FLOW)/eco_drive.tcl))
 
 # Hold pads, each mode and corner timed in a session of its own as sign-off
 # times them: three measures side by side on 4 threads each, then the edit
@@ -88,7 +105,7 @@ endef
 pad-top: drive-top
 	$(call stage,$(TOP_BUILD),pad,$(TOP_BUILD)/stamps/drive $(TOP_FLOW)/eco_pad.tcl flow/route_recovery.tcl $(TOP_COMMON), \
 	  $(TOP_BUILD)/9_pad.odb,$(call pad_measures,9_drive) && \
-	  PAD_ROLE=edit $(call top_stage,eco_pad,$(TOP_FLOW)/eco_pad.tcl) && \
+	  $(call top_stage_resumable,eco_pad,PAD_ROLE=edit,$(TOP_FLOW)/eco_pad.tcl) && \
 	  $(call pad_measures,9_pad))
 
 final-top: pad-top
