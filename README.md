@@ -9,17 +9,17 @@ the sequencer, the PLL control and a 32-bit AHB-Lite port.
 
 ![top after routing, Release 2.0 run, supply nets hidden](runs/asc_top_final.png)
 
-**Status: both levels read SIGNOFF PASS from one `make signoff` of a clean clone (Release 2.0).**
-A `make signoff` in a clean clone of commit 3fc181b on an empty build
-folder (8 threads, 2026-12-24 19:23 to 23:46 UTC; record
-`runs/release_2.0.rst`, every item in `runs/release_2.0.txt`) gave
-`asc_slice` SIGNOFF PASS (28 checks, lock included) and `asc_top` SIGNOFF
-PASS (29 checks, lock and levels included); our own checks, flat timing
-included, and `make handoff` passed. `signoff run --release` on the same
-build gave SIGNOFF PASS at both levels: `asc_slice` 29 checks and `asc_top`
-30, the committed record compared (`runs/asc_slice_release_2.0.txt`,
-`runs/asc_top_release_2.0.txt`). The run repeats the fifth pass's drive
-run figure for figure (the same stage digests). The figures below come from
+**Status: Release 2.0 stays the signed-off release. The Release 2.1 run (clean clone of 4ed2ea0) failed at the top's drive stage.**
+Release 2.0 (commit 3fc181b, `runs/release_2.0.rst`) is the last run in
+which both levels read SIGNOFF PASS from one `make signoff` of a clean clone
+on an empty build, with `signoff run --release` passing at both levels. The
+Release 2.1 run (`make signoff` in a clean clone of 4ed2ea0 on an empty
+build, 8 threads, 2026-12-25 05:26 to 08:53 UTC; record
+`runs/release_2.1.rst`) gave `asc_slice` SIGNOFF PASS with every figure
+equal to Release 2.0's, but the top's drive stage stopped on DRT-1231 (a
+flop's scan-enable pin without access), as a rebuild of b00aa2b on another
+machine had (`runs/rebuild_b00aa2b.rst`). Main does not yet rebuild to a
+signed-off top on every machine of its kind. The figures below come from
 the Release 2.0 run unless they name another.
 
 | Target | Limit | Measured | Where |
@@ -54,6 +54,25 @@ the Release 2.0 run unless they name another.
 | Top sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks; 30 with --release | Release 2.0, clean clone |
 
 ![slice static drop on VDD, 3 mV full scale](runs/asc_slice_drop_vdd.png)
+
+## Release 2.1 (not released)
+
+- Run: commit 4ed2ea0 by `make signoff` in a clean clone on an empty build,
+  8 threads. `asc_slice` SIGNOFF PASS (28 checks), every stage output but
+  placement's equal to Release 2.0's; `asc_top` stopped in its drive stage
+  on DRT-1231, so its sign-off, our checks, the hand-off and
+  `signoff run --release` did not run. Record: `runs/release_2.1.rst`,
+  stage digests against Release 2.0 in `runs/release_2.1_stages.txt`,
+  fanout and slew in `runs/release_2.1_fanout.txt`.
+- Fixed since, on main: the recovery from DRT-1231 restarts the route in a
+  fresh session (the in-session retry of 4ed2ea0 resumed the router's
+  stopped pass). Tried on this run's own stop (Resumed on the run's
+  database in the record).
+- Seen to repeat: the slice, on this machine and on the other machine of
+  the rebuild (its stages' outputs equal from the clock tree on; the
+  placements differ by two flops' orientation). The top does not:
+  `optimize_mirroring` flipped one cell between two runs of the same
+  inputs on this machine, and every later output differed.
 
 ## Release 2.0
 
@@ -110,24 +129,52 @@ included; the top's data slew (0.298 ns, where the fifth pass's clean run
 had one pin at 0.356 ns) closed once the drive stage resizes weak logic
 cells as well as buffers.
 
+On main since Release 2.0, not yet in a signed-off release:
+
+- Hand-off views: the read-back times both levels on copies of the kit's
+  SEQ Liberty without the clock gates' arc conditions, and the top's mode
+  SDCs carry the slice derate lines that `write_sdc` drops. On Release 2.0's
+  build no read-back figure at SS is now better than sign-off's (slice scan
+  hold 16.7 ps, top func setup 14.8 ps, both equal to sign-off). Every
+  difference is traced with its bound in `doc/handoff.rst`.
+- Integration notes: the AXI interface table at SS and FF against each
+  `axiN_aclk` at its pin (`scripts/axi_interface.tcl`), and the known AHB
+  arc from `ahb_hwdata[0]` (314.4 ps at SS, 67% of the AHB budget).
+- Bench: write-burst and pass-one checks catch slice survivors 0, 19 and
+  105 (slice draw 86.7% to 93.3%, control 85% to 90%, run with sign-off's
+  mutant step on the working tree); the other ten survivors are argued in
+  the specification's verification section, two of them on measurements
+  (`runs/mutants_2.1.rst`). Assertions in the RTL for the bank and tag
+  properties were tried and left out (`runs/assertions_2.1.rst`).
+- Flow: fanout bound of 20 for every repair of the top, output digests of
+  every stage (`scripts/stage_record.py`), pin-access recovery in a fresh
+  session for the drive and pad stages.
+
 Open:
 
-- The PLL's control registers stand up to about 130 um east of the PLL, not
-  north of its pin edge as the floorplan section says. Two placement
-  regions were tried. The first (`runs/fifth_pass.rst`) moved the
-  lock-gated reset's gate too, and our flat check failed it, -35.2 ps from
-  `rst_n` to the north slices' `axiN_arvalid`. The second (branch
-  `pll-fence2`, `runs/release_2.0.rst`) leaves that gate free: flat setup
-  +5.0 ps, flat insertion 517.8 ps, CLKOUT to the slice pins 16 ps
-  shorter, but its sign-off failed 29 pins of data slew in the crossbar
-  (0.3298 ns, a BUFx5 driving 38 loads) and our flat check scan hold at SS
-  by 0.1 ps. Not on main.
+- Release 2.1: the clean run failed at the top's drive stage
+  (`runs/release_2.1.rst`). The fix was tried on that run's database, not in
+  a clean `make signoff`.
+- Repeatability: `optimize_mirroring` in the placement and clock-tree
+  stages of both levels parts two runs of the same inputs on one machine.
+  At the top one flipped cell changed every later output, and the ECO
+  started from -23.5 ps in the Release 2.1 run, -10.5 ps in a trial and
+  -0.3 ps in Release 2.0.
+- The PLL's control registers stand about 125 um east of the PLL's pins, not
+  north of its pin edge as the floorplan section planned; the section now
+  says where they stand and why the PLL's pins keep their timing there.
+  Three placement regions were tried (`runs/release_2.1.rst`, PLL control
+  region); none is on main.
+- Top data slew: the fanout bound took every net of over 20 loads apart
+  but gave no margin, since the tail lies on long nets of 20 loads or
+  fewer. The second-start trial read 0.3096 ns at SS against 0.32.
+- Mutant survivors: ten stay argued, not caught (slice 8, 18, 96, 97; top
+  11, 14, 15, 99, 102, 106). The bench may not reach inside the design, and
+  sign-off's mutant step ignores assertions.
 - Sign-off's own limits of its verdict, as its notes give them: DRC on
   sampled windows, no LVS device extraction and no antenna rules in the
   kit, equivalence in function mode only (`runs/release_2.0.rst`, What
   sign-off did not cover).
-- The top's data slew stands within 21 ps of its limit (0.299 ns at FF
-  against 0.32).
 
 ## RTL freeze
 
