@@ -388,6 +388,51 @@ stage is global routing.
      - SIGNOFF FAIL on electrical: 29 slew pins (0.3298 ns, crossbar
        BUFx5 into 38 loads); flat scan hold at SS -0.1 ps; see
        release_2.0.rst
+   * - Release 2.1 run, slice, commit 4ed2ea0
+     - sign-off
+     - +13.2 (sign-off)
+     - 0
+     - +5.1 (FF)
+     - not read
+     - 0 (router and sign-off)
+     - SIGNOFF PASS, 28 checks, every figure equal to Release 2.0's;
+       see release_2.1.rst
+   * - Release 2.1 run, top, commit 4ed2ea0
+     - drive stage
+     - -18.1 before the drive stage (flow's form)
+     - not read
+     - +8.0 (FF, flow's form)
+     - not read
+     - stopped on DRT-1231
+     - build failed; sign-off, checks, hand-off and --release not run;
+       see release_2.1.rst
+   * - Release 2.1 database resumed from its ECO with commit 8359688, top, 8 threads
+     - sign-off
+     - +16.2 (sign-off)
+     - 0
+     - +4.7 (FF, scan mode)
+     - not read
+     - 0 (router and sign-off)
+     - 28 checks passed, levels and record failed (run from main's
+       checkout, no slice run beside it); flat check passes; data slew
+       0.314 ns; see release_2.1.rst
+   * - Second starting point: commit 4ed2ea0's top, route at 4 threads
+     - sign-off
+     - +16.8 (sign-off)
+     - 0
+     - +4.6 (FF, scan mode)
+     - not read
+     - 0 (router and sign-off)
+     - 28 checks passed, levels and record failed as above; data slew
+       0.3096 ns; see release_2.1.rst
+   * - PLL control region, third form, branch pll-fence3, 4 threads
+     - drive stage
+     - -2.7 before the ECO (flow's form)
+     - not read
+     - +3.0 (FF, before the ECO)
+     - not read
+     - drive stage stopped on DRT-1231 with the earlier recovery
+     - not signed off; see release_2.1.rst
 
 Records
 -------
@@ -442,3 +487,14 @@ the slices as blocks), ``asc_top_grt.png`` (the top after global routing),
 ``asc_slice_drop_vdd.png`` (the Release 2.0 slice's static drop on VDD,
 made by ``scripts/drop_map.py``), ``pll_corner.png`` (the PLL corner of the
 Release 1.0 top).
+* ``rebuild_b00aa2b.rst``: the clean rebuild of b00aa2b on another machine,
+  whose top stopped in the drive stage on DRT-1231.
+* ``release_2.1.rst``: the Release 2.1 run (clean clone of 4ed2ea0), its
+  failure at the top's drive stage, the fresh-session recovery resumed on
+  its database, the second starting point, the fanout bound, the PLL
+  control region's third form; ``release_2.1_stages.txt`` (stage digests
+  against Release 2.0, by scripts/stage_record.py) and
+  ``release_2.1_fanout.txt`` (fanout and slew, by scripts/fanout_slew.tcl).
+* ``mutants_2.1.rst``: the bench's new checks and each survivor's outcome;
+  ``assertions_2.1.rst``: the RTL assertions tried and why they are left
+  out.

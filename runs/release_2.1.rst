@@ -128,24 +128,24 @@ placement on, as above.
      - -4.7 / +8.0 ps
    * - Drive stage, cells resized, markers
      - 349, 0
-     - 357, stopped on DRT-1231 (see above)
+     - 357, stopped on DRT-1231; resumed: 1 recovery, 0 markers
      - 353, 0
    * - Pad stage, pads
      - 424
-     - (resumed, below)
+     - 582 (resumed, below)
      - 428
    * - Top sign-off
      - SIGNOFF PASS
-     - (resumed, below)
-     - every physical check passed (28); levels and record failed, as for
-       any trial build outside make
+     - resumed: 28 checks passed, levels and record failed (below)
+     - 28 checks passed; levels and record failed, as for the resumed
+       database
    * - Func setup at SS, scan hold at FF (sign-off)
      - +14.8 / +4.4 ps
-     - (resumed, below)
+     - +16.2 / +4.7 ps (resumed)
      - +16.8 / +4.6 ps
    * - Data slew at SS (sign-off)
      - 0.298 ns
-     - (resumed, below)
+     - 0.314 ns (resumed)
      - 0.3096 ns (``u_xbar/_09849_/Y``)
 
 Fanout bound
@@ -193,9 +193,83 @@ The bound took every net of over 20 loads apart, and the slew tail now
 lies on nets of 20 loads or fewer that run long, the ``head_entry``
 and ``bank_req_data`` nets of the crossbar and two AHB register nets. So
 the bound did not buy slew margin: the trial's sign-off read 0.3096 ns at
-SS against 0.32. The slice's own reports show nets of up to 76 loads
+SS against 0.32, and the resumed Release 2.1 database 0.314 ns. The slice's own reports show nets of up to 76 loads
 behind one buffer and 0.2877 ns of slew at SS in sign-off; its flow was
 not changed in this release.
+
+Resumed on the run's database
+-----------------------------
+
+The drive stage of the fixed flow (commit 8359688) was run again on this
+run's own ECO database (``9_eco.odb`` and its SPEF, copied out of the
+run's build), then the pad and final stages, the GDS, the top's sign-off
+with ``-D top=...`` and our flat timing check, each at 8 threads, from
+08:57 UTC. The slice is this run's.
+
+::
+
+    resume21: 08:57:32 drive attempt 1
+    route recovery: u_xbar/g_queue\[0\].u_queue/entries\[255\]$_SDFFE_PN0P_/SE has no access point, round 1, cells within 1 um padded by 1 sites
+    route recovery: database for the next session in .../9_drive_resume.odb
+    resume21: 09:01:42 drive attempt 1 rc 3
+    resume21: 09:01:42 drive attempt 2 ROUTE_RESUME=1
+    ...
+    router markers            0
+    pin-access recoveries     1
+    recovered: u_xbar/g_queue\[0\].u_queue/entries\[255\]$_SDFFE_PN0P_/SE (round 1, 4 cells moved)
+
+The first session stopped on the same pin as the run, at the same point,
+so the stop repeats. The recovery moved four cells by at most 0.3 um, and
+the second session routed the stage to 0 markers, though more slowly than
+a route without a stop (16,214 markers after its first pass, 2 after its
+fourteenth, 0 at the end; Release 2.0's drive stage went from 6,583 to 0 in
+seven). The pad stage then put 582 hold pads on 583 endpoints and routed
+them to 0 markers without a stop.
+
+.. list-table:: The resumed top against Release 2.0
+   :header-rows: 1
+
+   * - Item
+     - Release 2.0
+     - Resumed Release 2.1 database
+   * - Top sign-off, checks passed
+     - 29 of 29 (SIGNOFF PASS)
+     - 28 physical and function checks passed; levels and record failed
+       in the first run from main's checkout (SIGNOFF_SECOND)
+   * - Func setup at SS
+     - +14.8 ps
+     - +16.2 ps
+   * - Hold at FF, scan / func
+     - +4.4 / +6.9 ps (scan SS +6.2)
+     - +4.7 / +7.6 ps (scan SS +7.0)
+   * - Data slew at SS
+     - 0.298 ns
+     - 0.314 ns (``u_xbar/place4745/A``), 6 ps inside 0.32
+   * - Static drop, VDD / VSS
+     - 0.90% / 1.46%
+     - 0.54% / 1.27%
+   * - Router markers, DRC
+     - 0, pass
+     - 0, pass
+   * - Flat check: insertion, skew at SS / FF
+     - 542.4 ps, 65.6 / 76.4 ps
+     - 540.6 ps, 69.6 / 81.6 ps
+   * - Flat check: func setup at SS, scan hold at SS / FF
+     - +5.1 ps, +3.3 / +6.9 ps
+     - +4.9 ps, +2.4 / +7.4 ps
+   * - axiN_aclk against its slice's AXI registers (flat, SS)
+     - +2.3 to +2.8 ps
+     - +2.4 to +2.8 ps
+   * - Placed cells
+     - 30,435 (sign-off)
+     - 31,065
+
+In the first sign-off of the resumed top, run from main's checkout, the
+levels check found no run of the slice's own beside it, and the record's
+power read 17.7 mW against 149.86 mW, since without the slice's run each
+slice counts only what its Liberty states (Release 2.0 counted 4 x
+32.97 mW from the slice's own run). Both follow from where that sign-off
+ran, not from the design.
 
 Pin-access recovery tried
 -------------------------
@@ -253,9 +327,12 @@ What failed or went unchecked
 - The Release 2.1 run failed at the top's drive stage. No release was
   made, and Release 2.0 stays the signed-off release.
 - The fix of the recovery was tried on this run's stop and on injected
-  stops, not in a clean ``make signoff``.
+  stops, not in a clean ``make signoff``. The PLL region trial's drive
+  stage, on the earlier recovery, stopped on DRT-1231 as well, so the stop
+  came in two of the four top builds made here.
 - ``optimize_mirroring`` parts two runs of the same inputs; not removed.
-- The fanout bound gave no slew margin at the top (0.3096 ns in the trial).
+- The fanout bound gave no slew margin at the top (0.3096 ns in the trial,
+  0.314 ns on the resumed database, against 0.32).
 - The hand-off changes (Liberty copies for the read-back, derate lines in
   the top's mode SDCs) came after 4ed2ea0 and were tried on Release 2.0's
   build only (Hand-off views, Read-back against sign-off).
