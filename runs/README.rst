@@ -413,9 +413,11 @@ stage is global routing.
      - +4.7 (FF, scan mode)
      - not read
      - 0 (router and sign-off)
-     - 28 checks passed, levels and record failed (run from main's
-       checkout, no slice run beside it); flat check passes; data slew
-       0.314 ns; see release_2.1.rst
+     - SIGNOFF PASS, 30 checks, signed off from the Release 2.1 clone
+       (asc_top_resumed_2.1_signoff.txt); from main's checkout 28 passed,
+       levels and record failed (no slice run beside it); flat check
+       passes; data slew 0.314 ns; resumed outside make, not a release;
+       see release_2.1.rst
    * - Second starting point: commit 4ed2ea0's top, route at 4 threads
      - sign-off
      - +16.8 (sign-off)
@@ -498,3 +500,5 @@ Release 1.0 top).
 * ``mutants_2.1.rst``: the bench's new checks and each survivor's outcome;
   ``assertions_2.1.rst``: the RTL assertions tried and why they are left
   out.
+* ``asc_top_resumed_2.1_signoff.txt``: the check lines of the resumed
+  Release 2.1 top's sign-off.

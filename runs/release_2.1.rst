@@ -234,8 +234,10 @@ them to 0 markers without a stop.
      - Resumed Release 2.1 database
    * - Top sign-off, checks passed
      - 29 of 29 (SIGNOFF PASS)
-     - 28 physical and function checks passed; levels and record failed
-       in the first run from main's checkout (SIGNOFF_SECOND)
+     - SIGNOFF PASS, 30 checks, when signed off from the Release 2.1 clone
+       (at commit 2054e8c), where the slice's own run of this build stands
+       (runs/asc_top_resumed_2.1_signoff.txt); 28 passed with levels and
+       record failed from main's checkout
    * - Func setup at SS
      - +14.8 ps
      - +16.2 ps
@@ -269,7 +271,13 @@ levels check found no run of the slice's own beside it, and the record's
 power read 17.7 mW against 149.86 mW, since without the slice's run each
 slice counts only what its Liberty states (Release 2.0 counted 4 x
 32.97 mW from the slice's own run). Both follow from where that sign-off
-ran, not from the design.
+ran, not from the design. Signed off again from the Release 2.1 clone,
+moved to commit 2054e8c (records and the bench changed, no stage input of
+the build), where the slice's own run of this build stands, the resumed top
+read SIGNOFF PASS with 30 checks, lock, levels and record included, and a
+power of 149.6 mW. This is not a release: the top's drive stage and the
+stages after it were run outside make, on a copy of the run's ECO
+database, and no ``make signoff`` of one commit built it.
 
 Pin-access recovery tried
 -------------------------
@@ -314,8 +322,10 @@ been tried. None is on main.
      - 48 cells in x 13.4 to 58.4 um, y 35.4 to 38.1 um after placement;
        CLKOUT to the slice pins 270.4 to 271.2 ps before the tree's repair
        (3 trunk stages); its detailed route was killed by the kernel's
-       out-of-memory killer beside this run, run again, and the top had
-       reached its ECO route when this record was written
+       out-of-memory killer beside this run and run again; its ECO started
+       from -2.7 ps; its drive stage, on the earlier recovery, stopped on
+       DRT-1231 too and was still routing when this record was written, so
+       it has no sign-off
 
 On main the PLL control stands beside the spine, about 125 um east of the
 PLL's pins. The specification's floorplan section now says so, and why the
@@ -325,7 +335,8 @@ What failed or went unchecked
 -----------------------------
 
 - The Release 2.1 run failed at the top's drive stage. No release was
-  made, and Release 2.0 stays the signed-off release.
+  made, and Release 2.0 stays the signed-off release. The resumed database
+  signs off (30 checks) but was not built by one ``make signoff``.
 - The fix of the recovery was tried on this run's stop and on injected
   stops, not in a clean ``make signoff``. The PLL region trial's drive
   stage, on the earlier recovery, stopped on DRT-1231 as well, so the stop

@@ -67,13 +67,13 @@ the Release 2.0 run unless they name another.
 - Fixed since, on main: the recovery from DRT-1231 restarts the route in a
   fresh session (the in-session retry of 4ed2ea0 resumed the router's
   stopped pass). Resumed on this run's own ECO database, the drive stage
-  recovered (4 cells moved, 0 router markers), and the top's sign-off
-  passed every physical and function check (28), with func setup +16.2 ps
-  at SS, scan hold +4.7 ps at FF and data slew 0.314 ns, and our flat
-  check passed; levels and record failed there because no slice run stood
-  beside that sign-off (record, Resumed on the run's database). A second
-  starting point (route at 4 threads) signed off the same way (+16.8 ps,
-  0.3096 ns).
+  recovered (4 cells moved, 0 router markers), and the top then read
+  SIGNOFF PASS with 30 checks in a sign-off from the Release 2.1 clone
+  (`runs/asc_top_resumed_2.1_signoff.txt`): func setup +16.2 ps at SS, scan
+  hold +4.7 ps at FF, data slew 0.314 ns; our flat check passed. That
+  database was resumed outside make, so it is not a release. A second
+  starting point (route at 4 threads) passed every physical and function
+  check of sign-off (+16.8 ps, 0.3096 ns).
 - Seen to repeat: the slice, on this machine and on the other machine of
   the rebuild (its stages' outputs equal from the clock tree on; the
   placements differ by two flops' orientation). The top does not:
