@@ -327,6 +327,10 @@ been tried. None is on main.
        DRT-1231 too and was still routing when this record was written, so
        it has no sign-off
 
+The third form's change to the flow, against commit 4ed2ea0, is kept as
+``runs/pll_fence3.patch`` (``git diff`` of its branch), since branch
+pll-fence2 was lost with its checkout.
+
 On main the PLL control stands beside the spine, about 125 um east of the
 PLL's pins. The specification's floorplan section now says so, and why the
 PLL's pins keep their timing there.
