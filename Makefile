@@ -37,6 +37,23 @@ $(OPENROAD) $(3) 2>&1 | tee $(1)/logs/$(2).log; \
 	  if grep -E '^\[WARNING STA-[0-9]+\] .* not found' $(1)/logs/$(2).log; then exit 1; fi
 endef
 
+# A stage whose route may stop on a pin without access
+# (flow/route_recovery.tcl): exit code 3 leaves the database for a fresh
+# session, which make starts with ROUTE_RESUME set, six times at most
+# $(call resumable_stage,BUILD,NAME,ENVIRONMENT,SCRIPT)
+define resumable_stage
+{ code=3; attempt=0; rm -f $(1)/logs/$(2)_resume*.log; \
+	  while [ $$code = 3 ] && [ $$attempt -lt 7 ]; do \
+	    attempt=$$((attempt + 1)); \
+	    if [ $$attempt = 1 ]; then resume=; log=$(1)/logs/$(2).log; \
+	    else resume=ROUTE_RESUME=1; log=$(1)/logs/$(2)_resume$$attempt.log; fi; \
+	    code=0; env $$resume $(3) $(OPENROAD) $(4) > $$log 2>&1 || code=$$?; \
+	    tail -30 $$log; \
+	  done; \
+	  if [ $$code != 0 ]; then echo "$(2): failed with exit code $$code after $$attempt sessions"; exit 1; fi; \
+	  if grep -E '^\[WARNING STA-[0-9]+\] .* not found' $(1)/logs/$(2).log $(1)/logs/$(2)_resume*.log 2>/dev/null; then exit 1; fi; }
+endef
+
 .PHONY: synth-slice floorplan-slice pdn-slice scan-slice place-slice ci-flow
 
 # ASC_SLICE
@@ -101,7 +118,7 @@ route-slice: grt-slice
 # The last timing misses on extracted parasitics, repaired on the routed slice
 eco-slice: route-slice
 	$(call stage,$(SLICE_BUILD),eco,$(SLICE_BUILD)/stamps/drt $(SLICE_FLOW)/eco.tcl flow/route_recovery.tcl $(SLICE_LATE), \
-	  $(SLICE_BUILD)/9_eco.odb,$(call openroad_stage,$(SLICE_BUILD),eco,$(SLICE_FLOW)/eco.tcl))
+	  $(SLICE_BUILD)/9_eco.odb,$(call resumable_stage,$(SLICE_BUILD),eco,,$(SLICE_FLOW)/eco.tcl))
 
 final-slice: eco-slice
 	$(call stage,$(SLICE_BUILD),final,$(SLICE_BUILD)/stamps/eco $(SLICE_FLOW)/final.tcl $(SLICE_LATE), \

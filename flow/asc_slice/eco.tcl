@@ -2,13 +2,21 @@
 # slice is routed again
 set corners {slow fast}
 source [file join [file dirname [info script]] setup.tcl]
-# A pin without access stops this stage with exit code 3 and the database
-# in 9_eco_resume.odb: the full route here has no resumed session
+# A pin without access stops this stage's route with exit code 3 and the
+# database in 9_eco_resume.odb; make then runs the stage again with
+# ROUTE_RESUME set, and that session routes the resumed database with the
+# first session's figures (reports/eco_state.tcl)
 source [file join [file dirname [info script]] .. route_recovery.tcl]
 
 # The tree is built: the SDC counts port budgets from its mean arrival
 set ::clock_tree_built 1
-read_stage 8_route
+set resume $build/9_eco_resume.odb
+set resuming [info exists ::env(ROUTE_RESUME)]
+if {$resuming} {
+  read_stage 9_eco_resume
+} else {
+  read_stage 8_route
+}
 
 set block [ord::get_db_block]
 set failures {}
@@ -62,96 +70,108 @@ proc violations {file} {
   return $count
 }
 
-# BEFORE
-extract 9_eco_before
-set before [slacks]
-set drc_before [violations $build/reports/drt_drc.rpt]
-if {$drc_before < 0} {
-  error "eco: no DRC report from the detailed route"
-}
-lassign $before setup_slow setup_tns setup_fast hold_slow hold_fast hold_tns
-set timing_work [expr {min($setup_slow, $setup_fast) < 0 || min($hold_slow, $hold_fast) < 0}]
-
-# TIMING REPAIR
-# Setup at SS, then hold at FF, on the extracted parasitics. Only new and
-# resized cells move: every other cell is locked around the legalization.
-set changed {}
-set moved {}
-if {$timing_work} {
-  set placed [dict create]
-  foreach inst [$block getInsts] {
-    dict set placed [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+if {$resuming} {
+  # The first session's figures; its repair is in the resumed database
+  source $build/reports/eco_state.tcl
+} else {
+  # BEFORE
+  extract 9_eco_before
+  set before [slacks]
+  set drc_before [violations $build/reports/drt_drc.rpt]
+  if {$drc_before < 0} {
+    error "eco: no DRC report from the detailed route"
   }
-  remove_fillers
-  global_route -start_incremental
+  lassign $before setup_slow setup_tns setup_fast hold_slow hold_fast hold_tns
+  set timing_work [expr {min($setup_slow, $setup_fast) < 0 || min($hold_slow, $hold_fast) < 0}]
 
-  # Slew and capacitance. test_mode is held low by case analysis in the
-  # flow, and repair_design passes over constant nets, which left the scan
-  # enable and select nets of the node packer at 0.39 ns of slew in the first
-  # sign-off: the case is lifted for this step.
-  # A 10% slew margin: a 56 um net from the node packer's rotator to eight
-  # word registers was left at 0.358 ns at SS (at most 0.32) without one.
-  # Splitting long nets instead (-max_wire_length 40, at the tree and global
-  # route) strung a dozen buffers on the rewriter's phase path, which then
-  # missed setup by 177 ps.
-  unset_case_analysis [get_ports test_mode]
-  repair_design -slew_margin 10
-  set_case_analysis 0 [get_ports test_mode]
-
-  # Removal on the reset synchronizer. In scan mode rst_n resets its two
-  # flops directly, and in the first sign-off it arrived 33.6 ps too early at
-  # SS against their late clock. The flow's func mode has no such check, so
-  # two delay cells go ahead of their reset pins, leaving 0.88 ns of recovery.
-  # The forwarded clock's enable flop is a third stage of the synchronizer.
-  set reset_pins [concat \
-    [get_pins -of_objects [get_cells u_reset_sync/*] -filter "direction == input && name == RESETN"] \
-    [get_pins -of_objects [get_cells aclk_enable*] -filter "direction == input && name == RESETN"]]
-  if {[llength $reset_pins] != 3} {
-    error "eco: expected the reset pins of u_reset_sync and aclk_enable, found [llength $reset_pins]"
-  }
-  set reset_nets {}
-  foreach pin $reset_pins {
-    dict lappend reset_nets [get_full_name [get_nets -of_objects $pin]] $pin
-  }
-  set serial 0
-  dict for {net pins} $reset_nets {
-    foreach stage {1 2} {
-      incr serial
-      insert_buffer -net [get_nets -of_objects [lindex $pins 0]] -load_pins $pins \
-        -buffer_cell HB4xp67_ASAP7_75t_L -buffer_name eco_reset_delay$serial -net_name eco_reset_delay$serial
+  # TIMING REPAIR
+  # Setup at SS, then hold at FF, on the extracted parasitics. Only new and
+  # resized cells move: every other cell is locked around the legalization.
+  set changed {}
+  set moved {}
+  if {$timing_work} {
+    set placed [dict create]
+    foreach inst [$block getInsts] {
+      dict set placed [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
     }
-  }
+    remove_fillers
+    global_route -start_incremental
 
-  # 15 ps of setup and 8 ps of hold margin for the change between this
-  # estimate and the new route. The hold pass may not spend setup: allowed
-  # to, it put an HB4 at the root of the rewriter's phase select (fanout
-  # over 100), and the slice went from -27.9 to -63.0 ps at SS.
-  repair_timing -setup -setup_margin 15 -repair_tns 100 -skip_buffer_removal
-  unset_dont_use [get_lib_cells {*/HB1xp67_ASAP7_75t_L */HB2xp67_ASAP7_75t_L */HB3xp67_ASAP7_75t_L */HB4xp67_ASAP7_75t_L}]
-  repair_timing -hold -hold_margin 8
+    # Slew and capacitance. test_mode is held low by case analysis in the
+    # flow, and repair_design passes over constant nets, which left the scan
+    # enable and select nets of the node packer at 0.39 ns of slew in the first
+    # sign-off: the case is lifted for this step.
+    # A 10% slew margin: a 56 um net from the node packer's rotator to eight
+    # word registers was left at 0.358 ns at SS (at most 0.32) without one.
+    # Splitting long nets instead (-max_wire_length 40, at the tree and global
+    # route) strung a dozen buffers on the rewriter's phase path, which then
+    # missed setup by 177 ps.
+    unset_case_analysis [get_ports test_mode]
+    repair_design -slew_margin 10
+    set_case_analysis 0 [get_ports test_mode]
 
-  set locked {}
-  foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {![dict exists $placed $name] || [lindex [dict get $placed $name] 0] ne [[$inst getMaster] getName]} {
-      lappend changed $inst
-    } elseif {[$inst getPlacementStatus] eq "PLACED"} {
-      $inst setPlacementStatus LOCKED
-      lappend locked $inst
+    # Removal on the reset synchronizer. In scan mode rst_n resets its two
+    # flops directly, and in the first sign-off it arrived 33.6 ps too early at
+    # SS against their late clock. The flow's func mode has no such check, so
+    # two delay cells go ahead of their reset pins, leaving 0.88 ns of recovery.
+    # The forwarded clock's enable flop is a third stage of the synchronizer.
+    set reset_pins [concat \
+      [get_pins -of_objects [get_cells u_reset_sync/*] -filter "direction == input && name == RESETN"] \
+      [get_pins -of_objects [get_cells aclk_enable*] -filter "direction == input && name == RESETN"]]
+    if {[llength $reset_pins] != 3} {
+      error "eco: expected the reset pins of u_reset_sync and aclk_enable, found [llength $reset_pins]"
     }
-  }
-  detailed_placement
-  foreach inst $locked {
-    $inst setPlacementStatus PLACED
-  }
-  foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {[dict exists $placed $name] && [lindex [dict get $placed $name] 1] ne [$inst getLocation]} {
-      lappend moved $inst
+    set reset_nets {}
+    foreach pin $reset_pins {
+      dict lappend reset_nets [get_full_name [get_nets -of_objects $pin]] $pin
     }
+    set serial 0
+    dict for {net pins} $reset_nets {
+      foreach stage {1 2} {
+        incr serial
+        insert_buffer -net [get_nets -of_objects [lindex $pins 0]] -load_pins $pins \
+          -buffer_cell HB4xp67_ASAP7_75t_L -buffer_name eco_reset_delay$serial -net_name eco_reset_delay$serial
+      }
+    }
+
+    # 15 ps of setup and 8 ps of hold margin for the change between this
+    # estimate and the new route. The hold pass may not spend setup: allowed
+    # to, it put an HB4 at the root of the rewriter's phase select (fanout
+    # over 100), and the slice went from -27.9 to -63.0 ps at SS.
+    repair_timing -setup -setup_margin 15 -repair_tns 100 -skip_buffer_removal
+    unset_dont_use [get_lib_cells {*/HB1xp67_ASAP7_75t_L */HB2xp67_ASAP7_75t_L */HB3xp67_ASAP7_75t_L */HB4xp67_ASAP7_75t_L}]
+    repair_timing -hold -hold_margin 8
+
+    set locked {}
+    foreach inst [$block getInsts] {
+      set name [$inst getName]
+      if {![dict exists $placed $name] || [lindex [dict get $placed $name] 0] ne [[$inst getMaster] getName]} {
+        lappend changed $inst
+      } elseif {[$inst getPlacementStatus] eq "PLACED"} {
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+      }
+    }
+    detailed_placement
+    foreach inst $locked {
+      $inst setPlacementStatus PLACED
+    }
+    foreach inst [$block getInsts] {
+      set name [$inst getName]
+      if {[dict exists $placed $name] && [lindex [dict get $placed $name] 1] ne [$inst getLocation]} {
+        lappend moved $inst
+      }
+    }
+    global_connect
+    global_route -end_incremental
   }
-  global_connect
-  global_route -end_incremental
+  set channel [open $build/reports/eco_state.tcl w]
+  puts $channel [list set before $before]
+  puts $channel [list set drc_before $drc_before]
+  puts $channel [list set timing_work $timing_work]
+  puts $channel [list set changed [lmap inst $changed {$inst getName}]]
+  puts $channel [list set moved [lmap inst $moved {$inst getName}]]
+  close $channel
 }
 
 # ROUTE AGAIN
@@ -164,18 +184,21 @@ set drc_after $drc_before
 set after $before
 set rerouted 0
 set route_recovered {}
-if {$timing_work || $drc_before > 0} {
-  foreach net [$block getNets] {
-    if {![$net isSpecial] && [$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
+if {$resuming || $timing_work || $drc_before > 0} {
+  # A resumed session routes the database as the recovery left it
+  if {!$resuming} {
+    foreach net [$block getNets] {
+      if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+    }
+    if {!$timing_work} {
+      set_global_routing_layer_adjustment M2-M6 0.25
+      global_route -congestion_iterations 50
     }
   }
-  if {!$timing_work} {
-    set_global_routing_layer_adjustment M2-M6 0.25
-    global_route -congestion_iterations 50
-  }
   # At most 30 passes, as in the first route
-  set route_recovered [detailed_route_recovering $build/logs/eco_drt.log $build/9_eco_resume.odb \
+  set route_recovered [detailed_route_recovering $build/logs/eco_drt.log $resume \
     -output_drc $build/reports/eco_drc.rpt \
     -or_seed 2 \
     -droute_end_iter 30 \
@@ -211,7 +234,7 @@ if {$timing_work || $drc_before > 0} {
     if {$cleared == 0} {
       break
     }
-    lappend route_recovered {*}[detailed_route_recovering $build/logs/eco_drt.log $build/9_eco_resume.odb \
+    lappend route_recovered {*}[detailed_route_recovering $build/logs/eco_drt.log $resume \
       -output_drc $build/reports/eco_drc.rpt \
       -or_seed [expr {2 + $round}] \
       -droute_end_iter 20 \

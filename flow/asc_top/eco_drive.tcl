@@ -19,6 +19,12 @@ source [file join [file dirname [info script]] .. route_recovery.tcl]
 # slew at SS is over 200 ps takes the smallest drive of its own family
 # (the same name but for the drive, same Vt) that is at least three times
 # its own, or the family's largest, never a barred cell.
+#
+# A cell whose output reads under 200 ps but whose net slews over 250 ps at
+# a cell load counts too (the second-start trial's sign-off read 0.3096 ns
+# against 0.32 at such loads). Cells are found in the database by their STA
+# objects: the escaped names of generated blocks (g_queue\[3\]) were
+# missed before, and their AO21x1 cells stayed at up to 285 ps.
 proc slacks {} {
   return [list [worst_slack -corner slow -max] [worst_slack -corner fast -min]]
 }
@@ -105,14 +111,38 @@ if {[info exists ::env(ROUTE_RESUME)]} {
   set chosen [dict create]
   set new_master [dict create]
   set left {}
+  set load_chosen 0
   foreach pin [get_pins -of_objects [get_cells *] -filter "direction == output"] {
     set slew [get_property $pin slew_max]
-    if {![string is double -strict $slew] || $slew < 200.0} {
+    if {![string is double -strict $slew]} {
       continue
     }
-    set inst [$block findInst [get_full_name [get_cells -of_objects $pin]]]
+    # The database's names keep the escapes of generated blocks
+    # (g_queue\[3\]), which get_full_name drops
+    set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
     if {$inst eq "NULL" || [[$inst getMaster] isBlock]} {
       continue
+    }
+    if {$slew < 200.0} {
+      # A long net slews at its far loads: on the second-start trial's
+      # database an AHB input buffer (BUFx2) read 181 ps at its output and
+      # 303 ps at its last load. Cell loads only: macro pins carry no limit.
+      set far 0.0
+      foreach load [get_pins -quiet -of_objects [get_nets -quiet -of_objects $pin] -filter "direction == input"] {
+        set load_inst [sta::sta_to_db_inst [get_cells -of_objects $load]]
+        if {$load_inst eq "NULL" || [[$load_inst getMaster] isBlock]} {
+          continue
+        }
+        set load_slew [get_property $load slew_max]
+        if {[string is double -strict $load_slew] && $load_slew > $far} {
+          set far $load_slew
+        }
+      }
+      if {$far < 250.0} {
+        continue
+      }
+      set slew $far
+      incr load_chosen
     }
     set name [[$inst getMaster] getName]
     if {[dict exists $larger $name]} {
@@ -135,7 +165,7 @@ if {[info exists ::env(ROUTE_RESUME)]} {
       if {[get_property $pin direction] ne "output" || [catch {get_cells -of_objects $pin} cell] || $cell eq ""} {
         continue
       }
-      set inst [$block findInst [get_full_name $cell]]
+      set inst [sta::sta_to_db_inst $cell]
       if {$inst ne "NULL" && [dict exists $larger [[$inst getMaster] getName]] && [get_property $pin slew_max] > 80.0} {
         dict set chosen [$inst getName] $inst
         dict set new_master [$inst getName] [dict get $larger [[$inst getMaster] getName]]
@@ -194,6 +224,7 @@ if {[info exists ::env(ROUTE_RESUME)]} {
   puts $channel [list set before $before]
   puts $channel [list set resized_count [dict size $chosen]]
   puts $channel [list set logic_resized $logic_resized]
+  puts $channel [list set load_chosen $load_chosen]
   puts $channel [list set touched_count [dict size $touched]]
   puts $channel [list set left $left]
   close $channel
@@ -221,7 +252,7 @@ foreach label {"SS setup WNS" "FF hold WNS"} old $before new $after {
   lappend lines [format "%-22s %10.1f %10.1f ps" $label $old $new]
 }
 lappend lines \
-  [format "cells resized             %d (%d logic cells)" $resized_count $logic_resized] \
+  [format "cells resized             %d (%d logic cells, %d for a far load's slew)" $resized_count $logic_resized $load_chosen] \
   [format "nets routed again         %d" $touched_count] \
   [format "router markers            %d" $markers]
 lappend lines [format "pin-access recoveries     %d" [llength $route_recovered]]

@@ -1,7 +1,9 @@
 set corners {slow fast}
 source [file join [file dirname [info script]] setup.tcl]
-# A pin without access stops this stage with exit code 3 and the database
-# in 9_eco_resume.odb: the full route here has no resumed session
+# A pin without access stops this stage's route with exit code 3 and the
+# database in 9_eco_resume.odb; make then runs the session again with
+# ROUTE_RESUME set, and that session routes the resumed database with the
+# first session's figures (reports/eco_route_state.tcl)
 source [file join [file dirname [info script]] .. route_recovery.tcl]
 
 # SCAN MODE
@@ -14,15 +16,18 @@ if {![info exists ::env(SIGNOFF_MODE)] || $::env(SIGNOFF_MODE) ne "scan"} {
   error "eco_route: run with SIGNOFF_MODE=scan"
 }
 set ::clock_tree_built 1
-read_stage 9_eco_func
+set resume $build/9_eco_resume.odb
+set resuming [info exists ::env(ROUTE_RESUME)]
+if {$resuming} {
+  read_stage 9_eco_resume
+} else {
+  read_stage 9_eco_func
+}
 source $build/reports/eco_state.tcl
 
 set block [ord::get_db_block]
 set failures {}
 define_process_corner -ext_model_index 0 X
-foreach corner $corners {
-  read_spef -corner $corner $build/9_eco_before.spef
-}
 
 proc violations {file} {
   if {![file exists $file]} {
@@ -34,50 +39,64 @@ proc violations {file} {
   return $count
 }
 
-# SCAN-MODE HOLD
-set scan_before [list [worst_slack -corner slow -min] [worst_slack -corner fast -min]]
-set changes 0
-if {min([lindex $scan_before 0], [lindex $scan_before 1]) < 0} {
-  set placed [dict create]
-  foreach inst [$block getInsts] {
-    dict set placed [$inst getName] [[$inst getMaster] getName]
+if {$resuming} {
+  # The first session's figures; its repair is in the resumed database
+  source $build/reports/eco_route_state.tcl
+} else {
+  foreach corner $corners {
+    read_spef -corner $corner $build/9_eco_before.spef
   }
-  global_route -start_incremental
-  unset_dont_use [get_lib_cells {*/HB1xp67_ASAP7_75t_L */HB2xp67_ASAP7_75t_L */HB3xp67_ASAP7_75t_L */HB4xp67_ASAP7_75t_L}]
-  # Scan-mode setup has 10 ns; func setup is not timed in this session, so
-  # the nets of func paths with little slack are held untouched
-  set held [get_nets -quiet $critical_nets]
-  if {[llength $held]} {
-    set_dont_touch $held
-  }
-  repair_timing -hold -hold_margin 8 -allow_setup_violations
-  if {[llength $held]} {
-    unset_dont_touch $held
-  }
-  # Slew after the hold cells, with test_mode's net as at placement: the
-  # second top's sign-off found 61 pins of the total scan's outputs to the
-  # slices at up to 0.42 ns (at most 0.32)
-  unset_case_analysis [get_ports test_mode]
-  repair_design -slew_margin 10
-  set_case_analysis 1 [get_ports test_mode]
-  set locked {}
-  foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {![dict exists $placed $name] || [dict get $placed $name] ne [[$inst getMaster] getName]} {
-      incr changes
-    } elseif {[$inst getPlacementStatus] eq "PLACED"} {
-      $inst setPlacementStatus LOCKED
-      lappend locked $inst
+
+  # SCAN-MODE HOLD
+  set scan_before [list [worst_slack -corner slow -min] [worst_slack -corner fast -min]]
+  set changes 0
+  if {min([lindex $scan_before 0], [lindex $scan_before 1]) < 0} {
+    set placed [dict create]
+    foreach inst [$block getInsts] {
+      dict set placed [$inst getName] [[$inst getMaster] getName]
     }
+    global_route -start_incremental
+    unset_dont_use [get_lib_cells {*/HB1xp67_ASAP7_75t_L */HB2xp67_ASAP7_75t_L */HB3xp67_ASAP7_75t_L */HB4xp67_ASAP7_75t_L}]
+    # Scan-mode setup has 10 ns; func setup is not timed in this session, so
+    # the nets of func paths with little slack are held untouched
+    set held [get_nets -quiet $critical_nets]
+    if {[llength $held]} {
+      set_dont_touch $held
+    }
+    repair_timing -hold -hold_margin 8 -allow_setup_violations
+    if {[llength $held]} {
+      unset_dont_touch $held
+    }
+    # Slew after the hold cells, with test_mode's net as at placement: the
+    # second top's sign-off found 61 pins of the total scan's outputs to the
+    # slices at up to 0.42 ns (at most 0.32)
+    unset_case_analysis [get_ports test_mode]
+    repair_design -slew_margin 10
+    set_case_analysis 1 [get_ports test_mode]
+    set locked {}
+    foreach inst [$block getInsts] {
+      set name [$inst getName]
+      if {![dict exists $placed $name] || [dict get $placed $name] ne [[$inst getMaster] getName]} {
+        incr changes
+      } elseif {[$inst getPlacementStatus] eq "PLACED"} {
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+      }
+    }
+    detailed_placement
+    foreach inst $locked {
+      $inst setPlacementStatus PLACED
+    }
+    global_connect
+    global_route -end_incremental
   }
-  detailed_placement
-  foreach inst $locked {
-    $inst setPlacementStatus PLACED
-  }
-  global_connect
-  global_route -end_incremental
+  set scan_repaired [list [worst_slack -corner slow -min] [worst_slack -corner fast -min]]
+  set channel [open $build/reports/eco_route_state.tcl w]
+  puts $channel [list set scan_before $scan_before]
+  puts $channel [list set scan_repaired $scan_repaired]
+  puts $channel [list set changes $changes]
+  close $channel
 }
-set scan_repaired [list [worst_slack -corner slow -min] [worst_slack -corner fast -min]]
 
 # ROUTE AGAIN
 # Every signal wire is taken off and the top is routed again on the
@@ -88,17 +107,20 @@ set scan_repaired [list [worst_slack -corner slow -min] [worst_slack -corner fas
 set drc_after $drc_before
 set rerouted 0
 set route_recovered {}
-if {$timing_work || $changes > 0 || $drc_before > 0} {
-  foreach net [$block getNets] {
-    if {![$net isSpecial] && [$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
+if {$resuming || $timing_work || $changes > 0 || $drc_before > 0} {
+  # A resumed session routes the database as the recovery left it
+  if {!$resuming} {
+    foreach net [$block getNets] {
+      if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+    }
+    if {!$timing_work && $changes == 0} {
+      set_global_routing_layer_adjustment M2-M7 0.25
+      global_route -congestion_iterations 50
     }
   }
-  if {!$timing_work && $changes == 0} {
-    set_global_routing_layer_adjustment M2-M7 0.25
-    global_route -congestion_iterations 50
-  }
-  set route_recovered [detailed_route_recovering $build/logs/eco_drt.log $build/9_eco_resume.odb \
+  set route_recovered [detailed_route_recovering $build/logs/eco_drt.log $resume \
     -output_drc $build/reports/eco_drc.rpt \
     -or_seed 2 \
     -droute_end_iter 64 \
@@ -132,7 +154,7 @@ if {$timing_work || $changes > 0 || $drc_before > 0} {
     if {$cleared == 0} {
       break
     }
-    lappend route_recovered {*}[detailed_route_recovering $build/logs/eco_drt.log $build/9_eco_resume.odb \
+    lappend route_recovered {*}[detailed_route_recovering $build/logs/eco_drt.log $resume \
       -output_drc $build/reports/eco_drc.rpt \
       -or_seed [expr {2 + $round}] \
       -droute_end_iter 64 \

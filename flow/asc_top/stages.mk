@@ -18,22 +18,10 @@ openroad -exit -no_init -threads $(THREADS) $(2) 2>&1 | tee $(TOP_BUILD)/logs/$(
 	  if grep -E '^\[WARNING STA-[0-9]+\] .* not found' $(TOP_BUILD)/logs/$(1).log; then exit 1; fi
 endef
 
-# A stage whose route may stop on a pin without access
-# (flow/route_recovery.tcl): exit code 3 leaves the database for a fresh
-# session, which make starts with ROUTE_RESUME set, six times at most
+# A stage whose route may stop on a pin without access (Makefile,
+# resumable_stage)
 # $(call top_stage_resumable,NAME,ENVIRONMENT,SCRIPT)
-define top_stage_resumable
-{ code=3; attempt=0; rm -f $(TOP_BUILD)/logs/$(1)_resume*.log; \
-	  while [ $$code = 3 ] && [ $$attempt -lt 7 ]; do \
-	    attempt=$$((attempt + 1)); \
-	    if [ $$attempt = 1 ]; then resume=; log=$(TOP_BUILD)/logs/$(1).log; \
-	    else resume=ROUTE_RESUME=1; log=$(TOP_BUILD)/logs/$(1)_resume$$attempt.log; fi; \
-	    code=0; env $$resume $(2) openroad -exit -no_init -threads $(THREADS) $(3) > $$log 2>&1 || code=$$?; \
-	    tail -30 $$log; \
-	  done; \
-	  if [ $$code != 0 ]; then echo "$(1): failed with exit code $$code after $$attempt sessions"; exit 1; fi; \
-	  if grep -E '^\[WARNING STA-[0-9]+\] .* not found' $(TOP_BUILD)/logs/$(1).log $(TOP_BUILD)/logs/$(1)_resume*.log 2>/dev/null; then exit 1; fi; }
-endef
+top_stage_resumable = $(call resumable_stage,$(TOP_BUILD),$(1),$(2),$(3))
 
 synth-top:
 	@mkdir -p $(TOP_BUILD)/logs
@@ -79,7 +67,7 @@ route-top: grt-top
 eco-top: route-top
 	$(call stage,$(TOP_BUILD),eco,$(TOP_BUILD)/stamps/drt $(TOP_FLOW)/eco.tcl $(TOP_FLOW)/eco_route.tcl flow/route_recovery.tcl $(TOP_COMMON), \
 	  $(TOP_BUILD)/9_eco.odb,$(call top_stage,eco,$(TOP_FLOW)/eco.tcl); \
-	  SIGNOFF_MODE=scan $(call top_stage,eco_route,$(TOP_FLOW)/eco_route.tcl))
+	  $(call top_stage_resumable,eco_route,SIGNOFF_MODE=scan,$(TOP_FLOW)/eco_route.tcl))
 
 # Buffers that still drive long nets after the ECO's route, resized in place
 drive-top: eco-top
