@@ -127,8 +127,13 @@ if {[info exists ::env(ROUTE_RESUME)]} {
       # A long net slews at its far loads: on the second-start trial's
       # database an AHB input buffer (BUFx2) read 181 ps at its output and
       # 303 ps at its last load. Cell loads only: macro pins carry no limit.
+      # An output without a net (a spare or tie output) has no loads
+      set net [get_nets -quiet -of_objects $pin]
+      if {$net eq "" || $net eq "NULL"} {
+        continue
+      }
       set far 0.0
-      foreach load [get_pins -quiet -of_objects [get_nets -quiet -of_objects $pin] -filter "direction == input"] {
+      foreach load [get_pins -quiet -of_objects $net -filter "direction == input"] {
         set load_inst [sta::sta_to_db_inst [get_cells -of_objects $load]]
         if {$load_inst eq "NULL" || [[$load_inst getMaster] isBlock]} {
           continue
