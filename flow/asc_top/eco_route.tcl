@@ -154,7 +154,7 @@ if {$resuming || $timing_work || $changes > 0 || $drc_before > 0} {
     if {$cleared == 0} {
       break
     }
-    lappend route_recovered {*}[detailed_route_recovering $build/logs/eco_drt.log $resume \
+    set route_recovered [detailed_route_recovering $build/logs/eco_drt.log $resume \
       -output_drc $build/reports/eco_drc.rpt \
       -or_seed [expr {2 + $round}] \
       -droute_end_iter 64 \
