@@ -396,7 +396,7 @@ stage is global routing.
      - not read
      - 0 (router and sign-off)
      - SIGNOFF PASS, 28 checks, every figure equal to Release 2.0's;
-       see release_2.1.rst
+       see release_2.1_first.rst
    * - Release 2.1 run, top, commit 4ed2ea0
      - drive stage
      - -18.1 before the drive stage (flow's form)
@@ -405,7 +405,7 @@ stage is global routing.
      - not read
      - stopped on DRT-1231
      - build failed; sign-off, checks, hand-off and --release not run;
-       see release_2.1.rst
+       see release_2.1_first.rst
    * - Release 2.1 database resumed from its ECO with commit 8359688, top, 8 threads
      - sign-off
      - +16.2 (sign-off)
@@ -417,7 +417,7 @@ stage is global routing.
        (asc_top_resumed_2.1_signoff.txt); from main's checkout 28 passed,
        levels and record failed (no slice run beside it); flat check
        passes; data slew 0.314 ns; resumed outside make, not a release;
-       see release_2.1.rst
+       see release_2.1_first.rst
    * - Second starting point: commit 4ed2ea0's top, route at 4 threads
      - sign-off
      - +16.8 (sign-off)
@@ -426,7 +426,7 @@ stage is global routing.
      - not read
      - 0 (router and sign-off)
      - 28 checks passed, levels and record failed as above; data slew
-       0.3096 ns; see release_2.1.rst
+       0.3096 ns; see release_2.1_first.rst
    * - PLL control region, third form, branch pll-fence3, 4 threads
      - drive stage
      - -2.7 before the ECO (flow's form)
@@ -434,8 +434,49 @@ stage is global routing.
      - +3.0 (FF, before the ECO)
      - not read
      - drive stage stopped on DRT-1231 with the earlier recovery
-     - not signed off; see release_2.1.rst
-
+     - not signed off; see release_2.1_first.rst
+   * - the same, drive stage onward again on main a3154b5 (branch
+       pll-fence3 cd1ad3d), 4 threads
+     - sign-off
+     - -1.1 (sign-off, one crossbar endpoint,
+       ``u_xbar/g_queue[0].u_queue/head_banks[12]``)
+     - -1.1
+     - +6.0 (FF, scan mode)
+     - not read
+     - 0 (router and sign-off); drive and pad each stopped once on
+       DRT-1231 and recovered in a fresh session
+     - SIGNOFF FAIL: slack, and levels and record (no slice run beside
+       it); data slew 0.2897 ns; see release_2.1.rst
+   * - Release 2.1 second attempt, slice, commit a3154b5
+     - sign-off
+     - +13.2 (sign-off)
+     - 0
+     - +5.1 (FF)
+     - not read
+     - 0 (router and sign-off)
+     - SIGNOFF PASS, 28 checks, every stage output equal to Release 2.0's
+       but the GDS's dates; --release SIGNOFF PASS, 29 checks; see
+       release_2.1.rst
+   * - Release 2.1 second attempt, top, commit a3154b5
+     - drive stage
+     - -18.2 before the drive stage (flow's form)
+     - not read
+     - +8.3 (FF, flow's form)
+     - not read
+     - 0 markers, one DRT-1231 recovered
+     - stage failed on make's check for unmatched objects (364 STA-0101
+       lines from the new far-load query); see release_2.1.rst
+   * - Release 2.1 second attempt, top, continued at commit 9772e45 on the
+       same build
+     - sign-off
+     - +17.9 (sign-off)
+     - 0
+     - +3.8 (FF, scan mode)
+     - not read
+     - 0 (router and sign-off); drive and pad stages each stopped once on
+       DRT-1231 and recovered
+     - SIGNOFF PASS, 29 checks; our checks and hand-off passed; data slew
+       0.2885 ns; flat insertion 541.4 ps; see release_2.1.rst
 Records
 -------
 
@@ -491,12 +532,18 @@ made by ``scripts/drop_map.py``), ``pll_corner.png`` (the PLL corner of the
 Release 1.0 top).
 * ``rebuild_b00aa2b.rst``: the clean rebuild of b00aa2b on another machine,
   whose top stopped in the drive stage on DRT-1231.
-* ``release_2.1.rst``: the Release 2.1 run (clean clone of 4ed2ea0), its
-  failure at the top's drive stage, the fresh-session recovery resumed on
-  its database, the second starting point, the fanout bound, the PLL
-  control region's third form; ``release_2.1_stages.txt`` (stage digests
-  against Release 2.0, by scripts/stage_record.py) and
+* ``release_2.1_first.rst``: the first Release 2.1 run (clean clone of
+  4ed2ea0), its failure at the top's drive stage, the fresh-session
+  recovery resumed on its database, the second starting point, the fanout
+  bound, the PLL control region's third form; ``release_2.1_stages.txt``
+  (stage digests against Release 2.0, by scripts/stage_record.py) and
   ``release_2.1_fanout.txt`` (fanout and slew, by scripts/fanout_slew.tcl).
+* ``release_2.1.rst``: the second Release 2.1 run (clean clone of a3154b5,
+  continued at 9772e45), the drive stage's new selection, the injected
+  stops in the ECO routes, the PLL control region's third form to
+  sign-off; ``release_2.1_stages_2.txt`` (its stage digests against
+  Release 2.0) and ``release_2.1_fanout_2.txt`` (fanout and slew after its
+  drive stage).
 * ``mutants_2.1.rst``: the bench's new checks and each survivor's outcome;
   ``assertions_2.1.rst``: the RTL assertions tried and why they are left
   out.

@@ -9,18 +9,20 @@ the sequencer, the PLL control and a 32-bit AHB-Lite port.
 
 ![top after routing, Release 2.0 run, supply nets hidden](runs/asc_top_final.png)
 
-**Status: Release 2.0 stays the signed-off release. The Release 2.1 run (clean clone of 4ed2ea0) failed at the top's drive stage.**
+**Status: Release 2.0 stays the signed-off release. The second Release 2.1 run (clean clone of a3154b5, continued at 9772e45) read SIGNOFF PASS at both levels, with our own checks and the hand-off passing, but it is not one `make signoff` of one commit on an empty build.**
 Release 2.0 (commit 3fc181b, `runs/release_2.0.rst`) is the last run in
 which both levels read SIGNOFF PASS from one `make signoff` of a clean clone
 on an empty build, with `signoff run --release` passing at both levels. The
-Release 2.1 run (`make signoff` in a clean clone of 4ed2ea0 on an empty
-build, 8 threads, 2026-12-25 05:26 to 08:53 UTC; record
-`runs/release_2.1.rst`) gave `asc_slice` SIGNOFF PASS with every figure
-equal to Release 2.0's, but the top's drive stage stopped on DRT-1231 (a
-flop's scan-enable pin without access), as a rebuild of b00aa2b on another
-machine had (`runs/rebuild_b00aa2b.rst`). Main does not yet rebuild to a
-signed-off top on every machine of its kind. The figures below come from
-the Release 2.0 run unless they name another.
+first Release 2.1 run (clean clone of 4ed2ea0, `runs/release_2.1_first.rst`)
+stopped at the top's drive stage on DRT-1231. The second (clean clone of
+a3154b5 on an empty build, 8 threads, 2026-12-25 from 11:16 UTC; record
+`runs/release_2.1.rst`) gave `asc_slice` SIGNOFF PASS with every stage
+output equal to Release 2.0's and `--release` passing, and its top's drive
+stage recovered from its own DRT-1231 stop, but failed make's check for
+unmatched objects on warnings of its new selection. Fixed in 9772e45, the
+same clone was moved to that commit and `make signoff` run again on the same
+build: the drive stage and everything after it were rebuilt. Both levels then read SIGNOFF PASS (slice 28 checks, top 29), our own checks and `make handoff` passed, and the slice's `--release` passed; the top's `--release` had not ended when this was written.
+The figures below come from the Release 2.0 run unless they name another.
 
 | Target | Limit | Measured | Where |
 | --- | --- | --- | --- |
@@ -57,28 +59,38 @@ the Release 2.0 run unless they name another.
 
 ## Release 2.1 (not released)
 
-- Run: commit 4ed2ea0 by `make signoff` in a clean clone on an empty build,
-  8 threads. `asc_slice` SIGNOFF PASS (28 checks), every stage output but
-  placement's equal to Release 2.0's; `asc_top` stopped in its drive stage
-  on DRT-1231, so its sign-off, our checks, the hand-off and
-  `signoff run --release` did not run. Record: `runs/release_2.1.rst`,
-  stage digests against Release 2.0 in `runs/release_2.1_stages.txt`,
-  fanout and slew in `runs/release_2.1_fanout.txt`.
-- Fixed since, on main: the recovery from DRT-1231 restarts the route in a
-  fresh session (the in-session retry of 4ed2ea0 resumed the router's
-  stopped pass). Resumed on this run's own ECO database, the drive stage
-  recovered (4 cells moved, 0 router markers), and the top then read
-  SIGNOFF PASS with 30 checks in a sign-off from the Release 2.1 clone
-  (`runs/asc_top_resumed_2.1_signoff.txt`): func setup +16.2 ps at SS, scan
-  hold +4.7 ps at FF, data slew 0.314 ns; our flat check passed. That
-  database was resumed outside make, so it is not a release. A second
-  starting point (route at 4 threads) passed every physical and function
-  check of sign-off (+16.8 ps, 0.3096 ns).
+- Second run: commit a3154b5 by `make signoff` in a clean clone on an empty
+  build, 8 threads, continued at 9772e45 on the same build after the drive
+  stage failed the flow's own check (record `runs/release_2.1.rst`, stage
+  digests `runs/release_2.1_stages_2.txt`, slew after the drive stage
+  `runs/release_2.1_fanout_2.txt`). `asc_slice`: SIGNOFF PASS, 28 checks,
+  and `--release` SIGNOFF PASS, 29 checks, figures equal to Release 2.0's.
+  `asc_top`: SIGNOFF PASS, 29 checks, lock and levels included
+  (func setup +17.9 ps at SS, scan hold +3.8 ps at FF, data slew 0.2885
+  ns at SS, 149.6 mW); our flat check passed (insertion 541.4 ps, skew
+  70.3 / 81.0 ps, scan hold at SS +0.3 ps). `--release` on the top was
+  started at 17:02 UTC and had not ended when this was written. Layout
+  picture: `runs/asc_top_final_2.1.png`.
+- Recovery: every incremental route (the top's ECO route, drive and pad
+  stages, the slice's ECO) restarts in a fresh session after DRT-1231. In
+  the run the top's drive stage stopped on the same pin as in the first
+  run and the pad stage on a sequencer flop; each recovered in one session,
+  0 router markers. Injected stops were seen to recover in the top's ECO
+  route; in the slice's ECO the resumed session's route ran, was killed once by the out-of-memory killer beside the run, and ran again alone; it had not ended when this was written.
+- Drive stage: it now finds the cells of generated blocks, which it passed
+  over before, and counts a driver whose net slews over 250 ps at a far
+  load. Worst data slew after the drive stage 0.292 ns at SS (the
+  second-start trial of the first run: 0.310 ns).
+- First run: commit 4ed2ea0 (`runs/release_2.1_first.rst`): the slice
+  passed, the top stopped in its drive stage on DRT-1231; resumed outside
+  make, that database read SIGNOFF PASS (30 checks), and a second starting
+  point (route at 4 threads) passed every physical and function check.
 - Seen to repeat: the slice, on this machine and on the other machine of
-  the rebuild (its stages' outputs equal from the clock tree on; the
-  placements differ by two flops' orientation). The top does not:
-  `optimize_mirroring` flipped one cell between two runs of the same
-  inputs on this machine, and every later output differed.
+  the rebuild (in the second run every stage output equals Release 2.0's
+  but the GDS, whose stream carries its dates). The top does not:
+  `optimize_mirroring` in the placement and clock-tree stages parts two
+  runs of the same inputs on this machine (at placement in the first run,
+  at the clock tree in the second), and every later output differs.
 
 ## Release 2.0
 
@@ -154,26 +166,33 @@ On main since Release 2.0, not yet in a signed-off release:
   properties were tried and left out (`runs/assertions_2.1.rst`).
 - Flow: fanout bound of 20 for every repair of the top, output digests of
   every stage (`scripts/stage_record.py`), pin-access recovery in a fresh
-  session for the drive and pad stages.
+  session for every incremental route (the top's ECO route, drive and pad
+  stages, the slice's ECO), and the drive stage's selection (cells of
+  generated blocks, far-load slew). In the second Release 2.1 run, with the
+  run itself continued as above.
 
 Open:
 
-- Release 2.1: the clean run failed at the top's drive stage
-  (`runs/release_2.1.rst`). The fix was tried on that run's database, not in
-  a clean `make signoff`.
+- Release 2.1: neither run is one `make signoff` of one commit on an empty
+  build that passes at both levels (`runs/release_2.1_first.rst`,
+  `runs/release_2.1.rst`). The second run passed both levels after a continuation on its own build; one clean `make signoff` of main that passes both levels is still to be seen.
 - Repeatability: `optimize_mirroring` in the placement and clock-tree
   stages of both levels parts two runs of the same inputs on one machine.
   At the top one flipped cell changed every later output, and the ECO
-  started from -23.5 ps in the Release 2.1 run, -10.5 ps in a trial and
-  -0.3 ps in Release 2.0.
+  started from -23.4 and -23.5 ps in the two Release 2.1 runs, -10.5 ps in
+  a trial and -0.3 ps in Release 2.0. The stages after the route closed
+  from each of these starting points.
 - The PLL's control registers stand about 125 um east of the PLL's pins, not
-  north of its pin edge as the floorplan section planned; the section now
-  says where they stand and why the PLL's pins keep their timing there.
-  Three placement regions were tried (`runs/release_2.1.rst`, PLL control
-  region); none is on main.
-- Top data slew: the fanout bound took every net of over 20 loads apart
-  but gave no margin, since the tail lies on long nets of 20 loads or
-  fewer. The second-start trial read 0.3096 ns at SS against 0.32.
+  north of its pin edge as the floorplan section planned; the section says
+  where they stand and why the PLL's pins keep their timing there. Three
+  placement regions were tried; the third, run to sign-off on a3154b5's
+  flow, failed func setup at SS by 1.1 ps on one crossbar endpoint that does
+  not touch the PLL control (`runs/release_2.1.rst`, PLL control region).
+  None is on main.
+- Top data slew: the fanout bound gave no margin by itself; the drive
+  stage's new selection brought the worst data slew after the drive stage
+  to 0.292 ns at SS, and the PLL region trial read 0.2897 ns at sign-off.
+  The second Release 2.1 run's sign-off read 0.2885 ns (31.5 ps of margin); closed for that run, open until it holds in a release.
 - Mutant survivors: ten stay argued, not caught (slice 8, 18, 96, 97; top
   11, 14, 15, 99, 102, 106). The bench may not reach inside the design, and
   sign-off's mutant step ignores assertions.
