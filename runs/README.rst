@@ -475,8 +475,9 @@ stage is global routing.
      - not read
      - 0 (router and sign-off); drive and pad stages each stopped once on
        DRT-1231 and recovered
-     - SIGNOFF PASS, 29 checks; our checks and hand-off passed; data slew
-       0.2885 ns; flat insertion 541.4 ps; see release_2.1.rst
+     - SIGNOFF PASS, 29 checks; --release SIGNOFF PASS, 30 checks; our
+       checks and hand-off passed; data slew 0.2885 ns; flat insertion
+       541.4 ps; see release_2.1.rst
 Records
 -------
 
@@ -543,7 +544,10 @@ Release 1.0 top).
   stops in the ECO routes, the PLL control region's third form to
   sign-off; ``release_2.1_stages_2.txt`` (its stage digests against
   Release 2.0) and ``release_2.1_fanout_2.txt`` (fanout and slew after its
-  drive stage).
+  drive stage); ``release_2.1.txt`` (every check item of its continued
+  part, by scripts/release_figures.py); ``asc_slice_release_2.1.txt`` and
+  ``asc_top_release_2.1.txt`` (check lines of its two ``--release`` runs);
+  ``asc_top_final_2.1.png`` (its top after routing).
 * ``mutants_2.1.rst``: the bench's new checks and each survivor's outcome;
   ``assertions_2.1.rst``: the RTL assertions tried and why they are left
   out.

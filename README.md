@@ -21,7 +21,7 @@ output equal to Release 2.0's and `--release` passing, and its top's drive
 stage recovered from its own DRT-1231 stop, but failed make's check for
 unmatched objects on warnings of its new selection. Fixed in 9772e45, the
 same clone was moved to that commit and `make signoff` run again on the same
-build: the drive stage and everything after it were rebuilt. Both levels then read SIGNOFF PASS (slice 28 checks, top 29), our own checks and `make handoff` passed, and the slice's `--release` passed; the top's `--release` had not ended when this was written.
+build: the drive stage and everything after it were rebuilt. Both levels then read SIGNOFF PASS (slice 28 checks, top 29), our own checks and `make handoff` passed, and `signoff run --release` passed on both levels (29 and 30 checks).
 The figures below come from the Release 2.0 run unless they name another.
 
 | Target | Limit | Measured | Where |
@@ -68,9 +68,9 @@ The figures below come from the Release 2.0 run unless they name another.
   `asc_top`: SIGNOFF PASS, 29 checks, lock and levels included
   (func setup +17.9 ps at SS, scan hold +3.8 ps at FF, data slew 0.2885
   ns at SS, 149.6 mW); our flat check passed (insertion 541.4 ps, skew
-  70.3 / 81.0 ps, scan hold at SS +0.3 ps). `--release` on the top was
-  started at 17:02 UTC and had not ended when this was written. Layout
-  picture: `runs/asc_top_final_2.1.png`.
+  70.3 / 81.0 ps, scan hold at SS +0.3 ps); `--release` SIGNOFF PASS, 30
+  checks (`runs/asc_top_release_2.1.txt`). Layout picture:
+  `runs/asc_top_final_2.1.png`.
 - Recovery: every incremental route (the top's ECO route, drive and pad
   stages, the slice's ECO) restarts in a fresh session after DRT-1231. In
   the run the top's drive stage stopped on the same pin as in the first
