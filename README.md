@@ -76,7 +76,8 @@ The figures below come from the Release 2.0 run unless they name another.
   the run the top's drive stage stopped on the same pin as in the first
   run and the pad stage on a sequencer flop; each recovered in one session,
   0 router markers. Injected stops were seen to recover in the top's ECO
-  route; in the slice's ECO the resumed session's route ran, was killed once by the out-of-memory killer beside the run, and ran again alone; it had not ended when this was written.
+  route and in the slice's ECO (each ended with code 0 in its second
+  session, 0 or 1 markers).
 - Drive stage: it now finds the cells of generated blocks, which it passed
   over before, and counts a driver whose net slews over 250 ps at a far
   load. Worst data slew after the drive stage 0.292 ns at SS (the
