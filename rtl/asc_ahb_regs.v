@@ -2,6 +2,7 @@
 module asc_ahb_regs (
   input  wire         clk,                    // hclk, or ref_clk in scan mode
   input  wire         rst_n,                  // hclk domain, synchronized
+  input  wire         pll_rst_n,              // hclk domain, synchronized from rst_n alone
 
   // AHB-Lite
   input  wire         ahb_hsel,
@@ -106,9 +107,11 @@ module asc_ahb_regs (
     .q     (lock_seen)
   );
 
+  // The PLL_CTRL handshake is reset with rst_n alone, so a fabric reset
+  // leaves a request and its value held until acknowledged.
   asc_sync u_sync_pll_acknowledge (
     .clk   (clk),
-    .rst_n (rst_n),
+    .rst_n (pll_rst_n),
     .d     (pll_acknowledge),
     .q     (pll_acknowledge_seen)
   );
@@ -253,8 +256,10 @@ module asc_ahb_regs (
   end
 
   // PLL_CTRL HANDSHAKE
+  // Reset with rst_n alone: the request and its value stay held through a
+  // fabric reset until the clk_ref side acknowledges them.
   always @(posedge clk) begin
-    if (!rst_n) begin
+    if (!pll_rst_n) begin
       pll_request    <= 1'b0;
       pll_enable     <= 1'b1;
       pll_multiplier <= 5'd11;

@@ -150,16 +150,19 @@ module asc_egress (
   );
 
   // WRITE ADDRESS
-  // The packers take turns when both have a burst ready.
+  // The packers take turns when both have a burst ready. Up to 32 bursts
+  // wait for their responses, enough for a beat a cycle when L2 answers a
+  // write tens of cycles after its last beat; up to four of them wait for
+  // their W beats, as many as the order queue below holds.
   reg       last_leaf;
-  reg [2:0] outstanding;
+  reg [5:0] outstanding;
 
   wire [39:0] aw_address = aw_leaf ? leaf_address : node_address;
   wire [1:0]  aw_last = aw_leaf ? leaf_last : node_last;
   wire [1:0]  aw_beats = aw_last - aw_address[6:5];
 
   assign aw_leaf = leaf_ready & (~node_ready | ~last_leaf);
-  assign aw_load = ~awvalid & (outstanding != 3'd4) & (node_ready | leaf_ready);
+  assign aw_load = ~awvalid & (outstanding != 6'd32) & (order_count != 3'd4) & (node_ready | leaf_ready);
 
   always @(posedge clk) begin
     if (!rst_n) begin
@@ -285,11 +288,11 @@ module asc_egress (
     if (!rst_n) begin
       bready <= 1'b0;
       response_valid <= 1'b0;
-      outstanding <= 3'd0;
+      outstanding <= 6'd0;
     end else begin
       bready <= 1'b1;
       response_valid <= response;
-      outstanding <= outstanding + {2'd0, aw_load} - {2'd0, response};
+      outstanding <= outstanding + {5'd0, aw_load} - {5'd0, response};
     end
   end
 
@@ -298,6 +301,6 @@ module asc_egress (
   end
 
   assign write_error = response_valid & (response_code != 2'd0);
-  assign idle = node_idle & leaf_idle & ~awvalid & ~wvalid & ~skid_valid & (outstanding == 3'd0) & ~w_pending & ~response_valid;
+  assign idle = node_idle & leaf_idle & ~awvalid & ~wvalid & ~skid_valid & (outstanding == 6'd0) & ~w_pending & ~response_valid;
 
 endmodule

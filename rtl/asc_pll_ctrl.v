@@ -1,7 +1,7 @@
 // PLL static controls and lock register on clk_ref, and the lock-gated core reset.
 module asc_pll_ctrl (
   input  wire       clk,                  // ref_clk
-  input  wire       rst_n,                // clk_ref domain, synchronized
+  input  wire       rst_n,                // clk_ref domain, synchronized, asserted asynchronously
   input  wire       port_rst_n,           // rst_n port, asynchronous
   input  wire       test_mode,
 
@@ -47,8 +47,12 @@ module asc_pll_ctrl (
   end
 
   // LOCK
-  // LOCK is valid 400 ps after REFCLK, so a plain register takes it.
-  always @(posedge clk) begin
+  // LOCK is valid 400 ps after REFCLK, so a plain register takes it. The
+  // register is cleared with the domain's reset, without a clock: a rst_n
+  // pulse that no ref_clk edge sees still clears it, so the core and the
+  // hclk side see lock only once this domain has left its reset and taken
+  // LOCK again.
+  always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       lock <= 1'b0;
     end else begin

@@ -250,7 +250,7 @@ module asc_sequencer (
       result_error_valid  <= 1'b0;
       result_pass1_cycles <= 32'd0;
       result_pass2_cycles <= 32'd0;
-      result_latency      <= 32'd0;
+      result_latency      <= 32'h0F0F0F0F;    // least 15 and most 0: no lookup yet
       result_bus_error    <= 1'b0;
       result_aborted      <= 1'b0;
     end else begin

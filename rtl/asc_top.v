@@ -190,6 +190,7 @@ module asc_top (
   // RESETS
   wire ref_rst_n;
   wire hclk_rst_n;
+  wire hclk_pll_rst_n;       // rst_n alone, for the PLL_CTRL handshake
   wire core_rst_n;
   wire core_arst_n;          // rst_n and the registered lock, to the slices as well
   wire hclk_arst_n = rst_n & ahb_hresetn;
@@ -206,6 +207,13 @@ module asc_top (
     .arst_n    (hclk_arst_n),
     .test_mode (test_mode),
     .rst_n     (hclk_rst_n)
+  );
+
+  asc_reset_sync u_pll_reset_sync (
+    .clk       (ahb_clk),
+    .arst_n    (rst_n),
+    .test_mode (test_mode),
+    .rst_n     (hclk_pll_rst_n)
   );
 
   asc_reset_sync u_core_reset_sync (
@@ -263,6 +271,7 @@ module asc_top (
   asc_ahb_regs u_ahb_regs (
     .clk               (ahb_clk),
     .rst_n             (hclk_rst_n),
+    .pll_rst_n         (hclk_pll_rst_n),
     .ahb_hsel          (ahb_hsel),
     .ahb_haddr         (ahb_haddr),
     .ahb_htrans        (ahb_htrans),

@@ -89,7 +89,7 @@ reason = "LOCK into the hclk domain through a two-stage asc_sync"
 [[crossing]]
 scheme = "reset"
 from = ["rst_n"]
-to = ["u_core_reset_sync.stage1", "u_core_reset_sync.stage2", "u_hclk_reset_sync.stage1", "u_hclk_reset_sync.stage2", "u_ref_reset_sync.stage1", "u_ref_reset_sync.stage2"]
+to = ["u_core_reset_sync.stage1", "u_core_reset_sync.stage2", "u_hclk_reset_sync.stage1", "u_hclk_reset_sync.stage2", "u_pll_reset_sync.stage1", "u_pll_reset_sync.stage2", "u_ref_reset_sync.stage1", "u_ref_reset_sync.stage2"]
 modes = ["func"]
 reason = "asynchronous reset, asserted at once and released through a two-stage synchronizer in each domain"
 
