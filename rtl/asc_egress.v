@@ -73,7 +73,7 @@ module asc_egress (
 
   // PACKERS
   reg  [2:0]   order_count;
-  wire         early = (order_count == 3'd0) & ~awvalid;
+  wire         early = (order_count <= 3'd1) & ~awvalid;
 
   wire         node_ready;
   wire [39:0]  node_address;
@@ -156,30 +156,50 @@ module asc_egress (
   // their W beats, as many as the order queue below holds.
   reg       last_leaf;
   reg [5:0] outstanding;
+  reg        aw_skid_valid;
+  reg [39:0] aw_skid_address;
+  reg [1:0]  aw_skid_beats;
 
   wire [39:0] aw_address = aw_leaf ? leaf_address : node_address;
   wire [1:0]  aw_last = aw_leaf ? leaf_last : node_last;
   wire [1:0]  aw_beats = aw_last - aw_address[6:5];
 
   assign aw_leaf = leaf_ready & (~node_ready | ~last_leaf);
-  assign aw_load = ~awvalid & (outstanding != 6'd32) & (order_count != 3'd4) & (node_ready | leaf_ready);
+  assign aw_load = ~aw_skid_valid & (outstanding != 6'd32) & (order_count != 3'd4) & (node_ready | leaf_ready);
+
+  // A skid register behind the AW outputs, as on W: awready only enables the
+  // output registers, and a burst can follow the last one in every cycle.
+  wire aw_open = ~awvalid | awready;
 
   always @(posedge clk) begin
     if (!rst_n) begin
       awvalid <= 1'b0;
+      aw_skid_valid <= 1'b0;
       last_leaf <= 1'b0;
-    end else if (aw_load) begin
-      awvalid <= 1'b1;
-      last_leaf <= aw_leaf;
-    end else if (awready) begin
-      awvalid <= 1'b0;
+    end else begin
+      if (aw_open) begin
+        awvalid <= aw_skid_valid | aw_load;
+        aw_skid_valid <= 1'b0;
+      end else if (aw_load) begin
+        aw_skid_valid <= 1'b1;
+      end
+      if (aw_load) begin
+        last_leaf <= aw_leaf;
+      end
     end
   end
 
   always @(posedge clk) begin
-    if (aw_load) begin
-      awaddr <= aw_address;
-      awlen <= {6'd0, aw_beats};
+    if (aw_load & ~aw_open) begin
+      aw_skid_address <= aw_address;
+      aw_skid_beats <= aw_beats;
+    end
+  end
+
+  always @(posedge clk) begin
+    if (aw_open & (aw_skid_valid | aw_load)) begin
+      awaddr <= aw_skid_valid ? aw_skid_address : aw_address;
+      awlen <= {6'd0, aw_skid_valid ? aw_skid_beats : aw_beats};
     end
   end
 
