@@ -651,7 +651,7 @@ a four-bank bus uses bits ``[k*W +: W]``.
    * - ``cfg_bound``
      - in
      - 39
-     - Q, 2Q and 3Q, 13 bits each, for the owner of a slot
+     - Q in bits 12:0, 2Q in 25:13 and 3Q in 38:26, for the owner of a slot
    * - ``cfg_inject_mode``, ``cfg_inject_slot``
      - in
      - 2, 12
@@ -663,7 +663,7 @@ a four-bank bus uses bits ``[k*W +: W]``.
    * - ``cfg_node_base``, ``cfg_leaf_base``
      - in
      - 112
-     - the four slices' bases, 28 bits each
+     - the four slices' bases, slice s's in bits ``[28s +: 28]``
    * - ``sts_pass_done``
      - out
      - 1
@@ -687,7 +687,10 @@ a four-bank bus uses bits ``[k*W +: W]``.
    * - ``sts_latency_min``, ``sts_latency_max``
      - out
      - 4
-     - lookup cycles, edge 0 to edge 10
+     - lookup cycles, edge 0 to edge 10, saturating at 15. They read 15 and
+       0 after reset and from the second edge after ``ctl_pass1_start``
+       until pass two's first lookup. The count wraps at 64, so the spine
+       must answer every request within 63 cycles
    * - ``test_mode``, ``scan_en``
      - in
      - 1
@@ -698,6 +701,8 @@ a four-bank bus uses bits ``[k*W +: W]``.
      -
 
 The configuration inputs are held stable from before ``ctl_pass1_start``
-until the job ends. ``sts_pass_done`` rises only when every read beat owed
+until the job ends, except ``cfg_node_base`` and ``cfg_leaf_base``. These
+come from the scan of totals after pass one and are stable from before
+``ctl_pass2_start`` until the job ends. ``sts_pass_done`` rises only when every read beat owed
 has arrived, every request has its response, every write burst has its B
 response, and both packers are empty.
