@@ -321,7 +321,8 @@ Resets
    * - ``ahb_hresetn``
      - the AHB fabric, low, asynchronously
      - the hclk domain alone
-     - by the hclk synchronizer, which then raises ``ahb_rst_done``
+     - by the hclk synchronizer on the second hclk edge, and
+       ``ahb_rst_done`` rises on the fourth
    * - core reset
      - lock loss or PLL_CTRL.EN cleared, inside the block
      - the clk_core domain, and it stops the forwarded clocks
@@ -330,8 +331,10 @@ Resets
 
 * ``rst_n`` may be asserted and released at any time, with or without
   clocks. Each synchronizer holds its domain in reset for two edges of its
-  clock after ``rst_n`` rises, and the control registers, which reset
-  synchronously, take their reset values on those edges.
+  clock after its reset input rises, and the control registers, which reset
+  synchronously, take their reset values on those edges. The AHB port opens
+  two hclk edges later, so ``ahb_rst_done`` rises on the fourth hclk edge
+  after the hclk domain's reset is released.
 * After ``rst_n`` the PLL controls hold EN 1 and MULT 11, so the PLL locks
   without software.
 * Every AXI VALID and READY output is low while its slice's core reset is

@@ -187,8 +187,11 @@ The port is a 32-bit AHB-Lite subordinate on ``hclk``: ``ahb_hsel``,
 ``ahb_hburst[2:0]``, ``ahb_hprot[3:0]``, ``ahb_hmastlock``, ``ahb_hready``,
 ``ahb_hwdata[31:0]``, ``ahb_hreadyout``, ``ahb_hresp``, ``ahb_hrdata[31:0]``.
 Two more ports belong to it: ``ahb_hresetn``, the fabric reset (asserted low,
-asynchronously), and ``ahb_rst_done``, high once the port's synchronized reset
-has ended. ``irq`` is an active-high level on ``hclk``.
+asynchronously), and ``ahb_rst_done``. The hclk domain's reset is released
+when both ``rst_n`` and ``ahb_hresetn`` are high. Its synchronizer releases
+the domain on the second hclk edge after that, and ``ahb_rst_done`` rises on
+the fourth, once the port's synchronizers hold current values. ``irq`` is an
+active-high level on ``hclk``.
 
 * A transfer is taken when ``ahb_hsel``, ``ahb_hready`` and ``ahb_htrans[1]``
   are high. Bursts are taken as single transfers, and hprot, hburst and
@@ -200,10 +203,10 @@ has ended. ``irq`` is an active-high level on ``hclk``.
   answered with ERROR changes nothing.
 * Every other transfer completes with no wait state. Read data is driven in
   the data phase.
-* While the port's synchronized reset is asserted (``ahb_rst_done`` low)
-  ``ahb_hreadyout`` is low and no transfer is taken. The manager must hold
-  the port idle until ``ahb_rst_done`` is high, because on a shared bus
-  another subordinate's ready could complete an address phase.
+* While ``ahb_rst_done`` is low, ``ahb_hreadyout`` is low and no transfer is
+  taken. The manager must hold the port idle until ``ahb_rst_done`` is high,
+  because on a shared bus another subordinate's ready could complete an
+  address phase.
 
 Registers
 ---------
