@@ -163,11 +163,15 @@ Writes:
 
 * Node and leaf data go out as two streams of 32-byte aligned beats. A burst
   holds one to four beats of one stream inside one 128-byte aligned window,
-  so it never crosses 4 KB. Its AW is issued only when all its beats are held
-  in the packer. Its W beats are offered in AW order, never before its AW is
-  offered, and without waiting for AWREADY, as the AXI dependency rules
-  require. wstrb marks exactly the bytes of the region being written.
-* At most four write bursts are in flight (AW issued, B not yet received).
+  so it never crosses 4 KB. AWVALID is raised for a burst only when all its
+  beats are held in the packer. Its W beats are offered in AW order, never
+  before its AWVALID is raised, and without waiting for AWREADY, as the AXI
+  dependency rules require. wstrb marks exactly the bytes of the region
+  being written.
+* At most 32 write bursts are in flight (AWVALID raised, B not yet
+  received). At most four of them still have beats in the packers (the
+  order queue), and the W output and skid registers hold at most two beats
+  more, so at most six have W beats not yet accepted.
 
 An ``rresp`` or ``bresp`` other than OKAY sets the job's BUS_ERROR. In pass
 one the job then ends after the pass, and pass two does not start. In pass two
