@@ -320,7 +320,7 @@ ignored.
      - LOOKUP_LATENCY
      - RO
      - 0
-     - byte s: slice s, bits 3:0 least and 7:4 most cycles of a lookup in the last job, each saturating at 15; 0x0F for a slice that made no lookup
+     - byte s: slice s, bits 3:0 least and 7:4 most cycles of a lookup in the last job, each saturating at 15; 0x0F for a slice that made no lookup, and 0x0F0F0F0F after a job in which pass two did not run
    * - 0x4C
      - ECC_INJECT
      - RW
@@ -328,11 +328,13 @@ ignored.
      - bits 1:0 mode (0 off, 1 one bit, 2 two bits), bits 27:16 slot
 
 Register fields that the table does not name read 0 and ignore writes.
-ECC_INJECT is a configuration register like NODE_COUNT. With its mode set,
-the pass-one write of the named slot stores its table entry with bit 0 (mode
-1) or bits 0 and 1 (mode 2) of the 64-bit code word inverted, so pass two sees
-a corrected or an uncorrectable entry when it looks that slot up. Mode 3
-acts as mode 0.
+ECC_INJECT is a configuration register like NODE_COUNT. The configuration
+registers are NODE_COUNT to LEAF_DST_HI and ECC_INJECT. IRQ_ENABLE can be
+written at any time, and PLL_CTRL whenever PLL_PENDING is clear, in core reset
+too. With ECC_INJECT's mode set, the pass-one write of the named slot stores
+its table entry with bit 0 (mode 1) or bits 0 and 1 (mode 2) of the 64-bit
+code word inverted, so pass two sees a corrected or an uncorrectable entry
+when it looks that slot up. Mode 3 acts as mode 0.
 
 .. list-table:: STATUS bits
    :header-rows: 1
@@ -375,6 +377,22 @@ acts as mode 0.
 IRQ_ENABLE[1])``.
 
 Bits 3 to 5 describe the last job and are cleared by the next accepted START.
+
+PASS1_CYCLES and PASS2_CYCLES count from the clk_core edge on which the
+sequencer enters the pass (edge 0) to the one on which it leaves it. Against
+the ports:
+
+* Every slice with slots to read raises ARVALID for its first burst of the
+  pass on edge 4.
+* Pass one ends at least 17 edges after the edge that takes its last header
+  beat (beat 0 of a slot that an abort did not drop), whose table write must
+  have its response, and at least 4 after the edge that takes its last R
+  beat.
+* Pass two ends at least 3 edges after the edge that takes its last B, and
+  at least 4 after the edge that takes its last R beat.
+
+The 17 and the 3 are exact when that beat or response is the last event of
+the pass and nothing waits behind it.
 
 Starting a job
 --------------
