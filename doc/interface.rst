@@ -416,6 +416,21 @@ A job ends in one of three ways:
   The job then ends with ABORTED, and pass two is not started if the abort
   came in pass one. ABORT while BUSY is low does nothing.
 
+No read burst is offered later than five core cycles after the data phase
+of the ABORT write. The abort crosses to clk_core through a two-stage
+synchronizer, whose output rises on the second or third core edge after the
+hclk edge that ends the data phase, and the sequencer's ``ctl_abort`` and
+the slice's own register add one edge each, so ARVALID rises for a new
+burst on the fifth core edge after that hclk edge at the latest. A burst
+whose ARVALID rose before then stays offered until ARREADY.
+
+After a job that ended after pass one, NODE_BYTES and LEAF_BYTES hold pass
+one's totals, ERROR_COUNT, ERROR_SLOT and PASS2_CYCLES read 0, LOOKUP_ERROR
+is 0 and LOOKUP_LATENCY reads 0x0F0F0F0F. After an abort, PASS1_CYCLES and
+PASS2_CYCLES count the passes as they ran, and the other result registers
+and LOOKUP_ERROR hold no defined value. BUS_ERROR reports any response other
+than OKAY that the job received, the dropped read beats included.
+
 Requests that meet
 ------------------
 
@@ -436,6 +451,8 @@ Requests that meet
      - BUSY reads 1
    * - W1C of DONE in the cycle that a job ends
      - the job's end wins: DONE reads 1
+   * - W1C of LOCK_LOST in the cycle that lock falls
+     - the fall wins: LOCK_LOST reads 1
    * - two slices' lookups to one bank in one cycle
      - one is granted, round robin among the four requesters; the other
        waits in its queue. Results are the same in either order
