@@ -472,7 +472,12 @@ Resets
 ------
 
 ``rst_n`` is asserted asynchronously and resets all three domains. Each domain
-releases its reset through its own synchronizer.
+releases its reset through its own synchronizer. The core reset is ``rst_n``
+and the lock registered on ``ref_clk``, and the lock register is cleared with
+the clk_ref domain's reset, without a clock. The core therefore leaves reset
+only after the clk_ref domain has left its reset and taken LOCK again, and a
+short ``rst_n`` pulse that no ``ref_clk`` edge sees neither releases the core
+early nor sets LOCK_LOST.
 
 .. list-table::
    :header-rows: 1
@@ -486,17 +491,22 @@ releases its reset through its own synchronizer.
        11, so the PLL locks without software
    * - hclk domain alone
      - ``ahb_hresetn`` low
-     - registers on hclk to their reset values and ``ahb_rst_done`` low. A
-       running job is aborted by the core, which drains as for ABORT and
-       returns to idle, and its results are dropped. BUSY reads 1 until the
-       core is idle again. The PLL keeps its controls, and PLL_CTRL reads its
-       reset value until the next write
+     - registers on hclk to their reset values and ``ahb_rst_done`` low,
+       except the PLL_CTRL handshake, which only ``rst_n`` resets. A running
+       job is aborted by the core, which drains as for ABORT and returns to
+       idle, and its results are dropped. BUSY reads 1 until the core is idle
+       again. PLL_CTRL reads the last value written (0x00000B01 only after
+       ``rst_n``), and a write still pending (PLL_PENDING) is held until the
+       clk_ref side acknowledges it
    * - clk_core domain alone
-     - PLL lock lost, or PLL_CTRL.EN cleared
+     - PLL lock lost, which every change of MULT causes, or PLL_CTRL.EN
+       cleared
      - the core is held in reset until lock returns. A running job is lost,
-       along with its AXI transfers in flight, and BUSY falls. LOCK_LOST is set
-       if lock fell while the core was running. Recovery of the L2 side needs
-       ``rst_n``, which must also reset L2
+       along with its AXI transfers in flight. BUSY falls and DONE stays
+       clear. LOCK_LOST is set if lock fell while the core was running. After
+       a lock loss while BUSY, recovery of the L2 side needs ``rst_n``, which
+       must also reset L2. A lock loss while BUSY is 0 needs no ``rst_n``
+       (Chip integration notes, Clocks)
    * - clk_ref domain
      - only with ``rst_n``
      -
@@ -504,6 +514,9 @@ releases its reset through its own synchronizer.
 Before lock ``clk_core`` does not toggle. The core reset is asserted
 asynchronously, and every AXI VALID and READY output is forced low by it. No
 port offers or accepts a transfer while the logic behind it is in reset.
+
+``hclk`` may stop between transfers at any time. The core finishes its job,
+and DONE and the results are handed over once ``hclk`` runs again.
 
 Scan
 ----
