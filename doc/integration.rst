@@ -298,11 +298,20 @@ its slice is out of reset and not in scan mode.
 still while ``rst_n`` is low, so L2's reset must take effect without an
 edge of its port's clock.
 
-A lock loss loses every AXI transfer in flight. If ``rst_n`` stays high,
-the forwarded clock starts again on relock, before ``rst_n`` has reset L2.
-The system must therefore assert ``rst_n`` on LOCK_LOST (STATUS bit 7, and
-``irq`` when IRQ_ENABLE bit 1 is set) before L2 acts on the restarted
-clock.
+A lock loss while BUSY is 1 loses every AXI transfer in flight. If
+``rst_n`` stays high, the forwarded clock starts again on relock, before
+``rst_n`` has reset L2. The system must therefore assert ``rst_n`` on such a
+LOCK_LOST (STATUS bit 7, and ``irq`` when IRQ_ENABLE bit 1 is set) before L2
+acts on the restarted clock.
+
+A lock loss while BUSY is 0 needs no ``rst_n``. The core is idle, so no
+transfer is in flight and no VALID rises through the unlocked clock, the
+core reset or the restart, and jobs run correctly on the new clock once
+LOCK is set and CORE_RESET is clear again. Every change of MULT drops LOCK,
+and ``rst_n`` sets MULT back to 11, so this is the only way to run at
+another MULT. Software writes PLL_CTRL while BUSY is 0, starts no job until
+PLL_PENDING and CORE_RESET are clear and LOCK is set, and then clears
+LOCK_LOST. L2 must take the new frequency on its port clocks.
 
 Resets
 ------
@@ -317,17 +326,18 @@ Resets
    * - ``rst_n``
      - the port, low, asynchronously
      - all three domains, and L2 through the system
-     - by each domain's own synchronizer
+     - by each domain's own synchronizer, the core's once the clk_ref
+       domain is out of reset and has registered LOCK
    * - ``ahb_hresetn``
      - the AHB fabric, low, asynchronously
-     - the hclk domain alone
+     - the hclk domain, except the PLL_CTRL handshake
      - by the hclk synchronizer on the second hclk edge, and
        ``ahb_rst_done`` rises on the fourth
    * - core reset
-     - lock loss or PLL_CTRL.EN cleared, inside the block
+     - ``rst_n``, or inside the block a lock loss or PLL_CTRL.EN cleared
      - the clk_core domain, and it stops the forwarded clocks
-     - by the synchronizers of each slice and of the spine, once lock
-       returns
+     - by the synchronizers of each slice and of the spine, once the lock
+       register on ``ref_clk`` is set again
 
 * ``rst_n`` may be asserted and released at any time, with or without
   clocks. Each synchronizer holds its domain in reset for two edges of its
@@ -336,7 +346,12 @@ Resets
   two hclk edges later, so ``ahb_rst_done`` rises on the fourth hclk edge
   after the hclk domain's reset is released.
 * After ``rst_n`` the PLL controls hold EN 1 and MULT 11, so the PLL locks
-  without software.
+  without software. ``ahb_hresetn`` leaves PLL_CTRL and a write in flight
+  as they are.
+* The lock register is cleared with the clk_ref domain's reset, without a
+  clock. The core leaves reset only once that domain is out of reset and
+  has taken LOCK again, on the third ``ref_clk`` edge after ``rst_n`` rises
+  at the earliest, however short the ``rst_n`` pulse.
 * Every AXI VALID and READY output is low while its slice's core reset is
   asserted, whether or not a clock runs. The SDC bounds their fall to one
   core period (909 ps) after ``rst_n`` at its pin, or after the ``ref_clk``
