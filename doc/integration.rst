@@ -769,8 +769,9 @@ Release 2.0 run.
 We set ``LOOKUP_TAGS`` to 16, the low end of its range, so the parameter
 cannot make the design any smaller. The requester with its tag table is
 3,257 cells of the slice, and the first syntheses of the slice differed by
-about 1,000 cells between 32 tags and 16 (Houlton-ASC specification, Lookup
-path). Tags 8 to 15 are never issued, but synthesis keeps their entries.
+about 1,000 cells between 32 tags and 16. Synthesis keeps all sixteen tag
+entries, and the bench's runs issue tags 0 to 8 only (Houlton-ASC
+specification, Lookup path).
 
 Most of the size is storage, which the slice holds in flops outside its
 six SRAMs. A slice has 10,686 flops, of which 4,210 are in the two packers

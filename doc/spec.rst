@@ -205,18 +205,28 @@ writes take tags too, so the table also counts outstanding writes.
 ``LOOKUP_TAGS`` tags serve one slice. Four credits match the four entries of
 the spine's ingress queue.
 
-We set ``LOOKUP_TAGS`` to 16, the low end of its range. The four credits
-and the requester's queue hold at most eight requests of a slice in flight,
-and the lowest free tag is always taken, so tags 8 to 15 are never issued
-and their table entries are unused logic that synthesis keeps. The first syntheses of the
-slice (ORFS, WC corner, clock gates inferred) gave 39,627 cells at 32 tags
+The requester picks its next tag a cycle ahead, the lowest tag in the pool
+at that edge, and holds it apart until the request is sent. A tag whose
+response arrives in that cycle returns to the pool only at the edge, so it
+is passed over, and tag 1 can be issued while tag 0 is free. A slice's tags
+out are its requests that still hold a credit, at most four, and those
+granted and not yet answered. Grants come at most once a cycle, and each
+granted request is out until its response seven edges later, longer with
+the spine's repeater stages, so nothing holds a slice to eight tags out. A
+request waits for a held tag, so the pool's size affects only throughput.
+
+We set ``LOOKUP_TAGS`` to 16, the low end of its range. In the bench runs at
+most eight tags of a slice were out at once and the highest tag issued was 8,
+in the stress and reset_port runs (measured on a scratch copy with a display
+added), and synthesis keeps all sixteen table entries. The first syntheses of
+the slice (ORFS, WC corner, clock gates inferred) gave 39,627 cells at 32 tags
 and 38,625 at 16, against the plan's estimate of 21,000. The workload run
-takes the same 2,110 and 2,126 cycles for its two passes at either size,
-and the run with 90-cycle lookups takes 2,177 for pass two at either size.
-Most of the gap to the estimate is storage: 10,412 flops, each a scan flop
-of about 0.3 um2, and the logic around the packers' 2 x 32 word stores.
-The spine synthesizes to 24,825 cells against its estimate of 16,000
-(top synthesis in the CI run of commit c56cb09).
+takes the same 2,110 and 2,126 cycles for its two passes at either size, and
+the run with 90-cycle lookups takes 2,177 for pass two at either size. Most of
+the gap to the estimate is storage: 10,412 flops, each a scan flop of about
+0.3 um2, and the logic around the packers' 2 x 32 word stores. The spine
+synthesizes to 24,825 cells against its estimate of 16,000 (top synthesis in
+the CI run of commit c56cb09).
 
 Spine units
 -----------
@@ -764,8 +774,10 @@ the top level; the design itself is unchanged.
   ref_clk edges after a START in scan mode gave no read burst after the
   reset and a correct next job, as on the unmutated copy (measured).
 * Top draw 106, the tag-table entry of tag 9 in slice 2 written in every
-  cycle. The lowest free tag is always taken, so tag 9 is issued only while
-  tags 0 to 8 are all out. No requester had more than eight tags out in any
-  run, the crowded-bank jobs included (measured), so entry 9 is never read.
-  A traffic pattern that puts ten requests of one slice in flight at once
-  would catch it; we did not find one.
+  cycle. It shows only when slice 2 issues tag 9 for a lookup, and the
+  requester picks tag 9 only when tags 0 to 8 are each out or being sent
+  at that edge (Lookup path). No run issued a tag above 8, the
+  crowded-bank jobs included (measured), so entry 9 was never read. Nothing
+  in the design keeps a slice below nine tags out, so this is a survivor
+  that a better test should catch, with lookups that wait at the arbiters
+  until nine requests of one slice are out at once.
