@@ -689,9 +689,9 @@ Checks added in release 2.1
 Mutants that no output shows
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-No run of the bench catches the survivors below, and for each we give the
-reason why no output shows it. Where a reason rests on a measurement rather
-than a proof, we say so. The measurements were made on scratch copies of the RTL, with a
+No run of the bench catches the survivors below. For each we give the
+reason why no output shows it, or say that a better test should catch it.
+Where a reason rests on a measurement rather than a proof, we say so. The measurements were made on scratch copies of the RTL, with a
 display added or with the mutant written into the source, over the runs at
 the top level; the design itself is unchanged.
 
