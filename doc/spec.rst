@@ -290,7 +290,7 @@ Clocks and resets
   ``u_hclk_clkmux`` puts the hclk registers on ``ref_clk``, so one clock,
   ``clk_scan``, shifts every chain.
 * No register resets asynchronously outside the reset synchronizers (the
-  forwarded clock's enable is one of their stages),
+  forwarded clock's enable is one of their stages) and the lock register,
   because ASAP7's scan flops have no reset pin. Control registers reset
   synchronously. Data registers whose contents are qualified by a valid bit
   have no reset, so that synthesis can gate their clocks with ICGx1 cells
@@ -322,7 +322,7 @@ Clocks and resets
    * - hclk
      - clk_ref
      - PLL_CTRL request, value
-     - synchronizer, value held until acknowledged
+     - synchronizer, value held until acknowledged, reset by ``rst_n`` alone
    * - clk_ref
      - hclk
      - PLL_CTRL acknowledge, lock
@@ -332,18 +332,25 @@ Every crossing has a ``set_max_delay`` bound of one period of the faster clock.
 
 Reset. ``rst_n`` is asserted asynchronously. The hclk domain's reset is
 ``rst_n`` and ``ahb_hresetn``, and its synchronized form drives
-``ahb_rst_done``. The clk_ref domain's reset is ``rst_n``. The core reset is
-``rst_n`` and the registered lock, asserted asynchronously. Each slice
-synchronizes it itself, and the spine has its own synchronizer. The core
-reset, both as it enters the slice and as its synchronizer releases it,
-forces every AXI VALID and READY output low through a gate, so nothing is
-offered or accepted before lock, even with no clock and whatever state the
-synchronizer powers up in.
+``ahb_rst_done``. The PLL_CTRL handshake on hclk (request, enable, multiplier
+and the acknowledge synchronizer) has a reset synchronizer of its own on hclk,
+``u_pll_reset_sync``, released by ``rst_n`` alone, so a fabric reset leaves a
+request and its value held until acknowledged. The clk_ref domain's reset is
+``rst_n``, and it clears the lock register without a clock. The core reset is
+``rst_n`` and the registered lock, asserted asynchronously, so the core leaves
+reset only once the clk_ref domain has left its reset and taken LOCK again,
+however short the ``rst_n`` pulse. Each slice synchronizes the core reset
+itself, and the spine has its own synchronizer. The core reset, both as it
+enters the slice and as its synchronizer releases it, forces every AXI VALID
+and READY output low through a gate, so nothing is offered or accepted before
+lock, even with no clock and whatever state the synchronizer powers up in.
 
 Lock loss is fatal to a job: LOCK_LOST is set (sticky, with irq) and the core
 is held in reset until lock returns. AXI transfers in flight are lost, so
-recovery needs ``rst_n``, and the integration notes require that ``rst_n``
-also resets the L2 side.
+recovery from a lock loss while BUSY needs ``rst_n``, and the integration
+notes require that ``rst_n`` also resets the L2 side. A lock loss while BUSY
+is 0, such as a change of MULT while idle, loses nothing and needs no
+``rst_n``.
 
 Scan. With ``test_mode`` and ``scan_en`` high the PLL is bypassed, the reset
 synchronizers pass ``rst_n`` through, and every clock gate is open except
@@ -381,8 +388,8 @@ clock: the slice output ``axi_aclk`` and the top outputs ``axi0_aclk`` to
   can see up to 30 ns of the unlocked clock before the gate closes.
 * After a lock loss with ``rst_n`` high, the forwarded clock starts again on
   relock, before ``rst_n`` has reset L2. The transfers in flight are lost
-  either way, so the system must assert ``rst_n`` on LOCK_LOST before L2
-  acts on the restarted clock.
+  either way, so after a lock loss while BUSY the system must assert
+  ``rst_n`` before L2 acts on the restarted clock.
 * Each ``axiN_aclk`` is a generated clock on its port (master ``clk_core``),
   and the port's AXI delays are given against it. The flow times SS and FF in
   one session, where a generated clock's latency mixes the corners, so its
