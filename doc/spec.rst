@@ -138,7 +138,8 @@ and the AW channel is idle, a packer also closes a burst early with the
 complete beats it holds. A closed burst waits for its AW in one of two burst
 buffers. The two packers share the AW and W channels in the order their
 bursts close, and when both have a burst ready in one cycle they take
-turns.
+turns. Up to 32 bursts wait for their B, and up to four of them, in the
+order queue, for their W beats (Throughput).
 
 Lookup path
 ~~~~~~~~~~~
@@ -589,6 +590,23 @@ sequencer enters a pass to the one on which it leaves it, and read back from
 PASS1_CYCLES and PASS2_CYCLES. The locked goals hold both passes to at least
 1.9 slots a cycle, which leaves about 100 cycles a pass for the L2 latency,
 the lookup pipeline and the last write responses.
+
+The goals hold under this L2 timing, in core cycles:
+
+* Every read burst has its first beat 40 cycles after its AR and the rest
+  back to back.
+* Every write burst has its B 40 cycles after its last W beat.
+* ARREADY, AWREADY and WREADY are always high, so L2 stalls nothing.
+
+Write side. A write burst is in flight from its AWVALID to its B, which
+under that timing is its W beats, the 40-cycle response and a few register
+stages, about 45 cycles. With full-size slots a slice writes one beat a
+cycle in bursts of 2.5 to 4 beats, 0.25 to 0.4 bursts a cycle, so by
+Little's law 11 to 18 bursts are in flight on average, and more when bursts
+bunch. We let 32 wait for their B, which carries 0.4 bursts a cycle for a
+write response of up to about 75 cycles. The order queue of four bursts
+waiting for their W beats stays, since with WREADY high those beats leave
+at one a cycle, and so do the burst length and the early close.
 
 SEC-DED code
 ------------
