@@ -3,10 +3,11 @@ Design review
 
 Findings R1 to R10 come from the design review of the plan, S1 to S6 from a
 second reading of the plan and the requirements, F1 to F3 from the review of
-the plan's forwarded core clock. Each has a failing case
-worked through the plan, and the fix now in the specification. Every serious
-finding names the test or run that covers it. Run names are the testbench's
-plusargs (for example ``test=workload``) or the flow stages in ``runs/``.
+the plan's forwarded core clock, and T1 from the sizing of the write side for
+the workload's L2 timing. Each has a failing case worked through the plan, and
+the fix now in the specification. Every serious finding names the test or run
+that covers it. Run names are the testbench's plusargs (for example
+``test=workload``) or the flow stages in ``runs/``.
 
 .. list-table::
    :header-rows: 1
@@ -187,3 +188,14 @@ plusargs (for example ``test=workload``) or the flow stages in ``runs/``.
        counted against the 30 ns bound), and in every run the checks that no
        forwarded edge comes in test mode, with ``rst_n`` low, after the
        lock loss or before the slice leaves reset
+   * - T1
+     - Pass two could not carry a slot every two cycles with full-size slots
+       when L2 answers a write tens of cycles after its last beat, because at
+       most four bursts of at most four beats waited for B.
+     - serious
+     - Up to 32 write bursts wait for B. The order queue of four bursts
+       waiting for their W beats, the burst length and the early close are
+       unchanged. The cost is a six-bit burst counter and one more term on
+       the AW load.
+     - sizing by Little's law (specification, Throughput); bench workload
+       run with 40-cycle write response, see README
