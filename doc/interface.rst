@@ -383,7 +383,7 @@ sequencer enters the pass (edge 0) to the one on which it leaves it. Against
 the ports:
 
 * Every slice with slots to read raises ARVALID for its first burst of the
-  pass on edge 4.
+  pass on edge 4, unless an abort has reached it.
 * Pass one ends at least 17 edges after the edge that takes its last header
   beat (beat 0 of a slot that an abort did not drop), whose table write must
   have its response, and at least 4 after the edge that takes its last R
