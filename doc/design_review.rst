@@ -197,5 +197,5 @@ that covers it. Run names are the testbench's plusargs (for example
        waiting for their W beats, the burst length and the early close are
        unchanged. The cost is a six-bit burst counter and one more term on
        the AW load.
-     - sizing by Little's law (specification, Throughput); bench workload
-       run with 40-cycle write response, see README
+     - sizing by Little's law (specification, Throughput), and the bench
+       workload run with 40-cycle write response, see README
