@@ -349,9 +349,10 @@ Resets
   without software. ``ahb_hresetn`` leaves PLL_CTRL and a write in flight
   as they are.
 * The lock register is cleared with the clk_ref domain's reset, without a
-  clock. The core leaves reset only once that domain is out of reset and
-  has taken LOCK again, on the third ``ref_clk`` edge after ``rst_n`` rises
-  at the earliest, however short the ``rst_n`` pulse.
+  clock. The core's reset is released only once that domain is out of
+  reset and has taken LOCK again, on the third ``ref_clk`` edge after
+  ``rst_n`` rises at the earliest, however short the ``rst_n`` pulse, and
+  the core's synchronizers then add their two edges.
 * Every AXI VALID and READY output is low while its slice's core reset is
   asserted, whether or not a clock runs. The SDC bounds their fall to one
   core period (909 ps) after ``rst_n`` at its pin, or after the ``ref_clk``

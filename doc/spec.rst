@@ -206,15 +206,15 @@ writes take tags too, so the table also counts outstanding writes.
 ``LOOKUP_TAGS`` tags serve one slice. Four credits match the four entries of
 the spine's ingress queue.
 
-The requester picks its next tag a cycle ahead, the lowest tag in the pool
-at that edge, and holds it apart until the request is sent. A tag whose
-response arrives in that cycle returns to the pool only at the edge, so it
-is passed over, and tag 1 can be issued while tag 0 is free. A slice's tags
-out are its requests that still hold a credit, at most four, and those
+The requester picks its next tag a cycle ahead, the lowest tag in the pool at
+that edge, and holds it apart until the request is sent. A tag whose response
+arrives in that cycle returns to the pool only at the edge, so it is passed
+over, and tag 1 can be issued while tag 0 is free. A slice's tags out are its
+requests not yet granted, at most four since each holds a credit, and those
 granted and not yet answered. Grants come at most once a cycle, and each
-granted request is out until its response seven edges later, longer with
-the spine's repeater stages, so nothing holds a slice to eight tags out. A
-request waits for a held tag, so the pool's size affects only throughput.
+granted request is out until its response seven edges later, longer with the
+spine's repeater stages, so nothing holds a slice to eight tags out. A request
+waits for a held tag, so the pool's size affects only throughput.
 
 We set ``LOOKUP_TAGS`` to 16, the low end of its range. In the bench runs at
 most eight tags of a slice were out at once and the highest tag issued was 8,
@@ -714,11 +714,12 @@ Checks added in release 2.1
 Mutants that no output shows
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-No run of the bench catches the survivors below. For each we give the
-reason why no output shows it, or say that a better test should catch it.
-Where a reason rests on a measurement rather than a proof, we say so. The measurements were made on scratch copies of the RTL, with a
-display added or with the mutant written into the source, over the runs at
-the top level; the design itself is unchanged.
+No run of the bench catches the survivors below. For each we give the reason
+why no output shows it, or say that a better test should catch it. Where a
+reason rests on a measurement rather than a proof, we say so. The measurements
+were made on scratch copies of the RTL, with a display added or with the
+mutant written into the source, over the runs at the top level; the design
+itself is unchanged.
 
 * Slice draw 8, the decoder of bank 2 with syndrome bit 2 held at 0 where
   it is compared with h(27) = 52. The comparator then also matches 56.
