@@ -163,11 +163,15 @@ Writes:
 
 * Node and leaf data go out as two streams of 32-byte aligned beats. A burst
   holds one to four beats of one stream inside one 128-byte aligned window,
-  so it never crosses 4 KB. Its AW is issued only when all its beats are held
-  in the packer. Its W beats are offered in AW order, never before its AW is
-  offered, and without waiting for AWREADY, as the AXI dependency rules
-  require. wstrb marks exactly the bytes of the region being written.
-* At most four write bursts are in flight (AW issued, B not yet received).
+  so it never crosses 4 KB. AWVALID is raised for a burst only when all its
+  beats are held in the packer. Its W beats are offered in AW order, never
+  before its AWVALID is raised, and without waiting for AWREADY, as the AXI
+  dependency rules require. wstrb marks exactly the bytes of the region
+  being written.
+* At most 32 write bursts are in flight (AWVALID raised, B not yet
+  received). At most four of them still have beats in the packers (the
+  order queue), and the W output and skid registers hold at most two beats
+  more, so at most six have W beats not yet accepted.
 
 An ``rresp`` or ``bresp`` other than OKAY sets the job's BUS_ERROR. In pass
 one the job then ends after the pass, and pass two does not start. In pass two
@@ -187,8 +191,11 @@ The port is a 32-bit AHB-Lite subordinate on ``hclk``: ``ahb_hsel``,
 ``ahb_hburst[2:0]``, ``ahb_hprot[3:0]``, ``ahb_hmastlock``, ``ahb_hready``,
 ``ahb_hwdata[31:0]``, ``ahb_hreadyout``, ``ahb_hresp``, ``ahb_hrdata[31:0]``.
 Two more ports belong to it: ``ahb_hresetn``, the fabric reset (asserted low,
-asynchronously), and ``ahb_rst_done``, high once the port's synchronized reset
-has ended. ``irq`` is an active-high level on ``hclk``.
+asynchronously), and ``ahb_rst_done``. The hclk domain's reset is released
+when both ``rst_n`` and ``ahb_hresetn`` are high. Its synchronizer releases
+the domain on the second hclk edge after that, and ``ahb_rst_done`` rises on
+the fourth, once the port's synchronizers hold current values. ``irq`` is an
+active-high level on ``hclk``.
 
 * A transfer is taken when ``ahb_hsel``, ``ahb_hready`` and ``ahb_htrans[1]``
   are high. Bursts are taken as single transfers, and hprot, hburst and
@@ -200,10 +207,10 @@ has ended. ``irq`` is an active-high level on ``hclk``.
   answered with ERROR changes nothing.
 * Every other transfer completes with no wait state. Read data is driven in
   the data phase.
-* While the port's synchronized reset is asserted (``ahb_rst_done`` low)
-  ``ahb_hreadyout`` is low and no transfer is taken. The manager must hold
-  the port idle until ``ahb_rst_done`` is high, because on a shared bus
-  another subordinate's ready could complete an address phase.
+* While ``ahb_rst_done`` is low, ``ahb_hreadyout`` is low and no transfer is
+  taken. The manager must hold the port idle until ``ahb_rst_done`` is high,
+  because on a shared bus another subordinate's ready could complete an
+  address phase.
 
 Registers
 ---------
@@ -313,7 +320,7 @@ ignored.
      - LOOKUP_LATENCY
      - RO
      - 0
-     - byte s: slice s, bits 3:0 least and 7:4 most cycles of a lookup in the last job, each saturating at 15; 0x0F for a slice that made no lookup
+     - byte s: slice s, bits 3:0 least and 7:4 most cycles of a lookup in the last job, each saturating at 15; 0x0F for a slice that made no lookup, and 0x0F0F0F0F after a job in which pass two did not run
    * - 0x4C
      - ECC_INJECT
      - RW
@@ -321,11 +328,13 @@ ignored.
      - bits 1:0 mode (0 off, 1 one bit, 2 two bits), bits 27:16 slot
 
 Register fields that the table does not name read 0 and ignore writes.
-ECC_INJECT is a configuration register like NODE_COUNT. With its mode set,
-the pass-one write of the named slot stores its table entry with bit 0 (mode
-1) or bits 0 and 1 (mode 2) of the 64-bit code word inverted, so pass two sees
-a corrected or an uncorrectable entry when it looks that slot up. Mode 3
-acts as mode 0.
+ECC_INJECT is a configuration register like NODE_COUNT. The configuration
+registers are NODE_COUNT to LEAF_DST_HI and ECC_INJECT. IRQ_ENABLE can be
+written at any time, and PLL_CTRL whenever PLL_PENDING is clear, in core reset
+too. With ECC_INJECT's mode set, the pass-one write of the named slot stores
+its table entry with bit 0 (mode 1) or bits 0 and 1 (mode 2) of the 64-bit
+code word inverted, so pass two sees a corrected or an uncorrectable entry
+when it looks that slot up. Mode 3 acts as mode 0.
 
 .. list-table:: STATUS bits
    :header-rows: 1
@@ -369,6 +378,22 @@ IRQ_ENABLE[1])``.
 
 Bits 3 to 5 describe the last job and are cleared by the next accepted START.
 
+PASS1_CYCLES and PASS2_CYCLES count from the clk_core edge on which the
+sequencer enters the pass (edge 0) to the one on which it leaves it. Against
+the ports:
+
+* Every slice with slots to read raises ARVALID for its first burst of the
+  pass on edge 4, unless an abort has reached it.
+* Pass one ends at least 17 edges after the edge that takes its last header
+  beat (beat 0 of a slot that an abort did not drop), whose table write must
+  have its response, and at least 4 after the edge that takes its last R
+  beat.
+* Pass two ends at least 3 edges after the edge that takes its last B, and
+  at least 4 after the edge that takes its last R beat.
+
+The 17 and the 3 are exact when that beat or response is the last event of
+the pass and nothing waits behind it.
+
 Starting a job
 --------------
 
@@ -391,6 +416,21 @@ A job ends in one of three ways:
   The job then ends with ABORTED, and pass two is not started if the abort
   came in pass one. ABORT while BUSY is low does nothing.
 
+No read burst is offered later than five core cycles after the data phase
+of the ABORT write. The abort crosses to clk_core through a two-stage
+synchronizer, whose output rises on the second or third core edge after the
+hclk edge that ends the data phase, and the sequencer's ``ctl_abort`` and
+the slice's own register add one edge each, so ARVALID rises for a new
+burst on the fifth core edge after that hclk edge at the latest. A burst
+whose ARVALID rose before then stays offered until ARREADY.
+
+After a job that ended after pass one, NODE_BYTES and LEAF_BYTES hold pass
+one's totals, ERROR_COUNT, ERROR_SLOT and PASS2_CYCLES read 0, LOOKUP_ERROR
+is 0 and LOOKUP_LATENCY reads 0x0F0F0F0F. After an abort, PASS1_CYCLES and
+PASS2_CYCLES count the passes as they ran, and the other result registers
+and LOOKUP_ERROR hold no defined value. BUS_ERROR reports any response other
+than OKAY that the job received, the dropped read beats included.
+
 Requests that meet
 ------------------
 
@@ -411,6 +451,8 @@ Requests that meet
      - BUSY reads 1
    * - W1C of DONE in the cycle that a job ends
      - the job's end wins: DONE reads 1
+   * - W1C of LOCK_LOST in the cycle that lock falls
+     - the fall wins: LOCK_LOST reads 1
    * - two slices' lookups to one bank in one cycle
      - one is granted, round robin among the four requesters; the other
        waits in its queue. Results are the same in either order
@@ -430,7 +472,12 @@ Resets
 ------
 
 ``rst_n`` is asserted asynchronously and resets all three domains. Each domain
-releases its reset through its own synchronizer.
+releases its reset through its own synchronizer. The core reset is ``rst_n``
+and the lock registered on ``ref_clk``, and the lock register is cleared with
+the clk_ref domain's reset, without a clock. The core therefore leaves reset
+only after the clk_ref domain has left its reset and taken LOCK again, and a
+short ``rst_n`` pulse that no ``ref_clk`` edge sees neither releases the core
+early nor sets LOCK_LOST.
 
 .. list-table::
    :header-rows: 1
@@ -444,17 +491,22 @@ releases its reset through its own synchronizer.
        11, so the PLL locks without software
    * - hclk domain alone
      - ``ahb_hresetn`` low
-     - registers on hclk to their reset values and ``ahb_rst_done`` low. A
-       running job is aborted by the core, which drains as for ABORT and
-       returns to idle, and its results are dropped. BUSY reads 1 until the
-       core is idle again. The PLL keeps its controls, and PLL_CTRL reads its
-       reset value until the next write
+     - registers on hclk to their reset values and ``ahb_rst_done`` low,
+       except the PLL_CTRL handshake, which only ``rst_n`` resets. A running
+       job is aborted by the core, which drains as for ABORT and returns to
+       idle, and its results are dropped. BUSY reads 1 until the core is idle
+       again. PLL_CTRL reads the last value written (0x00000B01 only after
+       ``rst_n``), and a write still pending (PLL_PENDING) is held until the
+       clk_ref side acknowledges it
    * - clk_core domain alone
-     - PLL lock lost, or PLL_CTRL.EN cleared
+     - PLL lock lost, which every change of MULT causes, or PLL_CTRL.EN
+       cleared
      - the core is held in reset until lock returns. A running job is lost,
-       along with its AXI transfers in flight, and BUSY falls. LOCK_LOST is set
-       if lock fell while the core was running. Recovery of the L2 side needs
-       ``rst_n``, which must also reset L2
+       along with its AXI transfers in flight. BUSY falls and DONE stays
+       clear. LOCK_LOST is set if lock fell while the core was running. After
+       a lock loss while BUSY, recovery of the L2 side needs ``rst_n``, which
+       must also reset L2. A lock loss while BUSY is 0 needs no ``rst_n``
+       (Chip integration notes, Clocks)
    * - clk_ref domain
      - only with ``rst_n``
      -
@@ -462,6 +514,9 @@ releases its reset through its own synchronizer.
 Before lock ``clk_core`` does not toggle. The core reset is asserted
 asynchronously, and every AXI VALID and READY output is forced low by it. No
 port offers or accepts a transfer while the logic behind it is in reset.
+
+``hclk`` may stop between transfers at any time. The core finishes its job,
+and DONE and the results are handed over once ``hclk`` runs again.
 
 Scan
 ----
@@ -651,7 +706,7 @@ a four-bank bus uses bits ``[k*W +: W]``.
    * - ``cfg_bound``
      - in
      - 39
-     - Q, 2Q and 3Q, 13 bits each, for the owner of a slot
+     - Q in bits 12:0, 2Q in 25:13 and 3Q in 38:26, for the owner of a slot
    * - ``cfg_inject_mode``, ``cfg_inject_slot``
      - in
      - 2, 12
@@ -663,7 +718,7 @@ a four-bank bus uses bits ``[k*W +: W]``.
    * - ``cfg_node_base``, ``cfg_leaf_base``
      - in
      - 112
-     - the four slices' bases, 28 bits each
+     - the four slices' bases, slice s's in bits ``[28s +: 28]``
    * - ``sts_pass_done``
      - out
      - 1
@@ -687,7 +742,10 @@ a four-bank bus uses bits ``[k*W +: W]``.
    * - ``sts_latency_min``, ``sts_latency_max``
      - out
      - 4
-     - lookup cycles, edge 0 to edge 10
+     - lookup cycles, edge 0 to edge 10, saturating at 15. They read 15 and
+       0 after reset and from the second edge after ``ctl_pass1_start``
+       until pass two's first lookup. The count wraps at 64, so the spine
+       must answer every request within 63 cycles
    * - ``test_mode``, ``scan_en``
      - in
      - 1
@@ -698,6 +756,8 @@ a four-bank bus uses bits ``[k*W +: W]``.
      -
 
 The configuration inputs are held stable from before ``ctl_pass1_start``
-until the job ends. ``sts_pass_done`` rises only when every read beat owed
+until the job ends, except ``cfg_node_base`` and ``cfg_leaf_base``. These
+come from the scan of totals after pass one and are stable from before
+``ctl_pass2_start`` until the job ends. ``sts_pass_done`` rises only when every read beat owed
 has arrived, every request has its response, every write burst has its B
 response, and both packers are empty.

@@ -138,7 +138,8 @@ and the AW channel is idle, a packer also closes a burst early with the
 complete beats it holds. A closed burst waits for its AW in one of two burst
 buffers. The two packers share the AW and W channels in the order their
 bursts close, and when both have a burst ready in one cycle they take
-turns.
+turns. Up to 32 bursts wait for their B, and up to four of them, in the
+order queue, for their W beats (Throughput).
 
 Lookup path
 ~~~~~~~~~~~
@@ -205,18 +206,28 @@ writes take tags too, so the table also counts outstanding writes.
 ``LOOKUP_TAGS`` tags serve one slice. Four credits match the four entries of
 the spine's ingress queue.
 
-We set ``LOOKUP_TAGS`` to 16, the low end of its range. The four credits
-and the requester's queue hold at most eight requests of a slice in flight,
-and the lowest free tag is always taken, so tags 8 to 15 are never issued
-and their table entries are unused logic that synthesis keeps. The first syntheses of the
-slice (ORFS, WC corner, clock gates inferred) gave 39,627 cells at 32 tags
+The requester picks its next tag a cycle ahead, the lowest tag in the pool at
+that edge, and holds it apart until the request is sent. A tag whose response
+arrives in that cycle returns to the pool only at the edge, so it is passed
+over, and tag 1 can be issued while tag 0 is free. A slice's tags out are its
+requests not yet granted, at most four since each holds a credit, and those
+granted and not yet answered. Grants come at most once a cycle, and each
+granted request is out until its response seven edges later, longer with the
+spine's repeater stages, so nothing holds a slice to eight tags out. A request
+waits for a held tag, so the pool's size affects only throughput.
+
+We set ``LOOKUP_TAGS`` to 16, the low end of its range. In the bench runs at
+most eight tags of a slice were out at once and the highest tag issued was 8,
+in the stress and reset_port runs (measured on a scratch copy with a display
+added), and synthesis keeps all sixteen table entries. The first syntheses of
+the slice (ORFS, WC corner, clock gates inferred) gave 39,627 cells at 32 tags
 and 38,625 at 16, against the plan's estimate of 21,000. The workload run
-takes the same 2,110 and 2,126 cycles for its two passes at either size,
-and the run with 90-cycle lookups takes 2,177 for pass two at either size.
-Most of the gap to the estimate is storage: 10,412 flops, each a scan flop
-of about 0.3 um2, and the logic around the packers' 2 x 32 word stores.
-The spine synthesizes to 24,825 cells against its estimate of 16,000
-(top synthesis in the CI run of commit c56cb09).
+takes the same 2,110 and 2,126 cycles for its two passes at either size, and
+the run with 90-cycle lookups takes 2,177 for pass two at either size. Most of
+the gap to the estimate is storage: 10,412 flops, each a scan flop of about
+0.3 um2, and the logic around the packers' 2 x 32 word stores. The spine
+synthesizes to 24,825 cells against its estimate of 16,000 (top synthesis in
+the CI run of commit c56cb09).
 
 Spine units
 -----------
@@ -280,7 +291,7 @@ Clocks and resets
   ``u_hclk_clkmux`` puts the hclk registers on ``ref_clk``, so one clock,
   ``clk_scan``, shifts every chain.
 * No register resets asynchronously outside the reset synchronizers (the
-  forwarded clock's enable is one of their stages),
+  forwarded clock's enable is one of their stages) and the lock register,
   because ASAP7's scan flops have no reset pin. Control registers reset
   synchronously. Data registers whose contents are qualified by a valid bit
   have no reset, so that synthesis can gate their clocks with ICGx1 cells
@@ -312,7 +323,7 @@ Clocks and resets
    * - hclk
      - clk_ref
      - PLL_CTRL request, value
-     - synchronizer, value held until acknowledged
+     - synchronizer, value held until acknowledged, reset by ``rst_n`` alone
    * - clk_ref
      - hclk
      - PLL_CTRL acknowledge, lock
@@ -322,18 +333,25 @@ Every crossing has a ``set_max_delay`` bound of one period of the faster clock.
 
 Reset. ``rst_n`` is asserted asynchronously. The hclk domain's reset is
 ``rst_n`` and ``ahb_hresetn``, and its synchronized form drives
-``ahb_rst_done``. The clk_ref domain's reset is ``rst_n``. The core reset is
-``rst_n`` and the registered lock, asserted asynchronously. Each slice
-synchronizes it itself, and the spine has its own synchronizer. The core
-reset, both as it enters the slice and as its synchronizer releases it,
-forces every AXI VALID and READY output low through a gate, so nothing is
-offered or accepted before lock, even with no clock and whatever state the
-synchronizer powers up in.
+``ahb_rst_done``. The PLL_CTRL handshake on hclk (request, enable, multiplier
+and the acknowledge synchronizer) has a reset synchronizer of its own on hclk,
+``u_pll_reset_sync``, released by ``rst_n`` alone, so a fabric reset leaves a
+request and its value held until acknowledged. The clk_ref domain's reset is
+``rst_n``, and it clears the lock register without a clock. The core reset is
+``rst_n`` and the registered lock, asserted asynchronously, so the core leaves
+reset only once the clk_ref domain has left its reset and taken LOCK again,
+however short the ``rst_n`` pulse. Each slice synchronizes the core reset
+itself, and the spine has its own synchronizer. The core reset, both as it
+enters the slice and as its synchronizer releases it, forces every AXI VALID
+and READY output low through a gate, so nothing is offered or accepted before
+lock, even with no clock and whatever state the synchronizer powers up in.
 
 Lock loss is fatal to a job: LOCK_LOST is set (sticky, with irq) and the core
 is held in reset until lock returns. AXI transfers in flight are lost, so
-recovery needs ``rst_n``, and the integration notes require that ``rst_n``
-also resets the L2 side.
+recovery from a lock loss while BUSY needs ``rst_n``, and the integration
+notes require that ``rst_n`` also resets the L2 side. A lock loss while BUSY
+is 0, such as a change of MULT while idle, loses nothing and needs no
+``rst_n``.
 
 Scan. With ``test_mode`` and ``scan_en`` high the PLL is bypassed, the reset
 synchronizers pass ``rst_n`` through, and every clock gate is open except
@@ -371,8 +389,8 @@ clock: the slice output ``axi_aclk`` and the top outputs ``axi0_aclk`` to
   can see up to 30 ns of the unlocked clock before the gate closes.
 * After a lock loss with ``rst_n`` high, the forwarded clock starts again on
   relock, before ``rst_n`` has reset L2. The transfers in flight are lost
-  either way, so the system must assert ``rst_n`` on LOCK_LOST before L2
-  acts on the restarted clock.
+  either way, so after a lock loss while BUSY the system must assert
+  ``rst_n`` before L2 acts on the restarted clock.
 * Each ``axiN_aclk`` is a generated clock on its port (master ``clk_core``),
   and the port's AXI delays are given against it. The flow times SS and FF in
   one session, where a generated clock's latency mixes the corners, so its
@@ -573,6 +591,23 @@ PASS1_CYCLES and PASS2_CYCLES. The locked goals hold both passes to at least
 1.9 slots a cycle, which leaves about 100 cycles a pass for the L2 latency,
 the lookup pipeline and the last write responses.
 
+The goals hold under this L2 timing, in core cycles:
+
+* Every read burst has its first beat 40 cycles after its AR and the rest
+  back to back.
+* Every write burst has its B 40 cycles after its last W beat.
+* ARREADY, AWREADY and WREADY are always high, so L2 stalls nothing.
+
+Write side. A write burst is in flight from its AWVALID to its B, which
+under that timing is its W beats, the 40-cycle response and a few register
+stages, about 45 cycles. With full-size slots a slice writes one beat a
+cycle in bursts of 2.5 to 4 beats, 0.25 to 0.4 bursts a cycle, so by
+Little's law 11 to 18 bursts are in flight on average, and more when bursts
+bunch. We let 32 wait for their B, which carries 0.4 bursts a cycle for a
+write response of up to about 75 cycles. The order queue of four bursts
+waiting for their W beats stays, since with WREADY high those beats leave
+at one a cycle, and so do the burst length and the early close.
+
 SEC-DED code
 ------------
 
@@ -679,11 +714,12 @@ Checks added in release 2.1
 Mutants that no output shows
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-No run of the bench catches the survivors below, and for each we give the
-reason why no output shows it. Where a reason rests on a measurement rather
-than a proof, we say so. The measurements were made on scratch copies of the RTL, with a
-display added or with the mutant written into the source, over the runs at
-the top level; the design itself is unchanged.
+No run of the bench catches the survivors below. For each we give the reason
+why no output shows it, or say that a better test should catch it. Where a
+reason rests on a measurement rather than a proof, we say so. The measurements
+were made on scratch copies of the RTL, with a display added or with the
+mutant written into the source, over the runs at the top level; the design
+itself is unchanged.
 
 * Slice draw 8, the decoder of bank 2 with syndrome bit 2 held at 0 where
   it is compared with h(27) = 52. The comparator then also matches 56.
@@ -764,8 +800,10 @@ the top level; the design itself is unchanged.
   ref_clk edges after a START in scan mode gave no read burst after the
   reset and a correct next job, as on the unmutated copy (measured).
 * Top draw 106, the tag-table entry of tag 9 in slice 2 written in every
-  cycle. The lowest free tag is always taken, so tag 9 is issued only while
-  tags 0 to 8 are all out. No requester had more than eight tags out in any
-  run, the crowded-bank jobs included (measured), so entry 9 is never read.
-  A traffic pattern that puts ten requests of one slice in flight at once
-  would catch it; we did not find one.
+  cycle. It shows only when slice 2 issues tag 9 for a lookup, and the
+  requester picks tag 9 only when tags 0 to 8 are each out or being sent
+  at that edge (Lookup path). No run issued a tag above 8, the
+  crowded-bank jobs included (measured), so entry 9 was never read. Nothing
+  in the design keeps a slice below nine tags out, so this is a survivor
+  that a better test should catch, with lookups that wait at the arbiters
+  until nine requests of one slice are out at once.
