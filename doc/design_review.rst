@@ -190,12 +190,17 @@ that covers it. Run names are the testbench's plusargs (for example
        lock loss or before the slice leaves reset
    * - T1
      - Pass two could not carry a slot every two cycles with full-size slots
-       when L2 answers a write tens of cycles after its last beat, because at
-       most four bursts of at most four beats waited for B.
+       when L2 answers a write tens of cycles after its last beat. At most
+       four bursts waited for B, AW could go out only every other cycle, and
+       a burst closed early only with no burst waiting for W, so the packer
+       rings filled and the rewriter fell behind the reads.
      - serious
-     - Up to 32 write bursts wait for B. The order queue of four bursts
-       waiting for their W beats, the burst length and the early close are
-       unchanged. The cost is a six-bit burst counter and one more term on
-       the AW load.
+     - Up to 32 write bursts wait for B, a burst closes early while at most
+       one other waits for its W beats, and a skid register behind the AW
+       outputs lets a burst go out in every cycle. The order queue of four
+       bursts and the 128-byte window stay. The cost is a six-bit burst
+       counter, 43 flops of AW skid and one more term on the AW load. The
+       goals' L2 timing is 32 cycles for a read's first beat and for a
+       write's response.
      - sizing by Little's law (specification, Throughput), and the bench
-       workload run with 40-cycle write response, see README
+       workload run with full-size slots at that timing, see README

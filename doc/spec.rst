@@ -133,13 +133,15 @@ node and leaf parts leave as chunks of up to four 8-byte words a cycle.
 
 Each packer appends chunks to a 32-byte beat at the stream's current address
 with a rotating eight-word accumulator. A burst closes when it reaches the
-end of its 128-byte window or the end of the stream. While no burst waits
-and the AW channel is idle, a packer also closes a burst early with the
-complete beats it holds. A closed burst waits for its AW in one of two burst
-buffers. The two packers share the AW and W channels in the order their
-bursts close, and when both have a burst ready in one cycle they take
-turns. Up to 32 bursts wait for their B, and up to four of them, in the
-order queue, for their W beats (Throughput).
+end of its 128-byte window or the end of the stream. While at most one
+burst waits for its W beats and no AW is offered, a packer also closes a
+burst early with the complete beats it holds. The two packers share the AW
+and W channels in the order their bursts close, and when both have a burst
+ready in one cycle they take turns. A skid register sits behind the AW
+outputs as behind the W outputs, so AWREADY only enables the output
+registers and a burst can follow the last one in every cycle. Up to 32
+bursts wait for their B, and up to four of them, in the order queue, for
+their W beats (Throughput).
 
 Lookup path
 ~~~~~~~~~~~
@@ -588,25 +590,32 @@ bursts cover 128 cycles, so full rate holds for an L2 read latency of up to
 about 90 core cycles. Pass cycles count from the clk_core edge on which the
 sequencer enters a pass to the one on which it leaves it, and read back from
 PASS1_CYCLES and PASS2_CYCLES. The locked goals hold both passes to at least
-1.9 slots a cycle, which leaves about 100 cycles a pass for the L2 latency,
-the lookup pipeline and the last write responses.
+1.9 slots a cycle, which leaves 107 cycles a pass for the L2 latency, the
+lookup pipeline and, in pass two, the last write responses.
 
 The goals hold under this L2 timing, in core cycles:
 
-* Every read burst has its first beat 40 cycles after its AR and the rest
+* Every read burst has its first beat 32 cycles after its AR and the rest
   back to back.
-* Every write burst has its B 40 cycles after its last W beat.
+* Every write burst has its B 32 cycles after its last W beat.
 * ARREADY, AWREADY and WREADY are always high, so L2 stalls nothing.
 
+Pass two pays both latencies once, the read at its start and the write
+response after its last beat, besides the lookup and rewriter pipeline of
+about 25 cycles. At 32 cycles each this fits the 107 with little to spare,
+and at 40 cycles each it does not. The README gives the measured figures.
+
 Write side. A write burst is in flight from its AWVALID to its B, which
-under that timing is its W beats, the 40-cycle response and a few register
-stages, about 45 cycles. With full-size slots a slice writes one beat a
-cycle in bursts of 2.5 to 4 beats, 0.25 to 0.4 bursts a cycle, so by
-Little's law 11 to 18 bursts are in flight on average, and more when bursts
-bunch. We let 32 wait for their B, which carries 0.4 bursts a cycle for a
-write response of up to about 75 cycles. The order queue of four bursts
-waiting for their W beats stays, since with WREADY high those beats leave
-at one a cycle, and so do the burst length and the early close.
+under that timing is its W beats, the 32-cycle response and a few register
+stages, about 37 cycles. Full-size slots (count fields of 6 or 7, 64 bytes
+written) fill the two packers at up to one beat a cycle, since the rewriter
+hands over a slot every two cycles. The packer rings hold two windows each,
+so the write side must keep W busy, or the rewriter waits for room and
+falls behind the reads for good. Two rules do that. A burst closes early
+while at most one other burst waits for its W beats, and the AW skid
+register lets a burst follow the last one in every cycle. Bursts then
+average about 1.7 beats, 0.5 bursts a cycle, so by Little's law about 18
+bursts are in flight. We let 32 wait for their B.
 
 SEC-DED code
 ------------
