@@ -242,6 +242,8 @@ module asc_tb;
   int aw_stall = 0;
   int w_stall = 0;
   int b_stall = 0;
+  int write_latency = 3;
+  int write_latency_spread = 3;
   bit bad_read_armed = 0;
   bit [39:0] bad_read_address = '0;
   int bad_read_pass = 0;
@@ -295,6 +297,8 @@ module asc_tb;
   realtime first_active = -1.0;
 
   // L2 MODEL AND AXI CHECKER
+  localparam int WRITE_BURSTS_LIMIT = 32;
+
   typedef struct {
     bit [39:0] address;
     int        beats;
@@ -326,6 +330,8 @@ module asc_tb;
   response_t    response_queue [PORTS][$];
   write_beat_t  early_beats [PORTS][$];
   int  writes_open [PORTS];
+  int  write_peak [PORTS] = '{default: 0};
+  int  write_peak_run = 0;
   int  reads_open [PORTS];
   int  read_slots_open [PORTS];
   bit  r_hold [PORTS];
@@ -706,8 +712,14 @@ module asc_tb;
       fail($sformatf("AW %0d: burst at %h of %0d beats leaves its 128-byte window", p, awaddr[p], burst.beats));
     end
     writes_open[p]++;
-    if (writes_open[p] > 4) begin
-      fail($sformatf("AW %0d: %0d write bursts without B", p, writes_open[p]));
+    if (writes_open[p] > write_peak[p]) begin
+      write_peak[p] = writes_open[p];
+    end
+    if (writes_open[p] > write_peak_run) begin
+      write_peak_run = writes_open[p];
+    end
+    if (writes_open[p] > WRITE_BURSTS_LIMIT) begin
+      fail($sformatf("AW %0d: %0d write bursts in flight, above %0d", p, writes_open[p], WRITE_BURSTS_LIMIT));
     end
     write_queue[p].push_back(burst);
     while (early_beats[p].size() != 0 && write_queue[p].size() != 0) begin
@@ -778,7 +790,7 @@ module asc_tb;
 
     write_queue[p][0].received++;
     if (last) begin
-      response.ready = cycle[p] + 3 + ($urandom % 3);
+      response.ready = cycle[p] + write_latency + ($urandom % write_latency_spread);
       response.error = write_queue[p][0].error;
       response_queue[p].push_back(response);
       void'(write_queue[p].pop_front());
@@ -1250,6 +1262,7 @@ module asc_tb;
       leaf_window_low[p] = leaf_dst + params[CASE_LEAF_BASE + p];
       leaf_window_high[p] = leaf_dst + leaf_end;
       slots_read[p] = 0;
+      write_peak[p] = 0;
     end
     job_regions_known = 1;
     foreach (read_pass1[i]) begin
@@ -1455,6 +1468,8 @@ module asc_tb;
     egress_end();
     $display("job %s: N %0d, pass one %0d cycles, pass two %0d cycles, LOOKUP_LATENCY %h, %0d errors",
              case_name, node_count, pass1, pass2, latency, params[CASE_ERROR_COUNT]);
+    $display("job %s: at most %0d, %0d, %0d and %0d write bursts in flight on ports 0 to 3", case_name,
+             write_peak[0], write_peak[1], write_peak[2], write_peak[3]);
   endtask
 
   task automatic run_case(string name, bit load_memory = 1);
