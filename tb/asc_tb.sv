@@ -1181,11 +1181,22 @@ module asc_tb;
   endtask
 
   // CASES
-  function automatic string case_path(string name);
-    return {"tests/cases/", name, ".hex"};
+  // The cases of model/gen_cases.py are .hex files that share images and
+  // results by number. A case with a generator of its own keeps its files
+  // under its own name as .mem, since gen_cases.py removes every .hex file
+  // that it did not write.
+  function automatic string case_path(string name, bit own_files, string part = "", int number = 0);
+    if (own_files && part == "") begin
+      return {"tests/cases/", name, ".mem"};
+    end else if (own_files) begin
+      return {"tests/cases/", name, "_", part, ".mem"};
+    end else if (part == "") begin
+      return {"tests/cases/", name, ".hex"};
+    end
+    return $sformatf("tests/cases/%s%0d.hex", part, number);
   endfunction
 
-  task automatic load_case(string name, bit load_memory = 1);
+  task automatic load_case(string name, bit load_memory = 1, bit own_files = 0);
     int image_first;
     int copy_slots;
     int result;
@@ -1195,7 +1206,7 @@ module asc_tb;
     foreach (params[i]) begin
       params[i] = '1;
     end
-    $readmemh(case_path(name), params);
+    $readmemh(case_path(name, own_files), params);
     if (params[CASE_NODE_COUNT] == '1) begin
       fail($sformatf("case %s could not be read", name));
       return;
@@ -1214,7 +1225,7 @@ module asc_tb;
       foreach (image[i]) begin
         image[i] = '0;
       end
-      $readmemh(case_path($sformatf("image%0d", params[CASE_IMAGE])), image);
+      $readmemh(case_path(name, own_files, "image", int'(params[CASE_IMAGE])), image);
       for (int i = 0; i < copy_slots; i++) begin
         beat_address = src_base + 64 * i;
         memory[beat_address[39:5]] = image[image_first + i][255:0];
@@ -1223,10 +1234,10 @@ module asc_tb;
     end
     if (result != NO_RESULT) begin
       if (node_bytes > 0) begin
-        $readmemh(case_path($sformatf("nodes%0d", result)), expect_nodes, 0, int'(node_bytes / 8) - 1);
+        $readmemh(case_path(name, own_files, "nodes", result), expect_nodes, 0, int'(node_bytes / 8) - 1);
       end
       if (leaf_bytes > 0) begin
-        $readmemh(case_path($sformatf("leaves%0d", result)), expect_leaves, 0, int'(leaf_bytes / 8) - 1);
+        $readmemh(case_path(name, own_files, "leaves", result), expect_leaves, 0, int'(leaf_bytes / 8) - 1);
       end
     end
   endtask
@@ -1472,9 +1483,9 @@ module asc_tb;
              write_peak[0], write_peak[1], write_peak[2], write_peak[3]);
   endtask
 
-  task automatic run_case(string name, bit load_memory = 1);
+  task automatic run_case(string name, bit load_memory = 1, bit own_files = 0);
     bit [31:0] status;
-    load_case(name, load_memory);
+    load_case(name, load_memory, own_files);
     configure();
     start_job();
     wait_job_end(status);
@@ -1610,19 +1621,52 @@ module asc_tb;
   end
 
   // TESTS
+  localparam real GOAL_SLOTS_PER_CYCLE = 1.9;
+
+  // Both passes of the last job against the locked goal
+  task automatic check_rate(output bit [31:0] pass1, output bit [31:0] pass2);
+    real rate [2];
+    ahb_read(PASS1_CYCLES, pass1);
+    ahb_read(PASS2_CYCLES, pass2);
+    rate[0] = pass1 == 0 ? 0.0 : real'(node_count) / real'(pass1);
+    rate[1] = pass2 == 0 ? 0.0 : real'(node_count) / real'(pass2);
+    for (int pass = 0; pass < 2; pass++) begin
+      if (rate[pass] < GOAL_SLOTS_PER_CYCLE) begin
+        fail($sformatf("job %s: pass %s at %0.3f slots a cycle (%0d slots in %0d cycles), below %0.1f", case_name,
+                       pass == 0 ? "one" : "two", rate[pass], node_count, pass == 0 ? pass1 : pass2,
+                       GOAL_SLOTS_PER_CYCLE));
+      end
+    end
+    $display("job %s: %0.3f slots a cycle in pass one, %0.3f in pass two", case_name, rate[0], rate[1]);
+  endtask
+
+  // Both jobs meet a far L2: the first read beat 40 cycles after its AR, and
+  // the B of each burst 40 cycles after its last W beat
   task automatic test_workload();
     bit [31:0] pass1;
     bit [31:0] pass2;
+    read_latency = 40;
+    write_latency = 40;
+    write_latency_spread = 1;
+
+    // Random counts
     run_case("workload");
     if (early_seen == 0 || turns_seen == 0) begin
       fail($sformatf("egress checks idle in the workload: %0d bursts closed early, %0d turns", early_seen,
                      turns_seen));
     end
-    ahb_read(PASS1_CYCLES, pass1);
-    ahb_read(PASS2_CYCLES, pass2);
+    check_rate(pass1, pass2);
     $display("FIGURE slots %0d", node_count);
     $display("FIGURE pass1_cycles %0d", pass1);
     $display("FIGURE pass2_cycles %0d", pass2);
+
+    // Every live slot 64 bytes
+    run_case("full_size", 1, 1);
+    check_rate(pass1, pass2);
+    $display("FIGURE full_size_slots %0d", node_count);
+    $display("FIGURE full_size_pass1_cycles %0d", pass1);
+    $display("FIGURE full_size_pass2_cycles %0d", pass2);
+    $display("FIGURE write_bursts_peak %0d", write_peak_run);
   endtask
 
   task automatic test_odd();
