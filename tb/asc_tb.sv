@@ -1442,6 +1442,15 @@ module asc_tb;
     end
   endtask
 
+  // A job that ended before pass two made no lookup in any slice
+  task automatic expect_no_lookups(string job);
+    bit [31:0] latency;
+    ahb_read(LOOKUP_LATENCY, latency);
+    if (latency != 32'h0F0F_0F0F) begin
+      fail($sformatf("LOOKUP_LATENCY %h after %s, expected 0f0f0f0f since no slice made a lookup", latency, job));
+    end
+  endtask
+
   // Checks a job that ran both passes against the case's expected output
   task automatic check_job(bit [31:0] status, bit bus_error = 0);
     bit [31:0] expected;
@@ -1709,6 +1718,7 @@ module asc_tb;
     end
     check_reads(0);
     check_cycles(0, pass1, pass2);
+    expect_no_lookups("a pass-one read error");
 
     // SLVERR on a write response in pass two: the job completes with BUS_ERROR
     load_case("lookup_errors", 0);
@@ -1735,6 +1745,25 @@ module asc_tb;
 
     // The next START clears BUS_ERROR
     run_case("ecc_single");
+
+    // SLVERR on beat 1 of slot 10, in slice 0's first read burst, after a job
+    // that made lookups
+    load_case("odd_n100");
+    configure();
+    bad_read_address = src_base + 64 * 10 + 32;
+    bad_read_pass = 1;
+    bad_read_armed = 1;
+    start_job();
+    wait_job_end(status);
+    if (bad_read_armed) begin
+      fail("the SLVERR read was never made");
+    end
+    if ((status & JOB_BITS) != (DONE | BUS_ERROR)) begin
+      fail($sformatf("STATUS %h after a pass-one read error, expected DONE and BUS_ERROR", status));
+    end
+    check_reads(0);
+    check_cycles(0, pass1, pass2);
+    expect_no_lookups("a pass-one read error in a job of 100 slots");
   endtask
 
   task automatic test_config();
@@ -1867,6 +1896,7 @@ module asc_tb;
     if (aw_count != 0) begin
       fail("pass two wrote after an abort in pass one");
     end
+    expect_no_lookups("an abort in pass one");
 
     // A new job at once takes no stale read data
     read_latency = 40;
@@ -1890,6 +1920,30 @@ module asc_tb;
     end
     read_latency = 40;
     run_case("lookup_errors");
+
+    // Abort in pass one of 100 slots, after a job that made lookups, while
+    // slice 0 waits for its first read beat
+    read_latency = 90;
+    load_case("odd_n100");
+    configure();
+    start_job();
+    wait (slots_read[0] > 0);
+    egress_stop();
+    ahb_write(CTRL, ABORT);
+    abort_cycle = cycle[0];
+    wait_job_end(status);
+    if ((status & JOB_BITS) != (DONE | ABORTED)) begin
+      fail($sformatf("STATUS %h after an abort in pass one, expected DONE and ABORTED", status));
+    end
+    if (!l2_idle()) begin
+      fail("read beats still owed after the aborted job ended");
+    end
+    expect_register(PASS2_CYCLES, 0);
+    if (aw_count != 0) begin
+      fail("pass two wrote after an abort in pass one");
+    end
+    expect_no_lookups("an abort in pass one of 100 slots");
+    read_latency = 40;
   endtask
 
   // BANK CONTENTION JOB
