@@ -953,12 +953,16 @@ module asc_tb;
   // ref_clk edge. The gate enable trails the synchronized reset by one core
   // edge, so a restart comes at the fourth core edge after that ref_clk edge,
   // three core periods or more after it; an edge leaking through an enable
-  // left set comes sooner. The 2 ps allow for the PLL model's rounding.
+  // left set comes sooner. The 2 ps allow for the PLL model's rounding. A
+  // gap of one and a half periods of the slowest core clock that the run
+  // sets up marks a stop.
   realtime ref_rise = -1.0;
   realtime lock_fall = -1.0;
   realtime lock_reset = -1.0;
   realtime aclk_rise [PORTS] = '{default: -1.0};
+  realtime aclk_period [PORTS] = '{default: -1.0};
   realtime restart [PORTS] = '{default: -1.0};
+  int slowest_multiplier = 11;
   int unlocked_edges [PORTS] = '{default: 0};
   realtime unlocked_last [PORTS] = '{default: -1.0};
 
@@ -977,7 +981,7 @@ module asc_tb;
     end else if (lock_reset >= 0.0 && $realtime > lock_reset) begin
       fail($sformatf("axi%0d_aclk rose %0.3f ns after the ref_clk edge that took the lock loss into the core reset",
                      p, $realtime - lock_reset));
-    end else if (aclk_rise[p] < 0.0 || $realtime - aclk_rise[p] > 1.5 * core_period) begin
+    end else if (aclk_rise[p] < 0.0 || $realtime - aclk_rise[p] > 1.5 * ref_period / slowest_multiplier) begin
       if ($realtime - ref_rise < 3.0 * core_period - 0.002) begin
         fail($sformatf("axi%0d_aclk restarted %0.3f ns after a ref_clk edge, before the fourth core edge", p,
                        $realtime - ref_rise));
@@ -989,6 +993,9 @@ module asc_tb;
     if (lock_fall >= 0.0) begin
       unlocked_edges[p]++;
       unlocked_last[p] = $realtime;
+    end
+    if (aclk_rise[p] >= 0.0) begin
+      aclk_period[p] = $realtime - aclk_rise[p];
     end
     aclk_rise[p] = $realtime;
   endtask
@@ -2180,6 +2187,108 @@ module asc_tb;
       fail("irq low with DONE and IRQ_ENABLE[0] set");
     end
     clear_done();
+
+    pll_write_reset_checks();
+    run_case("odd_n100");
+    clear_done();
+  endtask
+
+  // PLL_CTRL WRITE MET BY A FABRIC RESET
+  // Waits for a PLL_CTRL write to land and for the core to leave the reset
+  // that the new multiplier's lock loss brings. LOCK falls at the ref_clk
+  // edge after the controls change, which can be after PLL_PENDING has
+  // fallen, hence the four edges before the wait for lock.
+  task automatic settle_pll();
+    bit [31:0] status;
+    int tries;
+    tries = 0;
+    do begin
+      read_status(status);
+      tries++;
+    end while ((status & PLL_PENDING) && tries < 400);
+    if (status & PLL_PENDING) begin
+      fail("PLL_PENDING never fell");
+    end
+    repeat (4) @(posedge ref_clk);
+    hclk_wait(4);
+    wait_lock();
+  endtask
+
+  task automatic set_multiplier(int multiplier);
+    ahb_write(PLL_CTRL, {19'd0, multiplier[4:0], 7'd0, 1'b1});
+    settle_pll();
+    ahb_write(STATUS, LOCK_LOST);
+  endtask
+
+  // Multiplier of a running forwarded clock, from its last period
+  function automatic int aclk_multiplier(int p);
+    if (aclk_rise[p] < 0.0 || $realtime - aclk_rise[p] > 1.5 * ref_period / slowest_multiplier) begin
+      fail($sformatf("axi%0d_aclk stopped where its period is measured", p));
+      return 0;
+    end
+    return $rtoi(ref_period / aclk_period[p] + 0.5);
+  endfunction
+
+  // Locked at MULT 8, PLL_CTRL is written 0x501 at hclk edge t0, and
+  // ahb_hresetn pulses low for 1 to 2,000 ps starting 0 to 30 ns after t0,
+  // while the request crosses to clk_ref. The PLL keeps its controls through
+  // the fabric reset: it runs at MULT 8 if the write was lost and at MULT 5
+  // if it was taken, and PLL_CTRL reads the value that the clock shows.
+  task automatic pll_write_reset_checks();
+    realtime offset;
+    realtime width;
+    bit [31:0] value;
+    int multiplier [PORTS];
+    int taken;
+
+    slowest_multiplier = 5;
+    set_multiplier(8);
+    taken = 0;
+    for (int trial = 0; trial < 16; trial++) begin
+      offset = 0.001 * $urandom_range(0, 30_000);
+      width = 0.001 * $urandom_range(1, 2_000);
+
+      // Write and fabric reset
+      ahb_write(PLL_CTRL, 32'h0000_0501);
+      @(posedge hclk);
+      #(offset) ahb_hresetn = 0;
+      #(width) ahb_hresetn = 1;
+      wait_rst_done();
+      settle_pll();
+
+      // Clock and PLL_CTRL agree
+      #20.0;
+      for (int p = 0; p < PORTS; p++) begin
+        multiplier[p] = aclk_multiplier(p);
+      end
+      ahb_read(PLL_CTRL, value);
+      if (multiplier[0] != 8 && multiplier[0] != 5) begin
+        fail($sformatf("ahb_hresetn %0.3f ns after the PLL_CTRL write, for %0.3f ns: the core clock runs at MULT %0d, neither the old 8 nor the written 5",
+                       offset, width, multiplier[0]));
+      end
+      for (int p = 1; p < PORTS; p++) begin
+        if (multiplier[p] != multiplier[0]) begin
+          fail($sformatf("axi%0d_aclk runs at MULT %0d and axi0_aclk at %0d", p, multiplier[p], multiplier[0]));
+        end
+      end
+      if (value != {19'd0, multiplier[0][4:0], 7'd0, 1'b1}) begin
+        fail($sformatf("ahb_hresetn %0.3f ns after the PLL_CTRL write, for %0.3f ns: PLL_CTRL reads %h with the core clock at MULT %0d",
+                       offset, width, value, multiplier[0]));
+      end
+      if (multiplier[0] == 5) begin
+        taken++;
+      end
+
+      // Back to MULT 8
+      if (multiplier[0] != 8) begin
+        set_multiplier(8);
+      end else begin
+        ahb_write(STATUS, LOCK_LOST);
+      end
+    end
+    $display("PLL_CTRL write met by ahb_hresetn: taken in %0d of 16 trials", taken);
+    set_multiplier(11);
+    slowest_multiplier = 11;
   endtask
 
   task automatic test_reset_core();
