@@ -191,6 +191,7 @@ module asc_tb;
   realtime ref_period = 10.0;
   realtime core_period = 10.0 / 11.0;
   bit clocks_ready = 0;
+  bit ref_clk_held = 0;
 
   // +period_ns gives the period of the first clock of the level under test:
   // ref_clk for asc_top, and the core clock for a slice (+level=slice), which
@@ -203,7 +204,10 @@ module asc_tb;
     core_period = ref_period / 11.0;
     clocks_ready = 1;
     forever begin
-      #(ref_period / 2.0) ref_clk = ~ref_clk;
+      #(ref_period / 2.0);
+      if (ref_clk || !ref_clk_held) begin
+        ref_clk = ~ref_clk;
+      end
     end
   end
 
@@ -962,6 +966,7 @@ module asc_tb;
   realtime aclk_rise [PORTS] = '{default: -1.0};
   realtime aclk_period [PORTS] = '{default: -1.0};
   realtime restart [PORTS] = '{default: -1.0};
+  int starts_since_release [PORTS] = '{default: 0};
   int slowest_multiplier = 11;
   int unlocked_edges [PORTS] = '{default: 0};
   realtime unlocked_last [PORTS] = '{default: -1.0};
@@ -982,6 +987,7 @@ module asc_tb;
       fail($sformatf("axi%0d_aclk rose %0.3f ns after the ref_clk edge that took the lock loss into the core reset",
                      p, $realtime - lock_reset));
     end else if (aclk_rise[p] < 0.0 || $realtime - aclk_rise[p] > 1.5 * ref_period / slowest_multiplier) begin
+      starts_since_release[p]++;
       if ($realtime - ref_rise < 3.0 * core_period - 0.002) begin
         fail($sformatf("axi%0d_aclk restarted %0.3f ns after a ref_clk edge, before the fourth core edge", p,
                        $realtime - ref_rise));
@@ -1608,6 +1614,7 @@ module asc_tb;
   // to the next edge, when the outputs it gates have settled.
   realtime rst_n_fall = -1.0;
   realtime rst_n_rise = -1.0;
+  int ref_edges_since_release = 0;
 
   always @(negedge rst_n) begin
     rst_n_fall = $realtime;
@@ -1615,6 +1622,10 @@ module asc_tb;
 
   always @(posedge rst_n) begin
     rst_n_rise = $realtime;
+    ref_edges_since_release = 0;
+    for (int p = 0; p < PORTS; p++) begin
+      starts_since_release[p] = 0;
+    end
   end
 
   always @(negedge hclk) begin
@@ -1625,6 +1636,35 @@ module asc_tb;
           fail($sformatf("AXI %0d: VALID or READY high while the core is in reset", p));
         end
       end
+    end
+  end
+
+  // CLK_REF RESET SEEN AT THE AXI PORTS
+  // After rst_n rises the clk_ref synchronizer holds its domain for two
+  // ref_clk edges, so the registered lock can take LOCK again at the third
+  // edge at the earliest, and never while ref_clk stands still. The core
+  // reset is rst_n and that lock, so no forwarded clock edge and no AXI VALID
+  // or READY may come before then. Test mode takes lock out of the core
+  // reset and is left out.
+  always @(posedge ref_clk) begin
+    ref_edges_since_release++;
+  end
+
+  task automatic check_release_quiet(int p, string what);
+    if (reset_acted && test_mode === 1'b0 && rst_n === 1'b1 && ref_edges_since_release < 3) begin
+      fail($sformatf("axi%0d: %s %0.3f ns after rst_n rose, %0d ref_clk edges later, before the clk_ref domain could take LOCK again",
+                     p, what, $realtime - rst_n_rise, ref_edges_since_release));
+    end
+  endtask
+
+  for (genvar p = 0; p < PORTS; p++) begin : release_check
+    always @(posedge aclk[p]) begin
+      check_release_quiet(p, "aclk rose");
+    end
+
+    always @(posedge arvalid[p] or posedge rready[p] or posedge awvalid[p] or posedge wvalid[p]
+             or posedge bready[p]) begin
+      check_release_quiet(p, "VALID or READY rose");
     end
   end
 
@@ -2514,6 +2554,62 @@ module asc_tb;
     end
     clear_done();
     run_case("alternating");
+
+    short_rst_n_checks();
+    run_case("odd_n100");
+    clear_done();
+  endtask
+
+  // SHORT RST_N PULSES
+  // rst_n falls 0.5 ns after a ref_clk edge and rises 1 to 8 ns later, so no
+  // ref_clk edge comes while it is low; the last four pulses come with
+  // ref_clk stopped from before the pulse to 30 ns after it. The clk_ref
+  // domain must still go through its reset: each forwarded clock starts once,
+  // no sooner than the third ref_clk edge, and LOCK_LOST stays clear, since
+  // the core stays in reset while the lock register is cleared.
+  task automatic short_rst_n_checks();
+    realtime width;
+    bit [31:0] status;
+    bit held;
+
+    for (int pulse = 0; pulse < 24; pulse++) begin
+      width = 0.001 * $urandom_range(1_000, 8_000);
+      held = pulse >= 20;
+
+      // Pulse
+      if (!held) begin
+        @(posedge ref_clk);
+        #0.5 rst_n = 0;
+        #(width) rst_n = 1;
+      end else begin
+        @(negedge ref_clk);
+        ref_clk_held = 1;
+        #2.0 rst_n = 0;
+        #(width) rst_n = 1;
+        #30.0 ref_clk_held = 0;
+      end
+
+      // Status and forwarded clocks
+      wait_rst_done();
+      read_status(status);
+      if (status & LOCK_LOST) begin
+        fail($sformatf("rst_n pulse %0d of %0.3f ns%s: STATUS %h with LOCK_LOST once ahb_rst_done rose", pulse, width,
+                       held ? " with ref_clk stopped" : "", status));
+      end
+      wait_lock();
+      wait (ref_edges_since_release >= 6);
+      for (int p = 0; p < PORTS; p++) begin
+        if (starts_since_release[p] != 1) begin
+          fail($sformatf("rst_n pulse %0d of %0.3f ns%s: axi%0d_aclk started %0d times", pulse, width,
+                         held ? " with ref_clk stopped" : "", p, starts_since_release[p]));
+        end
+      end
+      read_status(status);
+      if ((status & 32'h3FF) != LOCK) begin
+        fail($sformatf("rst_n pulse %0d of %0.3f ns%s: STATUS %h once locked, expected LOCK alone", pulse, width,
+                       held ? " with ref_clk stopped" : "", status));
+      end
+    end
   endtask
 
   task automatic test_latency();
