@@ -2571,10 +2571,15 @@ module asc_tb;
     realtime width;
     bit [31:0] status;
     bit held;
+    string pulse_name;
 
     for (int pulse = 0; pulse < 24; pulse++) begin
       width = 0.001 * $urandom_range(1_000, 8_000);
       held = pulse >= 20;
+      pulse_name = $sformatf("rst_n pulse %0d of %0.3f ns", pulse, width);
+      if (held) begin
+        pulse_name = {pulse_name, " with ref_clk stopped"};
+      end
 
       // Pulse
       if (!held) begin
@@ -2593,21 +2598,18 @@ module asc_tb;
       wait_rst_done();
       read_status(status);
       if (status & LOCK_LOST) begin
-        fail($sformatf("rst_n pulse %0d of %0.3f ns%s: STATUS %h with LOCK_LOST once ahb_rst_done rose", pulse, width,
-                       held ? " with ref_clk stopped" : "", status));
+        fail($sformatf("%s: STATUS %h with LOCK_LOST once ahb_rst_done rose", pulse_name, status));
       end
       wait_lock();
       wait (ref_edges_since_release >= 6);
       for (int p = 0; p < PORTS; p++) begin
         if (starts_since_release[p] != 1) begin
-          fail($sformatf("rst_n pulse %0d of %0.3f ns%s: axi%0d_aclk started %0d times", pulse, width,
-                         held ? " with ref_clk stopped" : "", p, starts_since_release[p]));
+          fail($sformatf("%s: axi%0d_aclk started %0d times", pulse_name, p, starts_since_release[p]));
         end
       end
       read_status(status);
       if ((status & 32'h3FF) != LOCK) begin
-        fail($sformatf("rst_n pulse %0d of %0.3f ns%s: STATUS %h once locked, expected LOCK alone", pulse, width,
-                       held ? " with ref_clk stopped" : "", status));
+        fail($sformatf("%s: STATUS %h once locked, expected LOCK alone", pulse_name, status));
       end
     end
   endtask
