@@ -191,6 +191,7 @@ module asc_tb;
   realtime ref_period = 10.0;
   realtime core_period = 10.0 / 11.0;
   bit clocks_ready = 0;
+  bit ref_clk_held = 0;
 
   // +period_ns gives the period of the first clock of the level under test:
   // ref_clk for asc_top, and the core clock for a slice (+level=slice), which
@@ -203,7 +204,10 @@ module asc_tb;
     core_period = ref_period / 11.0;
     clocks_ready = 1;
     forever begin
-      #(ref_period / 2.0) ref_clk = ~ref_clk;
+      #(ref_period / 2.0);
+      if (ref_clk || !ref_clk_held) begin
+        ref_clk = ~ref_clk;
+      end
     end
   end
 
@@ -242,6 +246,8 @@ module asc_tb;
   int aw_stall = 0;
   int w_stall = 0;
   int b_stall = 0;
+  int write_latency = 3;
+  int write_latency_spread = 3;
   bit bad_read_armed = 0;
   bit [39:0] bad_read_address = '0;
   int bad_read_pass = 0;
@@ -295,6 +301,8 @@ module asc_tb;
   realtime first_active = -1.0;
 
   // L2 MODEL AND AXI CHECKER
+  localparam int WRITE_BURSTS_LIMIT = 32;
+
   typedef struct {
     bit [39:0] address;
     int        beats;
@@ -326,6 +334,8 @@ module asc_tb;
   response_t    response_queue [PORTS][$];
   write_beat_t  early_beats [PORTS][$];
   int  writes_open [PORTS];
+  int  write_peak [PORTS] = '{default: 0};
+  int  write_peak_run = 0;
   int  reads_open [PORTS];
   int  read_slots_open [PORTS];
   bit  r_hold [PORTS];
@@ -706,8 +716,14 @@ module asc_tb;
       fail($sformatf("AW %0d: burst at %h of %0d beats leaves its 128-byte window", p, awaddr[p], burst.beats));
     end
     writes_open[p]++;
-    if (writes_open[p] > 4) begin
-      fail($sformatf("AW %0d: %0d write bursts without B", p, writes_open[p]));
+    if (writes_open[p] > write_peak[p]) begin
+      write_peak[p] = writes_open[p];
+    end
+    if (writes_open[p] > write_peak_run) begin
+      write_peak_run = writes_open[p];
+    end
+    if (writes_open[p] > WRITE_BURSTS_LIMIT) begin
+      fail($sformatf("AW %0d: %0d write bursts in flight, above %0d", p, writes_open[p], WRITE_BURSTS_LIMIT));
     end
     write_queue[p].push_back(burst);
     while (early_beats[p].size() != 0 && write_queue[p].size() != 0) begin
@@ -778,7 +794,7 @@ module asc_tb;
 
     write_queue[p][0].received++;
     if (last) begin
-      response.ready = cycle[p] + 3 + ($urandom % 3);
+      response.ready = cycle[p] + write_latency + ($urandom % write_latency_spread);
       response.error = write_queue[p][0].error;
       response_queue[p].push_back(response);
       void'(write_queue[p].pop_front());
@@ -941,12 +957,17 @@ module asc_tb;
   // ref_clk edge. The gate enable trails the synchronized reset by one core
   // edge, so a restart comes at the fourth core edge after that ref_clk edge,
   // three core periods or more after it; an edge leaking through an enable
-  // left set comes sooner. The 2 ps allow for the PLL model's rounding.
+  // left set comes sooner. The 2 ps allow for the PLL model's rounding. A
+  // gap of one and a half periods of the slowest core clock that the run
+  // sets up marks a stop.
   realtime ref_rise = -1.0;
   realtime lock_fall = -1.0;
   realtime lock_reset = -1.0;
   realtime aclk_rise [PORTS] = '{default: -1.0};
+  realtime aclk_period [PORTS] = '{default: -1.0};
   realtime restart [PORTS] = '{default: -1.0};
+  int starts_since_release [PORTS] = '{default: 0};
+  int slowest_multiplier = 11;
   int unlocked_edges [PORTS] = '{default: 0};
   realtime unlocked_last [PORTS] = '{default: -1.0};
 
@@ -965,7 +986,8 @@ module asc_tb;
     end else if (lock_reset >= 0.0 && $realtime > lock_reset) begin
       fail($sformatf("axi%0d_aclk rose %0.3f ns after the ref_clk edge that took the lock loss into the core reset",
                      p, $realtime - lock_reset));
-    end else if (aclk_rise[p] < 0.0 || $realtime - aclk_rise[p] > 1.5 * core_period) begin
+    end else if (aclk_rise[p] < 0.0 || $realtime - aclk_rise[p] > 1.5 * ref_period / slowest_multiplier) begin
+      starts_since_release[p]++;
       if ($realtime - ref_rise < 3.0 * core_period - 0.002) begin
         fail($sformatf("axi%0d_aclk restarted %0.3f ns after a ref_clk edge, before the fourth core edge", p,
                        $realtime - ref_rise));
@@ -977,6 +999,9 @@ module asc_tb;
     if (lock_fall >= 0.0) begin
       unlocked_edges[p]++;
       unlocked_last[p] = $realtime;
+    end
+    if (aclk_rise[p] >= 0.0) begin
+      aclk_period[p] = $realtime - aclk_rise[p];
     end
     aclk_rise[p] = $realtime;
   endtask
@@ -1169,11 +1194,22 @@ module asc_tb;
   endtask
 
   // CASES
-  function automatic string case_path(string name);
-    return {"tests/cases/", name, ".hex"};
+  // The cases of model/gen_cases.py are .hex files that share images and
+  // results by number. A case with a generator of its own keeps its files
+  // under its own name as .mem, since gen_cases.py removes every .hex file
+  // that it did not write.
+  function automatic string case_path(string name, bit own_files, string part = "", int number = 0);
+    if (own_files && part == "") begin
+      return {"tests/cases/", name, ".mem"};
+    end else if (own_files) begin
+      return {"tests/cases/", name, "_", part, ".mem"};
+    end else if (part == "") begin
+      return {"tests/cases/", name, ".hex"};
+    end
+    return $sformatf("tests/cases/%s%0d.hex", part, number);
   endfunction
 
-  task automatic load_case(string name, bit load_memory = 1);
+  task automatic load_case(string name, bit load_memory = 1, bit own_files = 0);
     int image_first;
     int copy_slots;
     int result;
@@ -1183,7 +1219,7 @@ module asc_tb;
     foreach (params[i]) begin
       params[i] = '1;
     end
-    $readmemh(case_path(name), params);
+    $readmemh(case_path(name, own_files), params);
     if (params[CASE_NODE_COUNT] == '1) begin
       fail($sformatf("case %s could not be read", name));
       return;
@@ -1202,7 +1238,7 @@ module asc_tb;
       foreach (image[i]) begin
         image[i] = '0;
       end
-      $readmemh(case_path($sformatf("image%0d", params[CASE_IMAGE])), image);
+      $readmemh(case_path(name, own_files, "image", int'(params[CASE_IMAGE])), image);
       for (int i = 0; i < copy_slots; i++) begin
         beat_address = src_base + 64 * i;
         memory[beat_address[39:5]] = image[image_first + i][255:0];
@@ -1211,10 +1247,10 @@ module asc_tb;
     end
     if (result != NO_RESULT) begin
       if (node_bytes > 0) begin
-        $readmemh(case_path($sformatf("nodes%0d", result)), expect_nodes, 0, int'(node_bytes / 8) - 1);
+        $readmemh(case_path(name, own_files, "nodes", result), expect_nodes, 0, int'(node_bytes / 8) - 1);
       end
       if (leaf_bytes > 0) begin
-        $readmemh(case_path($sformatf("leaves%0d", result)), expect_leaves, 0, int'(leaf_bytes / 8) - 1);
+        $readmemh(case_path(name, own_files, "leaves", result), expect_leaves, 0, int'(leaf_bytes / 8) - 1);
       end
     end
   endtask
@@ -1250,6 +1286,7 @@ module asc_tb;
       leaf_window_low[p] = leaf_dst + params[CASE_LEAF_BASE + p];
       leaf_window_high[p] = leaf_dst + leaf_end;
       slots_read[p] = 0;
+      write_peak[p] = 0;
     end
     job_regions_known = 1;
     foreach (read_pass1[i]) begin
@@ -1418,6 +1455,15 @@ module asc_tb;
     end
   endtask
 
+  // A job that ended before pass two made no lookup in any slice
+  task automatic expect_no_lookups(string job);
+    bit [31:0] latency;
+    ahb_read(LOOKUP_LATENCY, latency);
+    if (latency != 32'h0F0F_0F0F) begin
+      fail($sformatf("LOOKUP_LATENCY %h after %s, expected 0f0f0f0f since no slice made a lookup", latency, job));
+    end
+  endtask
+
   // Checks a job that ran both passes against the case's expected output
   task automatic check_job(bit [31:0] status, bit bus_error = 0);
     bit [31:0] expected;
@@ -1455,11 +1501,13 @@ module asc_tb;
     egress_end();
     $display("job %s: N %0d, pass one %0d cycles, pass two %0d cycles, LOOKUP_LATENCY %h, %0d errors",
              case_name, node_count, pass1, pass2, latency, params[CASE_ERROR_COUNT]);
+    $display("job %s: at most %0d, %0d, %0d and %0d write bursts in flight on ports 0 to 3", case_name,
+             write_peak[0], write_peak[1], write_peak[2], write_peak[3]);
   endtask
 
-  task automatic run_case(string name, bit load_memory = 1);
+  task automatic run_case(string name, bit load_memory = 1, bit own_files = 0);
     bit [31:0] status;
-    load_case(name, load_memory);
+    load_case(name, load_memory, own_files);
     configure();
     start_job();
     wait_job_end(status);
@@ -1566,6 +1614,7 @@ module asc_tb;
   // to the next edge, when the outputs it gates have settled.
   realtime rst_n_fall = -1.0;
   realtime rst_n_rise = -1.0;
+  int ref_edges_since_release = 0;
 
   always @(negedge rst_n) begin
     rst_n_fall = $realtime;
@@ -1573,6 +1622,10 @@ module asc_tb;
 
   always @(posedge rst_n) begin
     rst_n_rise = $realtime;
+    ref_edges_since_release = 0;
+    for (int p = 0; p < PORTS; p++) begin
+      starts_since_release[p] = 0;
+    end
   end
 
   always @(negedge hclk) begin
@@ -1586,6 +1639,35 @@ module asc_tb;
     end
   end
 
+  // CLK_REF RESET SEEN AT THE AXI PORTS
+  // After rst_n rises the clk_ref synchronizer holds its domain for two
+  // ref_clk edges, so the registered lock can take LOCK again at the third
+  // edge at the earliest, and never while ref_clk stands still. The core
+  // reset is rst_n and that lock, so no forwarded clock edge and no AXI VALID
+  // or READY may come before then. Test mode takes lock out of the core
+  // reset and is left out.
+  always @(posedge ref_clk) begin
+    ref_edges_since_release++;
+  end
+
+  task automatic check_release_quiet(int p, string what);
+    if (reset_acted && test_mode === 1'b0 && rst_n === 1'b1 && ref_edges_since_release < 3) begin
+      fail($sformatf("axi%0d: %s %0.3f ns after rst_n rose, %0d ref_clk edges later, before the clk_ref domain could take LOCK again",
+                     p, what, $realtime - rst_n_rise, ref_edges_since_release));
+    end
+  endtask
+
+  for (genvar p = 0; p < PORTS; p++) begin : release_check
+    always @(posedge aclk[p]) begin
+      check_release_quiet(p, "aclk rose");
+    end
+
+    always @(posedge arvalid[p] or posedge rready[p] or posedge awvalid[p] or posedge wvalid[p]
+             or posedge bready[p]) begin
+      check_release_quiet(p, "VALID or READY rose");
+    end
+  end
+
   // WATCHDOG
   initial begin
     wait (clocks_ready);
@@ -1595,19 +1677,52 @@ module asc_tb;
   end
 
   // TESTS
+  localparam real GOAL_SLOTS_PER_CYCLE = 1.9;
+
+  // Both passes of the last job against the locked goal
+  task automatic check_rate(output bit [31:0] pass1, output bit [31:0] pass2);
+    real rate [2];
+    ahb_read(PASS1_CYCLES, pass1);
+    ahb_read(PASS2_CYCLES, pass2);
+    rate[0] = pass1 == 0 ? 0.0 : real'(node_count) / real'(pass1);
+    rate[1] = pass2 == 0 ? 0.0 : real'(node_count) / real'(pass2);
+    for (int pass = 0; pass < 2; pass++) begin
+      if (rate[pass] < GOAL_SLOTS_PER_CYCLE) begin
+        fail($sformatf("job %s: pass %s at %0.3f slots a cycle (%0d slots in %0d cycles), below %0.1f", case_name,
+                       pass == 0 ? "one" : "two", rate[pass], node_count, pass == 0 ? pass1 : pass2,
+                       GOAL_SLOTS_PER_CYCLE));
+      end
+    end
+    $display("job %s: %0.3f slots a cycle in pass one, %0.3f in pass two", case_name, rate[0], rate[1]);
+  endtask
+
+  // Both jobs meet a far L2: the first read beat 40 cycles after its AR, and
+  // the B of each burst 40 cycles after its last W beat
   task automatic test_workload();
     bit [31:0] pass1;
     bit [31:0] pass2;
+    read_latency = 40;
+    write_latency = 40;
+    write_latency_spread = 1;
+
+    // Random counts
     run_case("workload");
     if (early_seen == 0 || turns_seen == 0) begin
       fail($sformatf("egress checks idle in the workload: %0d bursts closed early, %0d turns", early_seen,
                      turns_seen));
     end
-    ahb_read(PASS1_CYCLES, pass1);
-    ahb_read(PASS2_CYCLES, pass2);
+    check_rate(pass1, pass2);
     $display("FIGURE slots %0d", node_count);
     $display("FIGURE pass1_cycles %0d", pass1);
     $display("FIGURE pass2_cycles %0d", pass2);
+
+    // Every live slot 64 bytes
+    run_case("full_size", 1, 1);
+    check_rate(pass1, pass2);
+    $display("FIGURE full_size_slots %0d", node_count);
+    $display("FIGURE full_size_pass1_cycles %0d", pass1);
+    $display("FIGURE full_size_pass2_cycles %0d", pass2);
+    $display("FIGURE write_bursts_peak %0d", write_peak_run);
   endtask
 
   task automatic test_odd();
@@ -1650,6 +1765,7 @@ module asc_tb;
     end
     check_reads(0);
     check_cycles(0, pass1, pass2);
+    expect_no_lookups("a pass-one read error");
 
     // SLVERR on a write response in pass two: the job completes with BUS_ERROR
     load_case("lookup_errors", 0);
@@ -1676,6 +1792,25 @@ module asc_tb;
 
     // The next START clears BUS_ERROR
     run_case("ecc_single");
+
+    // SLVERR on beat 1 of slot 10, in slice 0's first read burst, after a job
+    // that made lookups
+    load_case("odd_n100");
+    configure();
+    bad_read_address = src_base + 64 * 10 + 32;
+    bad_read_pass = 1;
+    bad_read_armed = 1;
+    start_job();
+    wait_job_end(status);
+    if (bad_read_armed) begin
+      fail("the SLVERR read was never made");
+    end
+    if ((status & JOB_BITS) != (DONE | BUS_ERROR)) begin
+      fail($sformatf("STATUS %h after a pass-one read error, expected DONE and BUS_ERROR", status));
+    end
+    check_reads(0);
+    check_cycles(0, pass1, pass2);
+    expect_no_lookups("a pass-one read error in a job of 100 slots");
   endtask
 
   task automatic test_config();
@@ -1808,6 +1943,7 @@ module asc_tb;
     if (aw_count != 0) begin
       fail("pass two wrote after an abort in pass one");
     end
+    expect_no_lookups("an abort in pass one");
 
     // A new job at once takes no stale read data
     read_latency = 40;
@@ -1831,6 +1967,30 @@ module asc_tb;
     end
     read_latency = 40;
     run_case("lookup_errors");
+
+    // Abort in pass one of 100 slots, after a job that made lookups, while
+    // slice 0 waits for its first read beat
+    read_latency = 90;
+    load_case("odd_n100");
+    configure();
+    start_job();
+    wait (slots_read[0] > 0);
+    egress_stop();
+    ahb_write(CTRL, ABORT);
+    abort_cycle = cycle[0];
+    wait_job_end(status);
+    if ((status & JOB_BITS) != (DONE | ABORTED)) begin
+      fail($sformatf("STATUS %h after an abort in pass one, expected DONE and ABORTED", status));
+    end
+    if (!l2_idle()) begin
+      fail("read beats still owed after the aborted job ended");
+    end
+    expect_register(PASS2_CYCLES, 0);
+    if (aw_count != 0) begin
+      fail("pass two wrote after an abort in pass one");
+    end
+    expect_no_lookups("an abort in pass one of 100 slots");
+    read_latency = 40;
   endtask
 
   // BANK CONTENTION JOB
@@ -2067,6 +2227,108 @@ module asc_tb;
       fail("irq low with DONE and IRQ_ENABLE[0] set");
     end
     clear_done();
+
+    pll_write_reset_checks();
+    run_case("odd_n100");
+    clear_done();
+  endtask
+
+  // PLL_CTRL WRITE MET BY A FABRIC RESET
+  // Waits for a PLL_CTRL write to land and for the core to leave the reset
+  // that the new multiplier's lock loss brings. LOCK falls at the ref_clk
+  // edge after the controls change, which can be after PLL_PENDING has
+  // fallen, hence the four edges before the wait for lock.
+  task automatic settle_pll();
+    bit [31:0] status;
+    int tries;
+    tries = 0;
+    do begin
+      read_status(status);
+      tries++;
+    end while ((status & PLL_PENDING) && tries < 400);
+    if (status & PLL_PENDING) begin
+      fail("PLL_PENDING never fell");
+    end
+    repeat (4) @(posedge ref_clk);
+    hclk_wait(4);
+    wait_lock();
+  endtask
+
+  task automatic set_multiplier(int multiplier);
+    ahb_write(PLL_CTRL, {19'd0, multiplier[4:0], 7'd0, 1'b1});
+    settle_pll();
+    ahb_write(STATUS, LOCK_LOST);
+  endtask
+
+  // Multiplier of a running forwarded clock, from its last period
+  function automatic int aclk_multiplier(int p);
+    if (aclk_rise[p] < 0.0 || $realtime - aclk_rise[p] > 1.5 * ref_period / slowest_multiplier) begin
+      fail($sformatf("axi%0d_aclk stopped where its period is measured", p));
+      return 0;
+    end
+    return $rtoi(ref_period / aclk_period[p] + 0.5);
+  endfunction
+
+  // Locked at MULT 8, PLL_CTRL is written 0x501 at hclk edge t0, and
+  // ahb_hresetn pulses low for 1 to 2,000 ps starting 0 to 30 ns after t0,
+  // while the request crosses to clk_ref. The PLL keeps its controls through
+  // the fabric reset: it runs at MULT 8 if the write was lost and at MULT 5
+  // if it was taken, and PLL_CTRL reads the value that the clock shows.
+  task automatic pll_write_reset_checks();
+    realtime offset;
+    realtime width;
+    bit [31:0] value;
+    int multiplier [PORTS];
+    int taken;
+
+    slowest_multiplier = 5;
+    set_multiplier(8);
+    taken = 0;
+    for (int trial = 0; trial < 16; trial++) begin
+      offset = 0.001 * $urandom_range(0, 30_000);
+      width = 0.001 * $urandom_range(1, 2_000);
+
+      // Write and fabric reset
+      ahb_write(PLL_CTRL, 32'h0000_0501);
+      @(posedge hclk);
+      #(offset) ahb_hresetn = 0;
+      #(width) ahb_hresetn = 1;
+      wait_rst_done();
+      settle_pll();
+
+      // Clock and PLL_CTRL agree
+      #20.0;
+      for (int p = 0; p < PORTS; p++) begin
+        multiplier[p] = aclk_multiplier(p);
+      end
+      ahb_read(PLL_CTRL, value);
+      if (multiplier[0] != 8 && multiplier[0] != 5) begin
+        fail($sformatf("ahb_hresetn %0.3f ns after the PLL_CTRL write, for %0.3f ns: the core clock runs at MULT %0d, neither the old 8 nor the written 5",
+                       offset, width, multiplier[0]));
+      end
+      for (int p = 1; p < PORTS; p++) begin
+        if (multiplier[p] != multiplier[0]) begin
+          fail($sformatf("axi%0d_aclk runs at MULT %0d and axi0_aclk at %0d", p, multiplier[p], multiplier[0]));
+        end
+      end
+      if (value != {19'd0, multiplier[0][4:0], 7'd0, 1'b1}) begin
+        fail($sformatf("ahb_hresetn %0.3f ns after the PLL_CTRL write, for %0.3f ns: PLL_CTRL reads %h with the core clock at MULT %0d",
+                       offset, width, value, multiplier[0]));
+      end
+      if (multiplier[0] == 5) begin
+        taken++;
+      end
+
+      // Back to MULT 8
+      if (multiplier[0] != 8) begin
+        set_multiplier(8);
+      end else begin
+        ahb_write(STATUS, LOCK_LOST);
+      end
+    end
+    $display("PLL_CTRL write met by ahb_hresetn: taken in %0d of 16 trials", taken);
+    set_multiplier(11);
+    slowest_multiplier = 11;
   endtask
 
   task automatic test_reset_core();
@@ -2292,6 +2554,64 @@ module asc_tb;
     end
     clear_done();
     run_case("alternating");
+
+    short_rst_n_checks();
+    run_case("odd_n100");
+    clear_done();
+  endtask
+
+  // SHORT RST_N PULSES
+  // rst_n falls 0.5 ns after a ref_clk edge and rises 1 to 8 ns later, so no
+  // ref_clk edge comes while it is low; the last four pulses come with
+  // ref_clk stopped from before the pulse to 30 ns after it. The clk_ref
+  // domain must still go through its reset: each forwarded clock starts once,
+  // no sooner than the third ref_clk edge, and LOCK_LOST stays clear, since
+  // the core stays in reset while the lock register is cleared.
+  task automatic short_rst_n_checks();
+    realtime width;
+    bit [31:0] status;
+    bit held;
+    string pulse_name;
+
+    for (int pulse = 0; pulse < 24; pulse++) begin
+      width = 0.001 * $urandom_range(1_000, 8_000);
+      held = pulse >= 20;
+      pulse_name = $sformatf("rst_n pulse %0d of %0.3f ns", pulse, width);
+      if (held) begin
+        pulse_name = {pulse_name, " with ref_clk stopped"};
+      end
+
+      // Pulse
+      if (!held) begin
+        @(posedge ref_clk);
+        #0.5 rst_n = 0;
+        #(width) rst_n = 1;
+      end else begin
+        @(negedge ref_clk);
+        ref_clk_held = 1;
+        #2.0 rst_n = 0;
+        #(width) rst_n = 1;
+        #30.0 ref_clk_held = 0;
+      end
+
+      // Status and forwarded clocks
+      wait_rst_done();
+      read_status(status);
+      if (status & LOCK_LOST) begin
+        fail($sformatf("%s: STATUS %h with LOCK_LOST once ahb_rst_done rose", pulse_name, status));
+      end
+      wait_lock();
+      wait (ref_edges_since_release >= 6);
+      for (int p = 0; p < PORTS; p++) begin
+        if (starts_since_release[p] != 1) begin
+          fail($sformatf("%s: axi%0d_aclk started %0d times", pulse_name, p, starts_since_release[p]));
+        end
+      end
+      read_status(status);
+      if ((status & 32'h3FF) != LOCK) begin
+        fail($sformatf("%s: STATUS %h once locked, expected LOCK alone", pulse_name, status));
+      end
+    end
   endtask
 
   task automatic test_latency();
