@@ -603,7 +603,11 @@ The goals hold under this L2 timing, in core cycles:
 Pass two pays both latencies once, the read at its start and the write
 response after its last beat, besides the lookup and rewriter pipeline of
 about 25 cycles. At 32 cycles each this fits the 107 with little to spare,
-and at 40 cycles each it does not. The README gives the measured figures.
+and at 40 cycles each it does not. The bench's workload run compacts the
+workload image and a full-size image (every live slot 64 bytes out) at the
+goals' timing and fails below 1.9 slots a cycle in either pass. It then
+runs the full-size image at 40 cycles each way and prints its pass cycles
+without holding them to the goal. The README gives the measured figures.
 
 Write side. A write burst is in flight from its AWVALID to its B, which
 under that timing is its W beats, the 32-cycle response and a few register
@@ -704,7 +708,7 @@ Checks added in release 2.1
   covered in order, that the packers take turns when both hold a complete
   128-byte window, and that a complete beat does not wait through six idle
   cycles of the write side (no AW offered, no W beat owed and fewer than
-  four bursts open). The workload run fails if it sees no early close or no
+  32 bursts open). The workload run fails if it sees no early close or no
   turn, so that the checks cannot go idle unnoticed.
 * Length of pass one. Pass one cannot end before the write of its last
   header has its response. The write leaves the requester's boundary

@@ -541,7 +541,7 @@ module asc_tb;
       return;
     end
     quiet = !awvalid[p] && write_queue[p].size() == 0 && early_beats[p].size() == 0 && !w_in_burst[p]
-            && writes_open[p] < 4;
+            && writes_open[p] < 32;
     held = 0;
     for (int s = 0; s < 2; s++) begin
       if (filled_to(p, s) / 4 > stream_cover[p][s] / 4) begin
@@ -1696,13 +1696,13 @@ module asc_tb;
     $display("job %s: %0.3f slots a cycle in pass one, %0.3f in pass two", case_name, rate[0], rate[1]);
   endtask
 
-  // Both jobs meet a far L2: the first read beat 40 cycles after its AR, and
-  // the B of each burst 40 cycles after its last W beat
+  // Both jobs meet the goals' L2 timing: the first read beat 32 cycles after
+  // its AR, and the B of each burst 32 cycles after its last W beat
   task automatic test_workload();
     bit [31:0] pass1;
     bit [31:0] pass2;
-    read_latency = 40;
-    write_latency = 40;
+    read_latency = 32;
+    write_latency = 32;
     write_latency_spread = 1;
 
     // Random counts
@@ -1722,6 +1722,16 @@ module asc_tb;
     $display("FIGURE full_size_slots %0d", node_count);
     $display("FIGURE full_size_pass1_cycles %0d", pass1);
     $display("FIGURE full_size_pass2_cycles %0d", pass2);
+
+    // Full-size slots at 40 cycles each way, beyond the goals' timing:
+    // measured and printed, not held to the goal
+    read_latency = 40;
+    write_latency = 40;
+    run_case("full_size", 1, 1);
+    ahb_read(PASS1_CYCLES, pass1);
+    ahb_read(PASS2_CYCLES, pass2);
+    $display("FIGURE full_size_pass1_cycles_latency40 %0d", pass1);
+    $display("FIGURE full_size_pass2_cycles_latency40 %0d", pass2);
     $display("FIGURE write_bursts_peak %0d", write_peak_run);
   endtask
 

@@ -195,3 +195,14 @@ def test_cases_match_generator():
 
 def test_cases_folder_size():
     assert sum(path.stat().st_size for path in CASES_DIR.iterdir()) < 5_000_000
+
+
+def test_full_size_cases_match_generator():
+    sys.path.insert(0, str(CASES_DIR))
+    from full_size import build_files
+
+    files = build_files()
+    committed = {path.name for path in CASES_DIR.glob("full_size*.mem")}
+    assert committed == set(files)
+    for name, text in files.items():
+        assert (CASES_DIR / name).read_text() == text, name
