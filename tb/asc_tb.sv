@@ -506,7 +506,21 @@ module asc_tb;
                      s == LEAF_STREAM ? "leaf" : "node", address, 8 * stream_cover[p][s]));
     end
 
+    // Turns seen
+    if (last_stream[p] == other && filled_to(p, s) / 16 > stream_cover[p][s] / 16) begin
+      turns_taken[p]++;
+    end
+
+    // Slots retired
+    last_word = (end_word < stream_end ? end_word : stream_end) - 1;
+    slot = slot_of_word(p, s, last_word);
+    if (slot > retired[p]) begin
+      retired[p] = slot;
+    end
+
     // Turns between the packers
+    // The burst's own last slot had retired when the burst was chosen, so it
+    // bounds the other stream at that cycle, however late the handshake.
     if (filled_to(p, other) / 16 > stream_cover[p][other] / 16) begin
       if (last_stream[p] == s) begin
         fail($sformatf("AW %0d: two %s bursts in a row, the second at %h, while the %s packer held a complete window at %h",
@@ -514,15 +528,7 @@ module asc_tb;
                        8 * stream_cover[p][other]));
       end
     end
-    if (last_stream[p] == other && filled_to(p, s) / 16 > stream_cover[p][s] / 16) begin
-      turns_taken[p]++;
-    end
 
-    last_word = (end_word < stream_end ? end_word : stream_end) - 1;
-    slot = slot_of_word(p, s, last_word);
-    if (slot > retired[p]) begin
-      retired[p] = slot;
-    end
     stream_cover[p][s] = last_word + 1;
     if (end_word % 16 != 0 && end_word < stream_end) begin
       early_bursts[p]++;
