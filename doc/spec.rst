@@ -704,9 +704,11 @@ Checks added in release 2.1
   to both packers in the same cycle, and an AW is issued only when all its
   beats are held. Each AW therefore shows that the slot holding the last
   word of its burst has retired, and so how far each stream has at least
-  been filled. From this lower bound the bench checks that each stream is
-  covered in order, that the packers take turns when both hold a complete
-  128-byte window, and that a complete beat does not wait through six idle
+  been filled. The bound counts the burst's own last slot, since both
+  packers held that slot's parts when the burst was chosen, however late
+  its AW handshake comes. From this lower bound the bench checks that each
+  stream is covered in order, that the packers take turns when both hold a
+  complete 128-byte window, and that a complete beat does not wait through six idle
   cycles of the write side (no AW offered, no W beat owed and fewer than
   32 bursts open). The workload run fails if it sees no early close or no
   turn, so that the checks cannot go idle unnoticed.
@@ -743,7 +745,7 @@ itself is unchanged.
 * Top draw 14, the decoder of bank 1 of slice 3 comparing the syndrome for
   data bit 35 with 0F in place of h(35) = 1F. Neither value is among the
   three syndromes that a read can see, so the flip of bit 35 never changes.
-* Top draw 11, the encoder of bank 0 of slice 3 leaving data bit 1 out of
+* Top draw 10, the encoder of bank 0 of slice 3 leaving data bit 1 out of
   c0. The check bit is then wrong only for data whose bit 1 is set. Bit 1
   of an entry is bit 1 of the node offset, a sum of node sizes of 16 and
   16 + 8c bytes, so only the dead marker has it set. A dead marker stored
@@ -762,7 +764,7 @@ itself is unchanged.
   land before the slice reports pass one done. The latency monitor counts
   only in pass two. The responses themselves are inside ``asc_top``, where
   the bench may not look.
-* Slice draw 18, the rewriter setting ``lo_pending`` at the start of pass
+* Slice draw 17, the rewriter setting ``lo_pending`` at the start of pass
   two. This writes ``u_rbuf_lo`` once with the ingest's beat-0 register,
   which holds beat 0 of the last slot read in pass one, at that slot's ring
   position. The first read beat of pass two comes an L2 latency later, and
@@ -770,7 +772,7 @@ itself is unchanged.
   beat 0 has been written there, so the extra write is always overwritten
   before it is read. The pending flag keeps the rewriter from counting as
   drained for at most two cycles at the start of the pass.
-* Slice draw 96, the rewriter's ``lo_arrival`` without ``beat_valid``.
+* Slice draw 97, the rewriter's ``lo_arrival`` without ``beat_valid``.
   Between beat 1 of one slot and beat 0 of the next, the beat registers
   then read as beat 0, so ``u_rbuf_lo`` is written again in every phase-0
   cycle from the beat-0 register at its own slot's position. That register
@@ -778,7 +780,7 @@ itself is unchanged.
   data already stored there. In pass one and between jobs it writes
   positions that pass two writes again before reading them. Only the SRAM's
   write cycles change.
-* Slice draw 97, the write flag of one entry of the requester's queue
+* Slice draw 98, the write flag of one entry of the requester's queue
   loaded in every cycle. The flag then takes the size scan's
   ``write_valid`` of each cycle, which matters only for a pass-one write
   that waits in the queue for a second cycle, and a write waits only when

@@ -26,8 +26,9 @@ The figures below come from the Release 2.0 run unless they name another.
 
 | Target | Limit | Measured | Where |
 | --- | --- | --- | --- |
-| Pass one | at least 1.9 slots a cycle | 4,096 / 2,111 = 1.94 | bench, test=workload |
-| Pass two | at least 1.9 slots a cycle | 4,096 / 2,129 = 1.92 | bench, test=workload |
+| Pass one | at least 1.9 slots a cycle | 4,096 / 2,103 = 1.95, both images | bench, test=workload, L2 at 32 cycles each way (specification, Throughput) |
+| Pass two | at least 1.9 slots a cycle | 4,096 / 2,147 = 1.91, workload image and full-size image | bench, test=workload, L2 at 32 cycles each way |
+| Pass two, full-size slots, L2 at 40 cycles each way | not a goal | 4,096 / 2,162 = 1.89, below 1.9 | bench, test=workload, printed only |
 | Remote lookup | at most 13 cycles, equal for all pairs | 10 for all 64 pairs (third pass; bench unchanged since) | bench, test=latency |
 | Mutants, top draw | 85% of all, 70% of control | 90.0%, 85.0% | top sign-off, mutants |
 | Mutants, slice draw | 85% of all, 70% of control | 86.7%, 85.0% | slice sign-off, mutants |
@@ -211,8 +212,12 @@ read (rtl), AXI VALID and READY gated by the raw reset input (gate-level
 runs), and the fixed AXI fields tied at the top (constrained). The bench
 passes on it at both levels. Commit f5d22b4 changed it again for review
 case S1: the slice's forwarded clock `axi_aclk` (its gate and enable flop)
-and the top's outputs `axi0_aclk` to `axi3_aclk`. The freeze now stands at
-f5d22b4.
+and the top's outputs `axi0_aclk` to `axi3_aclk`. The freeze then stood at
+f5d22b4. The RTL repairs changed it again, at 49d471d (the clk_ref lock
+register cleared with its domain's reset, the PLL_CTRL handshake reset by
+`rst_n` alone, LOOKUP_LATENCY 0x0F per slice from a job's start, up to 32
+write bursts awaiting B) and at b88376a (the AW skid register and the early
+close with one burst awaiting W). The freeze now stands at b88376a.
 
 ## Use
 
