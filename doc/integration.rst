@@ -712,9 +712,10 @@ output, so the data inverts at each flop and a chain of odd length returns
 its data inverted. The slice restitches its chains by clock leaf after the
 clock tree, into chains of the same lengths. The flops without a scan twin
 stay off the chains, three in each slice (the two stages of its reset
-synchronizer and the forwarded clock's enable) and six in the spine (the
-three reset synchronizers), as runs scan-slice c7a3ca6b and scan-top
-1f822c25 report.
+synchronizer and the forwarded clock's enable) and nine in the spine (the
+four reset synchronizers and the clk_ref lock register, which its domain's
+reset clears without a clock), as runs scan-slice 0ad02b57 and scan-top
+860f515c report.
 
 Cell counts
 -----------

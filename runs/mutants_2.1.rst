@@ -243,3 +243,8 @@ removes formal cells only after optimization, so the slice's netlist
 changes with them, and the sign-off's mutant step reads the RTL with its
 assertions ignored and simulates a flattened netlist, so it would not count
 them. These three survivors stay argued in the specification.
+
+Note added with the Release 2.2 run: the argument for top 106 above rested
+on the specification's old sentence that the lowest free tag is always
+taken, which is false (specification, Lookup path). Top 106 is now listed
+as a survivor that a better test should catch (README, Open).

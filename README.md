@@ -7,56 +7,81 @@ a 256-bit AXI4 manager port, six SRAMs and a share of the offset table, sit
 around a spine that holds the lookup crossbar, the scan of slice totals,
 the sequencer, the PLL control and a 32-bit AHB-Lite port.
 
-![top after routing, Release 2.0 run, supply nets hidden](runs/asc_top_final.png)
+![top after routing, Release 2.2 run, supply nets hidden](runs/asc_top_final_2.2.png)
 
-**Status: Release 2.0 stays the signed-off release. The second Release 2.1 run (clean clone of a3154b5, continued at 9772e45) read SIGNOFF PASS at both levels, with our own checks and the hand-off passing, but it is not one `make signoff` of one commit on an empty build.**
-Release 2.0 (commit 3fc181b, `runs/release_2.0.rst`) is the last run in
-which both levels read SIGNOFF PASS from one `make signoff` of a clean clone
-on an empty build, with `signoff run --release` passing at both levels. The
-first Release 2.1 run (clean clone of 4ed2ea0, `runs/release_2.1_first.rst`)
-stopped at the top's drive stage on DRT-1231. The second (clean clone of
-a3154b5 on an empty build, 8 threads, 2026-12-25 from 11:16 UTC; record
-`runs/release_2.1.rst`) gave `asc_slice` SIGNOFF PASS with every stage
-output equal to Release 2.0's and `--release` passing, and its top's drive
-stage recovered from its own DRT-1231 stop, but failed make's check for
-unmatched objects on warnings of its new selection. Fixed in 9772e45, the
-same clone was moved to that commit and `make signoff` run again on the same
-build: the drive stage and everything after it were rebuilt. Both levels then read SIGNOFF PASS (slice 28 checks, top 29), our own checks and `make handoff` passed, and `signoff run --release` passed on both levels (29 and 30 checks).
-The figures below come from the Release 2.0 run unless they name another.
+**Status: the RTL repairs (commits 49d471d and b88376a) are laid out and both levels read SIGNOFF PASS, but our own flat timing check fails by 5.3 ps, so the Release 2.2 run is not a release. Release 2.0 (commit 3fc181b) stays the last signed-off release, and it has the four faults that the repairs mend.**
+The Release 2.2 run (record `runs/release_2.2.rst`, every item in
+`runs/release_2.2.txt`) built a clean clone of b88376a on an empty build
+at 8 threads, moved the clone to 0205eff (bench, cases and documents
+alone) before the top's drive stage, and ran `make signoff` there on the
+same build. `asc_slice` read SIGNOFF PASS (28 checks, 29 with
+`--release`) and `asc_top` SIGNOFF PASS (29 checks, lock and levels
+included). Our flat check read func setup at SS -5.3 ps on each
+`axiN_wready` into a clock gate's enable in the slice's egress, where
+Release 2.0 read +5.1 ps; every other own check and `make handoff` passed.
+The figures below come from the Release 2.2 run where they say so, else
+from Release 2.0.
 
 | Target | Limit | Measured | Where |
 | --- | --- | --- | --- |
 | Pass one | at least 1.9 slots a cycle | 4,096 / 2,103 = 1.95, both images | bench, test=workload, L2 at 32 cycles each way (specification, Throughput) |
 | Pass two | at least 1.9 slots a cycle | 4,096 / 2,147 = 1.91, workload image and full-size image | bench, test=workload, L2 at 32 cycles each way |
 | Pass two, full-size slots, L2 at 40 cycles each way | not a goal | 4,096 / 2,162 = 1.89, below 1.9 | bench, test=workload, printed only |
-| Remote lookup | at most 13 cycles, equal for all pairs | 10 for all 64 pairs (third pass; bench unchanged since) | bench, test=latency |
-| Mutants, top draw | 85% of all, 70% of control | 90.0%, 85.0% | top sign-off, mutants |
-| Mutants, slice draw | 85% of all, 70% of control | 86.7%, 85.0% | slice sign-off, mutants |
-| Slice cells | 42,000 planned, 63,000 at most | 39,516 at synthesis, 36,822 logic cells | slice sign-off, size |
+| Remote lookup | at most 13 cycles, equal for all pairs | 10 for all 64 pairs (third pass; the latency run unchanged since) | bench, test=latency |
+| Mutants, top draw | 85% of all, 70% of control | 90.0%, 85.0% | Release 2.2, top sign-off, mutants |
+| Mutants, slice draw | 85% of all, 70% of control | 93.3%, 90.0% | Release 2.2, slice sign-off, mutants |
+| Slice cells | 42,000 planned, 63,000 at most | 39,714 at synthesis, 37,008 logic cells | Release 2.2, slice sign-off, size |
 | Slice die area | at most 19,282 um2 | 19,282 um2, 141.696 x 136.080 um | slice sign-off, goals |
-| Slice setup at SS / hold at FF | 0 ps | +13.2 / +5.1 ps | Release 2.0, slice sign-off |
-| Slice clock-pin slew at TT | at most 60 ps | 43.5 ps | Release 2.0, slice sign-off |
-| Slice clock latency, pin to registers (SS, flow) | 250 ps planned | 266.5 to 314.3 ps after the trim, mean 256.9 ps in sign-off | cts-slice 7ae8e9f9, Release 2.0 slice sign-off |
-| Slice static drop | at most 0.4% | 0.245% on VDD, 0.229% on VSS | slice sign-off, ir |
-| Slice power | | 32.97 mW (TT, workload run) | Release 2.0, slice sign-off |
-| Slice routing, DRC, LVS, RTL proof, gate-level runs | pass | pass, 0 router markers | slice sign-off |
-| Slice sign-off | SIGNOFF PASS | PASS, 28 checks, lock included; 29 with --release | Release 2.0, clean clone |
-| Spine cells at synthesis | 32,000 planned | 24,926 | synth-top f3b79294 |
+| Slice setup at SS / hold at FF | 0 ps | +21.7 / +7.1 ps | Release 2.2, slice sign-off |
+| Slice clock-pin slew at TT | at most 60 ps | 42.7 ps | Release 2.2, slice sign-off |
+| Slice clock latency, pin to registers (SS, flow) | 250 ps planned | 262.8 to 318.7 ps after the trim, mean 247.5 ps in sign-off | cts-slice 6686e2b3, Release 2.2 slice sign-off |
+| Slice static drop | at most 0.4% | 0.242% on VDD, 0.292% on VSS | Release 2.2, slice sign-off, ir |
+| Slice power | | 34.78 mW (TT, workload run of three jobs) | Release 2.2, slice sign-off |
+| Slice routing, DRC, LVS, RTL proof, gate-level runs | pass | pass, 0 router markers | Release 2.2, slice sign-off |
+| Slice sign-off | SIGNOFF PASS | PASS, 28 checks, lock included; 29 with --release | Release 2.2 |
+| Spine cells at synthesis | 32,000 planned | 24,981 | Release 2.2, top sign-off, synth-top 3ab952ea |
 | Top die area | at most 116,305 um2 | 116,304 um2, 354.240 x 328.320 um | top sign-off, goals |
-| CLKOUT to slice pins (SS) | at most 300 ps, 20 ps apart | 286.3 to 287.1 ps, 0.8 ps apart | Release 2.0, cts-top ae1fa203 |
-| Flat clock insertion, both levels (SS) | at most 595 ps | 542.4 ps | Release 2.0, flat timing |
-| Flat clock skew, forwarded ports included (SS / FF) | at most 100 ps | 65.6 / 76.4 ps | Release 2.0, flat timing |
-| axiN_aclk against its slice's AXI registers | within 10 ps | +2.3 to +2.8 ps at SS, +0.7 to +1.1 ps at FF, flat (the Release 1.0 top missed by 31.4 ps) | Release 2.0, flat timing |
-| Flat AXI setup at SS, hold at FF | 0 ps | setup +5.1 to +6.9 ps, hold +41.3 to +42.4 ps | Release 2.0, flat timing |
-| Top setup at SS, func | 0 ps | +14.8 ps (fifth pass clean run +14.2) | Release 2.0, top sign-off |
-| Top hold in scan mode | 0 ps | +4.4 ps at FF, +6.2 ps at SS (fourth pass -5.2 ps at FF on 4 AXI bvalid inputs) | Release 2.0, top sign-off |
-| Top data slew at SS | at most 0.32 ns | 0.298 ns (0.299 at FF; fifth pass clean run 0.356 ns on one pin, missed) | Release 2.0, top sign-off |
-| Top static drop, VDD / VSS / VDDA / VSSA | at most 1.6% | 0.90% / 1.46% / 0.35% / 0.18% | Release 2.0, top sign-off |
-| Top power | | 149.9 mW (TT, workload run) | Release 2.0, top sign-off |
-| Top routing, DRC, LVS, clocks, gate-level runs, levels, lock | pass | pass, 0 router markers | Release 2.0, top sign-off |
-| Top sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks; 30 with --release | Release 2.0, clean clone |
+| CLKOUT to slice pins (SS) | at most 300 ps, 20 ps apart | 285.5 to 286.2 ps, 0.7 ps apart | Release 2.2, cts-top 49dbafce |
+| Flat clock insertion, both levels (SS) | at most 595 ps | 535.7 ps | Release 2.2, flat timing |
+| Flat clock skew, forwarded ports included (SS / FF) | at most 100 ps | 69.8 / 79.8 ps | Release 2.2, flat timing |
+| axiN_aclk against its slice's AXI registers | within 10 ps | +2.3 to +3.1 ps at SS, +0.0 to +0.5 ps at FF, flat | Release 2.2, flat timing |
+| Flat AXI setup at SS, hold at FF | 0 ps | **setup -5.3 to -4.4 ps, missed** (axiN_wready to a clock gate's enable in the egress), hold +48.9 to +49.1 ps | Release 2.2, flat timing (Release 2.0: setup +5.1 to +6.9 ps) |
+| Top setup at SS, func | 0 ps | +15.9 ps | Release 2.2, top sign-off |
+| Top hold in scan mode | 0 ps | +3.6 ps at FF, +4.1 ps at SS | Release 2.2, top sign-off |
+| Top data slew at SS | at most 0.32 ns | 0.2806 ns | Release 2.2, top sign-off |
+| Top static drop, VDD / VSS / VDDA / VSSA | at most 1.6% | 0.95% / 1.54% / 0.35% / 0.18% | Release 2.2, top sign-off |
+| Top power | | 157.5 mW (TT, workload run of three jobs) | Release 2.2, top sign-off |
+| Top routing, DRC, LVS, clocks, gate-level runs, levels, lock | pass | pass, 0 router markers | Release 2.2, top sign-off |
+| Top sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks; --release: see Release 2.2 below | Release 2.2 |
 
 ![slice static drop on VDD, 3 mV full scale](runs/asc_slice_drop_vdd.png)
+
+## Release 2.2 (not released): the RTL repairs
+
+- RTL (49d471d, b88376a): the clk_ref lock register is cleared by its
+  domain's reset without a clock, so a short `rst_n` pulse neither releases
+  the core before the clk_ref domain nor sets LOCK_LOST; the PLL_CTRL
+  request, value and acknowledge synchronizer are reset by `rst_n` alone,
+  so a fabric reset leaves PLL_CTRL and a write on its way intact;
+  LOOKUP_LATENCY reads 0x0F for each slice after a job without pass two;
+  and the write side keeps W busy with full-size slots at a far L2 (up to
+  32 bursts awaiting B, a skid register behind AW, early close while at
+  most one burst awaits W). Review table row T1 gives the write-path
+  decision; the specification's Throughput section gives the goals' L2
+  timing, 32 cycles for a read's first beat and for a write's response.
+- Bench: a test for each fault, each seen to fail on the unrepaired RTL and
+  to pass on the repaired one (`runs/release_2.2.rst`, Tests of the
+  repairs, gives the failing lines); the workload run adds a
+  full-size image and fails below 1.9 slots a cycle; the turns check now
+  catches slice draw 18 (`last_leaf` inverted), which the AW skid had
+  hidden (86fbe95).
+- Run: see the status above and `runs/release_2.2.rst`. Pictures:
+  `runs/asc_top_final_2.2.png`, `runs/asc_slice_final_2.2.png`. Figures in
+  `runs/signoff.csv` come from this run's `--record`.
+- The run used the flow's stages as they stand; no ECO script or metal
+  patch of an earlier layout was dropped or needed outside the flow.
+- CI: a dry run of `.ci/run` in a fresh clone of 0205eff with an empty HOME
+  passed all 7 steps (2,296 s of steps, at low priority beside this run).
 
 ## Release 2.1 (not released)
 
@@ -175,6 +200,16 @@ On main since Release 2.0, not yet in a signed-off release:
 
 Open:
 
+- Flat AXI setup at SS: -5.3 ps on `axiN_wready` into a clock gate's
+  enable in each slice's egress (Release 2.2 run, our flat check). The
+  slice's own sign-off and the top's pass; the next slice run has to time
+  that enable against the gate's own clock (`runs/release_2.2.rst`).
+- Throughput at a farther L2: at 40 cycles each way pass two of the
+  full-size image takes 2,162 cycles, 1.894 slots a cycle, below the goal;
+  the goals hold at the specified 32 cycles each way (1.908).
+- The top's VSS static drop is 1.54% of at most 1.6% with the larger
+  workload run.
+
 - Release 2.1: neither run is one `make signoff` of one commit on an empty
   build that passes at both levels (`runs/release_2.1_first.rst`,
   `runs/release_2.1.rst`). The second run passed both levels after a continuation on its own build; one clean `make signoff` of main that passes both levels is still to be seen.
@@ -195,9 +230,13 @@ Open:
   stage's new selection brought the worst data slew after the drive stage
   to 0.292 ns at SS, and the PLL region trial read 0.2897 ns at sign-off.
   The second Release 2.1 run's sign-off read 0.2885 ns (31.5 ps of margin); closed for that run, open until it holds in a release.
-- Mutant survivors: ten stay argued, not caught (slice 8, 18, 96, 97; top
-  11, 14, 15, 99, 102, 106). The bench may not reach inside the design, and
-  sign-off's mutant step ignores assertions.
+- Mutant survivors: nine stay argued, not caught (slice 8, 17, 97, 98; top
+  10, 14, 15, 99, 102), and top draw 106 (the tag-table entry of tag 9) is
+  a survivor that a better test should catch: its argument rested on
+  "the lowest free tag is always taken", which is false (specification,
+  Lookup path), and no run has had nine lookups of one slice out at once.
+  The bench may not reach inside the design, and sign-off's mutant step
+  ignores assertions.
 - Sign-off's own limits of its verdict, as its notes give them: DRC on
   sampled windows, no LVS device extraction and no antenna rules in the
   kit, equivalence in function mode only (`runs/release_2.0.rst`, What
