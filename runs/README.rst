@@ -557,6 +557,6 @@ Release 1.0 top).
   of b88376a, signed off at 0205eff on the same build), the tests of the
   repairs before and after, the flat AXI setup miss; ``release_2.2.txt``
   (every check item, by scripts/release_figures.py);
-  ``asc_slice_release_2.2.txt`` (check lines of the slice's ``--release``
-  run); ``asc_top_final_2.2.png`` and ``asc_slice_final_2.2.png`` (its
+  ``asc_slice_release_2.2.txt`` and ``asc_top_release_2.2.txt`` (check
+  lines of the two ``--release`` runs); ``asc_top_final_2.2.png`` and ``asc_slice_final_2.2.png`` (its
   layouts after routing, reduced to 64 and 32 colours).

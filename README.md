@@ -16,7 +16,7 @@ at 8 threads, moved the clone to 0205eff (bench, cases and documents
 alone) before the top's drive stage, and ran `make signoff` there on the
 same build. `asc_slice` read SIGNOFF PASS (28 checks, 29 with
 `--release`) and `asc_top` SIGNOFF PASS (29 checks, lock and levels
-included). Our flat check read func setup at SS -5.3 ps on each
+included, 30 with `--release`). Our flat check read func setup at SS -5.3 ps on each
 `axiN_wready` into a clock gate's enable in the slice's egress, where
 Release 2.0 read +5.1 ps; every other own check and `make handoff` passed.
 The figures below come from the Release 2.2 run where they say so, else
@@ -52,7 +52,7 @@ from Release 2.0.
 | Top static drop, VDD / VSS / VDDA / VSSA | at most 1.6% | 0.95% / 1.54% / 0.35% / 0.18% | Release 2.2, top sign-off |
 | Top power | | 157.5 mW (TT, workload run of three jobs) | Release 2.2, top sign-off |
 | Top routing, DRC, LVS, clocks, gate-level runs, levels, lock | pass | pass, 0 router markers | Release 2.2, top sign-off |
-| Top sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks; --release: see Release 2.2 below | Release 2.2 |
+| Top sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks, lock and levels included; 30 with --release | Release 2.2 |
 
 ![slice static drop on VDD, 3 mV full scale](runs/asc_slice_drop_vdd.png)
 
