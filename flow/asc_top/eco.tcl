@@ -203,6 +203,38 @@ foreach path_end [find_timing_paths -path_delay max -corner slow -slack_max 40 -
     lappend critical_nets $name
   }
 }
+
+# AXI WREADY
+# The scan-mode pass put an HB4xp67 on each AXI input of the slices, about
+# 76 ps at SS, without timing func. axiN_wready ends in each slice at the
+# enables of the egress clock gates, whose setup the slice's timing view
+# reads about 21 ps more slack than flat timing: in the Release 2.2 run the
+# top's sign-off read +15.9 ps there and flat timing -5.3 ps. Flat timing
+# read 89.6 ps of func hold at FF on the same input with the HB4xp67 in, so
+# the pass's cell served scan-mode hold alone. The nets from these ports to
+# the slices are held from that pass. The pad stage, which times func and
+# each scan corner as sign-off does, pads them by need where func setup at
+# SS has room. The other AXI inputs keep the pass's cell: several of them
+# need all of it and more at FF.
+set wready_nets {}
+foreach path_end [find_timing_paths -path_delay max -corner slow -from [get_ports axi*_wready] \
+    -group_path_count 100 -endpoint_path_count 1] {
+  foreach pin [[$path_end path] pins] {
+    if {[get_property $pin is_port]} {
+      set name [get_full_name $pin]
+    } elseif {[catch {get_full_name [get_nets -quiet -of_objects $pin]} name]} {
+      continue
+    }
+    if {$name ne ""} {
+      lappend wready_nets $name
+    }
+  }
+}
+set wready_nets [lsort -unique $wready_nets]
+if {[llength $wready_nets] < 8} {
+  lappend failures "only [llength $wready_nets] nets found from axi*_wready to the slices (at least 8)"
+}
+lappend critical_nets {*}$wready_nets
 set critical_nets [lsort -unique $critical_nets]
 set channel [open $build/reports/eco_state.tcl w]
 puts $channel [list set critical_nets $critical_nets]
@@ -219,7 +251,8 @@ lappend lines \
   [format "%-22s %10d" "routing violations" $drc_before] \
   [format "cells added or resized    %d" $changes] \
   [format "setup repair passes       %d" $setup_passes] \
-  [format "func-critical nets        %d (setup slack under 40 ps at SS)" [llength $critical_nets]] \
+  [format "func-critical nets        %d (setup slack under 40 ps at SS, and the %d from axi*_wready)" \
+    [llength $critical_nets] [llength $wready_nets]] \
   [format "axi0..3_aclk against AXI registers  before %s, after %s ps (SS)" \
     [join [lmap value $forwarded_before {format %+.1f $value}] " "] \
     [join [lmap value [forwarded_offsets] {format %+.1f $value}] " "]]
