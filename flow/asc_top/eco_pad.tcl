@@ -147,6 +147,7 @@ if {[info exists ::env(ROUTE_RESUME)]} {
   set pad_names [dict create]
   set touched [dict create]
   set serial 0
+  set short {}
   dict for {net_name names} $groups {
     set lack [tcl::mathfunc::max {*}[lmap name $names {dict get $need $name}]]
     set room [tcl::mathfunc::min {*}[lmap name $names {
@@ -163,6 +164,18 @@ if {[info exists ::env(ROUTE_RESUME)]} {
     if {$chosen eq ""} {
       set chosen [lindex $pads end-1]
       set delay [lindex $pads end]
+    }
+    # Where that cell has no room, a smaller one is taken if it still
+    # brings the endpoint to zero slack. In the Release 2.3 run axi1_wready
+    # lacked 23.5 ps and had room for HB2xp67, which gained 23.8 to 24.6 ps
+    # at FF on the other three slices' axi_wready pins.
+    set index [lsearch -exact $pads $chosen]
+    while {$room < $slow_factor * $delay + $setup_reserve && $index >= 2
+           && [lindex $pads [expr {$index - 1}]] >= $lack - $margin} {
+      incr index -2
+      set chosen [lindex $pads $index]
+      set delay [lindex $pads [expr {$index + 1}]]
+      lappend short $names
     }
     if {$room < $slow_factor * $delay + $setup_reserve} {
       lappend skipped [format "%s: %.1f ps short of hold, %.1f ps of func setup at SS" [join $names ,] $lack $room]
@@ -232,7 +245,7 @@ if {[info exists ::env(ROUTE_RESUME)]} {
     }
   }
   set channel [open $build/reports/pad_state.tcl w]
-  foreach name {setup_before need worst_before inserted skipped touched failures} {
+  foreach name {setup_before need worst_before inserted skipped short touched failures} {
     puts $channel [list set $name [set $name]]
   }
   close $channel
@@ -260,6 +273,7 @@ set lines [list \
   [format "endpoints under it        %d" [dict size $need]] \
   [format "pads inserted             %d" [llength $inserted]] \
   [format "endpoints left            %d" [llength $skipped]] \
+  [format "pads short of the margin  %d" [llength [lsort -unique $short]]] \
   [format "nets routed again         %d" [dict size $touched]] \
   [format "router markers            %d" $markers] \
   [format "func SS setup WNS         %.1f ps before, %.1f ps after" $setup_before [worst_slack -max]]]
