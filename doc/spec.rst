@@ -211,12 +211,45 @@ the spine's ingress queue.
 The requester picks its next tag a cycle ahead, the lowest tag in the pool at
 that edge, and holds it apart until the request is sent. A tag whose response
 arrives in that cycle returns to the pool only at the edge, so it is passed
-over, and tag 1 can be issued while tag 0 is free. A slice's tags out are its
-requests not yet granted, at most four since each holds a credit, and those
-granted and not yet answered. Grants come at most once a cycle, and each
-granted request is out until its response seven edges later, longer with the
-spine's repeater stages, so nothing holds a slice to eight tags out. A request
-waits for a held tag, so the pool's size affects only throughput.
+over, and tag 1 can be issued while tag 0 is free. A request waits for a held
+tag, so the pool's size affects only throughput.
+
+A slice never has more than eight tags out of the pool when it sends a
+request, so the highest tag it can pick is 8. The bound follows from the
+credits and from the ingest's queue credits, with the spine as written (no
+repeater stages). With edges counted from the send of a request, these are
+the steps that set it:
+
+* A request sent at edge s is granted at s + 2 or later, behind the ingress
+  queue's register. A requester is granted at most once a cycle and in the
+  order it sent.
+* A request granted at edge g frees its credit for a send at g + 3 (the
+  crossbar's credit register, the requester's return register and its
+  credit count) and its tag for a pick at g + 9 (response at edge 9, pool
+  updated at the next edge).
+* After the first edge out of reset, a tag is picked only at an edge at
+  which a request is sent.
+* The ingest's free queue credits, the requester's queue entries, the
+  headers between decode and queue, and the releases on their way always
+  add to four. ``rready`` is high only while at least two credits are free.
+  A beat taken at edge t is counted at t + 2 and can be sent at t + 3 in
+  pass two, or at t + 4 in pass one. Header beats alternate with second
+  beats.
+
+For a pick at edge E to pass over tags 0 to 8, eight requests sent before E
+must still be out besides the one sent at E. At most three of them can hold
+a credit, since the send at E needs the fourth, so at least five were
+granted from E - 8 to E - 3. The fifth of these needs a credit that the
+other four free only if the first was granted at E - 8 and the fifth was
+sent at E - 5. Five requests must then be sent from E - 5 to E. Whatever the
+free queue credits at E - 6, and whether or not a request was sent at E - 6,
+the requester holds or can take in at most four of them in time, so the pick
+at E cannot pass over tags 0 to 8. The requester's tag-bound
+test (``tests/test_tag_bound.py``) runs one requester with its ingest, size
+scan and ingress queue under grants that are free in every cycle. It reaches
+tag 8 and never tag 9 in either pass, and with the ingest patched to raise
+``rready`` while one credit is free it sends tag 9. Repeater stages on the
+response path would hold tags longer and need the bound derived again.
 
 We set ``LOOKUP_TAGS`` to 16, the low end of its range. In the bench runs at
 most eight tags of a slice were out at once and the highest tag issued was 8,
@@ -815,10 +848,8 @@ itself is unchanged.
   ref_clk edges after a START in scan mode gave no read burst after the
   reset and a correct next job, as on the unmutated copy (measured).
 * Top draw 106, the tag-table entry of tag 9 in slice 2 written in every
-  cycle. It shows only when slice 2 issues tag 9 for a lookup, and the
-  requester picks tag 9 only when tags 0 to 8 are each out or being sent
-  at that edge (Lookup path). No run issued a tag above 8, the
-  crowded-bank jobs included (measured), so entry 9 was never read. Nothing
-  in the design keeps a slice below nine tags out, so this is a survivor
-  that a better test should catch, with lookups that wait at the arbiters
-  until nine requests of one slice are out at once.
+  cycle. The entry is read only for a response to tag 9, and a requester
+  never picks a tag above 8, whatever the L2 timing and the bank traffic
+  of the other slices (Lookup path). Tag 9 is never issued, so no output
+  shows the mutant. The bound is argued from the RTL and checked by
+  simulation of one requester under free grants, not proved by a tool.

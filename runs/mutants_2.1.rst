@@ -222,9 +222,17 @@ figures support the arguments without proving them.
 Not done
 --------
 
-* No test was found that reaches top survivors 106 (ten requests of one
-  slice in flight) or slice 97 (a pass-one write held in the requester's
-  queue). Neither is proved unreachable.
+* No test was found that reaches slice survivor 97 (a pass-one write held
+  in the requester's queue), and it is not proved unreachable.
+* Top survivor 106 needs slice 2 to issue tag 9. No test can reach it,
+  because a requester never has more than eight tags out of the pool when
+  it sends, so it never picks a tag above 8 (specification, Lookup path).
+  The bound is argued from the RTL. The tag-bound test added after this
+  run checks it on one requester under grants free in every cycle
+  (``python3 -m pytest tests/test_tag_bound.py`` on commit 48e7772: tag 8
+  reached and tag 9 never sent over 100,000 cycles in each of two seeds of
+  each pass, tag 9 sent with the ingest patched to let one more header
+  in). No tool has proved it.
 * The sweeps for 99 and 102 ran on scratch benches only. The hclk resets
   all landed in pass one, so none met the SETUP state.
 * The rest of the sign-off (layout, timing, levels and the release bars)
@@ -248,3 +256,6 @@ Note added with the Release 2.2 run: the argument for top 106 above rested
 on the specification's old sentence that the lowest free tag is always
 taken, which is false (specification, Lookup path). Top 106 is now listed
 as a survivor that a better test should catch (README, Open).
+The specification now bounds the tags out of the pool at a send to eight
+(Lookup path), so tag 9 is never issued and top 106 is argued again (Not
+done, above).

@@ -230,13 +230,13 @@ Open:
   stage's new selection brought the worst data slew after the drive stage
   to 0.292 ns at SS, and the PLL region trial read 0.2897 ns at sign-off.
   The second Release 2.1 run's sign-off read 0.2885 ns (31.5 ps of margin); closed for that run, open until it holds in a release.
-- Mutant survivors: nine stay argued, not caught (slice 8, 17, 97, 98; top
-  10, 14, 15, 99, 102), and top draw 106 (the tag-table entry of tag 9) is
-  a survivor that a better test should catch: its argument rested on
-  "the lowest free tag is always taken", which is false (specification,
-  Lookup path), and no run has had nine lookups of one slice out at once.
-  The bench may not reach inside the design, and sign-off's mutant step
-  ignores assertions.
+- Mutant survivors: ten stay argued, not caught (slice 8, 17, 97, 98; top
+  10, 14, 15, 99, 102, 106). Top draw 106 (the tag-table entry of tag 9)
+  cannot be caught: a requester has at most eight tags out of the pool when
+  it sends, so it never picks tag 9 (specification, Lookup path). That
+  bound is argued from the RTL and checked by `tests/test_tag_bound.py`
+  under free grants, not proved by a tool. The bench may not reach inside
+  the design, and sign-off's mutant step ignores assertions.
 - Sign-off's own limits of its verdict, as its notes give them: DRC on
   sampled windows, no LVS device extraction and no antenna rules in the
   kit, equivalence in function mode only (`runs/release_2.0.rst`, What
