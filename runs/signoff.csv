@@ -32,18 +32,18 @@ asc_top,bench_pass2_cycles,2147
 asc_top,bench_pass2_cycles_latency90,2176
 asc_top,bench_slots,4096
 asc_top,bench_write_bursts_peak,28
-asc_top,cell_area_um2,4261.46
+asc_top,cell_area_um2,4263.64
 asc_top,core_area_um2,113374
 asc_top,die_area_um2,116304
 asc_top,excepted_endpoints,852
 asc_top,exceptions,19
-asc_top,hold_slack_ns,0.003624
+asc_top,hold_slack_ns,0.00282
 asc_top,max_delays_ns,4.768
 asc_top,pass1_slots_per_cycle,1.94769
 asc_top,pass2_slots_per_cycle,1.90778
 asc_top,period_ns,10
-asc_top,power_mw,157.446
-asc_top,setup_slack_ns,0.015903
+asc_top,power_mw,157.453
+asc_top,setup_slack_ns,0.04464
 asc_top,synth_cells,24981
 asc_top,timed_endpoints,29274
-asc_top,wire_length_um,502510
+asc_top,wire_length_um,502454
