@@ -58,9 +58,10 @@ How the views are written
   them. Sign-off, one corner a session, may take another register at each
   corner, which moved port slacks by up to 2.97 ps on the Release 2.0
   build (Read-back against sign-off).
-* ``write_sdc`` leaves out a derate of exactly 1, so the top's mode SDCs
-  lack the top SDC's 1.0 on the slice's model cells, and a tool that reads
-  them derates the slice's arcs a second time.
+* ``write_sdc`` leaves out a derate of exactly 1, so the hand-off appends
+  the top SDC's two derates of 1.0 on the slice's model cells to the end of
+  each of the top's mode SDCs. A tool that drops them derates the slice's
+  arcs a second time.
 * The mode SDCs are written by ``write_sdc`` and carry no ``set_units``:
   times are in ps and capacitances in fF, the units of the kit's Liberty.
   They name leaf pins of the final netlist, so they go with that netlist.
@@ -172,7 +173,7 @@ the reset paths to the five VALID and READY outputs of each AXI port from
 ``rst_n`` and ``ref_clk``. The core clock starts at the PLL's ``CLKOUT``,
 and the PLL's Liberty has no arc from ``REFCLK`` to it. The AXI ports'
 other pins, the other scan ports and the forwarded clocks therefore have no
-arcs in the top's models, and in the Release 2.0 run 2,768 of the 2,878
+arcs in the top's models, and in the Release 2.3 run 2,768 of the 2,878
 signal pins have none. Their timing is given by the budgets of the top's SDC
 (Houlton-ASC specification, Timing budgets).
 
@@ -234,13 +235,15 @@ it cannot parse.
        constraint matches nothing, a clock of the mode is missing, or no
        slack is computed
 
-The figures below are the Release 2.0 run's (``make signoff`` in a clean
-clone of commit 3fc181b, on 24 December 2026). We read them from the
-read-back reports and logs of its ``make handoff``, which passed, and from
+The figures below are the Release 2.3 run's. Its ``make handoff`` ran in the
+second ``make signoff`` call, at commit b850824, on 26 December 2026, on
+the slice's layout of the Release 2.2 run and the top built again from its
+ECO stage (Chip integration notes, introduction). We read them from the
+read-back reports and logs of that ``make handoff``, which passed, and from
 its hand-off views. Each read-back item passed. The slacks are figures only,
 and the read-back does not judge them.
 
-.. list-table:: Read-back figures of the Release 2.0 run
+.. list-table:: Read-back figures of the Release 2.3 run
    :header-rows: 1
 
    * - Item
@@ -276,8 +279,8 @@ and the read-back does not judge them.
      -
      -
    * - Netlist linked (instances, nets, ports)
-     - 105,380, 47,777, 1,792
-     - 170,434, 34,201, 2,878
+     - 105,005, 47,539, 1,792
+     - 172,814, 34,937, 2,878
      -
    * - GDS bounding box equals the LEF outline
      - yes
@@ -288,12 +291,12 @@ and the read-back does not judge them.
      - 33 (48)
      - 3 (7)
    * - GDS cells, of which empty
-     - 150, 2 (the SRAMs)
-     - 194, 2 (the SRAMs)
+     - 151, 2 (the SRAMs)
+     - 196, 2 (the SRAMs)
      - 1, none
    * - Drivers without parasitics
      - 8, none with a load
-     - 507, none with a load
+     - 501, none with a load
      -
    * - Constraints that match nothing, func and scan
      - 0, 0
@@ -304,20 +307,20 @@ and the read-back does not judge them.
      - ``axi0_aclk`` to ``axi3_aclk``, ``clk_core``, ``clk_ref``, ``hclk``
      -
    * - Worst setup slack at SS, func
-     - 13.2 ps
-     - 8.6 ps
+     - 21.7 ps
+     - 44.6 ps
      -
    * - Worst hold slack at SS, func
-     - 16.7 ps
-     - 23.4 ps
+     - 25.9 ps
+     - 21.7 ps
      -
    * - Worst setup slack at SS, scan
-     - 3,611.8 ps
-     - 3,281.5 ps
+     - 3,607.4 ps
+     - 3,229.3 ps
      -
    * - Worst hold slack at SS, scan
-     - 28.7 ps
-     - 4.8 ps
+     - 25.9 ps
+     - 5.2 ps
      -
 
 The scan SDC of each level has ``clk_scan`` as its one clock. The slice's
@@ -333,15 +336,15 @@ SIGNOFF PASS, and every slack item of both passed.
 Read-back against sign-off
 --------------------------
 
-Four of the read-back's slacks at SS differ from those of sign-off in the
-same run, by up to 12.6 ps. We traced each difference by experiment on the
-Release 2.0 run's build (commit 3fc181b, build folder build_clean6), in
-OpenROAD sessions of one corner each, on 25 December 2026. Each session
-repeated the read-back's own session and changed one thing toward
-sign-off's. It then compared the slack of every endpoint, setup and hold,
-with the slacks that sign-off's timing reports of the run list. Our
-sessions in the read-back's form gave each read-back figure of both
-levels to within 0.1 ps.
+In the Release 2.0 run, four of the read-back's slacks at SS differed from
+those of sign-off in the same run, by up to 12.6 ps. We traced each
+difference by experiment on the Release 2.0 run's build (commit 3fc181b,
+build folder build_clean6), in OpenROAD sessions of one corner each, on 25
+December 2026. Each session repeated the read-back's own session and changed
+one thing toward sign-off's. It then compared the slack of every endpoint,
+setup and hold, with the slacks that sign-off's timing reports of the run
+list. Our sessions in the read-back's form gave each read-back figure of
+both levels to within 0.1 ps.
 
 .. list-table:: Read-back and sign-off at SS (reports of the Release 2.0 run)
    :header-rows: 1
@@ -374,7 +377,7 @@ levels to within 0.1 ps.
      - the mode SDC's reference register
 
 The other read-back slacks (slice func setup and hold, slice scan setup,
-top func hold) equal sign-off's. Three causes account for every
+top func hold) equalled sign-off's. Three causes account for every
 difference.
 
 * **The kit's clock-gate Liberty.** The read-back reads the kit's SEQ
@@ -509,10 +512,34 @@ the changed top SDC sessions, on the Release 2.0 build's hand-off views
      - 3,294.1 / 4.8 ps
      - 3,294.1 / 6.2 ps
 
-No figure at SS now reads better than sign-off's. Chip integration must
-time the slice on the same copies, or on Liberty with the same change,
-since with the kit's files as installed most of the slice's scan-mode
-paths are not timed at all.
+No figure at SS then read better than sign-off's. The Release 2.3 run's
+``make handoff`` read back with both changes in place, and its slacks at
+SS stand beside those of the same run's sign-off below.
+
+.. list-table:: Read-back and sign-off at SS (reports of the Release 2.3 run)
+   :header-rows: 1
+
+   * - Figure
+     - Read-back
+     - Sign-off
+   * - Slice, func setup / hold
+     - 21.7 / 25.9 ps
+     - 21.7 / 25.9 ps
+   * - Slice, scan setup / hold
+     - 3,607.4 / 25.9 ps
+     - 3,607.4 / 25.9 ps
+   * - Top, func setup / hold
+     - 44.6 / 21.7 ps
+     - 44.6 / 21.7 ps
+   * - Top, scan setup / hold
+     - 3,229.3 / 5.2 ps
+     - 3,229.3 / 5.8 ps
+
+Only the top's scan hold differs, and the read-back reads it 0.6 ps worse
+than sign-off, so no figure reads better. We did not trace that endpoint.
+Chip integration must time the slice on the same Liberty copies, or on
+Liberty with the same change, since with the kit's files as installed most
+of the slice's scan-mode paths are not timed at all.
 
 Known limits
 ------------
@@ -529,28 +556,30 @@ Known limits
   in the data phase, since START is bit 0 of the word written to CTRL. A
   START refused while BUSY or CORE_RESET is set drops ``ahb_hreadyout``
   and raises ``ahb_hresp`` in that same cycle, through a few gates in
-  ``u_ahb_regs``. At SS, in sign-off's form of func mode on the Release 2.0
-  run's final netlist and SPEF of the top (a session of our own on 25
-  December 2026), the path takes 314.4 ps to ``ahb_hresp`` (slack
-  155.6 ps) and 291.5 ps to ``ahb_hreadyout`` (slack 178.5 ps), counted
+  ``u_ahb_regs``. At SS, in sign-off's form of func mode on the Release 2.3
+  run's final netlist and SPEF of the top (a session of our own on 26
+  December 2026), the path takes 383.7 ps to ``ahb_hresp`` (slack
+  86.3 ps) and 361.3 ps to ``ahb_hreadyout`` (slack 108.7 ps), counted
   from the input's external delay to the output pin.
   The AHB budgets of 1,000 ps in and 1,000 ps out on the 2,500 ps
   ``hclk`` leave 500 ps for a path from an AHB input to an AHB output, or
   470 ps after the 30 ps setup uncertainty (Houlton-ASC specification,
-  Timing budgets). The two paths use 67% and 62% of that, and each is the
+  Timing budgets). The two paths use 82% and 77% of that, and each is the
   worst path to its output.
-* The kit's clock-gate Liberty, as installed, gives 9,089 of the slice's
-  10,692 registers no rising clock edge in scan mode. The read-back times
-  both levels on the hand-off's copies without those arc conditions
-  (Read-back against sign-off), and a chip-level timer must do the same.
-* The top's mode SDCs derate the slice's model arcs a second time, which
-  makes their figures worse than sign-off's, by up to 34.6 ps on the
+* The kit's clock-gate Liberty, as installed, gave 9,089 of the slice's
+  10,692 registers no rising clock edge in scan mode on the Release 2.0
+  build. The read-back times both levels on the hand-off's copies without
+  those arc conditions (Read-back against sign-off), and a chip-level timer
+  must do the same.
+* The top's mode SDCs keep the slice's model arcs from a second derate
+  only through the two derate lines of 1.0 at their end. A tool that drops
+  those lines reads figures worse than sign-off's, by up to 34.6 ps on the
   Release 2.0 build, and never better.
 * Each mode SDC counts its port budgets from one reference register for
   all three corners, so a port figure can read up to 2.97 ps better than
   sign-off's on the Release 2.0 build (slice, scan mode, SS).
 * The ``axi_aclk`` arc is a table over the model's output loads, 1.44 to
-  92.16 fF in the Release 2.0 run's slice models, so a load outside that
+  92.16 fF in the Release 2.3 run's slice models, so a load outside that
   range is not covered by a measured point.
   Its fall is measured from the falling edge of the 909 ps clock.
 * Unedited, ``write_timing_model`` gave the three-cell netlist's gated
