@@ -9,20 +9,27 @@ the four AXI4 manager ports carries its own copy of that clock out to L2.
 The chip reaches the block through signal pins on its west, east and south
 edges and through bumps on M9.
 
-The figures in these notes come from the Release 2.0 run, except where a
-section says otherwise. That run was ``make signoff`` from a clean clone of
-commit 3fc181b on an empty build folder, between 19:23 and 23:46 UTC on 24
-December 2026. We name each stage of it by its make target and the first
-eight hex digits of its stamp, as in run cts-top ae1fa203.
+The figures in these notes come from the Release 2.3 run of commit
+b850824, except where a section says otherwise. That run was not one
+``make signoff`` from an empty build folder. A clean clone ran ``make
+signoff`` on a copy of the Release 2.2 run's build, first at commit 40cdade
+and then at b850824, between 07:01 and 10:02 UTC on 26 December 2026. Make
+found every stage of the slice, and of the top up to its detailed route,
+unchanged by the digest of its inputs, so the slice's layout and the top's
+floorplan, placement, clock tree and route are those of the Release 2.2
+run. The top was built again from its ECO stage, and from its pad stage on
+in the second call. We name each stage by its make target and the first
+eight hex digits of its stamp, as in run cts-top 49dbafce. The record of
+the run is runs/release_2.3.rst.
 
-In that run both levels signed off. The slice's sign-off read SIGNOFF PASS
-with 28 checks passing, and the top's read SIGNOFF PASS with 29. Our own
-checks passed, flat timing included, and the hand-off passed. We read the
-run's sign-off reports, the flow's reports and logs, the logs of our own
-checks and the hand-off's views and read-back reports. We ran no stage
-again for these notes. The AXI interface table and the AHB path's delay
-come from timing sessions of our own on that run's final databases (AXI
-interface timing, Port budgets).
+In the second call both levels signed off. The slice's sign-off read
+SIGNOFF PASS with 28 checks passing, and the top's read SIGNOFF PASS with
+29. Our own checks passed, flat timing included, and the hand-off passed.
+We read the run's sign-off reports, the flow's reports and logs, the logs
+of our own checks and the hand-off's views and read-back reports. We ran no
+stage again for these notes. The pin positions, the AXI interface table and
+the AHB path's delay come from sessions of our own on that run's databases
+(Placement, AXI interface timing, Port budgets).
 
 Placement
 ---------
@@ -33,7 +40,7 @@ is inset 2.16 um on every side. Inside the block signals route on M2 to M7
 and the clock on M5 to M7, and the supply grid uses M1, M2 and M5 to M9.
 The abstract blocks every layer the block occupies over its whole outline.
 
-.. list-table:: Pins by edge (run floorplan-top 42cfc5e4, Release 2.0 run)
+.. list-table:: Pins by edge (run floorplan-top 0ad4e412, Release 2.3 run)
    :header-rows: 1
 
    * - Edge
@@ -97,7 +104,7 @@ among its data pins (Clocks).
 Bumps and supplies
 ------------------
 
-.. list-table:: Bumps (run pdn-top 4fa0560e, Release 2.0 run)
+.. list-table:: Bumps (run pdn-top 46539a33, Release 2.3 run)
    :header-rows: 1
 
    * - Supply
@@ -124,10 +131,10 @@ Bumps and supplies
      - the PLL
 
 The counts and the 16 um pads on a 50 um grid for VDD and VSS are read from
-the report of run pdn-top 4fa0560e, and the analog pins' shapes from the
-top's hand-off abstract of the same run. The pads' own positions (the VDD
-grid's centring, the VSS grid's 25 um shift and the extents of the VDDA and
-VSSA pads) were not read in the Release 2.0 run.
+the report of run pdn-top 46539a33, and the analog pins' shapes from the
+top's hand-off abstract of the same run. We did not read the pads' own
+positions (the VDD grid's centring, the VSS grid's 25 um shift and the
+extents of the VDDA and VSSA pads) from the Release 2.3 run.
 
 Each bump is a set of pin shapes on the M9 straps of its net under its
 pad. No VDD or VSS bump lies over the PLL or its 8 um halo. The core grid
@@ -138,12 +145,12 @@ the cluster PLL's analog designers gives in detail (VDDA and VSSA). All four
 supplies run at 0.70 V typical, 0.63 V at SS and 0.77 V at FF.
 
 The specification shares the 2% static drop out as 0.4% inside a slice
-and 1.6% at the top (Houlton-ASC specification, Power). The Release 2.0
+and 1.6% at the top (Houlton-ASC specification, Power). The Release 2.3
 run's sign-off of the top computed static drop with ideal supplies, fed
 over the pin shapes of the bumps on M9. These are 279 shapes for VDD, 243
 for VSS and 5 each for VDDA and VSSA.
 
-.. list-table:: Power and static drop (sign-off of the top, Release 2.0 run)
+.. list-table:: Power and static drop (sign-off of the top, Release 2.3 run)
    :header-rows: 1
 
    * - Figure
@@ -151,13 +158,13 @@ for VSS and 5 each for VDDA and VSSA.
      - Result
    * - Power at TT, workload run in func mode
      -
-     - 149.9 mW, with 32.97 mW for each slice and 3.0 mW for the PLL
+     - 157.5 mW, with 34.78 mW for each slice and 3.0 mW for the PLL
    * - Static drop on VDD
      - 1.6%
-     - 0.90%, 6.3 mV, worst in ``u_slice3``
+     - 0.95%, 6.65 mV, worst in ``u_slice3``
    * - Static drop on VSS
      - 1.6%
-     - 1.46%, 10.3 mV, worst in ``u_slice0``
+     - 1.54%, 10.8 mV, worst in ``u_slice0``
    * - Static drop on VDDA
      - 1.6%
      - 0.35%, 2.44 mV, in the PLL
@@ -165,12 +172,13 @@ for VSS and 5 each for VDDA and VSSA.
      - 1.6%
      - 0.18%, 1.25 mV, in the PLL
 
-All four drop items passed. Each slice counts in the top's power with the
-32.97 mW of its own sign-off in the same run. The PLL's 3.0 mW is the
+All four drop items passed, VSS with the least room. Each slice counts in
+the top's power with the 34.78 mW of its own sign-off in the same run. The
+PLL's 3.0 mW is the
 figure that sign-off is given for it, not a measured one, so the power and
 the drop are estimates. The activity comes from a bench run without cell
 delays, which leaves glitch power out. The slice's own sign-off in the
-Release 2.0 run gave 0.24% (1.71 mV) on VDD and 0.23% (1.6 mV) on VSS,
+Release 2.3 run gave 0.24% (1.7 mV) on VDD and 0.29% (2.04 mV) on VSS,
 within its 0.4%.
 
 Clocks
@@ -205,41 +213,41 @@ buffers it to the port beside that port's data buffers. The port's edge is
 balanced to its slice's AXI registers, within 10 ps (Houlton-ASC
 specification, Forwarded core clock).
 
-The flow times the slices on their views. In run cts-top ae1fa203, before
-routing and at SS, it gave the four ports 595.5 to 596.3 ps against their
-AXI registers' 582.6 to 583.4 ps, and run eco-top 86319bea trimmed the
-ports' stage cells on the routed top from 10.6 to 11.2 ps late to within
-0.4 ps. Our own flat-timing check times the final netlists of the top and
+The flow times the slices on their views. In run cts-top 49dbafce, before
+routing and at SS, it gave the four ports 587.9 to 588.6 ps against their
+AXI registers' 573.4 to 574.2 ps, and run eco-top 651e8923 trimmed the
+ports' stage cells on the routed top from 12.2 to 12.8 ps late to within
+0.5 ps. Our own flat-timing check times the final netlists of the top and
 the four slices together, each net across a slice's edge with both halves
-of its wiring. In the Release 2.0 run it joined 6,089 such nets, found the
-ports 2.3 to 2.8 ps late at SS and 0.7 to 1.1 ps late at FF, and passed.
+of its wiring. In the Release 2.3 run it joined 6,125 such nets, found the
+ports 2.3 to 3.1 ps late at SS and 0.0 to 0.5 ps late at FF, and passed.
 
-.. list-table:: Forwarded clocks against their AXI registers (Release 2.0 run)
+.. list-table:: Forwarded clocks against their AXI registers (Release 2.3 run)
    :header-rows: 1
 
    * - Port
-     - Flow, eco-top 86319bea, SS
+     - Flow, eco-top 651e8923, SS
      - Flat check, SS
      - Flat check, FF
    * - ``axi0_aclk``
-     - 0.4 ps early
-     - 514.0 against 511.5 ps, 2.5 ps late
-     - 0.9 ps late
+     - 0.5 ps early
+     - 496.7 against 493.9 ps, 2.8 ps late
+     - 0.3 ps late
    * - ``axi1_aclk``
      - 0.3 ps early
-     - 513.3 against 511.0 ps, 2.3 ps late
-     - 0.7 ps late
+     - 504.7 against 501.9 ps, 2.8 ps late
+     - 0.2 ps late
    * - ``axi2_aclk``
      - 0.4 ps early
-     - 515.3 against 512.6 ps, 2.6 ps late
-     - 0.9 ps late
-   * - ``axi3_aclk``
+     - 498.4 against 496.1 ps, 2.3 ps late
      - 0.0 ps
-     - 512.0 against 509.2 ps, 2.8 ps late
-     - 1.1 ps late
+   * - ``axi3_aclk``
+     - 0.1 ps early
+     - 499.7 against 496.5 ps, 3.1 ps late
+     - 0.5 ps late
 
-For ``axi2_aclk`` the check prints a difference of 2.6 ps from arrivals
-that it prints as 515.3 and 512.6 ps.
+For ``axi3_aclk`` the check prints a difference of 3.1 ps from arrivals
+that it prints as 499.7 and 496.5 ps.
 
 In the Release 1.0 run (commit 827e583) the flat check failed. It found the
 ports 31.3 to 31.5 ps early at SS, where the flow read 6.8 ps. Three
@@ -251,7 +259,7 @@ without wire. The slice's views carry the slice's derates in every arc,
 so a parent must not derate the slice's cells again (Hand-off views, Slice
 views).
 
-.. list-table:: Forwarded clock pins (run floorplan-top 42cfc5e4, Release 2.0 run)
+.. list-table:: Forwarded clock pins (run floorplan-top 0ad4e412, Release 2.3 run)
    :header-rows: 1
 
    * - Port
@@ -288,7 +296,7 @@ its slice is out of reset and not in scan mode.
   from ``ref_clk``.
 * After LOCK falls, up to three reference periods (30 ns) of the PLL's
   unlocked output can reach L2 before the gate closes. In this RTL the
-  registered lock makes it at most one period. In the Release 2.0 run's
+  registered lock makes it at most one period. In the Release 2.3 run's
   bench of the top (sign-off's bench check, ``test=reset_core``, with the
   PLL model running on 10% fast for six reference periods after LOCK
   fell), each port gave 12 unlocked edges, the last 9.4 ns after LOCK
@@ -421,15 +429,17 @@ the data phase, since START is bit 0 of the word written to CTRL, and a
 START refused while BUSY or CORE_RESET is set drops ``ahb_hreadyout`` and
 raises ``ahb_hresp`` at once (Interface specification, sections AHB-Lite
 subordinate and Requests that meet). In a session of our own on the
-Release 2.0 run's final netlist and SPEF of the top, at SS in sign-off's
-form of func mode, the path takes 314.4 ps to ``ahb_hresp`` and 291.5 ps to ``ahb_hreadyout``,
-from the input's external delay to the output pin. The AHB budgets leave
-500 ps for a path from an AHB input to an AHB output (2,500 ps less
-1,000 ps in and 1,000 ps out), or 470 ps after the 30 ps setup
-uncertainty (Houlton-ASC specification, Timing budgets). The two paths
-use 67% and 62% of that, with 155.6 and 178.5 ps of slack, and each is
-the worst path to its output. A fabric that drives HWDATA later than its
-1,000 ps budget takes the difference from that slack.
+Release 2.3 run's final netlist and SPEF of the top, at SS in sign-off's
+form of func mode, the path takes 383.7 ps to ``ahb_hresp`` and 361.3 ps
+to ``ahb_hreadyout``, from the input's external delay to the output pin.
+The AHB budgets leave 500 ps for a path from an AHB input to an AHB output
+(2,500 ps less 1,000 ps in and 1,000 ps out), or 470 ps after the 30 ps
+setup uncertainty (Houlton-ASC specification, Timing budgets). The two
+paths use 82% and 77% of that, with 86.3 and 108.7 ps of slack, and each
+is the worst path to its output. Sign-off's output setup item of the same
+run reads the same 86.3 ps on ``ahb_hresp``, where the Release 2.0 run had
+155.6 ps. A fabric that drives HWDATA later than its 1,000 ps budget takes
+the difference from that slack.
 
 .. list-table:: Slice, asc_slice
    :header-rows: 1
@@ -463,9 +473,10 @@ AXI interface timing
 The top's timing models carry no arc for the AXI data or for the forwarded
 clocks (Hand-off views, Known limits), so chip integration takes the AXI
 interface from the table below. It was generated by
-``scripts/axi_interface.tcl`` on the Release 2.0 run (commit 3fc181b,
-build folder build_clean6), in one OpenROAD session at SS and one at FF,
-on 25 December 2026.
+``scripts/axi_interface.tcl`` on the Release 2.3 run, in one OpenROAD
+session at SS and one at FF on 26 December 2026. Both ran in a clone of
+commit b850824, with ``BUILD`` set to the run's build folder and
+``REPORT_DIR`` set outside it.
 The script reads the top's final database and SPEF, the slice views and
 the PLL views of that run, and the top SDC in sign-off's form of func
 mode, read as sign-off reads it. ``make signoff`` does not run it. For
@@ -500,7 +511,7 @@ common part credited. Each figure also carries sign-off's clock
 uncertainty, 30 ps for setup and 8 ps for hold, so it lies on the safe side
 of the bare path by that much.
 
-.. list-table:: AXI interface at SS / FF, ps from the ``axiN_aclk`` edge at its pin (Release 2.0 run, scripts/axi_interface.tcl)
+.. list-table:: AXI interface at SS / FF, ps from the ``axiN_aclk`` edge at its pin (Release 2.3 run, scripts/axi_interface.tcl)
    :header-rows: 1
 
    * - Port
@@ -511,124 +522,124 @@ of the bare path by that much.
      - Inputs hold
    * - ``axi0``
      - AR
-     - 163.9 / 74.2
-     - 357.7 / 197.6
-     - 303.8 / 186.5
-     - -199.8 / -107.3
+     - 173.0 / 79.0
+     - 330.3 / 183.2
+     - 267.2 / 160.1
+     - -167.3 / -91.9
    * - ``axi0``
      - R
-     - 240.8 / 124.0
-     - 322.7 / 178.8
-     - 406.0 / 239.3
-     - -180.8 / -94.2
+     - 242.6 / 125.2
+     - 327.9 / 180.5
+     - 409.6 / 239.8
+     - -170.2 / -88.3
    * - ``axi0``
      - AW
-     - 124.1 / 67.4
-     - 336.6 / 183.0
-     - 315.6 / 184.3
-     - -206.2 / -105.5
+     - 192.0 / 94.7
+     - 313.1 / 180.2
+     - 356.3 / 224.0
+     - -160.6 / -89.2
    * - ``axi0``
      - W
-     - 122.8 / 55.5
-     - 353.8 / 197.3
-     - 441.3 / 292.1
-     - -180.8 / -107.2
+     - 123.5 / 64.5
+     - 368.9 / 200.6
+     - 413.4 / 278.5
+     - -165.0 / -96.4
    * - ``axi0``
      - B
-     - 277.8 / 131.6
-     - 339.2 / 179.1
-     - 383.1 / 223.8
-     - -195.3 / -108.5
+     - 236.3 / 121.3
+     - 319.6 / 175.7
+     - 355.6 / 214.1
+     - -193.6 / -107.2
    * - ``axi1``
      - AR
-     - 163.8 / 74.2
-     - 358.5 / 198.0
-     - 304.7 / 186.9
-     - -200.7 / -107.8
+     - 173.5 / 80.0
+     - 331.7 / 183.9
+     - 306.6 / 187.9
+     - -209.8 / -111.0
    * - ``axi1``
      - R
-     - 241.6 / 124.5
-     - 323.6 / 179.2
-     - 402.3 / 237.4
-     - -180.5 / -93.7
+     - 244.2 / 126.1
+     - 329.8 / 181.4
+     - 407.4 / 238.5
+     - -177.6 / -93.0
    * - ``axi1``
      - AW
-     - 124.2 / 67.4
-     - 336.8 / 183.1
-     - 290.7 / 171.7
-     - -184.9 / -94.4
+     - 190.8 / 94.0
+     - 313.9 / 181.1
+     - 381.8 / 237.0
+     - -182.8 / -100.7
    * - ``axi1``
      - W
-     - 124.4 / 56.6
-     - 355.4 / 198.0
-     - 439.6 / 291.2
-     - -179.1 / -106.4
+     - 123.8 / 64.6
+     - 370.3 / 201.2
+     - 412.7 / 278.1
+     - -164.3 / -96.1
    * - ``axi1``
      - B
-     - 277.9 / 131.7
-     - 339.2 / 179.2
-     - 382.6 / 223.5
-     - -192.8 / -107.2
+     - 236.3 / 121.3
+     - 319.6 / 175.7
+     - 354.6 / 213.5
+     - -192.4 / -105.9
    * - ``axi2``
      - AR
-     - 162.5 / 73.5
-     - 357.6 / 197.4
-     - 304.4 / 186.8
-     - -200.4 / -107.6
+     - 174.2 / 79.5
+     - 331.0 / 183.4
+     - 304.6 / 186.9
+     - -208.0 / -110.1
    * - ``axi2``
      - R
-     - 239.8 / 123.4
-     - 321.5 / 178.2
-     - 398.2 / 235.4
-     - -183.2 / -95.0
+     - 242.5 / 125.1
+     - 327.5 / 180.3
+     - 402.4 / 236.1
+     - -173.0 / -89.5
    * - ``axi2``
      - AW
-     - 124.0 / 67.3
-     - 335.5 / 182.4
-     - 315.8 / 184.4
-     - -206.4 / -105.6
+     - 190.9 / 94.0
+     - 312.5 / 180.1
+     - 381.1 / 236.7
+     - -182.1 / -100.4
    * - ``axi2``
      - W
-     - 122.9 / 55.6
-     - 356.2 / 198.2
-     - 441.0 / 292.0
-     - -180.6 / -107.1
+     - 124.9 / 65.1
+     - 371.8 / 201.8
+     - 412.1 / 277.8
+     - -163.7 / -95.8
    * - ``axi2``
      - B
-     - 278.6 / 132.0
-     - 340.1 / 179.4
-     - 382.8 / 223.6
-     - -195.5 / -108.5
+     - 237.7 / 122.0
+     - 321.2 / 176.4
+     - 355.5 / 214.0
+     - -193.6 / -107.1
    * - ``axi3``
      - AR
-     - 163.2 / 74.3
-     - 357.9 / 197.6
-     - 304.4 / 186.8
-     - -200.5 / -107.7
+     - 172.0 / 79.0
+     - 330.3 / 183.1
+     - 305.0 / 187.2
+     - -208.4 / -110.4
    * - ``axi3``
      - R
-     - 240.4 / 123.8
-     - 322.3 / 178.6
-     - 401.3 / 237.0
-     - -177.0 / -91.9
+     - 241.7 / 124.7
+     - 326.7 / 179.9
+     - 404.8 / 237.3
+     - -174.6 / -90.8
    * - ``axi3``
      - AW
-     - 123.7 / 67.1
-     - 336.5 / 182.9
-     - 291.0 / 171.9
-     - -185.2 / -94.6
+     - 190.4 / 93.7
+     - 312.9 / 179.7
+     - 382.0 / 237.2
+     - -183.0 / -100.9
    * - ``axi3``
      - W
-     - 122.5 / 55.4
-     - 353.1 / 196.9
-     - 440.6 / 291.9
-     - -180.3 / -107.0
+     - 122.9 / 64.4
+     - 370.8 / 201.3
+     - 413.5 / 278.6
+     - -165.1 / -96.5
    * - ``axi3``
      - B
-     - 278.1 / 131.6
-     - 339.5 / 179.0
-     - 384.1 / 224.3
-     - -195.0 / -108.4
+     - 236.6 / 121.3
+     - 320.0 / 175.7
+     - 356.1 / 214.3
+     - -194.0 / -106.8
 
 Each port has the same groups. AR has 48 timed outputs and 10 tied ones
 (``arid``, ``arsize``, ``arburst`` and ``arlen[0]``), and AW has 43 timed
@@ -639,17 +650,17 @@ since the slice ignores both (Interface specification, AXI4 manager
 ports), and have no figure. A tied output is a tie cell behind a port
 buffer and never changes.
 
-At SS every output has settled by 358.5 ps (``axi1_arvalid``) and none
-changes before 122.5 ps (``axi3_wstrb[4]``). At FF the figures are
-198.2 ps and 55.4 ps. The inputs need at most 441.3 ps of setup at SS
-(``axi0_wready``) and 292.1 ps at FF. None needs hold: each may change at
-least 177.0 ps before the edge at SS and 91.9 ps before it at FF. Every
+At SS every output has settled by 371.8 ps (``axi2_wvalid``) and none
+changes before 122.9 ps (``axi3_wdata[247]``). At FF the figures are
+201.8 ps and 64.4 ps. The inputs need at most 413.5 ps of setup at SS
+(``axi3_wready``) and 278.6 ps at FF. None needs hold: each may change at
+least 160.6 ps before the edge at SS and 88.3 ps before it at FF. Every
 group meets the top SDC's budgets of 450 ps a side, which allow 459 ps
 (909 ps less 450 ps) for settled outputs and for input setup. ``wready``
-of each port, with 17.7 to 19.4 ps of it to spare at SS, is the tightest.
+of each port, with 45.5 to 46.9 ps of it to spare at SS, is the tightest.
 We checked four of these figures against sign-off's own slacks of the
-run: ``axi0_wready`` setup and ``axi1_arvalid`` output setup at SS,
-``axi3_rdata[205]`` hold at SS and ``axi3_wstrb[4]`` output hold at FF.
+run: ``axi3_wready`` setup and ``axi2_wvalid`` output setup at SS,
+``axi0_awready`` hold at SS and ``axi3_wdata[247]`` output hold at FF.
 Each gives the table's figure.
 
 L2 runs each port on that port's forwarded clock as it arrives, so its
@@ -658,13 +669,13 @@ budget counts from the same edge at the block's pin:
 * Data from the block travels beside the clock, so only the skew between
   the chip's data and clock wires adds to the figures. The skew, L2's input
   path and its setup, less L2's clock insertion, must fit in 909 ps less
-  the "settled by" figure (550.5 ps at SS). L2's hold and clock insertion,
+  the "settled by" figure (537.2 ps at SS). L2's hold and clock insertion,
   less the skew and its input path, must stay below the "change from"
-  figure (55.4 ps at FF).
+  figure (64.4 ps at FF).
 * Data to the block makes the round trip. The clock's wire to L2, L2's
   clock insertion and clock-to-output and the data's wire back must
   together reach the block's pin within 909 ps less the setup figure:
-  467.7 ps at SS for ``wready`` and more for every other input. The hold
+  495.5 ps at SS for ``wready`` and more for every other input. The hold
   figures are negative, so any such launch meets them.
 
 Scan
@@ -679,7 +690,7 @@ register order of its stitching, which is written with the layout. With
 ``ref_clk``, and one ``ref_clk`` edge with ``rst_n`` low resets the design.
 ``scan_out`` is undefined while ``test_mode`` is low.
 
-.. list-table:: Scan chains (our own scan check, Release 2.0 run)
+.. list-table:: Scan chains (our own scan check, Release 2.3 run)
    :header-rows: 1
 
    * - Chain
@@ -688,26 +699,26 @@ register order of its stitching, which is written with the layout. With
      - Run
    * - 2s
      - slice s, south half
-     - 5,341
-     - place-slice f4edadff
+     - 5,364
+     - place-slice cd133be4
    * - 2s+1
      - slice s, north half
-     - 5,342
-     - place-slice f4edadff
+     - 5,365
+     - place-slice cd133be4
    * - 8, 9, 10
      - spine, the clk_core flops split by height
      - 1,391, 1,391, 1,389
-     - place-top 57d494e7
+     - place-top cf753755
    * - 11
      - spine, the hclk flops, a DLLx1 lockup latch, then the clk_ref flops
-     - 378
-     - place-top 57d494e7
+     - 377
+     - place-top cf753755
 
-Our scan check read the final netlists of the Release 2.0 run. It found all
-47,281 scan flops on the twelve chains, and each chain shifted 256 bits
+Our scan check read the final netlists of the Release 2.3 run. It found all
+47,464 scan flops on the twelve chains, and each chain shifted 256 bits
 through in as many clocks as it has flops. The Run column names the stage
-that stitched each chain. The longest chain takes 5,342 shift
-cycles, 53.4 us at 100 MHz. Every scan flop is an SDFH with only a QN
+that stitched each chain. The longest chain takes 5,365 shift
+cycles, 53.65 us at 100 MHz. Every scan flop is an SDFH with only a QN
 output, so the data inverts at each flop and a chain of odd length returns
 its data inverted. The slice restitches its chains by clock leaf after the
 clock tree, into chains of the same lengths. The flops without a scan twin
@@ -720,7 +731,7 @@ reset clears without a clock), as runs scan-slice 0ad02b57 and scan-top
 Cell counts
 -----------
 
-.. list-table:: Standard cells at synthesis, without SRAMs and the PLL (Release 2.0 run)
+.. list-table:: Standard cells at synthesis, without SRAMs and the PLL (Release 2.3 run)
    :header-rows: 1
 
    * - Level
@@ -729,22 +740,22 @@ Cell counts
      - Run
    * - slice
      - about 21,000
-     - 39,516
-     - synth-slice 3d7194ee
+     - 39,714
+     - synth-slice dc2801fc
    * - spine
      - about 16,000
-     - 24,926
-     - synth-top f3b79294
+     - 24,981
+     - synth-top 3ab952ea
    * - four slices and the spine
      - about 100,000
-     - 182,990
+     - 183,837
      -
 
 At synthesis the slice is about 1.9 times the requirements' estimate, the
 spine about 1.6 times and the whole about 1.8 times. Sign-off's size check
 counts the cells without buffers and ties, and it passed at both levels.
 
-.. list-table:: Sign-off's size check (Release 2.0 run)
+.. list-table:: Sign-off's size check (Release 2.3 run)
    :header-rows: 1
 
    * - Level
@@ -752,21 +763,21 @@ counts the cells without buffers and ties, and it passed at both levels.
      - Planned
      - Limit
    * - slice
-     - 36,822
+     - 37,008
      - 42,000
      - 63,000
    * - spine
-     - 22,213
+     - 22,284
      - 32,000
      - 48,000
    * - four slices and the spine
-     - 169,501
+     - 170,316
      -
      -
 
 The module counts in the next two paragraphs are read from the synthesis
-statistics of runs synth-slice 3d7194ee and synth-top f3b79294 in the
-Release 2.0 run.
+statistics of runs synth-slice dc2801fc and synth-top 3ab952ea in the
+Release 2.3 run.
 
 We set ``LOOKUP_TAGS`` to 16, the low end of its range, so the parameter
 cannot make the design any smaller. The requester with its tag table is
@@ -776,8 +787,8 @@ entries, and the bench's runs issue tags 0 to 8 only (Houlton-ASC
 specification, Lookup path).
 
 Most of the size is storage, which the slice holds in flops outside its
-six SRAMs. A slice has 10,686 flops, of which 4,210 are in the two packers
+six SRAMs. A slice has 10,732 flops, of which 4,210 are in the two packers
 and 2,544 in the rewriter, and about 3.7 cells for each flop in all. The
-two packers come to 15,629 cells and the rewriter to 7,872. In the spine
+two packers come to 15,602 cells and the rewriter to 7,872. In the spine
 the crossbar with its four ingress queues and sixteen arbiters takes 17,861
-of the 24,926 cells.
+of the 24,981 cells.
