@@ -560,3 +560,11 @@ Release 1.0 top).
   ``asc_slice_release_2.2.txt`` and ``asc_top_release_2.2.txt`` (check
   lines of the two ``--release`` runs); ``asc_top_final_2.2.png`` and ``asc_slice_final_2.2.png`` (its
   layouts after routing, reduced to 64 and 32 colours).
+* ``release_2.3.rst``: the Release 2.3 run (clean clone on a copy of the
+  Release 2.2 run's build, top again from its ECO stage at 40cdade and
+  from its pad stage at b850824), the cause of the flat AXI setup miss
+  and its fix, the first call's scan hold miss; ``release_2.3.txt``
+  (every check item, by scripts/release_figures.py);
+  ``asc_slice_release_2.3.txt`` and ``asc_top_release_2.3.txt`` (check
+  lines of the two ``--release`` runs); ``asc_top_final_2.3.png`` (its top
+  after routing, reduced to 64 colours).

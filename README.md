@@ -7,20 +7,21 @@ a 256-bit AXI4 manager port, six SRAMs and a share of the offset table, sit
 around a spine that holds the lookup crossbar, the scan of slice totals,
 the sequencer, the PLL control and a 32-bit AHB-Lite port.
 
-![top after routing, Release 2.2 run, supply nets hidden](runs/asc_top_final_2.2.png)
+![top after routing, Release 2.3 run, supply nets hidden](runs/asc_top_final_2.3.png)
 
-**Status: the RTL repairs (commits 49d471d and b88376a) are laid out and both levels read SIGNOFF PASS, but our own flat timing check fails by 5.3 ps, so the Release 2.2 run is not a release. Release 2.0 (commit 3fc181b) stays the last signed-off release, and it has the four faults that the repairs mend.**
-The Release 2.2 run (record `runs/release_2.2.rst`, every item in
-`runs/release_2.2.txt`) built a clean clone of b88376a on an empty build
-at 8 threads, moved the clone to 0205eff (bench, cases and documents
-alone) before the top's drive stage, and ran `make signoff` there on the
-same build. `asc_slice` read SIGNOFF PASS (28 checks, 29 with
-`--release`) and `asc_top` SIGNOFF PASS (29 checks, lock and levels
-included, 30 with `--release`). Our flat check read func setup at SS -5.3 ps on each
-`axiN_wready` into a clock gate's enable in the slice's egress, where
-Release 2.0 read +5.1 ps; every other own check and `make handoff` passed.
-The figures below come from the Release 2.2 run where they say so, else
-from Release 2.0.
+**Status: Release 2.3 (commit b850824) is signed off. Both levels read SIGNOFF PASS and every own check passes, flat timing included. It carries the RTL repairs (freeze at b88376a) and replaces Release 2.0 (commit 3fc181b), which has the four faults that the repairs mend. It was not built in one `make signoff` from an empty build (below, and Open).**
+The Release 2.3 run (record `runs/release_2.3.rst`, every item in
+`runs/release_2.3.txt`) ran `make signoff` in a clean clone on a copy of
+the Release 2.2 run's build. Make found the slice and the top up to its
+detailed route unchanged by their input digests and built the top again
+from its ECO stage. Its first call, at 40cdade, left one scan hold miss at
+the top (-18.4 ps at FF on `axi1_wready`); the second, at b850824, ran the
+top from its pad stage and ended with every step passed. `asc_slice` read
+SIGNOFF PASS (28 checks, lock included) and `asc_top` SIGNOFF PASS (29
+checks, lock and levels included). Our flat check reads AXI setup at SS
++18.8 to +20.2 ps, where the Release 2.2 run read -5.3 ps. The figures
+below come from the Release 2.3 run where they say so, else from the
+release they name.
 
 | Target | Limit | Measured | Where |
 | --- | --- | --- | --- |
@@ -28,33 +29,57 @@ from Release 2.0.
 | Pass two | at least 1.9 slots a cycle | 4,096 / 2,147 = 1.91, workload image and full-size image | bench, test=workload, L2 at 32 cycles each way |
 | Pass two, full-size slots, L2 at 40 cycles each way | not a goal | 4,096 / 2,162 = 1.89, below 1.9 | bench, test=workload, printed only |
 | Remote lookup | at most 13 cycles, equal for all pairs | 10 for all 64 pairs (third pass; the latency run unchanged since) | bench, test=latency |
-| Mutants, top draw | 85% of all, 70% of control | 90.0%, 85.0% | Release 2.2, top sign-off, mutants |
-| Mutants, slice draw | 85% of all, 70% of control | 93.3%, 90.0% | Release 2.2, slice sign-off, mutants |
-| Slice cells | 42,000 planned, 63,000 at most | 39,714 at synthesis, 37,008 logic cells | Release 2.2, slice sign-off, size |
+| Mutants, top draw | 85% of all, 70% of control | 90.0%, 85.0% | Release 2.3, top sign-off, mutants |
+| Mutants, slice draw | 85% of all, 70% of control | 93.3%, 90.0% | Release 2.3, slice sign-off, mutants |
+| Slice cells | 42,000 planned, 63,000 at most | 39,714 at synthesis, 37,008 logic cells | Release 2.3, slice sign-off, size |
 | Slice die area | at most 19,282 um2 | 19,282 um2, 141.696 x 136.080 um | slice sign-off, goals |
-| Slice setup at SS / hold at FF | 0 ps | +21.7 / +7.1 ps | Release 2.2, slice sign-off |
-| Slice clock-pin slew at TT | at most 60 ps | 42.7 ps | Release 2.2, slice sign-off |
+| Slice setup at SS / hold at FF | 0 ps | +21.7 / +7.1 ps | Release 2.3, slice sign-off |
+| Slice clock-pin slew at TT | at most 60 ps | 42.7 ps | Release 2.3, slice sign-off |
 | Slice clock latency, pin to registers (SS, flow) | 250 ps planned | 262.8 to 318.7 ps after the trim, mean 247.5 ps in sign-off | cts-slice 6686e2b3, Release 2.2 slice sign-off |
-| Slice static drop | at most 0.4% | 0.242% on VDD, 0.292% on VSS | Release 2.2, slice sign-off, ir |
-| Slice power | | 34.78 mW (TT, workload run of three jobs) | Release 2.2, slice sign-off |
-| Slice routing, DRC, LVS, RTL proof, gate-level runs | pass | pass, 0 router markers | Release 2.2, slice sign-off |
-| Slice sign-off | SIGNOFF PASS | PASS, 28 checks, lock included; 29 with --release | Release 2.2 |
-| Spine cells at synthesis | 32,000 planned | 24,981 | Release 2.2, top sign-off, synth-top 3ab952ea |
+| Slice static drop | at most 0.4% | 0.242% on VDD, 0.292% on VSS | Release 2.3, slice sign-off, ir |
+| Slice power | | 34.78 mW (TT, workload run of three jobs) | Release 2.3, slice sign-off |
+| Slice routing, DRC, LVS, RTL proof, gate-level runs | pass | pass, 0 router markers | Release 2.3, slice sign-off |
+| Slice sign-off | SIGNOFF PASS | PASS, 28 checks, lock included; 29 with --release | Release 2.3 |
+| Spine cells at synthesis | 32,000 planned | 24,981 | Release 2.3, top sign-off, synth-top 3ab952ea |
 | Top die area | at most 116,305 um2 | 116,304 um2, 354.240 x 328.320 um | top sign-off, goals |
 | CLKOUT to slice pins (SS) | at most 300 ps, 20 ps apart | 285.5 to 286.2 ps, 0.7 ps apart | Release 2.2, cts-top 49dbafce |
-| Flat clock insertion, both levels (SS) | at most 595 ps | 535.7 ps | Release 2.2, flat timing |
-| Flat clock skew, forwarded ports included (SS / FF) | at most 100 ps | 69.8 / 79.8 ps | Release 2.2, flat timing |
-| axiN_aclk against its slice's AXI registers | within 10 ps | +2.3 to +3.1 ps at SS, +0.0 to +0.5 ps at FF, flat | Release 2.2, flat timing |
-| Flat AXI setup at SS, hold at FF | 0 ps | **setup -5.3 to -4.4 ps, missed** (axiN_wready to a clock gate's enable in the egress), hold +48.9 to +49.1 ps | Release 2.2, flat timing (Release 2.0: setup +5.1 to +6.9 ps) |
-| Top setup at SS, func | 0 ps | +15.9 ps | Release 2.2, top sign-off |
-| Top hold in scan mode | 0 ps | +3.6 ps at FF, +4.1 ps at SS | Release 2.2, top sign-off |
-| Top data slew at SS | at most 0.32 ns | 0.2806 ns | Release 2.2, top sign-off |
-| Top static drop, VDD / VSS / VDDA / VSSA | at most 1.6% | 0.95% / 1.54% / 0.35% / 0.18% | Release 2.2, top sign-off |
-| Top power | | 157.5 mW (TT, workload run of three jobs) | Release 2.2, top sign-off |
-| Top routing, DRC, LVS, clocks, gate-level runs, levels, lock | pass | pass, 0 router markers | Release 2.2, top sign-off |
-| Top sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks, lock and levels included; 30 with --release | Release 2.2 |
+| Flat clock insertion, both levels (SS) | at most 595 ps | 537.3 ps | Release 2.3, flat timing |
+| Flat clock skew, forwarded ports included (SS / FF) | at most 100 ps | 71.5 / 81.5 ps | Release 2.3, flat timing |
+| axiN_aclk against its slice's AXI registers | within 10 ps | +2.3 to +3.1 ps at SS, +0.0 to +0.5 ps at FF, flat | Release 2.3, flat timing |
+| Flat AXI setup at SS, hold at FF | 0 ps | setup +18.8 to +20.2 ps (axiN_wready to a clock gate's enable in the egress), hold +48.6 to +49.6 ps | Release 2.3, flat timing (Release 2.2: setup -5.3 ps) |
+| Top setup at SS, func | 0 ps | +44.6 ps | Release 2.3, top sign-off |
+| Top hold in scan mode | 0 ps | +2.8 ps at FF, +5.8 ps at SS | Release 2.3, top sign-off |
+| Top data slew at SS | at most 0.32 ns | 0.2975 ns | Release 2.3, top sign-off |
+| Top static drop, VDD / VSS / VDDA / VSSA | at most 1.6% | 0.95% / 1.54% / 0.35% / 0.18% | Release 2.3, top sign-off |
+| Top power | | 157.5 mW (TT, workload run of three jobs) | Release 2.3, top sign-off |
+| Top routing, DRC, LVS, clocks, gate-level runs, levels, lock | pass | pass, 0 router markers | Release 2.3, top sign-off |
+| Top sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks, lock and levels included; 30 with --release | Release 2.3 |
 
 ![slice static drop on VDD, 3 mV full scale](runs/asc_slice_drop_vdd.png)
+
+## Release 2.3: the RTL repairs, signed off
+
+- Layout as in the Release 2.2 run up to the top's detailed route, by
+  input digests; the top again from its ECO stage. The RTL is unchanged
+  since b88376a.
+- Top ECO (40cdade): the nets from `axiN_wready` to the slices are held
+  from the scan-mode hold pass. That pass had put an HB4xp67, 76 ps at SS,
+  on every AXI input of the slices, and on `axiN_wready` it took flat setup
+  into the egress clock gates to -5.3 ps. The slice's timing view reads
+  that path about 21 ps better than flat timing, so the top's own view
+  still showed +15.9 ps (`runs/release_2.3.rst`, The cause).
+- Pad stage (b850824): where the cell that covers the stage's 5 ps hold
+  margin has no room for func setup, a smaller one is taken if it still
+  brings the endpoint to zero slack. `u_slice1/axi_wready` got HB2xp67 so.
+- Verification: the tag bound that keeps a requester to eight tags out of
+  the pool at a send (specification, Lookup path) is checked by
+  `tests/test_tag_bound.py`, and top draw 106 is argued on it.
+- Run: see the status above and `runs/release_2.3.rst`. Picture:
+  `runs/asc_top_final_2.3.png`; the slice's is `runs/asc_slice_final_2.2.png`,
+  the same layout. Figures in `runs/signoff.csv` come from this run's
+  `--record`.
+- The run used the flow's stages as they stand; no ECO script or metal
+  patch of an earlier layout was dropped or needed outside the flow.
 
 ## Release 2.2 (not released): the RTL repairs
 
@@ -174,7 +199,11 @@ included; the top's data slew (0.298 ns, where the fifth pass's clean run
 had one pin at 0.356 ns) closed once the drive stage resizes weak logic
 cells as well as buffers.
 
-On main since Release 2.0, not yet in a signed-off release:
+Closed in Release 2.3 (`runs/release_2.3.rst`): the RTL repairs signed
+off at both levels with our checks passing, flat AXI setup at SS +18.8 ps
+and better, and the top's data slew held in a release (0.2975 ns at SS of
+at most 0.32, after the drive stage's selection and fanout bound). The
+items below, on main since Release 2.0, are in it:
 
 - Hand-off views: the read-back times both levels on copies of the kit's
   SEQ Liberty without the clock gates' arc conditions, and the top's mode
@@ -184,7 +213,8 @@ On main since Release 2.0, not yet in a signed-off release:
   difference is traced with its bound in `doc/handoff.rst`.
 - Integration notes: the AXI interface table at SS and FF against each
   `axiN_aclk` at its pin (`scripts/axi_interface.tcl`), and the known AHB
-  arc from `ahb_hwdata[0]` (314.4 ps at SS, 67% of the AHB budget).
+  arc from `ahb_hwdata[0]` (383.7 ps at SS in the Release 2.3 run, 82% of
+  the AHB budget; 314.4 ps in Release 2.0).
 - Bench: write-burst and pass-one checks catch slice survivors 0, 19 and
   105 (slice draw 86.7% to 93.3%, control 85% to 90%, run with sign-off's
   mutant step on the working tree); the other ten survivors are argued in
@@ -200,10 +230,19 @@ On main since Release 2.0, not yet in a signed-off release:
 
 Open:
 
-- Flat AXI setup at SS: -5.3 ps on `axiN_wready` into a clock gate's
-  enable in each slice's egress (Release 2.2 run, our flat check). The
-  slice's own sign-off and the top's pass; the next slice run has to time
-  that enable against the gate's own clock (`runs/release_2.2.rst`).
+- Release 2.3 was not built in one `make signoff` of one commit from an
+  empty build. Its layout stages come from the Release 2.2 run's build by
+  their input digests, and since placement and the clock tree part two runs
+  of the same inputs (below), a build of b850824 from an empty folder need
+  not give the same layout.
+- The slice's timing view reads setup from `axi_wready` into the egress
+  clock gates about 21 ps better than flat timing (view arc 68.4 ps, the
+  path alone 88.6 ps at SS). The gap matches the derate spread on the
+  slice's clock tree, as if the view counted the capture clock late; the
+  model writer was not examined. Only our flat check sees the true figure;
+  the top's flow holds these inputs from its scan pass instead.
+- Top scan hold at FF is +2.8 ps (`axi1_rvalid`, which the pad stage left
+  2.9 ps short of its margin for want of setup room).
 - Throughput at a farther L2: at 40 cycles each way pass two of the
   full-size image takes 2,162 cycles, 1.894 slots a cycle, below the goal;
   the goals hold at the specified 32 cycles each way (1.908).
@@ -226,10 +265,6 @@ Open:
   flow, failed func setup at SS by 1.1 ps on one crossbar endpoint that does
   not touch the PLL control (`runs/release_2.1.rst`, PLL control region).
   None is on main.
-- Top data slew: the fanout bound gave no margin by itself; the drive
-  stage's new selection brought the worst data slew after the drive stage
-  to 0.292 ns at SS, and the PLL region trial read 0.2897 ns at sign-off.
-  The second Release 2.1 run's sign-off read 0.2885 ns (31.5 ps of margin); closed for that run, open until it holds in a release.
 - Mutant survivors: ten stay argued, not caught (slice 8, 17, 97, 98; top
   10, 14, 15, 99, 102, 106). Top draw 106 (the tag-table entry of tag 9)
   cannot be caught: a requester has at most eight tags out of the pool when
