@@ -323,6 +323,6 @@ CI runs the model tests and the tests of our own checks, `signoff run
 --only lock,design,bench,coverage,mutants` on the top, the slice flow
 through placement with the floorplan and scan check, the top's synthesis,
 and `signoff run --early` on both levels. A dry run of `.ci/run` in a fresh
-clone of commit 9bd80d9 with an empty HOME passed all 7 steps in about
-23 minutes (1,364 s of steps), beside the second Release 2.1 run's top
-sign-off.
+clone of commit e3bfb15 with an empty HOME passed all 7 steps (2,574 s of
+steps, 1,705 s of them the model tests), at low priority beside the two
+`--release` runs of Release 2.3; alone, a dry run of 9bd80d9 took 1,364 s.
