@@ -235,12 +235,15 @@ Open:
   their input digests, and since placement and the clock tree part two runs
   of the same inputs (below), a build of b850824 from an empty folder need
   not give the same layout.
-- The slice's timing view reads setup from `axi_wready` into the egress
-  clock gates about 21 ps better than flat timing (view arc 68.4 ps, the
-  path alone 88.6 ps at SS). The gap matches the derate spread on the
-  slice's clock tree, as if the view counted the capture clock late; the
-  model writer was not examined. Only our flat check sees the true figure;
-  the top's flow holds these inputs from its scan pass instead.
+- The slice's timing view reads setup from its inputs about 21 ps better
+  than the paths themselves at SS, at registers as at clock gates
+  (`axi_wready`: arc 68.4 ps, path 88.6 ps; `axi_rdata[171]`: 33.9 against
+  54.7 ps; sessions of our own on the Release 2.3 slice with the view's
+  SDC). That is about 10% of the slice's clock tree; the cause in the model
+  writer was not found. Only our flat check sees the true figures, and the
+  top's flow holds `axiN_wready` from its scan pass for that reason.
+  Whether the top's own hand-off views carry the same gap was not measured
+  against flat timing.
 - Top scan hold at FF is +2.8 ps (`axi1_rvalid`, which the pad stage left
   2.9 ps short of its margin for want of setup room).
 - Throughput at a farther L2: at 40 cycles each way pass two of the
