@@ -235,11 +235,12 @@ Open:
   their input digests, and since placement and the clock tree part two runs
   of the same inputs (below), a build of b850824 from an empty folder need
   not give the same layout.
-- The slice's timing view reads setup from its inputs about 21 ps better
+- The slice's timing view reads setup from its inputs 17 to 21 ps better
   than the paths themselves at SS, at registers as at clock gates
-  (`axi_wready`: arc 68.4 ps, path 88.6 ps; `axi_rdata[171]`: 33.9 against
-  54.7 ps; sessions of our own on the Release 2.3 slice with the view's
-  SDC). That is about 10% of the slice's clock tree; the cause in the model
+  (`axi_wready` rising: arc 71.1 ps, path 88.6 ps; `axi_rdata[171]`
+  falling: 33.9 against 54.7 ps; sessions of our own on the Release 2.3
+  slice with the view's SDC). Flat timing read `axi0_wready` 21.2 ps worse
+  than the top's sign-off in the Release 2.2 run. That is about 10% of the slice's clock tree; the cause in the model
   writer was not found. Only our flat check sees the true figures, and the
   top's flow holds `axiN_wready` from its scan pass for that reason.
   Whether the top's own hand-off views carry the same gap was not measured
