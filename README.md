@@ -274,8 +274,13 @@ Open:
   cannot be caught: a requester has at most eight tags out of the pool when
   it sends, so it never picks tag 9 (specification, Lookup path). That
   bound is argued from the RTL and checked by `tests/test_tag_bound.py`
-  under free grants, not proved by a tool. The bench may not reach inside
-  the design, and sign-off's mutant step ignores assertions.
+  under free grants, not proved by a tool. Slice draw 98 needs a pass-one
+  write to wait in the requester's queue, so one slice's grant must come 5
+  cycles late, which a four-way round robin gives only if that slice loses
+  to all three others at two banks in a row. A paced crowded-bank job on a
+  scratch copy of the bench made no write wait, and no test reaches it
+  yet. The bench may not reach inside the design, and sign-off's mutant
+  step ignores assertions.
 - Sign-off's own limits of its verdict, as its notes give them: DRC on
   sampled windows, no LVS device extraction and no antenna rules in the
   kit, equivalence in function mode only (`runs/release_2.0.rst`, What
