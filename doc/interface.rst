@@ -164,10 +164,11 @@ Writes:
 * Node and leaf data go out as two streams of 32-byte aligned beats. A burst
   holds one to four beats of one stream inside one 128-byte aligned window,
   so it never crosses 4 KB. AWVALID is raised for a burst only when all its
-  beats are held in the packer. Its W beats are offered in AW order, never
-  before its AWVALID is raised, and without waiting for AWREADY, as the AXI
-  dependency rules require. wstrb marks exactly the bytes of the region
-  being written.
+  beats are held in the packer. W beats are offered in AW order and without
+  waiting for AWREADY, as the AXI dependency rules require. While an AW
+  waits for AWREADY, the beats of the burst behind it can be offered before
+  that burst's AWVALID is raised, as AXI4 allows; those of a later burst
+  never are. wstrb marks exactly the bytes of the region being written.
 * At most 32 write bursts are in flight (AWVALID raised, B not yet
   received). At most four of them still have beats in the packers (the
   order queue), and the W output and skid registers hold at most two beats

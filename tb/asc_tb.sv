@@ -739,10 +739,12 @@ module asc_tb;
     end
   endtask
 
-  // AXI lets a W beat complete before its AW handshake, but the beat may not
-  // be offered before its AW is. An early beat is kept for its AW, and one
-  // with no AW offered is reported and kept, so one fault does not turn into
-  // a stream of mismatches.
+  // AXI4 lets a manager offer a W beat before its AW. The slice does so only
+  // for the burst behind an AW that waits for AWREADY (Interface
+  // specification, AXI4 manager ports). An early beat is kept for its AW. A
+  // beat offered while no AW is offered at all is reported and kept, so one
+  // fault does not turn into a stream of mismatches; a beat of a later burst
+  // offered while an AW waits is not reported here.
   task automatic accept_write_data(int p);
     write_beat_t early;
     w_in_burst[p] = !wlast[p];
