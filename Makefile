@@ -138,9 +138,11 @@ gds-slice: final-slice
 
 # Views for the top, each in a session of its own
 views-slice: gds-slice
-	$(call stage,$(SLICE_BUILD),views,$(SLICE_BUILD)/stamps/final $(SLICE_FLOW)/views.tcl $(SLICE_LATE), \
+	$(call stage,$(SLICE_BUILD),views,$(SLICE_BUILD)/stamps/final $(SLICE_FLOW)/views.tcl scripts/view_derates.tcl $(SLICE_LATE), \
 	  $(SLICE_BUILD)/views/asc_slice_FF.lib, \
-	  for view in lef slow typical fast; do \
+	  VIEW=lef $(call openroad_stage,$(SLICE_BUILD),views_lef,$(SLICE_FLOW)/views.tcl) || exit 1; \
+	  for view in slow typical fast; do \
+	    VIEW=$$view VIEW_NOMINAL=1 $(call openroad_stage,$(SLICE_BUILD),views_$${view}_nominal,$(SLICE_FLOW)/views.tcl) || exit 1; \
 	    VIEW=$$view $(call openroad_stage,$(SLICE_BUILD),views_$$view,$(SLICE_FLOW)/views.tcl) || exit 1; \
 	  done)
 

@@ -94,7 +94,10 @@ Slice views
      - SRAM paths at SS and FF are timed on the SRAMs' typical views under
        the SDC's wider derates, so those arcs are estimates. Every arc
        carries the slice SDC's derates (5% either way), so a parent must
-       not derate the slice's cells again, as the top's SDC does not
+       not derate the slice's cells again, as the top's SDC does not.
+       ``write_timing_model`` derates the delay arcs but writes setup and
+       hold arcs from nominal delays; the views stage adds to each the
+       derates' share of its input's worst path (below)
    * - Netlist
      - ``asc_slice.v``, ``asc_slice_pg.v`` (with supplies)
      - the final stage
@@ -125,6 +128,48 @@ the pin; with a generated clock on ``axi_aclk`` it related the pin to itself
 instead, and with the generated clock's source on the gate's clock pin it
 did not finish in 45 minutes. The data arcs were the same in every case.
 
+Derates in setup and hold arcs
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+``write_timing_model`` derates the delay arcs it writes by the SDC's
+``set_timing_derate``, but writes setup and hold arcs from nominal delays.
+On the Release 2.3 slice at SS, ``axi_wready`` rising had a setup arc of
+71.1 ps: 185.2 ps of nominal data and 50.8 ps of setup, less 164.9 ps of
+nominal clock. Derated, the same path needs 88.6 ps (194.5, 50.8 and 156.7
+ps). A parent does not derate a check, so every input of the view read
+better than the block's own timing, by 5% of its data path and of its
+capture clock path. In sessions of our own on the Release 2.3 slice, a
+model written with the derates and one written without them had the same
+setup and hold arcs and different delay arcs.
+
+Each timing view is therefore written from two sessions on the final
+database, one after the other (``scripts/view_derates.tcl``). The first
+removes the derates and records, for each input and data edge, the latest
+arrival that setup accepts (arrival plus setup slack) and the earliest that
+hold accepts (arrival less hold slack). The second writes the model with
+the derates and adds to each setup and hold arc the difference between the
+two sessions' figures for its input: the derates' share of that input's
+worst path. The input's own arrival is counted out, so its external delay
+and the clock it counts from take no part. The stage fails on an arc whose
+input has no figure in either session, and on a share below zero or above
+60 ps. A derate changed inside one session left earlier delays in place in
+our trials, hence the two sessions. In sessions of our own on the Release
+2.3 run's slice, the shares were 11.8 to 36.0 ps at SS (mean 16.5) for setup and 13.2 to 22.5 ps
+(mean 16.7) for hold; at FF, 6.2 to 25.1 ps (mean 10.3) and 8.4 to 14.9 ps
+(mean 10.5). Each share is one figure for the arc, taken from the input's
+worst path; where the view's arc comes from another endpoint of the same
+input, the share is that of the worst path, not of that endpoint.
+
+The top's sign-off times its scan mode with these func-mode views. The
+slices' R and B data inputs reach only scan flops' D pins in shift mode, so
+the top SDC gives them a false path there (Chip integration notes, Port
+budgets), and the other AXI inputs are padded for the views' hold arcs,
+which can be pessimistic in scan mode. On the Release 2.3 layout, flat
+timing read ``axi1_rvalid`` with 11.0 ps of scan-mode hold slack at FF,
+and sign-off's timing group, given the corrected slice views and this
+false path, read it 6.5 ps short: the view's arc comes from the input's
+worst func path, the flat figure from the paths that shift mode keeps.
+
 Top views
 ---------
 
@@ -150,7 +195,8 @@ Top views
      - the slice's models and the PLL's Liberty, so the slices' SRAM arcs
        and every PLL figure are estimates. Every arc carries the top SDC's
        derates (5% either way), and the slices' arcs within them carry the
-       slice's, which the top does not apply again
+       slice's, which the top does not apply again. Setup and hold arcs
+       take the derates as the slice's do (below)
    * - Netlist
      - ``asc_top.v``, ``asc_top_pg.v`` (with supplies)
      - the final stage

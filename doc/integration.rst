@@ -420,7 +420,11 @@ port's clock and its data.
      -
 
 In function the top's scan ports carry 450 ps against the clock of their
-chain's registers, which only keeps them constrained.
+chain's registers, which only keeps them constrained. In scan mode the R
+and B channels' data inputs (``axiN_rdata``, ``rid``, ``rresp``, ``rlast``
+and ``bid``) have a false path: in shift mode they reach only the D pins of
+scan flops, which take their scan inputs. Our flat timing check reads the
+top SDC without that false path and fails if any of them has a timed path.
 
 ``ahb_hwdata[0]`` reaches ``ahb_hreadyout`` and ``ahb_hresp`` in the same
 cycle, and the top's timing models carry both arcs. This is intended. The

@@ -35,9 +35,12 @@ handoff-slice: views-slice
 # each in a session of its own, with layout, netlist and parasitics
 handoff-top: gds-top
 	$(call stage,$(HANDOFF_BUILD),top,$(TOP_BUILD)/stamps/final $(TOP_BUILD)/stamps/gds $(TOP_VIEWS) $(PLL_LIBS) \
-	  flow/handoff.tcl $(TOP_COMMON),$(HANDOFF_TOP)/asc_top_scan.sdc, \
+	  flow/handoff.tcl scripts/view_derates.tcl $(TOP_COMMON),$(HANDOFF_TOP)/asc_top_scan.sdc, \
 	  rm -rf $(HANDOFF_TOP); mkdir -p $(HANDOFF_TOP); \
 	  for view in lef slow typical fast func scan; do \
+	    case $$view in slow|typical|fast) \
+	      LEVEL=asc_top VIEW=$$view VIEW_NOMINAL=1 $(call openroad_stage,$(HANDOFF_BUILD),top_$${view}_nominal,flow/handoff.tcl) || exit 1;; \
+	    esac; \
 	    LEVEL=asc_top VIEW=$$view $(call openroad_stage,$(HANDOFF_BUILD),top_$$view,flow/handoff.tcl) || exit 1; \
 	  done; \
 	  cp $(TOP_BUILD)/final.gds $(HANDOFF_TOP)/asc_top.gds; \

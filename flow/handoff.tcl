@@ -1,6 +1,7 @@
 # Hand-off views of one level from its final database, one view a session.
 # LEVEL is asc_slice or asc_top. VIEW is lef, a corner (slow, typical or
-# fast) for the timing model, or a mode (func or scan) for its SDC. Make
+# fast) for the timing model, run first with VIEW_NOMINAL=1, or a mode (func
+# or scan) for its SDC. Make
 # takes only the slice's modes from here: its abstract and timing models are
 # those of its views stage, on which the top is built.
 set level $::env(LEVEL)
@@ -50,7 +51,21 @@ if {$view in {slow typical fast}} {
   read_sdc $sdc_file
   read_spef $build/final.spef
   set tag [dict get $corner_tag $view]
+  # The model's setup and hold arcs leave out the derates: a nominal
+  # session (VIEW_NOMINAL=1) ahead of this one writes the inputs' check
+  # figures without them, and the derates' share of each input's worst path
+  # is added to its arcs here (scripts/view_derates.tcl)
+  source scripts/view_derates.tcl
+  set reports [file join [file dirname $handoff] reports]
+  file mkdir $reports
+  if {[info exists ::env(VIEW_NOMINAL)] && $::env(VIEW_NOMINAL) eq "1"} {
+    unset_timing_derate
+    write_check_figures $reports/${level}_${tag}_nominal.txt
+    exit
+  }
   write_timing_model -library_name ${level}_$tag -cell_name $level $handoff/${level}_$tag.lib
+  set arcs [derate_check_arcs $handoff/${level}_$tag.lib $reports/${level}_${tag}_nominal.txt $reports/${level}_${tag}_derates.txt]
+  puts "handoff: derates added to $arcs setup and hold arcs"
   exit
 }
 

@@ -197,6 +197,9 @@ inform parasitics "no load across a slice's edge without parasitics; $partial dr
 # arrival of the propagated clock
 set ::SIGNOFF_MODE $mode
 set ::clock_tree_built 1
+# The top SDC then leaves out its scan-mode false paths, which this check
+# proves instead (SCAN-MODE FALSE PATHS below)
+set ::flat_timing 1
 read_sdc [dict get $files sdc]
 set_propagated_clock [all_clocks]
 # The SRAM views are typical only, so their delays take 10% either way, as
@@ -416,6 +419,36 @@ if {$mode eq "func"} {
     report axi$index [expr {![llength $problems] && $slack >= 0.0}] \
       [join [list {*}$problems [format "%s WNS %.1f ps over %d paths, %s to %s" $check $slack [llength $paths] \
         $start $end]] "; "]
+  }
+}
+
+# SCAN-MODE FALSE PATHS
+# The top SDC's shift mode gives the inputs in scan_unread_inputs a false
+# path, since the slice's timing view still times them there. Read with
+# ::flat_timing set, the SDC names them without the false path, and none of
+# them may have a timed path to any endpoint in flat timing, at either edge
+# or check. The proof rests on the mode's case analysis. A slack of a pin
+# without a load or under a constant reads finite, so such an input fails.
+if {$mode eq "scan"} {
+  if {![info exists scan_unread_inputs] || ![llength $scan_unread_inputs]} {
+    report unread 0 "the SDC sets no scan_unread_inputs in scan mode"
+  } else {
+    set timed {}
+    foreach port $scan_unread_inputs {
+      set pin [sta::get_port_pin $port]
+      foreach property {slack_max_rise slack_max_fall slack_min_rise slack_min_fall} {
+        set slack [get_property $pin $property]
+        if {[string is double -strict $slack] && abs($slack) < 1e20} {
+          lappend timed [format "%s (%s %.1f ps)" [get_full_name $port] $property $slack]
+          break
+        }
+      }
+    }
+    report unread [expr {![llength $timed]}] [expr {[llength $timed] \
+      ? [format "%d of %d inputs with a scan-mode false path have a timed path in flat timing, first %s" \
+          [llength $timed] [llength $scan_unread_inputs] [lindex $timed 0]] \
+      : [format "none of the %d inputs with a scan-mode false path has a timed path without it" \
+          [llength $scan_unread_inputs]]}]
   }
 }
 

@@ -49,11 +49,12 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched by location after placement"
 
-# The slice's timing views carry the slice SDC's 5% derates in every arc, so
-# the top's SDC gives the slice's model cells no second derate
+# The slice's timing views carry the slice SDC's 5% derates in every arc
+# (the setup and hold arcs by the views stage), so the top's SDC gives the
+# slice's model cells no second derate
 # (the top SDC, DERATES)
 [timing]
-depth_derates = "asc_slice is a macro whose timing views were written with the slice SDC's 5% early and late derates on every cell and net; derated again at the top, its clock-to-output arcs read about 20 ps late at SS, so its model cells take 1.0 here (Hand-off views, Slice views)"
+depth_derates = "asc_slice is a macro whose timing views were written with the slice SDC's 5% early and late derates on every cell and net, in its delay arcs by the model writer and in its setup and hold arcs by the views stage; derated again at the top, its clock-to-output arcs read about 20 ps late at SS, so its model cells take 1.0 here (Hand-off views, Slice views)"
 
 # Scan ports carry no function in func mode; they keep the AXI-like budget
 # the SDC gives them so that the chain ends stay timed

@@ -28,6 +28,7 @@ def test_balanced_toy_passes(tmp_path):
         assert "setup WNS" in found["func", "SS", "axi0"][1], output
         assert "hold WNS" in found["func", "FF", "axi0"][1], output
         assert found["scan", corner, "hold"][0] == "PASS", output
+        assert found["scan", corner, "unread"][0] == "PASS", output
 
 
 def test_late_northeast_slice_fails(tmp_path):
@@ -97,3 +98,14 @@ def test_unjoined_boundary_net_fails(tmp_path):
         for corner in ("SS", "FF"):
             verdict, detail = found[mode, corner, "parasitics"]
             assert verdict == "FAIL" and "across a slice's edge without parasitics" in detail, output
+
+
+def test_timed_unread_input_fails(tmp_path):
+    # scan_in[0], which reaches a scan flop's scan input in shift mode,
+    # among the inputs with a scan-mode false path
+    code, output, found = check(FLAT / "asc_top.v", tmp_path, FLAT_SDC=FLAT / "asc_top_unread_timed.sdc")
+    assert code == 1, output
+    for corner in ("SS", "FF"):
+        verdict, detail = found["scan", corner, "unread"]
+        assert verdict == "FAIL" and "1 of 2 inputs" in detail and "scan_in[0]" in detail, output
+        assert found["scan", corner, "hold"][0] == "PASS", output

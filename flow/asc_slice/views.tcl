@@ -1,6 +1,7 @@
 # Hand-off views of the routed slice. Run once for the abstract (VIEW=lef)
-# and once for each corner (VIEW=slow, typical or fast): with several corners
-# in one session, every timing view would get the slow clock-to-output.
+# and twice for each corner (VIEW=slow, typical or fast), first with
+# VIEW_NOMINAL=1: with several corners in one session, every timing view
+# would get the slow clock-to-output.
 #
 # A trial of the top before the slice is routed may take views of the
 # globally routed slice instead: VIEW_STAGE=7_grt and VIEW_DIR elsewhere,
@@ -41,7 +42,24 @@ if {$stage eq "final"} {
 }
 set tag [dict get $corner_tag $view]
 set lib_file $view_dir/asc_slice_$tag.lib
+source scripts/view_derates.tcl
+
+# NOMINAL SESSION (VIEW_NOMINAL=1, ahead of the view's own session): the
+# inputs' check figures without derates, which the model's setup and hold
+# arcs leave out (scripts/view_derates.tcl)
+if {[info exists ::env(VIEW_NOMINAL)] && $::env(VIEW_NOMINAL) eq "1"} {
+  unset_timing_derate
+  write_check_figures $view_dir/asc_slice_${tag}_nominal.txt
+  exit
+}
+
 write_timing_model -library_name asc_slice_$tag -cell_name asc_slice $lib_file
+
+# CHECK ARC DERATES
+# The model's setup and hold arcs take the derates' share of each input's
+# worst path, from the nominal session's figures and this session's
+set arcs [derate_check_arcs $lib_file $view_dir/asc_slice_${tag}_nominal.txt $view_dir/asc_slice_${tag}_derates.txt]
+puts "views: derates added to $arcs setup and hold arcs"
 
 # FORWARDED CLOCK ARC
 # write_timing_model gives axi_aclk clock-to-output arcs, as for a register,

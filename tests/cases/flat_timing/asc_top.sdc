@@ -57,4 +57,11 @@ if {$mode eq "func"} {
   set_input_delay {*}$outside -min 0 [get_ports scan_in*]
   set_output_delay {*}$outside -max 3000 [get_ports scan_out*]
   set_output_delay {*}$outside -min 0 [get_ports scan_out*]
+  # hclk reaches only its clock mux, which test_mode turns to ref_clk in
+  # shift mode, so it has no timed path there: a scan-mode false path with
+  # nothing behind it, as the top SDC sets on its unread inputs
+  set scan_unread_inputs [get_ports hclk]
+  if {![info exists ::flat_timing]} {
+    set_false_path -from $scan_unread_inputs
+  }
 }
