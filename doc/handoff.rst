@@ -152,11 +152,13 @@ two sessions' figures for its input: the derates' share of that input's
 worst path. The input's own arrival is counted out, so its external delay
 and the clock it counts from take no part. The stage fails on an arc whose
 input has no figure in either session, and on a share below zero or above
-60 ps. A derate changed inside one session left earlier delays in place in
+150 ps. A derate changed inside one session left earlier delays in place in
 our trials, hence the two sessions. In sessions of our own on the Release
 2.3 run's slice, the shares were 11.8 to 36.0 ps at SS (mean 16.5) for setup and 13.2 to 22.5 ps
 (mean 16.7) for hold; at FF, 6.2 to 25.1 ps (mean 10.3) and 8.4 to 14.9 ps
-(mean 10.5). Each share is one figure for the arc, taken from the input's
+(mean 10.5). On the Release 2.3 top, shares reached 58.0 ps (hold from
+``scan_en`` at SS, through the enable's tree). Each share is one figure
+for the arc, taken from the input's
 worst path; where the view's arc comes from another endpoint of the same
 input, the share is that of the worst path, not of that endpoint.
 

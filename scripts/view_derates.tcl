@@ -85,8 +85,12 @@ proc read_check_figures {file} {
 
 # derate_check_arcs LIB NOMINAL_FILE REPORT_FILE: adds to each setup and
 # hold arc of LIB the derates' share of its input's worst path, from the
-# nominal figures in NOMINAL_FILE and this session's derated ones.
-proc derate_check_arcs {lib_file nominal_file report_file {max_share 60.0}} {
+# nominal figures in NOMINAL_FILE and this session's derated ones. With 5%
+# either way, the share is about a tenth of the path's data and clock
+# delays; the bound of 150 ps stands for 1.5 ns of them. The largest share
+# seen was 58.0 ps, for hold from scan_en at the Release 2.3 top at SS,
+# through the enable's tree.
+proc derate_check_arcs {lib_file nominal_file report_file {max_share 150.0}} {
   return [apply_check_derates $lib_file [read_check_figures $nominal_file] [check_figures] $report_file $max_share]
 }
 
