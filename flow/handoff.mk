@@ -3,7 +3,9 @@
 # back once (Hand-off views). The slice's abstract and timing models are
 # those of its views stage, on which the top is built; the top's are written
 # here, one session a view. Commands are joined by ';', not '&&': the
-# shell's -e does not stop at a failure on the left of '&&'.
+# shell's -e does not stop at a failure on the left of '&&'. A recipe inside
+# $(call stage,...) has no ')' of its own, which would end the call: no
+# case patterns.
 HANDOFF_BUILD := build/handoff
 HANDOFF_SLICE := $(HANDOFF_BUILD)/asc_slice
 HANDOFF_TOP   := $(HANDOFF_BUILD)/asc_top
@@ -38,9 +40,9 @@ handoff-top: gds-top
 	  flow/handoff.tcl scripts/view_derates.tcl $(TOP_COMMON),$(HANDOFF_TOP)/asc_top_scan.sdc, \
 	  rm -rf $(HANDOFF_TOP); mkdir -p $(HANDOFF_TOP); \
 	  for view in lef slow typical fast func scan; do \
-	    case $$view in slow|typical|fast) \
-	      LEVEL=asc_top VIEW=$$view VIEW_NOMINAL=1 $(call openroad_stage,$(HANDOFF_BUILD),top_$${view}_nominal,flow/handoff.tcl) || exit 1;; \
-	    esac; \
+	    if [ $$view = slow ] || [ $$view = typical ] || [ $$view = fast ]; then \
+	      LEVEL=asc_top VIEW=$$view VIEW_NOMINAL=1 $(call openroad_stage,$(HANDOFF_BUILD),top_$${view}_nominal,flow/handoff.tcl) || exit 1; \
+	    fi; \
 	    LEVEL=asc_top VIEW=$$view $(call openroad_stage,$(HANDOFF_BUILD),top_$$view,flow/handoff.tcl) || exit 1; \
 	  done; \
 	  cp $(TOP_BUILD)/final.gds $(HANDOFF_TOP)/asc_top.gds; \
