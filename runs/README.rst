@@ -568,3 +568,8 @@ Release 1.0 top).
   ``asc_slice_release_2.3.txt`` and ``asc_top_release_2.3.txt`` (check
   lines of the two ``--release`` runs); ``asc_top_final_2.3.png`` (its top
   after routing, reduced to 64 colours).
+* ``empty_build_8ee983c.rst``: the empty-build run of 8ee983c with the
+  corrected views and the scan-mode false path (not a release): the
+  slice's one setup miss and its cause, the top built on it, the hand-off
+  recipe fault; ``asc_slice_empty_build_8ee983c.txt`` (check lines of the
+  slice's sign-off).

@@ -10,6 +10,13 @@ the sequencer, the PLL control and a 32-bit AHB-Lite port.
 ![top after routing, Release 2.3 run, supply nets hidden](runs/asc_top_final_2.3.png)
 
 **Status: Release 2.3 (commit b850824) is signed off. Both levels read SIGNOFF PASS and every own check passes, flat timing included. It carries the RTL repairs (freeze at b88376a) and replaces Release 2.0 (commit 3fc181b), which has the four faults that the repairs mend. It was not built in one `make signoff` from an empty build (below, and Open).**
+**Main has moved on since Release 2.3 and is not signed off.** The timing
+views now carry the derates in their setup and hold arcs, which was the
+cause of the slice view's setup gap, and the top's scan mode gives the
+slices' R and B data inputs a false path (below, Since Release 2.3). An
+empty-build run of 8ee983c (`runs/empty_build_8ee983c.rst`) failed the
+slice's sign-off on one endpoint (setup -12.4 ps at SS) and built a top
+that misses func setup; neither is a release.
 The Release 2.3 run (record `runs/release_2.3.rst`, every item in
 `runs/release_2.3.txt`) ran `make signoff` in a clean clone on a copy of
 the Release 2.2 run's build. Make found the slice and the top up to its
@@ -56,6 +63,32 @@ release they name.
 | Top sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks, lock and levels included; 30 with --release | Release 2.3 |
 
 ![slice static drop on VDD, 3 mV full scale](runs/asc_slice_drop_vdd.png)
+
+## Since Release 2.3 (not released)
+
+- Interface specification, AXI4 manager ports: while an AW waits for
+  AWREADY, the W beats of the burst behind it can be offered before that
+  burst's AWVALID (dd50731). Documents only; the RTL behaves as before.
+- Timing views (6a7e708, 8ee983c): `write_timing_model` writes setup and
+  hold arcs from nominal delays while it derates delay arcs. Each view of
+  the slice, and each of the top's hand-off views, is now written after a
+  nominal session, and `scripts/view_derates.tcl` adds each input's derate
+  share to its arcs (`doc/handoff.rst`, Derates in setup and hold arcs).
+  On the Release 2.3 slice the shares reached 36.0 ps for setup at SS and
+  14.9 ps for hold at FF. `tests/test_view_derates.py` checks the edit and
+  its three failures.
+- Top SDC, scan mode (6a7e708): a false path from the slices' R and B data
+  inputs, which reach only scan flops' D pins in shift mode. Our flat check
+  reads the SDC without it and fails if any of them has a timed path (seen
+  to fail on a toy SDC that names a scan input).
+- Hand-off recipe fixed (78f9bbf): the empty-build run stopped at the
+  top's hand-off on a shell syntax error from 6a7e708.
+- Run: `runs/empty_build_8ee983c.rst`. The slice failed sign-off on one
+  endpoint (setup -12.4 ps at SS, `axi_bvalid` into the egress's response
+  flag, through a hold cell of the slice ECO that the new route left
+  driving 10.3 fF); the top, built on that slice, read func setup at SS
+  -43.8 ps in the pad stage's sign-off form, on `axiN_rvalid` with two
+  HB4xp67 from the scan-mode hold pass.
 
 ## Release 2.3: the RTL repairs, signed off
 
@@ -235,16 +268,31 @@ Open:
   their input digests, and since placement and the clock tree part two runs
   of the same inputs (below), a build of b850824 from an empty folder need
   not give the same layout.
-- The slice's timing view reads setup from its inputs 17 to 21 ps better
-  than the paths themselves at SS, at registers as at clock gates
-  (`axi_wready` rising: arc 71.1 ps, path 88.6 ps; `axi_rdata[171]`
-  falling: 33.9 against 54.7 ps; sessions of our own on the Release 2.3
-  slice with the view's SDC). Flat timing read `axi0_wready` 21.2 ps worse
-  than the top's sign-off in the Release 2.2 run. That is about 10% of the slice's clock tree; the cause in the model
-  writer was not found. Only our flat check sees the true figures, and the
-  top's flow holds `axiN_wready` from its scan pass for that reason.
-  Whether the top's own hand-off views carry the same gap was not measured
-  against flat timing.
+- Main after Release 2.3 is not signed off (`runs/empty_build_8ee983c.rst`).
+  The empty-build slice missed setup by 12.4 ps at SS: its ECO's hold pad
+  for `axi_bvalid` came to drive a long wire after the new route, and the
+  ECO stage reported -46.0 ps in its own form without failing. The top
+  built on it misses func setup: the ECO's scan-mode hold pass put two
+  HB4xp67 on `axi2_rvalid` and `axi3_rvalid`, whose func slack was over
+  the pass's 40 ps guard before it. Planned: a setup recovery round in the
+  slice ECO (tried, below) and the pass leaving every slice AXI input with
+  a scan path to the pad stage, as it already does for `axiN_wready`.
+- Release 2.3's top sign-off rests on the slice views of that release,
+  which read each input's setup and hold arcs without the derates (17 to
+  21 ps of setup at SS, about 10 ps of hold at FF). Our flat check, which
+  passed in that run, is the figure that holds for Release 2.3. The cause
+  is found and corrected on main (Since Release 2.3).
+- The top's scan mode is timed with the slice's func-mode views. On real
+  scan paths they can be pessimistic: on the Release 2.3 layout
+  `axi1_rvalid` had 11.0 ps of scan hold at FF in flat timing and read
+  6.5 ps short through the corrected views. Sign-off takes one set of
+  views for a macro in every mode.
+- Each view's derate share is one figure for an input, taken from its worst
+  path; where an arc comes from another endpoint of the same input, the
+  share is that of the worst path.
+- The bench reports a W beat offered while no AW is offered at all; a beat
+  of a later burst offered while an earlier AW waits for AWREADY, which the
+  interface specification rules out, is not reported.
 - Top scan hold at FF is +2.8 ps (`axi1_rvalid`, which the pad stage left
   2.9 ps short of its margin for want of setup room).
 - Throughput at a farther L2: at 40 cycles each way pass two of the
