@@ -70,13 +70,56 @@ only nets whose func setup slack was under 40 ps before it, and pads the
 others without timing func. The pad stage measured func setup at SS -43.8
 ps in sign-off's form and left six endpoints short of scan hold at FF
 (``axiN_wready`` 25.0 to 31.7 ps, ``axi1_rvalid`` and ``axi0_rvalid``
-6.7 and 4.8 ps). The top's sign-off result is given below as far as it was
-read.
+6.7 and 4.8 ps). The top's sign-off (a partial read of its log when this record was
+written) failed three slack items and passed every other check it had
+reached, ``sdc``, ``exceptions`` and ``constrained`` among them:
+
+::
+
+   fail setup/func/SS: -0.043776 ns (at least 0), axi3_rvalid to u_slice3/axi_rvalid; 2 of 13050 endpoints miss
+   fail hold/scan/TT: -0.013995 ns (at least 0), axi3_wready to u_slice3/axi_wready; 4 of 12006 endpoints miss
+   fail hold/scan/FF: -0.026803 ns (at least 0), axi3_wready to u_slice3/axi_wready; 5 of 12006 endpoints miss
+
+The scan hold misses on ``axiN_wready`` are those the pad stage left: 25.0
+to 31.7 ps short at FF with 81 to 84 ps of func setup at SS, less than its
+rule asks for the cell that covers them (2.5 times the cell's delay plus
+30 ps), and no smaller cell reaches zero slack. With the corrected views
+the hold arcs of these inputs are about 9 ps larger at FF.
+
+Flat timing (our check, same run) failed func setup at SS, -55.5 ps on
+``axi3_rvalid`` into a clock gate's enable in the ingest (-48.3 ps on
+``axi2_rvalid``), and scan hold at FF, -10.1 ps on ``axi3_wready`` (-9.2
+and -4.0 ps on ``axi2_wready`` and ``axi1_wready``). Against sign-off's
+reading through the corrected views, the rvalid path is 11.7 ps worse flat
+(-55.5 against -43.8), where Release 2.2's flat reading of ``axi0_wready``
+was 21.2 ps worse; the wready hold is 16.7 ps better flat (-10.1 against
+-26.8), the func-mode views' pessimism in scan mode. Func hold at FF on the
+AXI inputs held 28.3 ps and better flat, with the R and B data inputs
+unpadded. The scan-mode false-path proof passed on the real design at SS
+and FF: none of the 1,068 inputs has a timed path without it.
 
 Hand-off. The top's hand-off stage stopped with a shell syntax error: the
 case pattern added in 6a7e708 closed the ``$(call stage,...)`` around its
 recipe. Fixed in 78f9bbf (checked with ``make -n`` and ``bash -n``; not run
 on a top).
+
+Slice setup recovery, tried
+---------------------------
+
+``runs/slice_eco_recovery.patch`` (``git diff`` against 4f5ad49; not on
+main) adds a round to the slice ECO: when the new route leaves setup at
+SS below zero in the flow's form, a fresh global route, setup repair by
+sizing and pin swaps, hold repair that may not spend setup, and a route
+of only the nets whose pins changed or moved. Its first form repaired
+with rebuffering too and stopped with RSZ-0074 (a global route tree that
+reached one pin of a net in the egress), on the first round's routes and
+on fresh ones alike. In a session of our own on this run's routed slice,
+sizing alone took the flow's setup at SS from -46.0 to +9.6 ps before the
+new route (12 or 13 cells resized, 3 pin swaps, then 33 hold cells). Run
+as the ECO stage on a copy of this run's slice build, the round's route
+began from 1,526 markers after its first pass, since the fresh global
+route's guides moved nets that kept their wires; it had not finished when
+this record was written (below).
 
 What follows
 ------------

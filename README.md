@@ -86,9 +86,16 @@ release they name.
 - Run: `runs/empty_build_8ee983c.rst`. The slice failed sign-off on one
   endpoint (setup -12.4 ps at SS, `axi_bvalid` into the egress's response
   flag, through a hold cell of the slice ECO that the new route left
-  driving 10.3 fF); the top, built on that slice, read func setup at SS
-  -43.8 ps in the pad stage's sign-off form, on `axiN_rvalid` with two
-  HB4xp67 from the scan-mode hold pass.
+  driving 10.3 fF). The top, built on that slice, failed sign-off's slack
+  items: func setup at SS -43.8 ps on `axi2_rvalid` and `axi3_rvalid`,
+  each with two HB4xp67 from the scan-mode hold pass, and scan hold at FF
+  -26.8 ps on `axiN_wready`, which the pad stage left for want of setup
+  room. Flat timing read -55.5 ps and -10.1 ps for the same two. The ECO's
+  scan-mode pass put 334 cells in, against 1,086 in Release 2.3, and func
+  hold at FF on the AXI inputs held 28.3 ps and better flat.
+- A setup recovery round for the slice ECO was tried on a copy of that
+  run's slice build and had not finished at the end of the session; it is
+  kept as `runs/slice_eco_recovery.patch`, not on main.
 
 ## Release 2.3: the RTL repairs, signed off
 
@@ -289,7 +296,13 @@ Open:
   views for a macro in every mode.
 - Each view's derate share is one figure for an input, taken from its worst
   path; where an arc comes from another endpoint of the same input, the
-  share is that of the worst path.
+  share is that of the worst path. The views' setup and hold arcs are
+  scalar, taken at the input slew of the views session, with no driver on
+  the port. In the empty-build run flat timing still read `axi3_rvalid`'s
+  func setup 11.7 ps worse than sign-off through the corrected views
+  (-55.5 against -43.8 ps), with an HB4xp67 driving the slice pin at 51.9
+  ps of slew; how much of the 11.7 ps the slew accounts for was not
+  measured.
 - The bench reports a W beat offered while no AW is offered at all; a beat
   of a later burst offered while an earlier AW waits for AWREADY, which the
   interface specification rules out, is not reported.
