@@ -10,6 +10,7 @@ the sequencer, the PLL control and a 32-bit AHB-Lite port.
 ![top after routing, Release 2.3 run, supply nets hidden](runs/asc_top_final_2.3.png)
 
 **Status: Release 2.3 (commit b850824) is signed off. Both levels read SIGNOFF PASS and every own check passes, flat timing included. It carries the RTL repairs (freeze at b88376a) and replaces Release 2.0 (commit 3fc181b), which has the four faults that the repairs mend. It was not built in one `make signoff` from an empty build (below, and Open).**
+
 **Main has moved on since Release 2.3 and is not signed off.** The timing
 views now carry the derates in their setup and hold arcs, which was the
 cause of the slice view's setup gap, and the top's scan mode gives the
@@ -17,6 +18,7 @@ slices' R and B data inputs a false path (below, Since Release 2.3). An
 empty-build run of 8ee983c (`runs/empty_build_8ee983c.rst`) failed the
 slice's sign-off on one endpoint (setup -12.4 ps at SS) and built a top
 that misses func setup; neither is a release.
+
 The Release 2.3 run (record `runs/release_2.3.rst`, every item in
 `runs/release_2.3.txt`) ran `make signoff` in a clean clone on a copy of
 the Release 2.2 run's build. Make found the slice and the top up to its
