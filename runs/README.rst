@@ -573,5 +573,5 @@ Release 1.0 top).
   slice's one setup miss and its cause, the top built on it, the hand-off
   recipe fault; ``asc_slice_empty_build_8ee983c.txt`` (check lines of the
   slice's sign-off).
-* ``slice_eco_recovery.patch``: the slice ECO's setup recovery round as
-  tried after the empty-build run (``git diff``; not on main).
+* ``asc_slice_recovered_8ee983c.txt``: check lines of the sign-off of
+  that run's slice with the ECO's setup recovery round (SIGNOFF PASS).

@@ -103,29 +103,33 @@ case pattern added in 6a7e708 closed the ``$(call stage,...)`` around its
 recipe. Fixed in 78f9bbf (checked with ``make -n`` and ``bash -n``; not run
 on a top).
 
-Slice setup recovery, tried
----------------------------
+Slice setup recovery
+--------------------
 
-``runs/slice_eco_recovery.patch`` (``git diff`` against 4f5ad49; not on
-main) adds a round to the slice ECO: when the new route leaves setup at
-SS below zero in the flow's form, a fresh global route, setup repair by
-sizing and pin swaps, hold repair that may not spend setup, and a route
-of only the nets whose pins changed or moved. Its first form repaired
-with rebuffering too and stopped with RSZ-0074 (a global route tree that
-reached one pin of a net in the egress), on the first round's routes and
-on fresh ones alike. In a session of our own on this run's routed slice,
-sizing alone took the flow's setup at SS from -46.0 to +9.6 ps before the
-new route (12 or 13 cells resized, 3 pin swaps, then 33 hold cells). Run
-as the ECO stage on a copy of this run's slice build, the round's route
-began from 1,526 markers after its first pass, since the fresh global
-route's guides moved nets that kept their wires; it had not finished when
-this record was written (below).
+The slice ECO now has a setup recovery round (on main after this record's
+run): when the new route leaves setup at SS below zero in the flow's form,
+a fresh global route, setup repair by sizing and pin swaps, hold repair
+that may not spend setup, and a route of only the nets whose pins changed
+or moved. Its first form repaired with rebuffering too and stopped with
+RSZ-0074 (a global route tree that reached one pin of a net in the
+egress), on the first round's routes and on fresh ones alike.
+
+It was run as the ECO stage (``make views-slice``) on a copy of this run's
+slice build, with the same code and older comments. The first round
+repeated this run's figures (-46.0 ps); the recovery round resized or
+added 43 cells and routed 86 nets again, and its route began from 1,526
+markers after its first pass (the fresh guides moved nets that kept their
+wires) and ended with none. The ECO report then read setup at SS -6.3 ps
+in the flow's form and hold at FF +7.9 ps. Sign-off of that slice
+(``signoff run --record`` in the scratch clone): SIGNOFF PASS, 28 checks,
+setup +27.3 ps, hold +7.9 ps (``runs/asc_slice_recovered_8ee983c.txt``).
+The top has not been built on it.
 
 What follows
 ------------
 
-* Slice: a setup recovery round in the slice ECO, once the new route reads
-  setup at SS below zero (below).
+* Slice: the recovery round above is on main; a build of main from an
+  empty folder has not run.
 * Top: the scan-mode hold pass should leave every slice AXI input that
   keeps a scan path (``rvalid``, ``arready``, ``awready``, ``bvalid``,
   ``bresp``, ``wready``) to the pad stage, which pads by need where func

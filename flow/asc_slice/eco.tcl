@@ -252,6 +252,101 @@ if {$resuming || $timing_work || $drc_before > 0} {
   extract 9_eco
   set after [slacks]
 }
+
+# SETUP RECOVERY
+# The new route can leave setup at SS short where a delay cell of the hold
+# pass came to drive a long wire. In the empty-build run of 8ee983c, the
+# slice's pad ahead of the egress's response flag drove 10.3 fF
+# in 157 ps, and setup at SS read -46.0 ps here (the flow's form, 25 ps
+# inside the budgets) and -12.4 ps in sign-off. Then one more round runs on
+# the routed database: setup at SS and hold at FF repaired on the extracted
+# parasitics as above (hold may not spend setup), only new and resized cells
+# moved, and only the nets whose pins changed or moved routed again. It runs
+# once a build: a resumed session that finds its record routes on.
+set recovery_file $build/reports/eco_recovery.tcl
+if {!$resuming} {
+  file delete -force $recovery_file
+}
+set recovery_lines {}
+if {[file exists $recovery_file]} {
+  source $recovery_file
+} elseif {$rerouted && [lindex $after 0] < 0} {
+  set recovery_before $after
+  set placed [dict create]
+  foreach inst [$block getInsts] {
+    dict set placed [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+  }
+  # A fresh global route first, and setup repair by sizing and pin swaps
+  # alone: on the routes that the first round left, and on fresh ones too,
+  # the repair's rebuffering stopped with RSZ-0074 (a route tree that reached
+  # one pin of a net in the egress). On the run's routed slice this sizing
+  # took the flow's setup at SS from -46.0 to +9.6 ps before the new route
+  # (13 cells resized, 3 pin swaps, then 33 hold cells), in a session of our
+  # own.
+  set_global_routing_layer_adjustment M2-M6 0.25
+  global_route -congestion_iterations 50
+  global_route -start_incremental
+  unset_dont_use [get_lib_cells {*/HB1xp67_ASAP7_75t_L */HB2xp67_ASAP7_75t_L */HB3xp67_ASAP7_75t_L */HB4xp67_ASAP7_75t_L}]
+  repair_timing -setup -setup_margin 15 -repair_tns 100 -skip_buffer_removal -skip_buffering
+  repair_timing -hold -hold_margin 8
+  set recovery_changed {}
+  set locked {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $placed $name] || [lindex [dict get $placed $name] 0] ne [[$inst getMaster] getName]} {
+      lappend recovery_changed $inst
+    } elseif {[$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  set touched [dict create]
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $placed $name] && [lindex [dict get $placed $name] 1] eq [$inst getLocation]
+        && [lindex [dict get $placed $name] 0] eq [[$inst getMaster] getName]} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial]} {
+        dict set touched [$net getName] 1
+      }
+    }
+  }
+  global_connect
+  global_route -end_incremental
+  foreach name [dict keys $touched] {
+    set net [$block findNet $name]
+    if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  set recovery_lines [list \
+    [format "setup recovery: SS setup WNS %.1f ps before it" [lindex $recovery_before 0]] \
+    [format "setup recovery: cells added or resized %d, nets routed again %d" \
+      [llength $recovery_changed] [dict size $touched]]]
+  set channel [open $recovery_file w]
+  puts $channel [list set recovery_lines $recovery_lines]
+  close $channel
+  set route_recovered [concat $route_recovered [detailed_route_recovering $build/logs/eco_recovery_drt.log $resume \
+    -output_drc $build/reports/eco_drc.rpt \
+    -or_seed 5 \
+    -droute_end_iter 30 \
+    -verbose 1]]
+  set drc_after [violations $build/reports/eco_drc.rpt]
+  set antenna_nets [check_antennas]
+  if {$antenna_nets > 0} {
+    lappend failures "$antenna_nets nets with antenna faults after the setup recovery"
+  }
+  write_db $build/9_eco.odb
+  extract 9_eco
+  set after [slacks]
+}
 # Markers left after the rounds above do not stop the stage: the GDS and
 # sign-off's routing and drc checks judge them, and the report names them
 set notes {}
@@ -277,6 +372,7 @@ lappend lines \
   [format "%-22s %10d %10d" "routing violations" $drc_before $drc_after] \
   [format "cells added or resized    %d" [llength $changed]] \
   [format "cells moved               %d" [llength $moved]]
+lappend lines {*}$recovery_lines
 lappend lines [format "pin-access recoveries     %d" [llength $route_recovered]]
 foreach entry $route_recovered {
   lappend lines "recovered: $entry"

@@ -95,9 +95,13 @@ release they name.
   room. Flat timing read -55.5 ps and -10.1 ps for the same two. The ECO's
   scan-mode pass put 334 cells in, against 1,086 in Release 2.3, and func
   hold at FF on the AXI inputs held 28.3 ps and better flat.
-- A setup recovery round for the slice ECO was tried on a copy of that
-  run's slice build and had not finished at the end of the session; it is
-  kept as `runs/slice_eco_recovery.patch`, not on main.
+- Slice ECO setup recovery (this commit's flow): when the new route leaves
+  setup at SS below zero, one more round of sizing, pin swaps and hold
+  repair on the routed slice, with only the touched nets routed again. Run
+  as the ECO stage on a copy of the empty-build run's slice, it took the
+  flow's setup from -46.0 to -6.3 ps, and that slice's sign-off read
+  SIGNOFF PASS, 28 checks, setup +27.3 ps and hold +7.9 ps
+  (`runs/asc_slice_recovered_8ee983c.txt`). No top has been built on it.
 
 ## Release 2.3: the RTL repairs, signed off
 
@@ -283,9 +287,10 @@ Open:
   ECO stage reported -46.0 ps in its own form without failing. The top
   built on it misses func setup: the ECO's scan-mode hold pass put two
   HB4xp67 on `axi2_rvalid` and `axi3_rvalid`, whose func slack was over
-  the pass's 40 ps guard before it. Planned: a setup recovery round in the
-  slice ECO (tried, below) and the pass leaving every slice AXI input with
-  a scan path to the pad stage, as it already does for `axiN_wready`.
+  the pass's 40 ps guard before it. The slice ECO's setup recovery round
+  (Since Release 2.3) passed sign-off on that slice. Still to do: the pass
+  leaving every slice AXI input with a scan path to the pad stage, as it
+  already does for `axiN_wready`, then a top on the recovered slice.
 - Release 2.3's top sign-off rests on the slice views of that release,
   which read each input's setup and hold arcs without the derates (17 to
   21 ps of setup at SS, about 10 ps of hold at FF). Our flat check, which
