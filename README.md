@@ -400,6 +400,5 @@ CI runs the model tests and the tests of our own checks, `signoff run
 --only lock,design,bench,coverage,mutants` on the top, the slice flow
 through placement with the floorplan and scan check, the top's synthesis,
 and `signoff run --early` on both levels. A dry run of `.ci/run` in a fresh
-clone of commit e3bfb15 with an empty HOME passed all 7 steps (2,574 s of
-steps, 1,705 s of them the model tests), at low priority beside the two
-`--release` runs of Release 2.3; alone, a dry run of 9bd80d9 took 1,364 s.
+clone of commit d586868 with an empty HOME passed all 7 steps (1,499 s of
+steps), beside a slice ECO run and the empty-build run's sign-off.
